@@ -1,0 +1,657 @@
+=========================
+keaki-kvp Specification
+=========================
+
+1. Design
+=========
+
+keaki-kvp is the low-rank latent KV-cache projector of one attention core. It
+down-projects each new token's hidden vector of 4,096 INT8 elements to a latent
+of 512 elements, quantizes the latent as MXINT8 and stores it in paged banks. On
+request it reads a token's latent back and up-projects it into a head vector of
+128 binary32 elements. The chip carries 16 instances, one per attention core.
+
+The work is split over eight identical projection slices (``kvp_slice``,
+instances ``u_slice_0`` to ``u_slice_7``). Slice k owns latent columns 64k to
+64k+63 and holds a weight-stationary multiplier tile, its weight buffer, its
+accumulators, its quantizer and its share of the latent store. The top level
+(``kvp_top``) receives the weight and activation streams, distributes them to
+the slices, keeps the page map and the registers, sequences every block and
+adds the slices' partial sums into results. The slices run in lock step,
+because every weight beat carries one lane for each slice and every activation
+beat is broadcast to all of them.
+
+The design is built in ASAP7. The core clock is 1.125 GHz (889 ps) at the SS
+corner (0.63 V, 100 C). The ports, stream formats and registers are given in
+the Interface document, which the testbench is written from together with
+sections 2 and 5 of this one.
+
+2. Function
+===========
+
+The function is defined bit for bit below. The reference model
+``model/kvp_model.py`` implements it with both element roundings, and
+``model/test_model.py`` checks the model against hand-computed cases.
+
+2.1 Numeric formats
+-------------------
+
+Every intermediate value is exact. The table gives each quantity with its
+format and the bound that sets its width.
+
+===================  =======================  ====================================
+Quantity             Format                   Largest magnitude
+===================  =======================  ====================================
+x_t[h], Wd, Wu       INT8                     128
+A_t[l]               INT32                    2^26
+e (block scale)      unsigned byte            20
+q (latent element)   INT8                     127
+S_b[o]               20-bit signed            520,192 (below 2^19)
+P_k[o]               42-bit signed            below 2^41
+y[o]                 45-bit signed            below 2^44
+result element       IEEE 754 binary32        y rounded to nearest even
+===================  =======================  ====================================
+
+2.2 Down-projection
+-------------------
+
+Tokens are down-projected in groups of four with consecutive logical numbers
+(base to base+3, base a multiple of 4). Token t of a group (t = 0 to 3) has
+the hidden vector x_t[h], h = 0 to 4095. The down weights are Wd[h][l] for
+latent column l = 0 to 511. Each latent column is summed over the whole hidden
+vector::
+
+    A_t[l] = sum over h of x_t[h] * Wd[h][l]
+
+The largest magnitude is 4,096 x 128 x 128 = 2^26, so an INT32 accumulator
+holds it without saturation.
+
+2.3 Quantization
+----------------
+
+The latent is quantized per token in 16 blocks of 32 columns. Block b covers
+columns 32b to 32b+31, so slice k holds blocks 2k and 2k+1 (its local blocks 0
+and 1). For each block the largest magnitude M selects the scale, where
+bitlen(M) is the number of significant bits of M and bitlen(0) is 0::
+
+    M = max over the block of |A|
+    e = max(0, bitlen(M) - 7)
+    q = clamp(round(A / 2^e), -127, 127)
+
+The scale keeps M below 2^(e+7), so a rounded magnitude can reach 128 only by
+rounding up, and the clamp maps it to 127. The value -128 is never produced.
+An all-zero block has e = 0 and all elements 0.
+
+Element rounding differs between the two revisions, which both ship. The table
+gives each rounding of the magnitude, with f = ``|A| >> e``, r the remainder
+``|A| - (f << e)`` and h = 2^(e-1). The sign of A is applied afterwards, and
+for e = 0 the element is A itself.
+
+==============  ==============================  ============================================
+Revision        Rounding                        Magnitude of q before the clamp
+==============  ==============================  ============================================
+base            half away from zero             f + 1 when r >= h, otherwise f
+ECO             half to even                    f + 1 when r > h, or when r = h and f is
+                                                odd, otherwise f
+==============  ==============================  ============================================
+
+2.4 Latent storage
+------------------
+
+A stored latent is the 512 elements q and the 16 scale bytes of one token.
+Slice k stores its 64 elements and its two scale bytes (local blocks 0 and 1).
+A logical token number has ten bits, the logical page in bits 9:4 and the slot
+within the page in bits 3:0. The page map translates each of the 64 logical
+pages to one of the eight physical pages, and the latent is stored at physical
+token 16 x (physical page) + slot, one of 128. The arrangement of bits within
+the bank words is internal to the slice.
+
+2.5 Up-projection and reduction
+-------------------------------
+
+A request names a token and a head. The up weights of head n are Wu_n[l][o],
+l = 0 to 511, o = 0 to 127. Each slice sums each of its two blocks separately,
+scales each block sum by its own power of two and adds the two::
+
+    S_b[o] = sum over the 32 columns l of local block b of q[l] * Wu_n[l][o]
+    P_k[o] = (S_0[o] << e0) + (S_1[o] << e1)
+    y[o]   = sum over the eight slices k of P_k[o]
+
+Here e0 and e1 are the slice's two scale bytes. The shifts are exact
+multiplications by powers of two. The top adds the eight partial sums exactly
+and converts each y[o] once.
+
+2.6 Result conversion
+---------------------
+
+Each y[o] is converted to binary32 with round-to-nearest-even. A zero sum
+gives +0.0. Because a nonzero y has magnitude at least 1 and below 2^44,
+neither subnormals nor overflow occur. A request that cannot be served returns
+quiet NaN elements instead, under the rule in the Interface document,
+section 5.4.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The RTL has one module per file, named after the module. The table lists the
+units by level and clock.
+
+=====================  =======  =========  ============================================================
+Unit                   Level    Clock      Function
+=====================  =======  =========  ============================================================
+``kvp_pkg``            both                widths, sizes, stream and command encodings
+``kvp_csr``            top      ctrl_clk   AXI4-Lite slave, STATUS, page-map access, clk-side crossing
+``kvp_page_map``       top      clk        logical to physical page table with two lookup ports
+``kvp_wt_dist``        top      clk        weight input register, lane split, fan-out to the slices
+``kvp_act_bcast``      top      clk        activation input register and broadcast to the slices
+``kvp_sched``          top      clk        block and request sequencing, request queue, drain timing
+``kvp_reduce``         top      clk        eight-way reduction, binary32 conversion, result FIFO
+``kvp_slice_ctrl``     slice    clk        slice sequencer, addresses, buffer swaps
+``kvp_wbuf``           slice    clk        two weight-buffer halves
+``kvp_tile``           slice    clk        8 x 4 INT8 multiplier tile with shadow weight registers
+``kvp_accum``          slice    clk        accumulator banks and read-modify-write adders
+``kvp_quant_max``      slice    clk        block maximum and scale selection
+``kvp_quant_round``    slice    clk        element rounding and clamping
+``kvp_latent``         slice    clk        latent and scale banks
+``kvp_upsum``          slice    clk        up-projection column sums, block scaling, partial-sum output
+wrappers               both     clk        ``kvp_sram_256x64``, ``kvp_sram_256x128``, ``kvp_sram_128x64``,
+                                           ``kvp_rf_64x64``, ``kvp_clock_gate``
+=====================  =======  =========  ============================================================
+
+``kvp_quant_round`` is a hierarchy of its own so that the ECO can find its
+cone in the routed database. ``TILE_COLUMNS`` in ``kvp_pkg`` is 4. A width of 2
+doubles the down-projection time and the shared up-projection time, so it
+misses both bars of section 5, and 3 is excluded because neither 64 nor 128
+divides by it.
+
+3.2 Data flow
+-------------
+
+The weight stream is the schedule. Every block on it starts with a head beat
+that names its kind, either a down block for one four-token group or an up
+block for one head and one to four requests. Down blocks pair with activation
+groups in order and up blocks pair with requests in arrival order. The tile
+runs the blocks one after another in stream order.
+
+``kvp_sched`` keeps an exact copy of the state of every slice's weight buffer,
+operand buffers and drain, so the slices need no handshake back to the top.
+The slice ports carry the weight lane (``wgt_``), activation operands
+(``opd_``), commands (``cmd_``), partial sums (``psum_``) and status (``sts_``),
+and every slice output is registered.
+
+4. Schedule and pipelines
+=========================
+
+4.1 Down-projection
+-------------------
+
+The tile is used as 8 hidden rows by 4 latent columns. For each of the 512
+row groups g (hidden elements 8g to 8g+7) and each of the 16 slice column
+groups j (slice columns 4j to 4j+3), one weight set of four lane words (8 x 4
+INT8) is loaded into the tile and held for four cycles, one for each token of
+the group. The lane word order on the stream follows this loop exactly. A
+group therefore takes 512 x 16 x 4 = 32,768 cycles and reads the lane at one
+word per cycle.
+
+Each tile column sums its eight products. The accumulator banks hold one slot
+for each pair of column group and token, 64 slots of four INT32 sums in the
+two 64x64 banks. A slot's read-modify-write recurs every 64 cycles. The first
+row group of a group writes its sums without reading, so the banks need no
+clearing between groups.
+
+The activation operands of one row group are the four tokens' eight elements.
+Each slice double-buffers them, so the next row group's operands are loaded
+during the current one. Activations arrive as 2,048 beats per group, one for
+every 16 tile cycles.
+
+4.2 Quantization and drain
+--------------------------
+
+The quantizer works in two passes and takes no accumulator bandwidth.
+``kvp_quant_max`` sits beside the accumulator write port and watches the
+final sums of the last row group (g = 511) as they are written. It keeps the
+largest magnitude of each block of each token and selects the scales, so only
+the scales cross to the quantizer region.
+
+The drain starts when the last row group ends, whatever block follows. It reads
+the 64 slots in the order the tile writes them, one per cycle, so each slot is
+read before the next group's first row group overwrites it.
+``kvp_quant_round`` rounds and clamps each element with its block's scale and
+``kvp_latent`` writes the latents and the scale bytes. The destination page is
+looked up once, when the drain starts. The drain ends about 66 cycles after
+the last row group, and no up-projection starts while a drain is pending or
+writing.
+
+4.3 Up-projection
+-----------------
+
+The tile is used as 8 latent rows by 4 head columns. A head's weights are
+64 x 128 INT8 per slice, or 1,024 lane words. For each of the 32 output column
+groups j (outputs 4j to 4j+3) and each of the 8 slice latent row groups g
+(slice latents 8g to 8g+7), one weight set of four words is loaded. A block
+that serves n requests applies each weight set to each of its n latents, so the
+block always takes 1,024 cycles and the lane is read at one word per cycle in
+both modes.
+
+The latents and scale bytes of the block's requests are read when the block
+starts, after the page lookup. ``kvp_upsum`` sums the eight row groups
+of a column group per request, row groups 0 to 3 forming local block 0 and 4
+to 7 local block 1, shifts each block sum by its scale and adds the two. Every
+completed column group sends 4 x 42 bits per request to the top.
+
+4.4 Weight buffer
+-----------------
+
+Each slice's weight buffer is two halves of 256 words (``fakeram_256x64``,
+single port). A half is written only when every word of it has been read, and
+read only when all 256 words have been written, since every block is a
+multiple of 256 words. In one cycle a read and a write always go to different
+halves. The first weight set of an up block at the front of the buffer is
+preloaded into the tile's shadow registers while the tile is idle, to take the
+first weight reads off the request latency.
+
+4.5 Top pipelines
+-----------------
+
+The top's pipelines are given below by unit. Stage counts that the package
+sets are named by their parameter.
+
+=================  ==================================================================================
+Unit               Pipeline
+=================  ==================================================================================
+``kvp_wt_dist``    input register, then ``WT_DIST_STAGES`` register stages to each slice
+``kvp_act_bcast``  input register, then ``ACT_BCAST_STAGES`` register stages to each slice
+``kvp_page_map``   lookup result in the cycle after the lookup, two lookup ports
+``kvp_sched``      request register, request queue, command broadcast to the slices
+``kvp_reduce``     three-stage exact adder tree (8 to 4 to 2 to 1), binary32 conversion, result FIFO
+``kvp_csr``        registered AXI4-Lite channels, one-cycle crossing registers of clk each way
+wrappers           read data two cycles after the address (macro output registered in the wrapper)
+=================  ==================================================================================
+
+``kvp_sched`` holds credits for the result FIFO and starts an up-projection
+column group only when the FIFO has room for its beats, so results never
+overflow under back-pressure. The FIFO returns a credit (``beat_pop``) for each
+beat that leaves on ``res_``.
+
+4.6 Request latency budget
+--------------------------
+
+One column group needs eight weight sets of four words, so its weight reads
+alone take 32 cycles. The first set is already in the shadow registers and the
+latent read overlaps the weight reads. The budget below counts from the
+acceptance of the request to the first result beat.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+request register, page-map lookup, command to the slices         3
+latent and scale read to the tile operand register                3
+remaining seven row groups of the first column group             28
+multiply, column sum, accumulation, block scaling                 4
+slice output register and eight-way reduction                     3
+binary32 conversion and result register                           3
+total                                                            44
+==========================================================  ======
+
+The bound in section 5 is 48 cycles, which leaves 4 cycles of margin.
+
+5. Performance
+==============
+
+The testbench prints each figure as ``FIGURE name N`` and fails above its bar.
+The rates hold when every stream keeps up and ``res_ready`` is high.
+
+=================================  ==========================================================  =====
+Figure                             Measured as                                                  Bar
+=================================  ==========================================================  =====
+``down_cycles_per_token``          clk cycles per token of back-to-back down groups             8,192
+``up_cycles_per_vector``           clk cycles per vector of up blocks serving one request       1,024
+``up_shared_cycles_per_vector``    clk cycles per vector of an up block serving four requests     256
+``first_result_cycles``            clk cycles from a request's acceptance to its first beat        48
+=================================  ==========================================================  =====
+
+The latency bound applies to an uncontended request. Every earlier up block has
+delivered its last result beat, the last weight and activation beats of every
+earlier down group were transferred at least 1,024 cycles before, the first
+256 words of the request's up block were transferred at least 16 cycles
+before, and ``res_ready`` stays high. For a shared block the count starts at
+the acceptance of its last request. When a shared block's requests are accepted in
+consecutive cycles, its first beat also leaves at most 48 cycles after the
+first of them. A request accepted while a drain is pending is delayed by the
+rest of the drain.
+
+The rates follow from the schedule at 1.125 GHz. The table gives the derived
+throughput of each mode.
+
+=================================  ==============  ================================
+Mode                               Cycles          Throughput
+=================================  ==============  ================================
+down-projection                    8,192 / token   137,329 tokens/s
+up-projection, one request         1,024 / vector  1.10 M vectors/s
+up-projection, four requests         256 / vector  4.39 M vectors/s
+weight lane                        1 word / cycle  72 GB/s (512 bits per cycle)
+activation port                    1 beat / 16     0.56 GB/s at full down rate
+result port, four requests         1 beat / 8      2.25 GB/s
+=================================  ==============  ================================
+
+6. Memories
+===========
+
+Every slice holds seven macros of the kit, each behind a wrapper. The table
+gives their roles and sizes.
+
+=================  =====================  =========  ===============  ====================================
+Role               Macro                  Per slice  Size (um)        Wrapper
+=================  =====================  =========  ===============  ====================================
+weight buffer      ``fakeram_256x64``     2          16.72 x 42.0     ``kvp_sram_256x64``
+accumulator bank   ``fakeregfile_64x64``  2          8.36 x 28.0      ``kvp_rf_64x64`` (two ports)
+latent bank        ``fakeram_256x128``    2          16.72 x 84.0     ``kvp_sram_256x128``
+scale bank         ``fakeram7_128x64``    1          16.72 x 21.6     ``kvp_sram_128x64``
+=================  =====================  =========  ===============  ====================================
+
+The two latent banks hold 128 tokens of 512 bits per slice, eight pages of 16
+tokens, and the scale bank one word per token. Every wrapper registers the
+macro's read data, so read data appears two cycles after the address and holds
+until the next read replaces it. Each wrapper gates its macro's clock through
+``kvp_clock_gate`` while the macro is idle. ``fakeregfile_64x64``'s write mask
+is tied to all ones.
+
+All signal pins of these macros lie on one vertical edge on M4. Their timing
+views are typical only. The views give 218 ps from clock to output and 50 ps of
+setup and hold, and every figure that rests on them is an estimate. Sign-off
+derates the macros by 10% for this reason. The kit ships no simulation model
+for ``fakeram7_128x64`` and one with the wrong ports for
+``fakeregfile_64x64``, so the project keeps its own models of all four macros
+in ``models/``.
+
+7. Clocks
+=========
+
+7.1 Clocks and modes
+--------------------
+
+Both clocks enter on the west edge from the same source and are timed as
+synchronous clocks. The table gives them by mode.
+
+==============  ============  ================  ===============================================
+Clock           Mode          Period            Use
+==============  ============  ================  ===============================================
+``clk``         ``func``      889 ps            core, every slice and every top unit but kvp_csr
+``ctrl_clk``    ``func``      1,778 ps          ``kvp_csr``, rising edges aligned with ``clk``
+both            ``shift``     10 ns             scan shift (100 MHz)
+==============  ============  ================  ===============================================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. The clock
+uncertainty is 27 ps for setup and 8 ps for hold, and 5% OCV applies to cells
+and nets.
+
+7.2 Crossings
+-------------
+
+The control domain holds only ``kvp_csr``. Every crossing between ``clk`` and
+``ctrl_clk`` is a registered one-cycle path of ``clk``, a few dozen bits each
+way, and is timed by STA without exceptions. No synchronizers are used because
+the clocks are synchronous. The two clocks share no tree, and 5% OCV applies
+to each full latency. The ``ctrl_clk`` trunk therefore uses the same buffer
+types and levels as the ``clk`` trunk up to the crossing registers, to avoid
+a skew that grows from SS to FF, and hold buffers on the crossing bits are
+budgeted at FF.
+
+7.3 Port budgets
+----------------
+
+The port budgets below are the specification's limits. The remainder is what is
+left inside the block in ``func`` for the input or output wire, buffering and
+the register's setup or clock to output, after the setup uncertainty and
+before clock-tree latency.
+
+=====================================  ========  ================  =========  =========
+Ports                                  Edge      Clock             Budget     Remainder
+=====================================  ========  ================  =========  =========
+``wt_`` inputs and ``wt_tready``       north     ``clk``           489 ps     373 ps
+``act_``, ``req_``, ``res_`` inputs    south     ``clk``           356 ps     506 ps
+``act_``, ``req_``, ``res_`` outputs   south     ``clk``           400 ps     462 ps
+``s_axil_`` inputs and outputs         west      ``ctrl_clk``      890 ps     861 ps
+``rst_n``                              west      ``clk``           445 ps     417 ps
+``ctrl_rst_n``                         west      ``ctrl_clk``      890 ps     861 ps
+scan ports                             west      both (shift)      5 ns       4.97 ns
+=====================================  ========  ================  =========  =========
+
+Input drivers are ``BUFx4_ASAP7_75t_R``. Loads are 10 fF on the north edge and
+5 fF elsewhere. The remainders leave no room for logic after an output
+register or before an input register, so every output is driven straight from
+a register and every input is captured in a register before any logic.
+
+8. Resets
+=========
+
+Both resets are active low and synchronous to their own clocks, since no ASAP7
+scan flip-flop has an asynchronous reset. Each is registered at the top before
+it is used. The slices register the top's registered copy of ``rst_n`` again,
+and the top's own logic uses a second stage of its own, so top and slices
+leave reset in the same cycle. Datapath registers that need no reset have none.
+Either reset may be asserted alone or together with the other, at any time.
+The table gives what each reset clears on its own and its minimum length.
+
+==============  ======================================================  ============================
+Reset           Clears                                                  Minimum length
+==============  ======================================================  ============================
+``rst_n``       core domain: queues, pipelines, buffer state, drain,    8 ``clk`` cycles
+                page map (all invalid), STATUS, stream framing
+``ctrl_rst_n``  ``kvp_csr`` only (AXI4-Lite state, control side of the  4 ``ctrl_clk`` cycles
+                crossing)                                               (8 ``clk`` cycles)
+==============  ======================================================  ============================
+
+Neither reset clears the macros. After ``rst_n`` the latents stored before it
+are undefined, because a drain may have been cut short, and the stream framing
+waits for the restart flags. ``ctrl_rst_n`` alone leaves the core domain
+running, the page map and STATUS included. A page-map access in flight is
+abandoned on the control side and finished on the core side, so nothing hangs.
+What each port does during and after a reset is given in the Interface
+document, section 7.
+
+The minimum lengths cover the handshakes that each reset must clear. Eight
+``clk`` cycles of ``rst_n`` are four ``ctrl_clk`` cycles, so ``kvp_csr`` sees
+the core domain's reset state at several of its own edges, one to close its
+ready signals and one to answer an access in flight with SLVERR. Four
+``ctrl_clk`` cycles of ``ctrl_rst_n`` give the core side eight ``clk`` cycles
+to finish an abandoned access, which it must do within that time, so the first
+access after the release never meets the reply of an old one.
+
+9. Test
+=======
+
+Every flip-flop is a scan flip-flop with a synchronous reset. Each scan chain
+holds registers of one clock only, so the scan ports are buses. ``kvp_top`` has
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``) with at least one for
+``ctrl_clk``, and ``kvp_slice`` has two, both of ``clk``. The scan ports are
+declared in the RTL of both levels and tied off there (``scan_out`` is 0), and
+the flow stitches the chains. Scan shift runs both clocks at 100 MHz with
+``scan_en`` high.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``kvp_clock_gate``, with
+the test enable driven by ``scan_en``, so every gated register shifts in scan.
+Each macro's clock is gated while the macro is idle.
+
+The project's own checks cover a scan shift simulation through every chain and
+a short four-state simulation in which no control output is unknown after
+reset.
+
+10. Floorplan
+=============
+
+10.1 Slice
+----------
+
+The slice is about 173 x 96 um (1.8:1) at 52% utilization, counting standard
+cells and macros over the core area. All its pins are on one long edge, which
+faces the top's spine. The macros stand in four columns flush with the far
+edge, each with its pin edge facing a logic region, as the table gives from the
+west.
+
+======  ==============================================  ================================
+Column  Macros                                          Pins face
+======  ==============================================  ================================
+1       weight buffers, stacked                         east, into the tile region
+2       accumulator banks and scale bank, stacked       west, into the tile region
+3       latent bank 0                                   east, into the quantizer region
+4       latent bank 1                                   west, into the quantizer region
+======  ==============================================  ================================
+
+The tile region between columns 1 and 2 holds ``kvp_tile``, ``kvp_accum`` and
+``kvp_upsum``. The quantizer region between columns 3 and 4 holds
+``kvp_quant_round`` and ``kvp_latent``, so the rounding logic sits beside the
+latent banks. The band of rows along the pin edge carries the slice's ports and
+the buses between the two regions, 128 bits of final sums one way and 64 bits
+of latent operands the other. Rows along the latent banks' pin edges are left
+free for the ECO.
+
+10.2 Top
+--------
+
+The top is about 732 x 244 um (3:1). Four slices stand in a north row
+(``u_slice_0`` to ``u_slice_3`` from the west) with their pin edge facing south,
+and four in a south row (``u_slice_4`` to ``u_slice_7``) mirrored about the x
+axis, so both rows face a central spine about 42 um tall. Channels between
+slices are at most 12 um wide. A band about 5 um tall along the north edge
+holds the weight input registers, and one along the south edge holds the
+``act_``, ``req_`` and ``res_`` port registers. The spine holds the broadcast
+pipelines, ``kvp_sched``, ``kvp_page_map`` and ``kvp_reduce``, with
+``kvp_csr`` at its west end. The table gives the pin edges.
+
+========  ====================================================================
+Edge      Ports
+========  ====================================================================
+north     ``wt_``
+south     ``act_``, ``req_``, ``res_``
+west      ``s_axil_``, ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, scan
+========  ====================================================================
+
+A keep-out of 30 x 30 um holds the core's droop and thermal sensor. It is
+centred at 35% of the top's width and at mid-height and contains no cells and
+no M1 to M4 shapes. It lies in the spine in line with ``u_slice_1`` and
+``u_slice_5``. The first reduction stage for that pair stands beside it, and
+their partial-sum pins are placed clear of it.
+
+10.3 Routing layers
+-------------------
+
+The layer use of each level is given below.
+
+=======  ===========  ===============================================================
+Level    Layers       Notes
+=======  ===========  ===============================================================
+slice    M1 to M6     supply pins on M6, M7 left free for the top
+top      M1 to M7     weight lanes and south-edge buses cross the slice rows on M7
+=======  ===========  ===============================================================
+
+11. Power grid
+==============
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The slice is allowed 1.5% and the top 1.5%. The top's M7
+straps feed the slices' M6 supply pins, and the slice grid has extra M5 straps
+over the accumulator column.
+
+The macro power basis is the specification's figure for each macro plus its
+Liberty clock energy, 1.345 pJ on each clock edge or 3.03 mW for each clock
+pin at 1.125 GHz. The table gives the basis per slice, which is an estimate
+because it rests on the typical-only views.
+
+======================  =====  ==========  ==========  ========  =========
+Macro                   Count  Clock pins  Figure mW   Clock mW  Total mW
+======================  =====  ==========  ==========  ========  =========
+``fakeram_256x128``     2      2           8.00        6.05      14.05
+``fakeram_256x64``      2      2           4.00        6.05      10.05
+``fakeram7_128x64``     1      1           2.00        3.03      5.03
+``fakeregfile_64x64``   2      4           3.00        12.11     15.11
+slice                   7      9           17.00       27.24     44.24
+======================  =====  ==========  ==========  ========  =========
+
+With free-running clocks the slice's macros count about 44 mW rather than the
+17 mW of the macro figures alone. A 64x64 bank counts 7.6 mW in 8.36 x 28 um,
+which is why its column has the extra straps. The grid is designed for these
+sums, and the clock gating only lowers the real figure.
+
+12. Sizes and margins
+=====================
+
+12.1 Area and utilization
+-------------------------
+
+The macro area follows from the sizes in section 6. The table gives it per
+slice.
+
+======================  =====  ===========  ==========
+Macro                   Count  um2 each     um2
+======================  =====  ===========  ==========
+``fakeram_256x64``      2      702.24       1,404.48
+``fakeregfile_64x64``   2      234.08       468.16
+``fakeram_256x128``     2      1,404.48     2,808.96
+``fakeram7_128x64``     1      361.15       361.15
+slice                   7                   5,042.75
+======================  =====  ===========  ==========
+
+The block's 56 macros cover 40,342 um2. The slice core of 173 x 96 um is
+16,608 um2, and 52% of it is 8,636 um2, which leaves 3,593 um2 for standard
+cells. This matches the estimate of about 3,600 um2 of cells after scan, clock
+tree and repair (about 25,000 cells), and it is recomputed after the first
+synthesis. Both figures are estimates.
+
+The top's outline is checked against the floorplan as follows. Four slices and
+three channels take 4 x 173 + 3 x 12 = 728 um of the 732 um width. Two slices,
+the spine and the two port bands take 2 x 96 + 42 + 2 x 5 = 244 um of height.
+The keep-out's centre is at x = 256.2 um and y = 122 um, so it spans x = 241.2
+to 271.2 um and y = 107 to 137 um. The spine spans y = 101 to 143 um, which
+leaves strips of 6 um above and below the keep-out. With the slices placed from
+x = 2 um, ``u_slice_1`` spans x = 187 to 360 um and covers the keep-out's
+span. Horizontal routing past the keep-out has M6 over the full spine
+(42 um / 0.064 um, 656 tracks) and M4 in the two strips (12 um / 0.048 um,
+250 tracks), 906 tracks in all.
+
+12.2 Reduction width
+--------------------
+
+The widths of section 2.1 follow from the largest products. An element product
+q x Wu is at most 127 x 128 = 16,256 in magnitude, so a block sum of 32 is at
+most 520,192 < 2^19. Shifted by at most 2^20 and added twice, a slice's
+partial sum stays below 2^41 in magnitude and fits 42 signed bits. Eight of
+them stay below 2^44 and fit 45 signed bits. The largest scale is 20, because
+bitlen(2^26) is 27.
+
+12.3 Hold buffers
+-----------------
+
+A scan flip-flop at FF gives about 53 ps from clock to output after the early
+derate, against 50 ps of macro hold plus 8 ps of uncertainty, so each macro
+input misses hold by about 5 ps before skew. Each slice has 653 macro inputs
+other than clocks and the tied write mask, as the table gives, and about one
+hold buffer is budgeted for each. These figures rest on the typical-only macro
+views and are estimates.
+
+======================  =====  ===================================================  ======
+Macro                   Count  Inputs each                                          Inputs
+======================  =====  ===================================================  ======
+``fakeram_256x64``      2      ce, we, 8 address, 64 data                           148
+``fakeram_256x128``     2      ce, we, 8 address, 128 data                          276
+``fakeram7_128x64``     1      ce, we, 7 address, 64 data                           73
+``fakeregfile_64x64``   2      ren, wen, 6 read address, 6 write address, 64 data   156
+slice                   7                                                           653
+======================  =====  ===================================================  ======
+
+653 buffers of ``HB1xp67_ASAP7_75t_R`` (0.058 um2) take about 38 um2, about 1%
+of the cell area, and are counted in the estimate above.
+
+13. ECO provisions
+==================
+
+The ECO changes element rounding from half away from zero to half to even
+(section 2.3). ``kvp_quant_round`` is kept as its own hierarchy, its stage has
+at least 100 ps of setup slack in the base revision, and spare cells are placed
+beside it after global placement. The ECO is a script on the routed slice
+database with the RTL change as a patch, and it adds or moves at most 250
+cells. It changes no clock tree, macro, pin or top-level object, and its new
+flip-flops join existing clock leaves and scan chains.
