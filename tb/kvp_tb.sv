@@ -1836,16 +1836,29 @@ module kvp_tb;
     build_corner_group(corner_down, corner_act);
     build_extreme_group(extreme_down, extreme_act);
     start_run();
+
+    // Physical pages 6 and 4 differ only in page bit 1, and both groups
+    // fill slots 0 to 3. If that address bit sticks in a latent or scale
+    // bank, the second drain overwrites the first group's words.
     map_page(0, 6);
+    map_page(1, 4);
 
     void'(push_down(corner_down));
     void'(push_act(corner_act, 0));
     void'(push_down(extreme_down));
-    void'(push_act(extreme_act, 4));
+    void'(push_act(extreme_act, 16));
     void'(push_up(9, 4, up_diagonal(9)));
     void'(push_up(9, 4, up_diagonal(9)));
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < 4; t++)
       void'(push_request(t, 9));
+    for (int t = 16; t < 20; t++)
+      void'(push_request(t, 9));
+
+    // Full weights mix block scales from 0 to 17 in one sum, so results
+    // carry more than 24 significant bits and binary32 rounds them.
+    void'(push_up(10, 4, up_hash(10)));
+    for (int t = 0; t < 4; t++)
+      void'(push_request(t, 10));
     wait_idle(75000);
     read_status(status);
   endtask
