@@ -1,0 +1,136 @@
+# ==================================================================
+# Makefile    Implementation flow of the projector levels
+# ==================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS    ?= 8
+
+RTL        := rtl/kvp_pkg.sv $(filter-out rtl/kvp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_BASE  := flow/platform.tcl flow/common.tcl
+SLICE      := build/kvp_slice
+TOP        := build/kvp_top
+
+# OpenROAD stages of one level, with time and peak memory recorded
+# beside their logs
+run_openroad = LEVEL=$(1) STAGE=$(2) /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/$(2).time \
+  openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
+
+# A stage is redone when the content of its inputs changes. Its key
+# file holds their hashes and is rewritten only when they differ.
+define content_key
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow slice top slice-gplace flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+flow: slice top
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+build/%/synth.key: $(RTL) flow/synth.tcl flow/platform.tcl flow/%/setup.tcl FORCE
+	$(content_key)
+
+build/%/synth.v: build/%/synth.key
+	LEVEL=$* BUILD_DIR=build/$* RTL_FILES="$(RTL)" /usr/bin/time -f "synth %e s %M kB" -o build/$*/synth.time \
+	  yosys -q -l build/$*/synth.log -c flow/synth.tcl > /dev/null
+
+# ------------------------------------------------------------------
+# Floorplan, power grid and placement stages
+# ------------------------------------------------------------------
+
+SDC = $(wildcard constraints/$(1).sdc constraints/$(1)_scan.sdc)
+STAGE_INPUTS = $(FLOW_BASE) flow/$$*/setup.tcl $$(call SDC,$$*)
+
+build/%/floorplan.key: build/%/synth.v flow/%/floorplan.tcl $(STAGE_INPUTS) $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(content_key)
+build/%/floorplan.odb: build/%/floorplan.key
+	$(call run_openroad,$*,floorplan,flow/$*/floorplan.tcl)
+
+build/%/pdn.key: build/%/floorplan.odb flow/%/pdn.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/pdn.odb: build/%/pdn.key
+	$(call run_openroad,$*,pdn,flow/$*/pdn.tcl)
+
+build/%/gplace.key: build/%/pdn.odb flow/%/place.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/gplace.odb: build/%/gplace.key
+	$(call run_openroad,$*,gplace,flow/$*/place.tcl)
+
+build/%/resize.key: build/%/gplace.odb flow/%/place.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/resize.odb: build/%/resize.key
+	$(call run_openroad,$*,resize,flow/$*/place.tcl)
+
+build/%/repair.key: build/%/resize.odb flow/%/place.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/repair.odb: build/%/repair.key
+	$(call run_openroad,$*,repair,flow/$*/place.tcl)
+
+build/%/place.key: build/%/repair.odb flow/%/place.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/place.odb: build/%/place.key
+	$(call run_openroad,$*,dplace,flow/$*/place.tcl)
+
+# ------------------------------------------------------------------
+# Reports after placement
+# ------------------------------------------------------------------
+
+build/%/report.key: build/%/place.odb flow/report.tcl flow/picture.py $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/place_report.txt: build/%/report.key
+	$(call run_openroad,$*,report,flow/report.tcl)
+	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture.py > build/$*/picture.log
+
+# ------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------
+
+SLICE_VIEWS := $(SLICE)/views/kvp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/kvp_slice_$(corner).lib)
+FLOORPLAN_VIEWS_kvp_top := $(SLICE_VIEWS)
+PICTURE_LEFS_kvp_top := $(SLICE)/views/kvp_slice.lef
+
+$(SLICE)/views.key: $(SLICE)/place.odb flow/kvp_slice/abstract.tcl $(FLOW_BASE) flow/kvp_slice/setup.tcl \
+                    $(call SDC,kvp_slice) FORCE
+	$(content_key)
+$(SLICE_VIEWS) &: $(SLICE)/views.key
+	CORNER=ss $(call run_openroad,kvp_slice,abstract_ss,flow/kvp_slice/abstract.tcl)
+	CORNER=tt $(call run_openroad,kvp_slice,abstract_tt,flow/kvp_slice/abstract.tcl)
+	CORNER=ff $(call run_openroad,kvp_slice,abstract_ff,flow/kvp_slice/abstract.tcl)
+
+# ------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------
+
+slice: $(SLICE)/place_report.txt $(SLICE_VIEWS)
+slice-gplace: $(SLICE)/gplace.odb
+
+# The part of the flow that CI runs on every landing
+flow-ci: slice-gplace
+	$(MAKE) check-floorplan-slice SLICE_DB=$(SLICE)/gplace.odb
+top: $(TOP)/place_report.txt
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets of the placed levels
+# ------------------------------------------------------------------
+
+SLICE_DB ?= $(lastword $(wildcard $(SLICE)/gplace.odb $(SLICE)/place.odb))
+TOP_DB   ?= $(TOP)/place.odb
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+check-floorplan-slice:
+	LEVEL=kvp_slice DATABASE=$(SLICE_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-top:
+	LEVEL=kvp_top DATABASE=$(TOP_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:

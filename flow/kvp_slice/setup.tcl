@@ -1,0 +1,76 @@
+# ==================================================================
+# setup.tcl    Projection slice settings by flow stage
+# ==================================================================
+
+set level_sdc  {constraints/kvp_slice.sdc constraints/kvp_slice_scan.sdc}
+set level_lefs {}
+set level_libs {ss {} ff {}}
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+set synth_period_ps    889
+set synth_vts          {L}
+set synth_blackboxes   {}
+set synth_keep_modules {kvp_slice_ctrl kvp_wbuf kvp_tile kvp_accum kvp_quant_max kvp_upsum
+                        kvp_quant_round kvp_latent}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Outline
+set utilization        0.52
+set aspect_ratio       1.8
+set cell_growth        0.18
+set core_margin        0.54
+
+# Macro columns from the west, each flush with the north edge.
+# Pins of the kit's macros lie on the west edge in R0, so MY turns
+# them east.
+set macro_columns {
+  {fakeram_256x64 fakeram_256x64}                       MY
+  {fakeregfile_64x64 fakeregfile_64x64 fakeram7_128x64} R0
+  {fakeram_256x128}                                     MY
+  {fakeram_256x128}                                     R0
+}
+
+# Region between columns 3 and 4, the rest lies between columns 1 and 2
+set quant_region_modules {kvp_quant_round kvp_latent}
+set quant_region_min_share   0.15
+
+# Rows cut around the macros, and strips kept free along their pin
+# edges: hold buffers go there after the tree, ECO cells beside the
+# latent banks.
+set macro_row_halo     0.54
+set hold_strip_width   2.16
+set eco_strip_width    2.16
+set eco_strip_masters  {fakeram_256x128}
+
+# Pins
+set pin_side           bottom
+set pin_layers         {M4 M5}
+set tie_separation     5
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set supply_pin_layer   M6
+set accumulator_strap_pitch 1.08
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density      0.60
+set setup_margin_ps    15
+set max_repair_util    70

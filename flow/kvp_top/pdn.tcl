@@ -1,0 +1,45 @@
+# ==================================================================
+# pdn.tcl    Projector top power grid on M1 to M7
+# ==================================================================
+
+source flow/common.tcl
+load_stage floorplan
+
+# ------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------
+# Standard cell grid in the bands, channels and spine, with the
+# block's supply pins on M7
+# ------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ------------------------------------------------------------------
+# Slices, their M6 supply pins fed from the M7 straps
+# ------------------------------------------------------------------
+
+# Vias between M6 and M7 keep 45 nm apart only at this cut pitch.
+define_pdn_grid -name slices -macro -voltage_domains CORE -cells $slice_master \
+  -halo [lrepeat 4 $slice_row_halo]
+add_pdn_connect -grid slices -layers [list $slice_supply_layer M7] -cut_pitch {0.34 0.08}
+
+pdngen
+check_supplies 1
+
+save_stage pdn

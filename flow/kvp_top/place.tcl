@@ -1,0 +1,166 @@
+# ==================================================================
+# place.tcl    Projector top placement stages
+# ==================================================================
+
+source flow/common.tcl
+
+set stage $::env(STAGE)
+
+# Scan enable buffers whose loads all stand in one edge band join that
+# band's group, so that legalization keeps them beside the band's
+# registers instead of moving them to the nearest row in the spine.
+proc join_bands {} {
+  set block [ord::get_db_block]
+  set tree {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+          lappend tree $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+
+  set joined 0
+  foreach inst [lreverse $tree] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend groups [[$iterm getInst] getGroup]
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "NULL"} {
+      $groups addInst $inst
+      incr joined
+    }
+  }
+  puts "Scan enable buffers joined to the bands: $joined"
+}
+
+# ------------------------------------------------------------------
+# Global placement, pins placed from a first pass of the cells
+# ------------------------------------------------------------------
+
+if {$stage eq "gplace"} {
+  load_stage pdn
+
+  global_placement -skip_io -density $place_density
+
+  # Weight lanes k and k + 4 above column k, which holds both slices
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes {}
+  foreach inst [lsort -command compare_names [$block getInsts]] {
+    if {![regexp {^u_slice_([0-9]+)$} [$inst getName] -> slice]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bits {}
+    for {set bit [expr {$slice * $lane_width}]} {$bit < ($slice + 1) * $lane_width} {incr bit} {
+      lappend bits "wt_tdata\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names $bits \
+      -region top:[expr {[$box xMin] / double($dbu)}]-[expr {[$box xMax] / double($dbu)}]
+    lappend lanes {*}$bits
+  }
+  set north {}
+  foreach pattern $north_pins {
+    foreach name [all_pin_names $pattern] {
+      if {$name ni $lanes} {
+        lappend north $name
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $north -region top:*
+  foreach {edge patterns} [list bottom $south_pins left $west_pins] {
+    set names {}
+    foreach pattern $patterns {
+      lappend names {*}[all_pin_names $pattern]
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:*
+  }
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+
+  # Timing only: the slices leave just M7 above them, so the congestion
+  # estimate reads them as overflowed and routability mode never settles.
+  global_placement -timing_driven -density $place_density -overflow $place_overflow
+
+  # Cells left over a slice lie far from any row, so they are moved
+  # onto rows now and repair sees their real wires.
+  detailed_placement -max_displacement $legal_displacement
+  global_connect
+  check_supplies 1
+  check_constrained
+
+  save_stage gplace
+}
+
+# ------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------
+
+if {$stage eq "resize"} {
+  load_stage gplace
+  estimate_parasitics -placement
+
+  # The functional constraints hold scan_en constant, and the resizer
+  # leaves a constant net unbuffered. It is freed for this electrical
+  # repair only, since it is timed in shift mode.
+  unset_case_analysis [get_ports scan_en]
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  repair_design -max_utilization $max_repair_util
+  set_case_analysis 0 [get_ports scan_en]
+  global_connect
+
+  save_stage resize
+}
+
+# ------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------
+
+if {$stage eq "repair"} {
+  load_stage resize
+  estimate_parasitics -placement
+
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
+  global_connect
+
+  save_stage repair
+}
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+if {$stage eq "dplace"} {
+  load_stage repair
+
+  join_bands
+  detailed_placement -max_displacement $legal_displacement
+
+  # Buffers that the resizer put over a slice moved far in legalization,
+  # so their nets are repaired once more and legalized again.
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design -max_utilization $max_repair_util
+  set_case_analysis 0 [get_ports scan_en]
+  global_connect
+  join_bands
+  detailed_placement -max_displacement $legal_displacement
+  optimize_mirroring
+  check_placement -verbose
+  check_supplies
+
+  save_stage place
+}

@@ -1,0 +1,74 @@
+# ==================================================================
+# setup.tcl    Projector top level settings by flow stage
+# ==================================================================
+
+set level_sdc  {constraints/kvp_top.sdc constraints/kvp_top_scan.sdc}
+set level_lefs {build/kvp_slice/views/kvp_slice.lef}
+set level_libs {ss {build/kvp_slice/views/kvp_slice_ss.lib} ff {build/kvp_slice/views/kvp_slice_ff.lib}}
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+set synth_period_ps    889
+set synth_vts          {L}
+set synth_blackboxes   {kvp_slice}
+set synth_keep_modules {kvp_sched kvp_csr kvp_page_map kvp_wt_dist kvp_act_bcast kvp_reduce}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Slices in two facing rows: u_slice_0 to 3 north, u_slice_4 to 7 south
+set slice_master       kvp_slice
+set slice_columns      4
+# place_macro moves a slice up to 0.048 um onto the routing grid,
+# which the channel keeps below its 12 um limit.
+set channel_width      11.9
+set spine_height       42.0
+set band_height        5.0
+set edge_width         2.0
+set core_margin        0.54
+set slice_row_halo     0.54
+
+# Sensor keep-out, no cells and no M1 to M4
+set keepout_size       30.0
+set keepout_centre     {0.35 0.5}
+set keepout_layers     {M1 M2 M3 M4}
+
+# Port registers kept in the bands along their edges
+set north_band_ports   {wt_*}
+set south_band_ports   {act_* req_* res_*}
+
+# Pins by edge
+set north_pins         {wt_*}
+set south_pins         {act_* req_* res_*}
+set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
+set lane_width         64
+set pin_layers         {M4 M5}
+set tie_separation     5
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set slice_supply_layer M6
+set supply_pin_layer   M7
+set top_strap_pitch    10.8
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density      0.55
+set place_overflow     0.05
+set legal_displacement {300 150}
+set setup_margin_ps    15
+set max_repair_util    70
