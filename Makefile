@@ -24,7 +24,8 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow slice top slice-gplace flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE
+.PHONY: flow slice top slice-gplace flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
+        ci ci-model ci-top ci-slice ci-flow ci-early ci-check-fault
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -132,5 +133,42 @@ check-floorplan-top:
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+
+CI_LOGS := build/ci
+
+# The function checks and the placed slice run side by side; each step
+# logs to build/ci and the summary counts the steps.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j 3 ci-model ci-top ci-placed; \
+	passed=$$(ls $(CI_LOGS)/*.pass 2>/dev/null | wc -l); \
+	failed=$$(ls $(CI_LOGS)/*.fail 2>/dev/null | wc -l); \
+	for miss in $$(ls $(CI_LOGS)/*.fail 2>/dev/null); do \
+	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -eq 7
+
+ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
+  else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
+
+ci-model:
+	@$(call ci_step,model,python3 model/test_model.py)
+
+ci-top:
+	@$(call ci_step,top_function,signoff run signoff/kvp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top)
+	@$(call ci_step,slice_function,signoff run signoff/kvp_slice.toml --only lock,design,bench --out build/signoff/ci_slice)
+
+ci-placed:
+	@$(call ci_step,slice_flow,$(MAKE) --no-print-directory flow-ci THREADS=$(THREADS))
+	@$(call ci_step,slice_early,signoff run signoff/kvp_slice.toml --early $(SLICE)/gplace.odb --out build/signoff/ci_slice_early)
+	@$(call ci_step,top_early,$(MAKE) --no-print-directory $(TOP)/synth.v && \
+	  signoff run signoff/kvp_top.toml --early $(TOP)/synth.v --out build/signoff/ci_top_early)
+	@$(call ci_step,floorplan_fault,scripts/expect_fail.sh "keepout_cells  *FAIL" \
+	  env LEVEL=kvp_top DATABASE=tests/cases/keepout_cell.def openroad -no_init -exit scripts/check_floorplan.tcl)
 
 FORCE:

@@ -37,11 +37,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memory macros have typical views only, so they take 10%.
+# The memory macros have typical views only, so they take 10%. Their
+# setup and hold checks both grow, since a smaller hold would help.
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_64x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # ------------------------------------------------------------------

@@ -51,3 +51,58 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after floorplan"
+
+# ------------------------------------------------------------------
+# Port budgets, derived from the top's floorplan in the slice SDC
+# ------------------------------------------------------------------
+
+# Weight lane, from its own register in the spine
+[[timing.port]]
+name      = "wgt_data*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+
+# Broadcast from one spine register to all eight slices
+[[timing.port]]
+name      = "wgt_valid"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "wgt_addr*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "opd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+
+# Partial sums to the first reduction stage
+[[timing.port]]
+name      = "psum_*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+
+# Scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
