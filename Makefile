@@ -159,9 +159,13 @@ ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; e
 ci-model:
 	@$(call ci_step,model,python3 model/test_model.py)
 
+# Check lists are variables, since a comma would split the call.
+TOP_CHECKS   := lock,design,bench,coverage,mutants
+SLICE_CHECKS := lock,design,bench
+
 ci-top:
-	@$(call ci_step,top_function,signoff run signoff/kvp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top)
-	@$(call ci_step,slice_function,signoff run signoff/kvp_slice.toml --only lock,design,bench --out build/signoff/ci_slice)
+	@$(call ci_step,top_function,signoff run signoff/kvp_top.toml --only $(TOP_CHECKS) --out build/signoff/ci_top)
+	@$(call ci_step,slice_function,signoff run signoff/kvp_slice.toml --only $(SLICE_CHECKS) --out build/signoff/ci_slice)
 
 ci-placed:
 	@$(call ci_step,slice_flow,$(MAKE) --no-print-directory flow-ci THREADS=$(THREADS))
