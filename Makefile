@@ -25,7 +25,7 @@ define content_key
 endef
 
 .PHONY: flow slice top slice-gplace flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
-        ci ci-model ci-top ci-slice ci-flow ci-early ci-check-fault
+        ci ci-model ci-top ci-placed four-state four-state-fault
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -135,6 +135,19 @@ clean-flow:
 	rm -rf $(SLICE) $(TOP)
 
 # ------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------
+
+FOUR_STATE_FAULT := scripts/expect_fail.sh "wt_tready .*FAIL" \
+  scripts/four_state_reset.sh --case tests/cases/kvp_wt_dist_no_ready_reset.sv
+
+four-state:
+	scripts/four_state_reset.sh
+
+four-state-fault:
+	$(FOUR_STATE_FAULT)
+
+# ------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------
 
@@ -151,13 +164,15 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 7
+	test $$failed -eq 0 -a $$passed -eq 9
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
 
 ci-model:
 	@$(call ci_step,model,python3 model/test_model.py)
+	@$(call ci_step,four_state,scripts/four_state_reset.sh)
+	@$(call ci_step,four_state_fault,$(FOUR_STATE_FAULT))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants
