@@ -84,7 +84,9 @@ The table gives what makes the block apply back-pressure on each interface.
 +--------------------------------------+------------------------------------------------------------------+
 | ``act_ready``                        | low while the slices' activation operand buffers are full        |
 +--------------------------------------+------------------------------------------------------------------+
-| ``req_ready``                        | low while four accepted requests wait for their block to start   |
+| ``req_ready``                        | low while four accepted requests wait for their block to start,  |
+|                                      | and low in every other cycle while three wait, because a ready   |
+|                                      | cycle counts as a request until the next edge shows otherwise    |
 +--------------------------------------+------------------------------------------------------------------+
 | ``res_ready`` (input)                | a beat is held on ``res_`` until taken, later beats wait in the  |
 |                                      | result FIFO, and the up-projection pauses while the FIFO is      |
@@ -215,8 +217,8 @@ until their block starts.
 Up blocks pair with requests in arrival order. A block whose head beat names
 n requests takes the next n requests and starts once the n-th of them has been
 accepted, the tile has finished every earlier block and no drain is pending or
-writing. The pages of all n requests are looked up when the block starts.
-Results leave in pairing order.
+writing. The pages of the n requests are looked up in the block's first
+cycles, one a cycle in request order. Results leave in pairing order.
 
 5.3 Result beats
 ----------------
@@ -381,7 +383,7 @@ plain start, and ``req_restart`` on a request has no effect.
 -----------------------------------------
 
 ``kvp_csr`` holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-low at every ``ctrl_clk`` edge from the fourth one after edge a up to edge
+low at every ``ctrl_clk`` edge from ``clk`` edge a + 4 up to edge
 b + 1, and raises them again only after the core domain has left reset. The
 table gives the outcome of an access by the time of its acceptance, taking
 edges a and b from section 7.1.

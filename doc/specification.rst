@@ -153,7 +153,7 @@ Unit                   Level    Clock      Function
 ``kvp_wbuf``           slice    clk        two weight-buffer halves
 ``kvp_tile``           slice    clk        8 x 4 INT8 multiplier tile with shadow weight registers
 ``kvp_accum``          slice    clk        accumulator banks and read-modify-write adders
-``kvp_quant_max``      slice    clk        block maximum and scale selection
+``kvp_quant_max``      slice    clk        OR of each block's magnitudes and scale selection
 ``kvp_quant_round``    slice    clk        element rounding and clamping
 ``kvp_latent``         slice    clk        latent and scale banks
 ``kvp_upsum``          slice    clk        up-projection column sums, block scaling, partial-sum output
@@ -177,10 +177,31 @@ groups in order and up blocks pair with requests in arrival order. The tile
 runs the blocks one after another in stream order.
 
 ``kvp_sched`` keeps an exact copy of the state of every slice's weight buffer,
-operand buffers and drain, so the slices need no handshake back to the top.
-The slice ports carry the weight lane (``wgt_``), activation operands
-(``opd_``), commands (``cmd_``), partial sums (``psum_``) and status (``sts_``),
-and every slice output is registered.
+operand buffers and drain, so the slices need no handshake back to the top and
+have no status outputs. Every slice output is registered. The slice ports are
+listed below by group.
+
+=====================  ===  =====  ======================================================
+Ports                  Dir  Width  Function
+=====================  ===  =====  ======================================================
+``clk``                in   1      core clock
+``rst_n``              in   1      the top's first-stage copy of ``rst_n`` (section 8)
+``scan_en``            in   1      scan shift enable and clock-gate test enable
+``scan_in``            in   2      scan chain inputs
+``scan_out``           out  2      scan chain outputs
+``wgt_valid``          in   1      weight word valid
+``wgt_addr``           in   9      weight buffer write address
+``wgt_data``           in   64     weight lane of this slice
+``opd_valid``          in   1      activation operand valid
+``opd_ctl``            in   3      operand bank and token
+``opd_data``           in   64     eight INT8 hidden elements
+``cmd_*``              in   45     17 command ports from ``kvp_sched``: weight buffer
+                                   reads, tile slots, accumulator reads, drain, latent
+                                   and scale bank accesses
+``psum_valid``         out  1      partial sums valid
+``psum_tag``           out  2      last column group and NaN flags, passed from the command
+``psum_data``          out  168    four 42-bit partial sums P_k[o]
+=====================  ===  =====  ======================================================
 
 4. Schedule and pipelines
 =========================
@@ -212,18 +233,19 @@ every 16 tile cycles.
 
 The quantizer works in two passes and takes no accumulator bandwidth.
 ``kvp_quant_max`` sits beside the accumulator write port and watches the
-final sums of the last row group (g = 511) as they are written. It keeps the
-largest magnitude of each block of each token and selects the scales, so only
-the scales cross to the quantizer region.
+final sums of the last row group (g = 511) as they are written. For each
+block of each token it keeps the OR of the magnitudes instead of their
+maximum. The OR has the same bit length as the maximum, so it gives the same
+scale without comparators. Only the scales cross to the quantizer region.
 
 The drain starts when the last row group ends, whatever block follows. It reads
 the 64 slots in the order the tile writes them, one per cycle, so each slot is
 read before the next group's first row group overwrites it.
 ``kvp_quant_round`` rounds and clamps each element with its block's scale and
 ``kvp_latent`` writes the latents and the scale bytes. The destination page is
-looked up once, when the drain starts. The drain ends about 66 cycles after
-the last row group, and no up-projection starts while a drain is pending or
-writing.
+looked up once, when the drain starts. The drain sends its last latent
+write and ends about 76 cycles after the tile takes the group's last weight
+set. No up-projection starts while a drain is pending or writing.
 
 4.3 Up-projection
 -----------------
@@ -236,11 +258,14 @@ that serves n requests applies each weight set to each of its n latents, so the
 block always takes 1,024 cycles and the lane is read at one word per cycle in
 both modes.
 
-The latents and scale bytes of the block's requests are read when the block
-starts, after the page lookup. ``kvp_upsum`` sums the eight row groups
-of a column group per request, row groups 0 to 3 forming local block 0 and 4
-to 7 local block 1, shifts each block sum by its scale and adds the two. Every
-completed column group sends 4 x 42 bits per request to the top.
+The latents are not held in operand registers for the block. For every
+weight set, the latent bank word that holds the set's eight latents is read
+again for each request in turn. Each request's two scale bytes are read once,
+with its first latent word, after the page lookup. ``kvp_upsum`` sums the
+eight row groups of a column group per request, row groups 0 to 3 forming
+local block 0 and 4 to 7 local block 1, shifts each block sum by its scale
+and adds the two. Every completed column group sends 4 x 42 bits per request
+to the top.
 
 4.4 Weight buffer
 -----------------
@@ -265,38 +290,47 @@ Unit               Pipeline
 ``kvp_wt_dist``    input register, then ``WT_DIST_STAGES`` register stages to each slice
 ``kvp_act_bcast``  input register, then ``ACT_BCAST_STAGES`` register stages to each slice
 ``kvp_page_map``   lookup result in the cycle after the lookup, two lookup ports
-``kvp_sched``      request register, request queue, command broadcast to the slices
-``kvp_reduce``     three-stage exact adder tree (8 to 4 to 2 to 1), binary32 conversion, result FIFO
+``kvp_sched``      request register, request queue, one command register (``CMD_STAGES`` = 0 extra stages)
+``kvp_reduce``     four stages (two carry-save, sign and magnitude, normalization), then rounding into the
+                   result FIFO or straight into the result register
 ``kvp_csr``        registered AXI4-Lite channels, one-cycle crossing registers of clk each way
 wrappers           read data two cycles after the address (macro output registered in the wrapper)
 =================  ==================================================================================
 
-``kvp_sched`` holds credits for the result FIFO and starts an up-projection
-column group only when the FIFO has room for its beats, so results never
-overflow under back-pressure. The FIFO returns a credit (``beat_pop``) for each
-beat that leaves on ``res_``.
+``kvp_sched`` holds credits for the result FIFO and starts the last row group
+of an up-projection column group only when the FIFO has room for its beats,
+so results never overflow under back-pressure. The FIFO returns a credit
+(``beat_pop``) for each beat that leaves on ``res_``.
 
 4.6 Request latency budget
 --------------------------
 
-One column group needs eight weight sets of four words, so its weight reads
-alone take 32 cycles. The first set is already in the shadow registers and the
-latent read overlaps the weight reads. The budget below counts from the
-acceptance of the request to the first result beat.
+One column group needs eight weight sets. The tile holds each set for four
+cycles, one for each request slot whatever the request count, so the first
+column group holds the tile for 32 cycles. The first set is already in the
+shadow registers when the request arrives, and each latent read is sent two
+cycles ahead of its tile slot. The budget below counts from the edge at which
+the request is transferred to the edge at which the first result beat is
+transferred, for a request that completes its block.
 
 ==========================================================  ======
 Step                                                        Cycles
 ==========================================================  ======
-request register, page-map lookup, command to the slices         3
-latent and scale read to the tile operand register                3
+request and command registers, block start, page lookup          2
+slice command register and latent bank read                       3
+operand select, multiply, column sum of first row group           3
 remaining seven row groups of the first column group             28
-multiply, column sum, accumulation, block scaling                 4
-slice output register and eight-way reduction                     3
-binary32 conversion and result register                           3
-total                                                            44
+block scaling, accumulation, slice output register                1
+carry-save reduction, sign and magnitude                          3
+normalization                                                     1
+rounding and result register                                      1
+transfer on ``res_``                                              1
+total                                                            43
 ==========================================================  ======
 
-The bound in section 5 is 48 cycles, which leaves 4 cycles of margin.
+The bound in section 5 is 48 cycles, which leaves 5 cycles of margin. For a
+block shared by four requests accepted in consecutive cycles, the first
+request waits 46 cycles.
 
 5. Performance
 ==============
@@ -318,10 +352,10 @@ delivered its last result beat, the last weight and activation beats of every
 earlier down group were transferred at least 1,024 cycles before, the first
 256 words of the request's up block were transferred at least 16 cycles
 before, and ``res_ready`` stays high. For a shared block the count starts at
-the acceptance of its last request. When a shared block's requests are accepted in
-consecutive cycles, its first beat also leaves at most 48 cycles after the
-first of them. A request accepted while a drain is pending is delayed by the
-rest of the drain.
+the acceptance of its last request. When a shared block's requests are
+accepted in consecutive cycles, its first beat also leaves at most 48 cycles
+after the first of them. A request accepted while a drain is pending waits for
+the end of the drain (section 4.2), and its bound counts from there.
 
 The rates follow from the schedule at 1.125 GHz. The table gives the derived
 throughput of each mode.
@@ -425,14 +459,54 @@ Input drivers are ``BUFx4_ASAP7_75t_R``. Loads are 10 fF on the north edge and
 register or before an input register, so every output is driven straight from
 a register and every input is captured in a register before any logic.
 
+The slice's port budgets are set by the top's floorplan and are not locked
+limits. A weight lane comes from its own spine register in front of the slice,
+about 126 um away. Broadcast inputs come from one spine register for all eight
+slices, so the farthest slice pin is about 462 um away. Each budget covers the
+spine register's clock to output, the wire with its repeaters, the 5% late
+derate and 30 ps of skew between the levels, with some margin. The output
+budget covers the wire back to the spine and one 42-bit adder of the reduction
+tree ahead of the spine register. The figures are given line by line in
+``constraints/kvp_slice.sdc``, and the table gives the results.
+
+==================================================  =========  =========
+Slice ports                                         Budget     Remainder
+==================================================  =========  =========
+``wgt_data`` (weight lane)                          300 ps     562 ps
+``wgt_valid``, ``wgt_addr``, ``opd_*``, ``cmd_*``   650 ps     212 ps
+``rst_n``                                           750 ps     112 ps
+``psum_*`` outputs                                  450 ps     412 ps
+==================================================  =========  =========
+
+``rst_n`` gets 100 ps more than the other broadcast inputs because its register
+also drives the top's own units, and the slice registers it at once.
+
 8. Resets
 =========
 
 Both resets are active low and synchronous to their own clocks, since no ASAP7
-scan flip-flop has an asynchronous reset. Each is registered at the top before
-it is used. The slices register the top's registered copy of ``rst_n`` again,
-and the top's own logic uses a second stage of its own, so top and slices
-leave reset in the same cycle. Datapath registers that need no reset have none.
+scan flip-flop has an asynchronous reset. Datapath registers that need no
+reset have none. ``ctrl_rst_n`` is registered once at the top and resets the
+``ctrl_clk`` side of ``kvp_csr``. ``rst_n`` is registered twice at the top, and
+the units take the stage given in the table below.
+
+=============  ======================================================================
+Stage          Units reset
+=============  ======================================================================
+first          ``kvp_wt_dist``, ``kvp_act_bcast``, ``kvp_reduce``, the ``req_ready``
+               register of ``kvp_sched``, and the slices, which register it once more
+second         ``kvp_sched`` apart from ``req_ready``, ``kvp_page_map``, the ``clk``
+               side of ``kvp_csr``
+=============  ======================================================================
+
+The slices' own stage follows the first, so the scheduler, the page map and
+the register side, on the second stage, enter and leave reset in the same
+cycle as the slices. The units that drive the ready and valid outputs on
+``clk`` take the first stage, so each ready falls one edge before the logic
+behind it enters reset and may rise as that logic leaves reset. This gives the
+port behaviour of the Interface document, section 7.1, where the readies are
+low from edge a + 2 to edge b + 1.
+
 Either reset may be asserted alone or together with the other, at any time.
 The table gives what each reset clears on its own and its minimum length.
 
@@ -486,11 +560,22 @@ reset.
 10.1 Slice
 ----------
 
-The slice is about 173 x 96 um (1.8:1) at 52% utilization, counting standard
-cells and macros over the core area. All its pins are on one long edge, which
-faces the top's spine. The macros stand in four columns flush with the far
-edge, each with its pin edge facing a logic region, as the table gives from the
-west.
+The slice outline is derived from the synthesized area at the planned aspect
+ratio of 1.8:1 and utilization of 52%, counting standard cells and macros over
+the core area. After scan insertion the slice's standard cells cover
+6,268 um2. An allowance of 18% for the clock tree, repair and hold buffers and
+2.5% for tap cells raises this to 7,581 um2, and the macros add 5,043 um2
+(section 12.1), so 12,624 um2 are placed. At 52% the core needs 24,277 um2,
+which at 1.8:1 and rounded up to the site width and row height is
+209.09 x 116.37 um. With a margin of 0.54 um on each side the slice is
+210.17 x 117.45 um (1.79:1). After placement the core is 47.8% used, because
+placement repair added 4% to the cells against the allowance of 18%, and the
+clock tree and hold buffers are still to come. The plan's estimate, from
+3,600 um2 of cells, was 173 x 96 um.
+
+All the slice's pins are on one long edge, which faces the top's spine. The
+macros stand in four columns flush with the far edge, each with its pin edge
+facing a logic region, as the table gives from the west.
 
 ======  ==============================================  ================================
 Column  Macros                                          Pins face
@@ -512,15 +597,25 @@ free for the ECO.
 10.2 Top
 --------
 
-The top is about 732 x 244 um (3:1). Four slices stand in a north row
-(``u_slice_0`` to ``u_slice_3`` from the west) with their pin edge facing south,
-and four in a south row (``u_slice_4`` to ``u_slice_7``) mirrored about the x
-axis, so both rows face a central spine about 42 um tall. Channels between
-slices are at most 12 um wide. A band about 5 um tall along the north edge
-holds the weight input registers, and one along the south edge holds the
-``act_``, ``req_`` and ``res_`` port registers. The spine holds the broadcast
-pipelines, ``kvp_sched``, ``kvp_page_map`` and ``kvp_reduce``, with
-``kvp_csr`` at its west end. The table gives the pin edges.
+Four slices stand in a north row (``u_slice_0`` to ``u_slice_3`` from the
+west) with their pin edge facing south, and four in a south row (``u_slice_4``
+to ``u_slice_7``) mirrored about the x axis, so both rows face a central spine
+42 um tall. A band 5 um tall along the north edge holds the weight input
+registers, and one along the south edge holds the ``act_``, ``req_`` and
+``res_`` port registers. A strip 2 um wide is left at the east and west edges.
+
+The top's outline follows from the slice's. Four slices, three channels of
+11.9 um and the two edge strips take 4 x 210.17 + 3 x 11.9 + 2 x 2 = 880.37 um
+of width. Two slices, the spine and the two bands take
+2 x 117.45 + 42 + 2 x 5 = 286.90 um of height. Rounded up to the site width
+and row height and with the 0.54 um margin, the top is 881.50 x 288.09 um
+(3.06:1). Placement moves each slice onto the routing grid, which widens the
+channels to 11.93 um, within the limit of 12 um. The plan's estimate was
+732 x 244 um.
+
+The spine holds the broadcast pipelines, ``kvp_sched``, ``kvp_page_map`` and
+``kvp_reduce``, with ``kvp_csr`` at its west end. The table gives the pin
+edges.
 
 ========  ====================================================================
 Edge      Ports
@@ -535,6 +630,14 @@ centred at 35% of the top's width and at mid-height and contains no cells and
 no M1 to M4 shapes. It lies in the spine in line with ``u_slice_1`` and
 ``u_slice_5``. The first reduction stage for that pair stands beside it, and
 their partial-sum pins are placed clear of it.
+
+The keep-out's centre is at x = 0.35 x 881.50 = 308.52 um and
+y = 144.05 um, so it spans x = 293.52 to 323.52 um and y = 129.05 to
+159.05 um. The spine spans y = 122.99 to 165.10 um, which leaves a strip of
+about 6.05 um above and below the keep-out. ``u_slice_1`` spans x = 224.64
+to 434.81 um and covers the keep-out's span. Horizontal routing past the
+keep-out has M6 over the full spine (42.11 um / 0.064 um, 657 tracks) and M4
+in the two strips (12.11 um / 0.048 um, 252 tracks), 909 tracks in all.
 
 10.3 Routing layers
 -------------------
@@ -595,22 +698,18 @@ Macro                   Count  um2 each     um2
 slice                   7                   5,042.75
 ======================  =====  ===========  ==========
 
-The block's 56 macros cover 40,342 um2. The slice core of 173 x 96 um is
-16,608 um2, and 52% of it is 8,636 um2, which leaves 3,593 um2 for standard
-cells. This matches the estimate of about 3,600 um2 of cells after scan, clock
-tree and repair (about 25,000 cells), and it is recomputed after the first
-synthesis. Both figures are estimates.
+The block's 56 macros cover 40,342 um2.
 
-The top's outline is checked against the floorplan as follows. Four slices and
-three channels take 4 x 173 + 3 x 12 = 728 um of the 732 um width. Two slices,
-the spine and the two port bands take 2 x 96 + 42 + 2 x 5 = 244 um of height.
-The keep-out's centre is at x = 256.2 um and y = 122 um, so it spans x = 241.2
-to 271.2 um and y = 107 to 137 um. The spine spans y = 101 to 143 um, which
-leaves strips of 6 um above and below the keep-out. With the slices placed from
-x = 2 um, ``u_slice_1`` spans x = 187 to 360 um and covers the keep-out's
-span. Horizontal routing past the keep-out has M6 over the full spine
-(42 um / 0.064 um, 656 tracks) and M4 in the two strips (12 um / 0.048 um,
-250 tracks), 906 tracks in all.
+Synthesis gave far more cells than the plan estimated, as the table gives. The
+slice and top outlines of section 10 are derived from the synthesized figures.
+
+====================  ============  ==========
+Cells                 Plan          Synthesis
+====================  ============  ==========
+slice                 25,000        51,093
+top's own logic       14,000        29,534
+block                 214,000       438,278
+====================  ============  ==========
 
 12.2 Reduction width
 --------------------
@@ -642,8 +741,8 @@ Macro                   Count  Inputs each                                      
 slice                   7                                                           653
 ======================  =====  ===================================================  ======
 
-653 buffers of ``HB1xp67_ASAP7_75t_R`` (0.058 um2) take about 38 um2, about 1%
-of the cell area, and are counted in the estimate above.
+653 buffers of ``HB1xp67_ASAP7_75t_R`` (0.058 um2) take about 38 um2, under
+1% of the cell area, and are covered by the allowance of section 10.1.
 
 13. ECO provisions
 ==================
