@@ -317,19 +317,25 @@ package kvp_bench_pkg;
     int head;
   } request_t;
 
-  // Results are checked exactly, or as integers or NaN where the latent
-  // is undefined or the lookup raced a page-map write
+  // Results are checked exactly, as one of a few exact vectors where a
+  // page-map write may or may not have been seen, or as integers or NaN
+  // where the latent is undefined
   localparam int CHECK_EXACT   = 0;
   localparam int CHECK_ANY     = 1;
+  localparam int CHECK_EITHER  = 2;
+
+  localparam int MAX_OPTIONS   = 4;
 
   typedef struct {
-    logic         last;
-    logic [127:0] data;
-    int           mode;
-    int           serial;
-    int           token;
-    int           head;
-    int           column_group;
+    logic                          last;
+    logic [127:0]                  data;
+    logic [MAX_OPTIONS-1:0][127:0] options;
+    int                            option_count;
+    int                            mode;
+    int                            serial;
+    int                            token;
+    int                            head;
+    int                            column_group;
   } expected_beat_t;
 
   typedef struct {
@@ -349,10 +355,14 @@ package kvp_bench_pkg;
   class kvp_model;
     bit round_even;
 
-    // Latent store by physical token
+    // Latent store by physical token, with the earlier latent kept as an
+    // alternative where a drain may or may not have written the token
     byte latent_q [PHYSICAL_TOKENS][LATENT];
     byte latent_e [PHYSICAL_TOKENS][SCALE_BLOCKS];
     bit  latent_known [PHYSICAL_TOKENS];
+    byte latent_alt_q [PHYSICAL_TOKENS][LATENT];
+    byte latent_alt_e [PHYSICAL_TOKENS][SCALE_BLOCKS];
+    bit  latent_alt [PHYSICAL_TOKENS];
 
     // Page map, with every value that an entry may still hold
     logic [3:0] map_values [PAGES][$];
@@ -380,20 +390,25 @@ package kvp_bench_pkg;
     int              beats_checked;
     longint          first_result_cycle [int];
     longint          last_result_cycle [int];
+    int              option_mask [int];
     int              requests_done;
     int              groups_done;
 
-    // Per-request results of the up block being received
+    // Per-request results of the up block being received. An option is
+    // -1 for NaN, else 2 x physical token, plus 1 for the alternative.
     int              taken_mode [4];
     int              taken_token [4];
-    int              taken_physical [4];
+    int              taken_option [4][MAX_OPTIONS];
+    int              taken_option_count [4];
     int              taken_serial [4];
     int              taken_head [4];
 
     function new(bit round_even_value);
       round_even = round_even_value;
-      for (int token = 0; token < PHYSICAL_TOKENS; token++)
+      for (int token = 0; token < PHYSICAL_TOKENS; token++) begin
         latent_known[token] = 0;
+        latent_alt[token]   = 0;
+      end
       for (int page = 0; page < PAGES; page++)
         map_values[page].push_back(4'h0);
       status_required = '0;
@@ -413,8 +428,10 @@ package kvp_bench_pkg;
 
     // Latents written before rst_n are undefined after it
     function void core_reset();
-      for (int token = 0; token < PHYSICAL_TOKENS; token++)
+      for (int token = 0; token < PHYSICAL_TOKENS; token++) begin
         latent_known[token] = 0;
+        latent_alt[token]   = 0;
+      end
       for (int page = 0; page < PAGES; page++) begin
         map_values[page].delete();
         map_values[page].push_back(4'h0);
@@ -627,6 +644,8 @@ package kvp_bench_pkg;
 
     function void drain(weight_block block, activation_group group);
       int     sums [GROUP_TOKENS][LATENT];
+      byte    new_q [GROUP_TOKENS][LATENT];
+      byte    new_e [GROUP_TOKENS][SCALE_BLOCKS];
       int     x;
       int     maximum;
       int     magnitude;
@@ -646,24 +665,7 @@ package kvp_bench_pkg;
               sums[t][l] += x * int'(block.weight[h * LATENT + l]);
         end
 
-      groups_done++;
-      page     = (group.base >> 4) & 63;
-      physical = lookup(page);
-      if (physical == -1) begin
-        status_set(STATUS_DRAIN_UNMAPPED);
-        return;
-      end
-      if (physical == -2) begin
-        foreach (map_values[page][i])
-          if (map_values[page][i][3])
-            for (int t = 0; t < GROUP_TOKENS; t++)
-              latent_known[int'(map_values[page][i][2:0]) * PAGE_TOKENS + ((group.base + t) & 15)] = 0;
-        status_maybe(STATUS_DRAIN_UNMAPPED);
-        return;
-      end
-
-      for (int t = 0; t < GROUP_TOKENS; t++) begin
-        token = physical * PAGE_TOKENS + ((group.base + t) & 15);
+      for (int t = 0; t < GROUP_TOKENS; t++)
         for (int b = 0; b < SCALE_BLOCKS; b++) begin
           maximum = 0;
           for (int i = 0; i < 32; i++) begin
@@ -672,11 +674,50 @@ package kvp_bench_pkg;
               maximum = magnitude;
           end
           scale = block_scale(maximum);
-          latent_e[token][b] = byte'(scale);
+          new_e[t][b] = byte'(scale);
           for (int i = 0; i < 32; i++)
-            latent_q[token][32 * b + i] = quantize_element(sums[t][32 * b + i], scale, round_even);
+            new_q[t][32 * b + i] = quantize_element(sums[t][32 * b + i], scale, round_even);
         end
+
+      groups_done++;
+      page     = (group.base >> 4) & 63;
+      physical = lookup(page);
+      if (physical == -1) begin
+        status_set(STATUS_DRAIN_UNMAPPED);
+        return;
+      end
+
+      // An undecided lookup leaves each valid candidate page holding
+      // either the group's latents or its own
+      if (physical == -2) begin
+        foreach (map_values[page][i]) begin
+          if (!map_values[page][i][3]) begin
+            status_maybe(STATUS_DRAIN_UNMAPPED);
+            continue;
+          end
+          for (int t = 0; t < GROUP_TOKENS; t++) begin
+            token = int'(map_values[page][i][2:0]) * PAGE_TOKENS + ((group.base + t) & 15);
+            if (latent_known[token] && !latent_alt[token]) begin
+              latent_alt_q[token] = latent_q[token];
+              latent_alt_e[token] = latent_e[token];
+              latent_q[token]     = new_q[t];
+              latent_e[token]     = new_e[t];
+              latent_alt[token]   = 1;
+            end else begin
+              latent_known[token] = 0;
+              latent_alt[token]   = 0;
+            end
+          end
+        end
+        return;
+      end
+
+      for (int t = 0; t < GROUP_TOKENS; t++) begin
+        token = physical * PAGE_TOKENS + ((group.base + t) & 15);
+        latent_q[token]     = new_q[t];
+        latent_e[token]     = new_e[t];
         latent_known[token] = 1;
+        latent_alt[token]   = 0;
       end
     endfunction
 
@@ -688,61 +729,105 @@ package kvp_bench_pkg;
     // its n-th request has been accepted.
     function void start_up(weight_block block);
       request_t entry;
-      int       physical;
+      int       page;
+      int       count;
+      int       token;
+      bit       unknown;
+      bit       decided;
       block.started = 1;
       for (int r = 0; r < block.count; r++) begin
         entry = requests.pop_front();
-        taken_serial[r]   = entry.serial;
-        taken_token[r]    = entry.token;
-        taken_head[r]     = entry.head;
-        taken_physical[r] = -1;
-        physical          = lookup(entry.token >> 4);
+        taken_serial[r] = entry.serial;
+        taken_token[r]  = entry.token;
+        taken_head[r]   = entry.head;
+        page            = (entry.token >> 4) & 63;
+        decided         = map_known(page);
+        count           = 0;
+        unknown         = 0;
+
+        foreach (map_values[page][i]) begin
+          if (!map_values[page][i][3]) begin
+            if (decided)
+              status_set(STATUS_REQ_UNMAPPED);
+            else
+              status_maybe(STATUS_REQ_UNMAPPED);
+            if (count < MAX_OPTIONS)
+              taken_option[r][count] = -1;
+            count++;
+          end else if (entry.head == block.head) begin
+            token = int'(map_values[page][i][2:0]) * PAGE_TOKENS + (entry.token & 15);
+            if (!latent_known[token]) begin
+              unknown = 1;
+            end else begin
+              if (count < MAX_OPTIONS)
+                taken_option[r][count] = 2 * token;
+              count++;
+              if (latent_alt[token]) begin
+                if (count < MAX_OPTIONS)
+                  taken_option[r][count] = 2 * token + 1;
+                count++;
+              end
+            end
+          end
+        end
+
         if (entry.head != block.head) begin
-          taken_mode[r] = CHECK_EXACT;
           status_set(STATUS_HEAD_MISMATCH);
-          if (physical == -1)
-            status_set(STATUS_REQ_UNMAPPED);
-          if (physical == -2)
-            status_maybe(STATUS_REQ_UNMAPPED);
-        end else if (physical == -2) begin
-          taken_mode[r] = CHECK_ANY;
-          status_maybe(STATUS_REQ_UNMAPPED);
-        end else if (physical == -1) begin
-          taken_mode[r] = CHECK_EXACT;
-          status_set(STATUS_REQ_UNMAPPED);
+          taken_option[r][0]    = -1;
+          taken_option_count[r] = 1;
+          taken_mode[r]         = CHECK_EXACT;
         end else begin
-          taken_physical[r] = physical * PAGE_TOKENS + (entry.token & 15);
-          taken_mode[r]     = latent_known[taken_physical[r]] ? CHECK_EXACT : CHECK_ANY;
+          taken_option_count[r] = (count > MAX_OPTIONS) ? MAX_OPTIONS : count;
+          if (unknown || count > MAX_OPTIONS)
+            taken_mode[r] = CHECK_ANY;
+          else if (count > 1)
+            taken_mode[r] = CHECK_EITHER;
+          else
+            taken_mode[r] = CHECK_EXACT;
+        end
+      end
+    endfunction
+
+    function void up_vector(weight_block block, int option, output logic [31:0] elements [HEAD_WIDTH]);
+      longint sum;
+      int     token;
+      bit     alternative;
+      token       = option >>> 1;
+      alternative = option[0];
+      for (int o = 0; o < HEAD_WIDTH; o++) begin
+        if (option < 0) begin
+          elements[o] = QUIET_NAN;
+        end else begin
+          sum = 0;
+          for (int l = 0; l < LATENT; l++)
+            if (alternative)
+              sum += longint'(int'(latent_alt_q[token][l]) * int'(block.weight[l * HEAD_WIDTH + o]))
+                     << latent_alt_e[token][l / 32];
+            else
+              sum += longint'(int'(latent_q[token][l]) * int'(block.weight[l * HEAD_WIDTH + o]))
+                     << latent_e[token][l / 32];
+          elements[o] = to_binary32(sum);
         end
       end
     endfunction
 
     function void finish_up(weight_block block);
-      logic [31:0]    elements [4][HEAD_WIDTH];
-      longint         sum;
-      int             token;
+      logic [31:0]    elements [4][MAX_OPTIONS][HEAD_WIDTH];
       expected_beat_t beat;
 
-      for (int r = 0; r < block.count; r++) begin
-        token = taken_physical[r];
-        for (int o = 0; o < HEAD_WIDTH; o++) begin
-          if (token < 0) begin
-            elements[r][o] = QUIET_NAN;
-          end else begin
-            sum = 0;
-            for (int l = 0; l < LATENT; l++)
-              sum += longint'(int'(latent_q[token][l]) * int'(block.weight[l * HEAD_WIDTH + o]))
-                     << latent_e[token][l / 32];
-            elements[r][o] = to_binary32(sum);
-          end
-        end
-      end
+      for (int r = 0; r < block.count; r++)
+        for (int k = 0; k < taken_option_count[r]; k++)
+          up_vector(block, taken_option[r][k], elements[r][k]);
 
       for (int j = 0; j < COLUMN_GROUPS; j++)
         for (int r = 0; r < block.count; r++) begin
           beat.last         = j == COLUMN_GROUPS - 1;
-          beat.data         = {elements[r][4 * j + 3], elements[r][4 * j + 2],
-                               elements[r][4 * j + 1], elements[r][4 * j]};
+          beat.options      = '0;
+          for (int k = 0; k < taken_option_count[r]; k++)
+            beat.options[k] = {elements[r][k][4 * j + 3], elements[r][k][4 * j + 2],
+                               elements[r][k][4 * j + 1], elements[r][k][4 * j]};
+          beat.data         = beat.options[0];
+          beat.option_count = taken_option_count[r];
           beat.mode         = taken_mode[r];
           beat.serial       = taken_serial[r];
           beat.token        = taken_token[r];
@@ -771,6 +856,7 @@ package kvp_bench_pkg;
       expected_beat_t want;
       observed_beat_t got;
       bit             good;
+      int             matched;
       while (expected.size() > 0 && observed.size() > 0) begin
         want = expected.pop_front();
         got  = observed.pop_front();
@@ -782,6 +868,17 @@ package kvp_bench_pkg;
         case (want.mode)
           CHECK_EXACT:
             good = good && got.data === want.data;
+          CHECK_EITHER: begin
+            // Every beat of one request must come from the same option
+            if (!option_mask.exists(want.serial))
+              option_mask[want.serial] = (1 << want.option_count) - 1;
+            matched = 0;
+            for (int k = 0; k < want.option_count; k++)
+              if (got.data === want.options[k])
+                matched |= 1 << k;
+            option_mask[want.serial] &= matched;
+            good = good && option_mask[want.serial] != 0;
+          end
           default:
             for (int i = 0; i < 4; i++)
               good = good && (is_integer_binary32(got.data[32 * i +: 32]) ||
@@ -790,7 +887,8 @@ package kvp_bench_pkg;
         if (!good)
           error($sformatf("result of request %0d (token %0d, head %0d), column group %0d, accepted at %0d: %s %h last %b, got %h last %b",
                           want.serial, want.token, want.head, want.column_group, got.accept_cycle,
-                          (want.mode == CHECK_EXACT) ? "expected" : "expected integers like",
+                          (want.mode == CHECK_EXACT) ? "expected" :
+                          (want.mode == CHECK_EITHER) ? "expected one option, the first" : "expected integers like",
                           want.data, want.last, got.data, got.last));
       end
     endfunction

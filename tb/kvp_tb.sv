@@ -273,6 +273,7 @@ module kvp_tb;
   int            weight_stall         = 0;
   longint        weight_first_cycle [int];
   longint        weight_last_cycle [int];
+  longint        weight_head_cycle [int];
 
   // Activation stream
   act_item_t     act_items [$];
@@ -282,6 +283,9 @@ module kvp_tb;
   bit            act_ready_seen       = 1'b0;
   bit            act_restart_due      = 1'b1;
   longint        act_last_cycle [int];
+  longint        act_done_cycle [int];
+  int            act_hold_serial      = -1;
+  int            act_hold_beat        = 0;
 
   // Requests
   request_item_t request_items [$];
@@ -298,6 +302,7 @@ module kvp_tb;
   logic          result_last_seen     = 1'b0;
   logic [127:0]  result_data_seen     = '0;
   int            result_beats         = 0;
+  longint        result_beat_cycle [$];
 
   // Workload file
   bit            workload_compare     = 1'b0;
@@ -314,6 +319,7 @@ module kvp_tb;
   longint        ctrl_falls [$];
   bit            offer_during_reset   = 1'b0;
   bit            auto_restart         = 1'b1;
+  bit            flush_on_reset       = 1'b1;
   int            trigger_stream       = 0;
   int            trigger_serial       = -1;
   int            trigger_beat         = -1;
@@ -504,7 +510,7 @@ module kvp_tb;
     while (reset_events.size() > 0 && reset_events[0].cycle <= cycle) begin
       entry = reset_events.pop_front();
       if (entry.core) begin
-        if (!entry.level && next_rst_n)
+        if (!entry.level && next_rst_n && flush_on_reset)
           source_reset();
         next_rst_n = entry.level;
       end else begin
@@ -519,8 +525,9 @@ module kvp_tb;
     weight_items.delete();
     act_items.delete();
     request_items.delete();
-    weight_beat = 0;
-    act_beat    = 0;
+    weight_beat     = 0;
+    act_beat        = 0;
+    act_hold_serial = -1;
     if (auto_restart) begin
       weight_restart_due  = 1'b1;
       act_restart_due     = 1'b1;
@@ -578,6 +585,8 @@ module kvp_tb;
       progress_cycle = cycle;
       if (weight_items.size() > 0) begin
         weight = weight_items[0];
+        if (weight_beat == 0)
+          weight_head_cycle[weight.serial] = cycle;
         if (core_age == 0) begin
           model.weight_beat(wt_tdata, wt_tlast, wt_tuser);
           if (weight_beat == 0)
@@ -604,6 +613,8 @@ module kvp_tb;
         act = act_items[0];
         if (core_age == 0) begin
           model.act_beat(act_data, act_start, act_restart, act_token);
+          if (act_beat == act.length - 1)
+            act_done_cycle[act.serial] = cycle;
           if (trigger_stream == 2 && act.serial == trigger_serial && act_beat == trigger_beat) begin
             core_reset_at(cycle, trigger_length);
             trigger_stream = 0;
@@ -635,6 +646,7 @@ module kvp_tb;
       progress_cycle = cycle;
       if (core_age == 0) begin
         result_beats++;
+        result_beat_cycle.push_back(cycle);
         if (workload_compare) begin
           if (workload_index >= workload_count)
             error($sformatf("result beat %0d is beyond the %0d lines of workload_results.hex",
@@ -717,6 +729,8 @@ module kvp_tb;
 
     if (holding)
       next_act_valid = 1'b1;
+    else if (item.serial == act_hold_serial && act_beat >= act_hold_beat)
+      next_act_valid = 1'b0;
     else
       next_act_valid = random.chance(act_valid_percent);
 
@@ -1601,7 +1615,7 @@ module kvp_tb;
     int head;
     logic [31:0] status;
 
-    cycle_limit = 130000;
+    cycle_limit = 250000;
     start_run();
     map_page(0, 0);
 
@@ -1624,6 +1638,9 @@ module kvp_tb;
           note($sformatf("group %0d token %0d: request accepted %0d cycles after the last activation beat, planned %0d",
                          g, tokens[g][r], request_cycle[items[g][r]] - act_last_cycle[groups[g]],
                          offsets[g][r]));
+
+    s3_go = 1'b1;
+    wait (s3_done);
   endtask
 
   // ------------------------------------------------------------------
@@ -1825,6 +1842,24 @@ module kvp_tb;
     return add_up_table($sformatf("up diagonal %0d", head), weights);
   endfunction
 
+  // Token 0 of the corner group holds q = 64 at scale 14 in latent 192,
+  // and q = -15 and 22 at scale 0 in latents 35 and 36. Outputs 0, 1 and 3
+  // then sum to 24 ones and a half, which rounds up into the exponent, and
+  // output 2 to a tie that rounds down to even.
+  function automatic int up_carry();
+    byte weights [];
+    int  columns [4][3] = '{'{32, 3, 2}, '{-32, -3, -2}, '{32, 9, 6}, '{64, 6, 4}};
+    weights = new[LATENT * HEAD_WIDTH];
+    foreach (weights[i])
+      weights[i] = 0;
+    for (int o = 0; o < 4; o++) begin
+      weights[192 * HEAD_WIDTH + o] = byte'(columns[o][0]);
+      weights[35 * HEAD_WIDTH + o]  = byte'(columns[o][1]);
+      weights[36 * HEAD_WIDTH + o]  = byte'(columns[o][2]);
+    end
+    return add_up_table("up carry", weights);
+  endfunction
+
   task automatic test_r3_quant_corners();
     int          corner_down;
     int          corner_act;
@@ -1859,8 +1894,19 @@ module kvp_tb;
     void'(push_up(10, 4, up_hash(10)));
     for (int t = 0; t < 4; t++)
       void'(push_request(t, 10));
+
+    // Conversion carry into the exponent
+    void'(push_up(12, 1, up_carry()));
+    void'(push_request(0, 12));
     wait_idle(75000);
     read_status(status);
+
+    if (model.latent_q[96][192] != 64 || model.latent_e[96][6] != 14 || model.latent_q[96][35] != -15 ||
+        model.latent_q[96][36] != 22 || model.latent_e[96][1] != 0)
+      error("token 0 of the corner group does not hold the latents that the carry columns assume");
+    if (to_binary32(64'd33554431) != 32'h4C00_0000 || to_binary32(-64'sd33554431) != 32'hCC00_0000 ||
+        to_binary32(64'd33554429) != 32'h4BFF_FFFE || to_binary32(64'd67108862) != 32'h4C80_0000)
+      error("reference binary32 conversion is wrong at the exponent carry");
   endtask
 
   // ------------------------------------------------------------------
@@ -1880,6 +1926,9 @@ module kvp_tb;
     longint      release_cycle;
     int          pages [4] = '{61, 62, 63, 60};
     logic [31:0] status;
+    int          follow;
+    longint      accepted;
+    int          crossed = 0;
 
     cycle_limit = 40000;
     start_run();
@@ -1930,6 +1979,35 @@ module kvp_tb;
       end
     end
 
+    // An access accepted as rst_n falls, with the next one queued so that
+    // it is accepted as soon as the readies reopen. A late reply would
+    // show in that read as the old entry or a second response.
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 12; offset++) begin
+        map_page(50, 5);
+        start  = ctrl_step(cycle + 12);
+        id     = axi_post(kind == 1, page_address(50), 32'h8000_0006, 4'hF, start);
+        follow = axi_post(1'b0, page_address(50), 32'h0, 4'hF, start);
+        core_reset_at(start + longint'(offset), 8);
+        wait_axi(id, resp, data);
+        accepted = axi_accept_cycle;
+        wait_axi(follow, resp, data);
+        note($sformatf("%s accepted at %0d, rst_n sampled low from %0d to %0d: response %0d; next read accepted at %0d, response %0d data 0x%08h",
+                       (kind == 1) ? "write" : "read", accepted, core_falls[$], core_rises[$] - 1,
+                       axi_resp[id], axi_accept_cycle, resp, data));
+        if (accepted < core_falls[$] + 2 && axi_accept_cycle >= core_rises[$] + 2) begin
+          crossed++;
+          if (resp != int'(RESP_OKAY))
+            error($sformatf("read accepted at %0d, after the reset that met the access accepted at %0d: response %0d, expected OKAY",
+                            axi_accept_cycle, accepted, resp));
+        end
+        wait_cycles(10);
+      end
+
+    note($sformatf("%0d accesses accepted before rst_n acted were followed by a read accepted after it", crossed));
+    if (crossed == 0)
+      error("no access was accepted before rst_n acted with its next read accepted after the reset");
+
     // Writes held back by the reset reach the map that requests use
     release_cycle = ctrl_step(cycle + 40);
     core_reset_at(release_cycle - 20, 20);
@@ -1977,7 +2055,7 @@ module kvp_tb;
     int          group;
     logic [31:0] status;
 
-    cycle_limit = 110000;
+    cycle_limit = 150000;
     auto_restart = 1'b0;
     start_run();
 
@@ -2026,6 +2104,9 @@ module kvp_tb;
     void'(push_request(2, 6));
     wait_idle(40000);
     read_status(status);
+
+    s1_go = 1'b1;
+    wait (s1_done);
   endtask
 
   // ------------------------------------------------------------------
@@ -2306,6 +2387,347 @@ module kvp_tb;
     clear_status(5'h1F);
     read_status(status);
   endtask
+
+  // ------------------------------------------------------------------
+  // S1: restart flags after rst_n alone
+  // ------------------------------------------------------------------
+
+  task automatic wait_head_blocked(int serial, int limit);
+    longint deadline;
+    int     blocked;
+    deadline = cycle + longint'(limit);
+    blocked  = 0;
+    while (blocked < 16) begin
+      @(posedge clk);
+      if (weight_items.size() > 0 && weight_items[0].serial == serial && weight_beat == 0 &&
+          wt_tvalid && wt_tready === 1'b0)
+        blocked++;
+      else
+        blocked = 0;
+      if (cycle > deadline) begin
+        error($sformatf("head beat of weight block %0d never waited on wt_ in %0d cycles", serial, limit));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sources_empty(int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!sources_empty()) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("sources not drained in %0d cycles: %0d weight items, %0d activation items, %0d requests",
+                        limit, weight_items.size(), act_items.size(), request_items.size()));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_core_release(int falls);
+    while (core_rises.size() <= falls)
+      @(posedge clk);
+  endtask
+
+  // Follows the re-framing cases with their streams aligned
+  task automatic s1_restart_align();
+    int          heads [3]        = '{3, 5, 7};
+    int          stale_tokens [3] = '{1, 2, 3};
+    int          new_tokens [3]   = '{3, 0, 2};
+    int          first_up;
+    int          lost_down;
+    int          stale [3];
+    int          falls;
+    logic [31:0] status;
+
+    map_page(0, 3);
+
+    // U0 pauses on a full result FIFO after 16 column groups with its last
+    // 512 words in the weight buffer, so U1's head beat waits on wt_
+    result_ready_percent = 0;
+    void'(push_up(2, 1, up_hash(2)));
+    void'(push_request(0, 2));
+    first_up = push_up(heads[0], 1, up_hash(heads[0]));
+    for (int u = 1; u < 3; u++)
+      void'(push_up(heads[u], 1, up_hash(heads[u])));
+    wait_head_blocked(first_up, 4000);
+
+    // R1 to R3 wait in the queue
+    for (int r = 0; r < 3; r++)
+      stale[r] = push_request(stale_tokens[r], heads[r]);
+    for (int r = 0; r < 3; r++)
+      wait_request_accepted(stale[r], 200);
+    wait_cycles(4);
+    wait_head_blocked(first_up, 100);
+    note($sformatf("U1 head beat waiting on wt_, R1 to R3 accepted at %0d %0d %0d",
+                   request_cycle[stale[0]], request_cycle[stale[1]], request_cycle[stale[2]]));
+
+    // rst_n alone, then leftovers without restart flags
+    falls = core_falls.size();
+    core_reset_at(cycle + 1, 8);
+    wait_cycles(3);
+    result_ready_percent = 100;
+    for (int u = 0; u < 3; u++)
+      void'(push_weight(KIND_UP, heads[u], 1, up_hash(heads[u]), 64, 1'b1, 1'b0, -1));
+    push_act_loose(32);
+    void'(push_request(stale_tokens[0], heads[0]));
+    wait_core_release(falls);
+    wait_sources_empty(2000);
+    wait_cycles(4);
+
+    // A second reset takes the next down block's head beat at its first
+    // edge, before the group's activation start has been sent. The rest of
+    // that block is offered afterwards without a start.
+    flush_on_reset     = 1'b0;
+    offer_during_reset = 1'b1;
+    falls              = core_falls.size();
+    core_reset_at(cycle, 8);
+    lost_down = push_weight(KIND_DOWN, 0, 1, down_hash(), 64, 1'b1, 1'b1, -1);
+    wait_core_release(falls);
+    flush_on_reset     = 1'b1;
+    offer_during_reset = 1'b0;
+    if (!weight_head_cycle.exists(lost_down) || weight_head_cycle[lost_down] < core_falls[$] ||
+        weight_head_cycle[lost_down] > core_falls[$] + 1)
+      error($sformatf("the lost head beat was not taken at the first two edges of the reset from %0d",
+                      core_falls[$]));
+    else
+      note($sformatf("down head beat taken at %0d, rst_n sampled low from %0d to %0d",
+                     weight_head_cycle[lost_down], core_falls[$], core_rises[$] - 1));
+
+    // New schedule from one restart point
+    void'(push_act(act_hash(71), 0, 1'b1));
+    void'(push_down(down_hash(), -1, 1'b1));
+    for (int u = 0; u < 3; u++)
+      void'(push_up(heads[u], 1, up_hash(heads[u])));
+    for (int r = 0; r < 3; r++)
+      void'(push_request(new_tokens[r], heads[r], -1, 0, 0, r == 0));
+    map_page(0, 3);
+    wait_idle(45000);
+    read_status(status);
+  endtask
+
+  // ------------------------------------------------------------------
+  // S3: page lookup at drain start and at block start
+  // ------------------------------------------------------------------
+
+  // A write counts from the edge after the step that first sees BVALID
+  function automatic longint response_edge();
+    return axi_answer_cycle + 1;
+  endfunction
+
+  task automatic wait_act_held(int group, int down, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!(act_items.size() > 0 && act_items[0].serial == group && act_beat == act_hold_beat &&
+             weight_last_cycle.exists(down))) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("activation group %0d not held at beat %0d with its down block in, in %0d cycles",
+                        group, act_hold_beat, limit));
+        end_run();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_act_done(int group, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!act_done_cycle.exists(group)) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("last beat of activation group %0d not taken in %0d cycles", group, limit));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_request_accepted(int item, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (!request_cycle.exists(item)) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("request %0d not accepted in %0d cycles", item, limit));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_result_beats(int count, int limit);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    while (result_beats < count) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        error($sformatf("result beat %0d not seen in %0d cycles", count, limit));
+        end_run();
+      end
+    end
+  endtask
+
+  // Follows the drain race, whose last group left tokens 0 to 3 in
+  // physical page 0
+  task automatic s3_page_lookup();
+    int          groups [4];
+    int          downs [4];
+    int          block;
+    int          first;
+    int          last;
+    int          item;
+    int          done;
+    int          id;
+    int          resp;
+    logic [31:0] data;
+    longint      edge_seen;
+    int          mask_page0;
+    int          mask_page1;
+    logic [31:0] status;
+
+    map_page(1, 0);
+
+    // Group B, page 0 moved before the last activation beat
+    downs[1]        = push_down(down_hash());
+    groups[1]       = push_act(act_hash(81), 0);
+    act_hold_serial = groups[1];
+    act_hold_beat   = ACT_BEATS - 1;
+    wait_act_held(groups[1], downs[1], 80000);
+    map_page(0, 2);
+    edge_seen       = response_edge();
+    act_hold_serial = -1;
+    wait_act_done(groups[1], 200);
+    note($sformatf("group B: page 0 moved at %0d, last activation beat at %0d (seen)",
+                   edge_seen, act_done_cycle[groups[1]]));
+    if (edge_seen >= act_done_cycle[groups[1]])
+      error("group B's page-map write did not complete before the last activation beat");
+
+    // Group B in physical page 2, the earlier group in page 0
+    void'(push_up(51, 2, up_hash(51)));
+    void'(push_request(0, 51));
+    void'(push_request(16, 51));
+
+    // Group C, page 0 moved after the next block's last beat
+    downs[2]  = push_down(down_hash());
+    groups[2] = push_act(act_hash(82), 0);
+    block     = push_up(52, 1, up_hash(52));
+    void'(push_request(17, 52));
+    wait_weight_beats(block, UP_BEATS, 40000);
+    map_page(0, 0);
+    edge_seen = response_edge();
+    note($sformatf("group C: page 0 moved at %0d, last beat of the next block at %0d (not seen)",
+                   edge_seen, weight_last_cycle[block]));
+    if (edge_seen <= weight_last_cycle[block])
+      error("group C's page-map write did not complete after the next block's last beat");
+    map_page(1, 2);
+
+    // Earlier group in physical page 0, group C in page 2
+    void'(push_up(53, 2, up_hash(53)));
+    void'(push_request(2, 53));
+    void'(push_request(18, 53));
+    wait_idle(6000);
+
+    // Move between a block's first and last requests
+    block = push_up(55, 2, up_hash(55));
+    wait_weight_beats(block, 1, 4000);
+    wait_cycles(20);
+    first = push_request(17, 55, -1, 0, cycle);
+    wait_request_accepted(first, 200);
+    map_page(1, 0);
+    edge_seen = response_edge();
+    last = push_request(19, 55, -1, 0, cycle);
+    wait_request_accepted(last, 200);
+    wait_idle(4000);
+    note($sformatf("block start: requests accepted at %0d and %0d, page 1 moved at %0d (seen by both)",
+                   request_cycle[first], request_cycle[last], edge_seen));
+    if (edge_seen <= request_cycle[first] || edge_seen >= request_cycle[last])
+      error("the page-map write did not complete between the block's two requests");
+
+    // Move after the first result beat
+    block = push_up(56, 1, up_hash(56));
+    wait_weight_beats(block, 1, 4000);
+    wait_cycles(20);
+    done = result_beats;
+    item = push_request(18, 56, -1, 0, cycle);
+    wait_result_beats(done + 1, 400);
+    map_page(1, 2);
+    edge_seen = response_edge();
+    wait_idle(4000);
+    note($sformatf("block start: request accepted at %0d, first result beat at %0d, page 1 moved at %0d (not seen)",
+                   request_cycle[item], result_beat_cycle[done], edge_seen));
+    if (edge_seen <= result_beat_cycle[done])
+      error("the page-map write did not complete after the block's first result beat");
+
+    // Move between the last request and the first result beat
+    block = push_up(57, 1, up_hash(57));
+    wait_weight_beats(block, 1, 4000);
+    wait_cycles(20);
+    model.map_add_candidate(1, 4'b1000);
+    done = result_beats;
+    item = push_request(19, 57, -1, 0, cycle);
+    wait_request_accepted(item, 200);
+    id = axi_post(1'b1, page_address(1), 32'h8000_0000);
+    wait_axi(id, resp, data);
+    edge_seen = response_edge();
+    wait_idle(4000);
+    note($sformatf("block start: request accepted at %0d, page 1 moved at %0d, first result beat at %0d (either), options matched 0x%0h",
+                   request_cycle[item], edge_seen, result_beat_cycle[done],
+                   model.option_mask[request_model_serial[item]]));
+    if (edge_seen <= request_cycle[item] || edge_seen >= result_beat_cycle[done])
+      error("the page-map write did not complete between the request and the first result beat");
+
+    // Group D, page 0 moved just after the last activation beat. The
+    // drain may write either physical page, but exactly one of them.
+    downs[3]        = push_down(down_hash());
+    groups[3]       = push_act(act_hash(83), 0);
+    block           = push_up(58, 2, up_hash(58));
+    act_hold_serial = groups[3];
+    act_hold_beat   = ACT_BEATS - 1;
+    wait_act_held(groups[3], downs[3], 40000);
+    model.map_add_candidate(0, 4'b1010);
+    act_hold_serial = -1;
+    wait_act_done(groups[3], 200);
+    map_page(0, 2);
+    edge_seen = response_edge();
+    first = push_request(0, 58);
+    last  = push_request(16, 58);
+    wait_idle(8000);
+    note($sformatf("group D: last activation beat at %0d, page 0 moved at %0d, last beat of the next block at %0d (either)",
+                   act_done_cycle[groups[3]], edge_seen, weight_last_cycle[block]));
+    if (edge_seen <= act_done_cycle[groups[3]] || edge_seen >= weight_last_cycle[block])
+      error("group D's page-map write did not complete inside the window where either outcome is allowed");
+
+    // Option 0 is group D, option 1 the page's earlier group
+    mask_page0 = model.option_mask[request_model_serial[first]];
+    mask_page1 = model.option_mask[request_model_serial[last]];
+    if (mask_page0 == 1)
+      note("group D landed in physical page 2 (write seen)");
+    else if (mask_page1 == 1)
+      note("group D landed in physical page 0 (write not seen)");
+    if (!((mask_page0 == 1 && mask_page1 == 2) || (mask_page0 == 2 && mask_page1 == 1)))
+      error($sformatf("group D must land in exactly one of physical pages 0 and 2: options matched 0x%0h and 0x%0h",
+                      mask_page0, mask_page1));
+    read_status(status);
+  endtask
+
+  // These cases run in processes of their own. Verilator inlines every
+  // timed task into its caller's coroutine, and the main test thread's
+  // coroutine is already about 100,000 lines of C++.
+  bit s1_go   = 1'b0;
+  bit s1_done = 1'b0;
+  bit s3_go   = 1'b0;
+  bit s3_done = 1'b0;
+
+  initial begin
+    wait (s1_go);
+    s1_restart_align();
+    s1_done = 1'b1;
+  end
+
+  initial begin
+    wait (s3_go);
+    s3_page_lookup();
+    s3_done = 1'b1;
+  end
 
   // ==================================================================
   // Main
