@@ -7,8 +7,11 @@ Placement of both levels
 
 Both levels were taken from synthesis through floorplan, power grid,
 global placement, electrical and setup repair and legalization by
-``make clean-flow flow`` on 8 threads, from the RTL and scripts of
-commit 7b9746a. Setup is timed at SS with 27 ps of uncertainty and 5%
+``make clean-flow flow`` on 8 threads at commit 7b9746a. After the
+memories' hold checks were derated up by 10% (commit 9bac616), ``make
+flow`` at commit d13b062 reran every stage after synthesis; setup at
+both levels and hold at the top came out the same, and the slice's hold
+figure below is from that run. Setup is timed at SS with 27 ps of uncertainty and 5%
 derates, hold at FF with ideal clocks (informative only before the
 clock tree). The reports are ``build/<level>/place_report.txt`` and
 ``place_setup.rpt``; excerpts are in ``runs/excerpts/``.
@@ -16,14 +19,16 @@ clock tree). The reports are ``build/<level>/place_report.txt`` and
 2. Outline
 ==========
 
-Synthesis gave the slice 6,500 um2 of cells after repair, against the
-3,600 um2 that the plan's 173 x 96 um outline assumed. The slice
-floorplan script derives the outline from the synthesized area, so the
-slice came out at 209.6 x 116.9 um (1.79:1), with the macros in their
-four columns flush with the north edge and every pin on the south edge.
-The top derives its outline from the slice abstract: 881.8 x 288.1 um
-(3.06:1), channels of 11.93 um between slices, a spine of 42 um with
-the keep-out at 35% of the width and mid-height.
+Synthesis gave the slice 5,832 um2 of logic, 6,268 um2 after scan
+insertion and 6,514 um2 after repair, against the 3,600 um2 that the
+plan's 173 x 96 um outline assumed. The slice floorplan script derives
+the outline from the synthesized area at 52% and 1.8:1, so the slice
+came out at a die of 210.2 x 117.5 um and a core of 209.1 x 116.4 um,
+with the macros in their four columns flush with the north edge and
+every pin on the south edge. The top derives its outline from the slice
+abstract: a die of 881.5 x 288.1 um (3.06:1), channels of 11.93 um
+between slices and a spine of 42 um, with the keep-out at 35% of the
+width and mid-height.
 
 3. First top placement
 ======================
@@ -51,7 +56,7 @@ Figure                 kvp_slice          kvp_top
 =====================  =================  =================
 Setup WNS at SS        -12.9 ps           -15.4 ps
 Setup TNS at SS        -351.8 ps          -329.9 ps
-Hold WNS at FF         -12.7 ps (ideal)   +4.2 ps (ideal)
+Hold WNS at FF         -22.7 ps (ideal)   +4.2 ps (ideal)
 Utilization            47.8%              80.3% with slices
 Placed cells           58,462             51,712
 LVT / RVT / SLVT       99.2 / 0.2 / 0.6%  97.6 / 1.1 / 1.4%

@@ -13,5 +13,6 @@ kvp_slice   synthesis  n/a         n/a         n/a         n/a        n/a    5,8
 kvp_top     synthesis  n/a         n/a         n/a         n/a        n/a    4,002       trial_synthesis
 kvp_top     placement  failed      failed      failed      n/a        n/a    n/a         placement (DPL-0036)
 kvp_slice   placement  -12.9       -351.8      -12.7       n/a        n/a    6,514       placement
+kvp_slice   placement  -12.9       -351.8      -22.7       n/a        n/a    6,514       placement (memory hold +10%)
 kvp_top     placement  -15.4       -329.9      +4.2        n/a        n/a    5,165       placement
 ==========  =========  ==========  ==========  ==========  =========  =====  ==========  ==================

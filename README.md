@@ -25,8 +25,9 @@ testbench, coverage and mutant checks pass on the RTL.
 
 The table gives each target against the measured figure and the run that
 gave it. Placement figures come from `make clean-flow flow` at commit
-7b9746a; bench, coverage and mutant figures from `signoff run
-signoff/kvp_top.toml --only bench,coverage,mutants` at commit 90281db.
+7b9746a, repeated by `make flow` at commit d13b062 with the same setup
+figures; bench, coverage and mutant figures from `signoff run
+signoff/kvp_top.toml --only bench,coverage,mutants` at commit 4ebe1ec.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -34,14 +35,14 @@ signoff/kvp_top.toml --only bench,coverage,mutants` at commit 90281db.
 | Up-projection rate | 1,024 cycles per vector | 1,024 | bench `workload` |
 | Shared up-projection rate | 256 cycles per vector | 256 | bench `workload` |
 | First result latency | 48 cycles | 43 | bench `latency` |
-| Line and branch coverage | 90% | 100% and 99.6% | signoff coverage |
+| Line and branch coverage | 90% | 100% and 100% | signoff coverage |
 | Mutants caught | 85% and 70% | 90% (27/30) and 80% (16/20) | signoff mutants |
 | Slice setup after placement, SS | WNS of -45 ps or better | -12.9 ps | placement |
 | Top setup after placement, SS | WNS of -45 ps or better | -15.4 ps | placement |
 | Setup and hold at sign-off, every mode and corner | 0 ps | not run | open |
 | Slice utilization | 52% | 47.8% | placement |
-| Slice outline | about 1.8:1 | 209.6 x 116.9 um (1.79:1) | placement |
-| Top outline | about 3:1 | 881.8 x 288.1 um (3.06:1) | placement |
+| Slice outline | about 1.8:1 | 210.2 x 117.5 um die, 209.1 x 116.4 um core (1.79:1) | placement |
+| Top outline | about 3:1 | 881.5 x 288.1 um die, 880.4 x 287.0 um core (3.06:1) | placement |
 | Channels between slices | at most 12 um | 11.93 um | placement |
 | Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met | floorplan check |
 | SLVT share | at most 28% of cells | 0.6% slice, 1.4% top | placement |
@@ -54,9 +55,9 @@ signoff/kvp_top.toml --only bench,coverage,mutants` at commit 90281db.
 
 - Clock trees, routing, GDS and every sign-off check that needs them.
   `signoff/pending` lists each with its figure.
-- Scan chains are swapped in but not stitched, and the shift simulation,
-  the four-state reset simulation and flat timing across the hierarchy
-  are not written.
+- Scan chains are swapped in but not stitched, and the shift simulation
+  and flat timing across the hierarchy are not written. The four-state
+  reset simulation (`make four-state`) passes on the RTL.
 - The slice holds about twice the planned cells (51,093 against 25,000)
   and the block about 438,000 against 214,000; `runs/trial_synthesis.rst`
   gives the breakdown.
