@@ -73,7 +73,9 @@ reference model's self-test, `signoff run --only` lock, design, bench,
 coverage and mutants at the top and lock, design and bench for the
 slice, the slice flow through global placement with the floorplan check,
 `signoff run --early` on the placed slice and on the synthesized top,
-and the floorplan check on a bad input that must fail.
+the four-state reset simulation, and the floorplan and four-state checks
+on bad inputs that must fail. It ends with a line that counts the passed
+and failed steps; logs are in `build/ci/`.
 
 | Command | Result |
 |---|---|
@@ -81,6 +83,7 @@ and the floorplan check on a bad input that must fail.
 | `make top` | top synthesized and placed from the slice's views |
 | `make flow` | both levels |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
+| `make four-state` | the four-state reset simulation of the top's control outputs |
 | `make ci` | the landing checks |
 
 Every stage saves a database under `build/<level>/` and reruns only when
