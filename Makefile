@@ -24,7 +24,7 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow slice top slice-gplace flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
+.PHONY: flow slice top slice-gplace slice-cts slice-groute flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault
 .SECONDEXPANSION:
 .SECONDARY:
@@ -81,6 +81,20 @@ build/%/place.odb: build/%/place.key
 	$(call run_openroad,$*,dplace,flow/$*/place.tcl)
 
 # ------------------------------------------------------------------
+# Clock tree and global route stages
+# ------------------------------------------------------------------
+
+build/%/cts.key: build/%/place.odb flow/%/cts.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/cts.odb: build/%/cts.key
+	$(call run_openroad,$*,cts,flow/$*/cts.tcl)
+
+build/%/groute.key: build/%/cts.odb flow/%/route.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/groute.odb: build/%/groute.key
+	$(call run_openroad,$*,groute,flow/$*/route.tcl)
+
+# ------------------------------------------------------------------
 # Reports after placement
 # ------------------------------------------------------------------
 
@@ -112,6 +126,8 @@ $(SLICE_VIEWS) &: $(SLICE)/views.key
 
 slice: $(SLICE)/place_report.txt $(SLICE_VIEWS)
 slice-gplace: $(SLICE)/gplace.odb
+slice-cts: $(SLICE)/cts.odb
+slice-groute: $(SLICE)/groute.odb
 
 # The part of the flow that CI runs on every landing
 flow-ci: slice-gplace

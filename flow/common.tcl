@@ -3,7 +3,7 @@
 # ==================================================================
 
 set level     $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/platform.tcl
 source flow/$level/setup.tcl
 
@@ -329,4 +329,114 @@ proc port_registers {port} {
     set nets $next
   }
   return [lsort -unique $found]
+}
+
+# ------------------------------------------------------------------
+# Clock and timing figures after the tree
+# ------------------------------------------------------------------
+
+# Skew, latency and the worst slew at a clock-tree input pin, with
+# the spread of the port registers' latency around the register mean.
+# Slews are the worst of the loaded corners, and the tree is built to
+# meet the typical-corner limit at SS. Figures go to
+# <stage>_clock.txt beside the tool's own reports.
+proc report_clock_figures {stage} {
+  global build_dir clock_slew_limit_ps
+  set slew_limit $clock_slew_limit_ps
+  set over_limit 0
+  report_clock_skew -setup -digits 1 > $build_dir/${stage}_skew.rpt
+  report_clock_skew -hold -digits 1 >> $build_dir/${stage}_skew.rpt
+  report_clock_latency -digits 1 > $build_dir/${stage}_latency.rpt
+
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach net [[ord::get_db_block] getNets] {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      sta::find_pin [$iterm getName]
+    }]
+    if {![llength $loads] || ![sta::is_clock [lindex $loads 0]]} {
+      continue
+    }
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_limit} {
+        incr over_limit
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+
+  set late {}
+  set early {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+
+  set port_late 0.0
+  set port_early 0.0
+  foreach port [[ord::get_db_block] getBTerms] {
+    foreach inst [port_registers $port] {
+      set pin [sta::find_pin [[$inst findITerm CLK] getName]]
+      set port_late [expr {max($port_late, abs([get_property $pin arrival_max_rise] - $late_mean))}]
+      set port_early [expr {max($port_early, abs([get_property $pin arrival_min_rise] - $early_mean))}]
+    }
+  }
+
+  set macro_leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [sta::find_pin [$iterm getName]]
+      if {[$iterm getIoType] eq "INPUT" && [sta::is_clock $pin]} {
+        lappend macro_leads [expr {$late_mean - [get_property $pin arrival_max_rise]}]
+      }
+    }
+  }
+
+  set lines {}
+  lappend lines [format "%-40s %10.1f ps" "register latency mean (late)" $late_mean]
+  lappend lines [format "%-40s %10.1f ps" "register latency spread (late)" \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+  lappend lines [format "%-40s %10.1f ps" "register latency mean (early)" $early_mean]
+  lappend lines [format "%-40s %10.1f ps" "register latency spread (early)" \
+    [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+  lappend lines [format "%-40s %10.1f ps" "port registers off the mean (late)" $port_late]
+  lappend lines [format "%-40s %10.1f ps" "port registers off the mean (early)" $port_early]
+  if {[llength $macro_leads]} {
+    lappend lines [format "%-40s %10.1f to %.1f ps" "macro clocks ahead of the mean (late)" \
+      [tcl::mathfunc::min {*}$macro_leads] [tcl::mathfunc::max {*}$macro_leads]]
+  }
+  lappend lines [format "%-40s %10.1f ps  %s" "worst clock pin slew" $worst_slew $worst_pin]
+  lappend lines [format "%-40s %10d" "clock pins over $slew_limit ps" $over_limit]
+  set handle [open $build_dir/${stage}_clock.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# Setup at SS and hold at FF, with the worst paths of each
+proc report_timing_figures {stage} {
+  global build_dir
+  set lines {}
+  lappend lines [format "%-40s %10.1f ps" "setup WNS (ss)" [sta::worst_slack -max -corner ss]]
+  lappend lines [format "%-40s %10.1f ps" "setup TNS (ss)" [sta::total_negative_slack -max -corner ss]]
+  lappend lines [format "%-40s %10.1f ps" "hold WNS (ff)" [sta::worst_slack -min -corner ff]]
+  lappend lines [format "%-40s %10.1f ps" "hold TNS (ff)" [sta::total_negative_slack -min -corner ff]]
+  report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 > $build_dir/${stage}_setup.rpt
+  report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $build_dir/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_drv.rpt
+  set handle [open $build_dir/${stage}_timing.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
 }

@@ -61,11 +61,26 @@ set supply_pin_layer   M6
 set accumulator_strap_pitch 1.08
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_gate   ICGx5_ASAP7_75t_L
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set hold_margin_ps     5
+set clock_slew_limit_ps 60
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
 set signal_layers      M2-M6
 set clock_layers       M4-M6
+
+# Share of each layer's tracks kept back from global routing
+set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15}
 
 # ------------------------------------------------------------------
 # Placement

@@ -19,7 +19,10 @@ from `make top`.
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full
-size and placed at 889 ps; no clock tree, routing or GDS exists yet, so
+size and placed at 889 ps. The slice has a clock tree and a global route
+with no overflow (`make slice-groute`), at -52.7 ps of setup at SS and
+-29.4 ps of hold at FF, all on its broadcast input ports
+(`runs/slice_clock_tree.rst`). There is no detailed route or GDS yet, so
 most sign-off checks cannot run and stand in `signoff/pending`. The
 testbench, coverage and mutant checks pass on the RTL.
 
@@ -39,6 +42,7 @@ signoff/kvp_top.toml --only bench,coverage,mutants` at commit 4ebe1ec.
 | Mutants caught | 85% and 70% | 90% (27/30) and 80% (16/20) | signoff mutants |
 | Slice setup after placement, SS | WNS of -45 ps or better | -12.9 ps | placement |
 | Top setup after placement, SS | WNS of -45 ps or better | -15.4 ps | placement |
+| Slice setup and hold after global route | 0 ps | -52.7 ps setup, -29.4 ps hold | slice clock tree, run 6 |
 | Setup and hold at sign-off, every mode and corner | 0 ps | not run | open |
 | Slice utilization | 52% | 47.8% | placement |
 | Slice outline | about 1.8:1 | 210.2 x 117.5 um die, 209.1 x 116.4 um core (1.79:1) | placement |
@@ -49,7 +53,8 @@ signoff/kvp_top.toml --only bench,coverage,mutants` at commit 4ebe1ec.
 | Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,093 | trial synthesis |
 | Synthesized cells, top's own | 14,000 planned, 42,000 allowed | 29,534 | trial synthesis |
 | Static IR drop | 1.5% per level, 3% in all | not run | open |
-| Global-route overflow, DRC, LVS | zero | not run | open |
+| Slice global-route overflow | zero | zero | slice clock tree, run 6 |
+| Top global-route overflow, DRC, LVS | zero | not run | open |
 
 ## Open items
 
@@ -81,7 +86,8 @@ and failed steps; logs are in `build/ci/`.
 |---|---|
 | `make slice` | slice synthesized, placed and reported, with its LEF and Liberty views |
 | `make top` | top synthesized and placed from the slice's views |
-| `make flow` | both levels |
+| `make slice-groute` | slice clock tree and global route |
+| `make flow` | both levels through placement |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
 | `make ci` | the landing checks |
