@@ -56,8 +56,10 @@ proc renamed_view {lib corner} {
 proc set_layer_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  # Clock wires are estimated on M5 rather than at the kit's 51 ohm/um
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated on one routing layer of the level's own
+  # choice rather than at the kit's 51 ohm/um
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc set_cell_choices {} {

@@ -37,6 +37,13 @@ foreach module $synth_keep_modules {
   setattr -mod -set keep_hierarchy 1 =$module
 }
 
+# Register arrays are mapped to one register a word before coarse
+# synthesis, so that the netlist's registers keep the names that the RTL
+# gives them (the coarse passes merge a small array's words otherwise).
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 # Coarse synthesis
 synth -top $level -run :fine -booth
 arith_tree

@@ -79,6 +79,8 @@ set clock_slew_limit_ps 60
 
 set signal_layers      M2-M6
 set clock_layers       M4-M6
+# Clock wires are estimated at the RC of M5, the middle of M4 to M6
+set clock_wire_layer M5
 
 # Share of each layer's tracks kept back from global routing
 set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15}

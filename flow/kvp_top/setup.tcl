@@ -91,6 +91,10 @@ set clock_repair_util   90
 
 set signal_layers      M2-M7
 set clock_layers       M4-M7
+# Clock wires are estimated at the RC of M6: on the first routed pass the
+# extracted register latency was 550 ps at SS against 850 ps estimated on
+# M5, whose RC product is 1.6 times that of M6 (runs/top_clock_tree.rst)
+set clock_wire_layer M6
 
 # Share of each layer's tracks kept back from global routing
 set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
