@@ -52,6 +52,33 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------
+# Register interface bits without state
+# ------------------------------------------------------------------
+
+# Responses are OKAY or SLVERR only. Read data bits that neither the ID
+# value nor a STATUS or PAGE_MAP field sets read 0.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[5]", "s_axil_rdata[6]", "s_axil_rdata[7]", "s_axil_rdata[8]",
+  "s_axil_rdata[9]", "s_axil_rdata[10]", "s_axil_rdata[11]", "s_axil_rdata[13]", "s_axil_rdata[15]", "s_axil_rdata[16]",
+  "s_axil_rdata[19]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[26]", "s_axil_rdata[28]", "s_axil_rdata[29]"
+]
+reason = "reserved register bits read 0 and responses are OKAY or SLVERR (interface section 6.1)"
+
+# STATUS uses write bits 4:0 and PAGE_MAP bits 31 and 2:0.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+  "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]",
+  "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+  "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+  "s_axil_wdata[29]", "s_axil_wdata[30]"
+]
+reason = "reserved register bits are ignored on write (interface section 6.1)"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
