@@ -94,29 +94,38 @@ proc scan_flops_behind {nets} {
 # Partition and order
 # ------------------------------------------------------------------
 
-# Nodes are lists {x y weight object pin}, in microns. A flop weighs
-# one and a block segment its chain length. The split runs across the
-# short side of the nodes' box, so every part is a strip of the level.
-# Segments go to a part by the middle of their share of the weight,
-# and flops then fill each part up to an equal total.
-proc scan_split {nodes parts} {
-  if {$parts == 1} {
-    return [list $nodes]
-  }
+# Short side of the nodes' box, as a coordinate index
+proc scan_across {nodes} {
   set xs [lmap node $nodes {lindex $node 0}]
   set ys [lmap node $nodes {lindex $node 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set across [expr {$width >= $height ? 1 : 0}]
-  set sorted [lsort -real -index $across $nodes]
+  expr {$width >= $height ? 1 : 0}
+}
+
+# Nodes are lists {x y weight object pin}, in microns. A flop weighs
+# one and a block segment its chain length. The split runs across the
+# short side of the nodes' box, so every part is a strip of the level.
+# Segments go to a part by the middle of their share of the weight,
+# and flops then fill each part up to an equal total, or up to the
+# given weight of each part from the low side.
+proc scan_split {nodes parts {targets {}}} {
+  if {$parts == 1} {
+    return [list $nodes]
+  }
+  set sorted [lsort -real -index [scan_across $nodes] $nodes]
 
   set total 0
   foreach node $sorted {
     incr total [lindex $node 2]
   }
-  set targets {}
-  for {set part 0} {$part < $parts} {incr part} {
-    lappend targets [expr {$total / $parts + ($part < $total % $parts ? 1 : 0)}]
+  set given [llength $targets]
+  if {!$given} {
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend targets [expr {$total / $parts + ($part < $total % $parts ? 1 : 0)}]
+    }
+  } elseif {[tcl::mathop::+ {*}$targets] != $total} {
+    error "scan part weights add up to [tcl::mathop::+ {*}$targets], the nodes to $total"
   }
 
   set segment_weight [lrepeat $parts 0]
@@ -126,7 +135,17 @@ proc scan_split {nodes parts} {
   foreach node $sorted {
     set weight [lindex $node 2]
     if {[llength [lindex $node 4]]} {
-      set part [expr {min($parts - 1, int(($before + $weight / 2.0) * $parts / $total))}]
+      set middle [expr {$before + $weight / 2.0}]
+      if {$given} {
+        set part 0
+        set bound [lindex $targets 0]
+        while {$part < $parts - 1 && $middle >= $bound} {
+          incr part
+          incr bound [lindex $targets $part]
+        }
+      } else {
+        set part [expr {min($parts - 1, int($middle * $parts / $total))}]
+      }
       lset segment_weight $part [expr {[lindex $segment_weight $part] + $weight}]
       set members [lindex $segments $part]
       lappend members $node
@@ -152,6 +171,42 @@ proc scan_split {nodes parts} {
     incr start $quota
   }
   return $result
+}
+
+# Weights that bring chains with the given fixed weights to totals as
+# equal as possible, sharing out the free weight. A chain already
+# above the level gets nothing.
+proc scan_fill {fixed free} {
+  set open {}
+  for {set index 0} {$index < [llength $fixed]} {incr index} {
+    lappend open [list $index [lindex $fixed $index]]
+  }
+  set open [lsort -integer -index 1 $open]
+  while {1} {
+    set level [expr {($free + [tcl::mathop::+ 0 {*}[lmap entry $open {lindex $entry 1}]]) / double([llength $open])}]
+    if {[llength $open] == 1 || [lindex $open end 1] < $level} {
+      break
+    }
+    set open [lrange $open 0 end-1]
+  }
+
+  set shares [lrepeat [llength $fixed] 0]
+  set left $free
+  foreach entry $open {
+    lassign $entry index weight
+    set share [expr {int(floor($level - $weight))}]
+    lset shares $index $share
+    incr left -$share
+  }
+  foreach entry $open {
+    if {$left == 0} {
+      break
+    }
+    set index [lindex $entry 0]
+    lset shares $index [expr {[lindex $shares $index] + 1}]
+    incr left -1
+  }
+  return $shares
 }
 
 # Serpentine through stripes that stand side by side along the long
@@ -293,6 +348,24 @@ proc scan_distance {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
+# A pin counts as tied off when nothing but tie cells drives its net.
+proc scan_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] &&
+        ![string match TIE* [[[$candidate getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ------------------------------------------------------------------
 # Chain lengths of a stitched level, from its report
 # ------------------------------------------------------------------
@@ -363,6 +436,92 @@ proc stitch_scan_chains {chain_clocks {block_chains {}}} {
     }
   }
 
+  # Block segments wired in series behind a scan port by the netlist.
+  # Their links are kept, and the chain's own elements follow the last
+  # segment, so the RTL and the stitched netlist agree on them.
+  set series {}
+  set taken {}
+  for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+    set clock [lindex $chain_clocks $index]
+    set port [$block findBTerm scan_in\[$index\]]
+    set net [$port getNet]
+    set point [scan_point $port]
+    set members {}
+    set weight 0
+    set length 0.0
+    set wired [dict create members {} weight 0 length 0.0 point $point net $net]
+    while {$net ne "NULL"} {
+      set next {}
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+        if {[dict exists $block_chains [[$inst getMaster] getName]] &&
+            [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> segment]} {
+          if {[llength $next]} {
+            error "[$net getName] drives more than one block scan input"
+          }
+          set next [list $inst $segment]
+        }
+      }
+
+      # Placement may have buffered a long link. A lone buffer is
+      # followed to its output.
+      if {![llength $next]} {
+        set sink [lindex $sinks 0]
+        if {[llength $sinks] != 1 || ![string match BUF* [[[$sink getInst] getMaster] getName]]} {
+          break
+        }
+        set length [expr {$length + [scan_distance $point [scan_point $sink]]}]
+        foreach iterm [[$sink getInst] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set point [scan_point $iterm]
+            set net [$iterm getNet]
+          }
+        }
+        continue
+      }
+      lassign $next inst segment
+      if {[dict exists $taken $next]} {
+        error "[$inst getName]/scan_in\[$segment\] is wired into a scan chain twice"
+      }
+      dict set taken $next $index
+      if {[scan_clock_of [$inst findITerm clk]] ne $clock} {
+        error "[$inst getName]/scan_in\[$segment\] is wired into chain $index, which runs on $clock"
+      }
+      set input [$inst findITerm scan_in\[$segment\]]
+      set output [$inst findITerm scan_out\[$segment\]]
+      lappend members "[$inst getName]/scan_in\[$segment\]"
+      incr weight [lindex [dict get $block_chains [[$inst getMaster] getName]] $segment]
+      set length [expr {$length + [scan_distance $point [scan_point $input]]}]
+      set point [scan_point $output]
+      set net [scan_output_net $output]
+      set wired [dict create members $members weight $weight length $length point $point net $net]
+    }
+    dict set series $index $wired
+  }
+
+  # Wired segments leave the free elements. One that no scan port
+  # reaches cannot be placed on a chain.
+  foreach clock [dict keys $nodes] {
+    set free {}
+    foreach node [dict get $nodes $clock] {
+      lassign $node x y weight inst segment
+      if {[llength $segment]} {
+        if {[dict exists $taken [list $inst $segment]]} {
+          continue
+        }
+        if {![scan_tied [$inst findITerm scan_in\[$segment\]]]} {
+          error "[$inst getName]/scan_in\[$segment\] is wired, but no scan port reaches it"
+        }
+      }
+      lappend free $node
+    }
+    dict set nodes $clock $free
+  }
+
   # Synchronizer first stages: behind a reset port or a flop of another clock
   set first_stages {}
   foreach name {rst_n ctrl_rst_n} {
@@ -394,28 +553,67 @@ proc stitch_scan_chains {chain_clocks {block_chains {}}} {
   set chains {}
   foreach clock [lsort -unique $chain_clocks] {
     set indices [lsearch -all -exact $chain_clocks $clock]
-    if {![dict exists $nodes $clock]} {
-      error "no scan elements on $clock for chains $indices"
-    }
-    set parts [scan_split [dict get $nodes $clock] [llength $indices]]
-    foreach part $parts {
-      if {![llength $part]} {
-        error "$clock has fewer scan elements than its [llength $indices] chains"
+    set free [expr {[dict exists $nodes $clock] ? [dict get $nodes $clock] : {}}]
+    set fixed [lmap index $indices {dict get $series $index weight}]
+    set assigned {}
+    if {[tcl::mathop::+ 0 {*}$fixed] == 0} {
+      if {![llength $free]} {
+        error "no scan elements on $clock for chains $indices"
+      }
+      set parts [scan_split $free [llength $indices]]
+      foreach part $parts {
+        if {![llength $part]} {
+          error "$clock has fewer scan elements than its [llength $indices] chains"
+        }
+      }
+
+      # Strips go to the chains in port order, nearest strip first
+      set first [scan_point [$block findBTerm scan_in\[[lindex $indices 0]\]]]
+      set ranked {}
+      foreach part $parts {
+        set x [expr {[tcl::mathop::+ {*}[lmap node $part {lindex $node 0}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap node $part {lindex $node 1}]] / [llength $part]}]
+        lappend ranked [list [scan_distance $first [list $x $y]] $part]
+      }
+      set parts [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+      foreach index $indices part $parts {
+        lappend assigned $index $part
+      }
+    } else {
+      # The free weight tops every chain up to an equal total. Strips
+      # go to the chains in the order of their starting points across
+      # the strips, so each chain continues into the strip beside it.
+      set weight 0
+      foreach node $free {
+        incr weight [lindex $node 2]
+      }
+      set shares [scan_fill $fixed $weight]
+      set across [expr {[llength $free] ? [scan_across $free] : 1}]
+      set ranked {}
+      foreach index $indices share $shares {
+        lappend ranked [list $index [lindex [dict get $series $index point] $across] $share]
+      }
+      set ranked [lsort -real -index 1 $ranked]
+      if {[llength $free]} {
+        set parts [scan_split $free [llength $indices] [lmap entry $ranked {lindex $entry 2}]]
+      } else {
+        set parts [lrepeat [llength $indices] {}]
+      }
+      foreach entry $ranked part $parts {
+        set index [lindex $entry 0]
+        if {![llength $part] && ![llength [dict get $series $index members]]} {
+          error "scan chain $index on $clock has neither wired segments nor elements of its own"
+        }
+        lappend assigned $index $part
       }
     }
 
-    # Strips go to the chains in port order, nearest strip first
-    set first [scan_point [$block findBTerm scan_in\[[lindex $indices 0]\]]]
-    set ranked {}
-    foreach part $parts {
-      set x [expr {[tcl::mathop::+ {*}[lmap node $part {lindex $node 0}]] / [llength $part]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap node $part {lindex $node 1}]] / [llength $part]}]
-      lappend ranked [list [scan_distance $first [list $x $y]] $part]
-    }
-    set parts [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
-
-    foreach index $indices part $parts {
-      set start [scan_point [$block findBTerm scan_in\[$index\]]]
+    foreach {index part} $assigned {
+      if {![llength $part]} {
+        dict set chains $index [list $clock {}]
+        continue
+      }
+      set start [dict get $series $index point]
       set end [scan_point [$block findBTerm scan_out\[$index\]]]
       set order [scan_order $part $start $end]
 
@@ -446,17 +644,26 @@ proc stitch_scan_chains {chain_clocks {block_chains {}}} {
   lappend lines [format "%-5s %-9s %7s %6s %10s  %-40s %s" chain clock flops blocks length_um first last]
   foreach index [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $index] clock order
-    set port [$block findBTerm scan_in\[$index\]]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block scan_in\[$index\]]
-      $port connect $net
+    set wired [dict get $series $index]
+    set names [dict get $wired members]
+    if {[llength $names]} {
+      set net [dict get $wired net]
+      set point [dict get $wired point]
+      set length [dict get $wired length]
+      set flops [dict get $wired weight]
+      set blocks [llength $names]
+    } else {
+      set port [$block findBTerm scan_in\[$index\]]
+      set net [$port getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_in\[$index\]]
+        $port connect $net
+      }
+      set point [scan_point $port]
+      set length 0.0
+      set flops 0
+      set blocks 0
     }
-    set point [scan_point $port]
-    set length 0.0
-    set flops 0
-    set blocks 0
-    set names {}
     foreach node $order {
       lassign $node x y weight inst segment
       if {[llength $segment]} {

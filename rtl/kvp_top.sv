@@ -294,13 +294,36 @@ module kvp_top
   logic [SLICES-1:0]                          psum_valid;
   logic [SLICES-1:0][PSUM_TAG_W-1:0]          psum_tag;
   logic [SLICES-1:0][TILE_COLUMNS*PSUM_W-1:0] psum_data;
+  logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0]   slice_scan_in;
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0]   slice_scan_out;
+
+  // Slice scan segments in series behind the clk scan inputs. The
+  // stitching keeps these links and appends the spine's own flops of
+  // each chain after its last segment, up to scan_out.
+  assign slice_scan_in[0][0] = scan_in[0];
+  assign slice_scan_in[0][1] = slice_scan_out[0][0];
+  assign slice_scan_in[4][0] = slice_scan_out[0][1];
+  assign slice_scan_in[4][1] = slice_scan_out[4][0];
+  assign slice_scan_in[1][0] = slice_scan_out[4][1];
+  assign slice_scan_in[1][1] = slice_scan_out[1][0];
+
+  assign slice_scan_in[5][0] = scan_in[1];
+  assign slice_scan_in[5][1] = slice_scan_out[5][0];
+  assign slice_scan_in[2][0] = slice_scan_out[5][1];
+  assign slice_scan_in[2][1] = slice_scan_out[2][0];
+  assign slice_scan_in[6][0] = slice_scan_out[2][1];
+
+  assign slice_scan_in[6][1] = scan_in[2];
+  assign slice_scan_in[3][0] = slice_scan_out[6][1];
+  assign slice_scan_in[3][1] = slice_scan_out[3][0];
+  assign slice_scan_in[7][0] = slice_scan_out[3][1];
+  assign slice_scan_in[7][1] = slice_scan_out[7][0];
 
   kvp_slice u_slice_0 (
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[0]),
     .scan_out        (slice_scan_out[0]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -334,7 +357,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[1]),
     .scan_out        (slice_scan_out[1]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -368,7 +391,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[2]),
     .scan_out        (slice_scan_out[2]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -402,7 +425,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[3]),
     .scan_out        (slice_scan_out[3]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -436,7 +459,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[4]),
     .scan_out        (slice_scan_out[4]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -470,7 +493,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[5]),
     .scan_out        (slice_scan_out[5]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -504,7 +527,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[6]),
     .scan_out        (slice_scan_out[6]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
@@ -538,7 +561,7 @@ module kvp_top
     .clk             (clk),
     .rst_n           (port_rst_n),
     .scan_en         (scan_en),
-    .scan_in         ('0),
+    .scan_in         (slice_scan_in[7]),
     .scan_out        (slice_scan_out[7]),
     .wgt_valid       (wgt_valid),
     .wgt_addr        (wgt_addr),
