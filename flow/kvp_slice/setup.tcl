@@ -70,7 +70,10 @@ set macro_clock_gate   ICGx5_ASAP7_75t_L
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 40
-set hold_margin_ps     8
+# Hold is repaired 14 ps ahead: the routed slice read up to 8 ps less
+# than its global route, and sign-off missed an input register by 2.8 ps
+# at FF with 8 ps.
+set hold_margin_ps     14
 set clock_slew_limit_ps 60
 
 # ------------------------------------------------------------------
