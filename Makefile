@@ -108,11 +108,6 @@ build/%/groute.odb: build/%/groute.key
 # Detailed route, fill, parasitics and layout
 # ------------------------------------------------------------------
 
-# The top's spine overflows in global route (runs/top_route.rst), so
-# its first pass is routed as it stands: a few congestion iterations,
-# no repair on the estimate and a detailed route cut short.
-ROUTE_ENV_kvp_top := CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DROUTE_END_ITER=1
-
 build/%/droute.key: build/%/groute.odb flow/route.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/droute.odb: build/%/droute.key

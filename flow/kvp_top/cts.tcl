@@ -350,6 +350,7 @@ proc join_bands {} {
 proc legalize {} {
   global legal_displacement
   join_bands
+  pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
   estimate_parasitics -placement
 }
@@ -827,6 +828,7 @@ repair_hold
 # ------------------------------------------------------------------
 
 join_bands
+pull_onto_rows
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose

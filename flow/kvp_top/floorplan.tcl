@@ -77,6 +77,23 @@ foreach layer $keepout_layers {
 # Rows and taps
 # ------------------------------------------------------------------
 
+# No rows in the channels and the east strip beside the slices. Logic
+# placed there pulled the weight lanes and the spine's buses sideways
+# over the slices, where only M7 is free (runs/top_route.rst). Soft
+# blockages there upset the band regions in global placement (GPL-0305).
+# The west strip keeps its rows for the clock feeds of the bands, and
+# check_placement fails on a core with no row at some height.
+foreach row [list $south_y $north_y] {
+  for {set column 0} {$column < $slice_columns} {incr column} {
+    set x [expr {$core_margin + $edge_width + $column * ($slice_width + $channel_width)}]
+    if {$column > 0} {
+      remove_rows $left $row $x [expr {$row + $slice_height}]
+    }
+    set left [expr {$x + $slice_width}]
+  }
+  remove_rows $left $row $core_right [expr {$row + $slice_height}]
+}
+
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $slice_row_halo -halo_width_y $slice_row_halo
 

@@ -69,8 +69,9 @@ if {$stage eq "gplace"} {
     for {set bit [expr {$slice * $lane_width}]} {$bit < ($slice + 1) * $lane_width} {incr bit} {
       lappend bits "wt_tdata\[$bit\]"
     }
-    set_io_pin_constraint -pin_names $bits \
-      -region top:[expr {[$box xMin] / double($dbu)}]-[expr {[$box xMax] / double($dbu)}]
+    lassign $lane_pin_window from to
+    set x [expr {[$box xMin] / double($dbu)}]
+    set_io_pin_constraint -pin_names $bits -region top:[expr {$x + $from}]-[expr {$x + $to}]
     lappend lanes {*}$bits
   }
   set north {}
@@ -82,24 +83,47 @@ if {$stage eq "gplace"} {
     }
   }
   set_io_pin_constraint -pin_names $north -region top:*
+
+  # Clocks and resets enter at the west end of the spine, so that their
+  # trees start where most of their loads are.
+  set spine_bottom 0
+  set spine_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "R0"} {
+        set spine_top [expr {[$box yMin] / double($dbu)}]
+      } else {
+        set spine_bottom [expr {[$box yMax] / double($dbu)}]
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $spine_pins \
+    -region left:[expr {$spine_bottom + $spine_pin_inset}]-[expr {$spine_top - $spine_pin_inset}]
+
   foreach {edge patterns} [list bottom $south_pins left $west_pins] {
     set names {}
     foreach pattern $patterns {
-      lappend names {*}[all_pin_names $pattern]
+      foreach name [all_pin_names $pattern] {
+        if {$name ni $spine_pins} {
+          lappend names $name
+        }
+      }
     }
     set_io_pin_constraint -pin_names $names -region $edge:*
   }
   place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
-  # Timing only: the slices leave just M7 above them, so the congestion
-  # estimate reads them as overflowed and routability mode never settles.
-  # At the stock step limit the band regions diverged (GPL-0307) once the
-  # timing-driven resize had grown the cells, so the step is held lower.
-  global_placement -timing_driven -density $place_density -overflow $place_overflow \
-    -max_phi_coef $place_max_phi
+  # Wirelength only. The slices leave just M7 above them, so the
+  # congestion estimate reads them as overflowed and routability mode
+  # never settles. In timing-driven mode the virtual repair buffered the
+  # long nets over the slices, where no row is left, and the band regions
+  # diverged (GPL-0307) at step limits of 1.03 and 1.02.
+  global_placement -density $place_density -overflow $place_overflow -max_phi_coef $place_max_phi
 
   # Cells left over a slice lie far from any row, so they are moved
   # onto rows now and repair sees their real wires.
+  pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
   global_connect
   check_supplies 1
@@ -150,6 +174,7 @@ if {$stage eq "dplace"} {
   load_stage repair
 
   join_bands
+  pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
 
   # Buffers that the resizer put over a slice moved far in legalization,
@@ -160,6 +185,7 @@ if {$stage eq "dplace"} {
   set_case_analysis 0 [get_ports scan_en]
   global_connect
   join_bands
+  pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
   optimize_mirroring
   check_placement -verbose

@@ -44,7 +44,12 @@ set south_band_ports   {act_* req_* res_*}
 set north_pins         {wt_*}
 set south_pins         {act_* req_* res_*}
 set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
+set spine_pins         {clk ctrl_clk rst_n ctrl_rst_n}
+set spine_pin_inset    5.0
 set lane_width         64
+# Weight pins stand above the slice's wgt_ pins, 20 to 31 um from its
+# west edge, so that each lane runs straight down on M7
+set lane_pin_window    {12.0 40.0}
 set pin_layers         {M4 M5}
 set tie_separation     5
 
@@ -118,3 +123,49 @@ set max_repair_util    70
 # hardened blocks
 set scan_chain_clocks  {clk clk clk ctrl_clk}
 set scan_block_reports {kvp_slice build/kvp_slice/scan_chains.txt}
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+# The slice rows have rows only in the west strip. Cells that placement,
+# repair or the clock trees leave there move straight to the nearest
+# band or spine edge first, since the legalizer's search from the middle
+# of a slice row takes minutes a cell.
+proc pull_onto_rows {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip_right 0
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set spans [$box yMin] [$box yMax]
+      if {$strip_right == 0 || [$box xMin] < $strip_right} {
+        set strip_right [$box xMin]
+      }
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $strip_right} {
+      continue
+    }
+    dict for {bottom top} $spans {
+      if {$y > $bottom && $y < $top} {
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set target [expr {$y - $bottom < $top - $y ? $bottom - $height : $top}]
+        $inst setLocation $x $target
+        incr moved
+        break
+      }
+    }
+  }
+  puts "Cells moved out of the slice rows: $moved"
+}
