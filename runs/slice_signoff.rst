@@ -102,3 +102,56 @@ gating changes their drop little; the extra M5 straps keep them near 2.9 mV
 (697.1 mV at the bank on VDD). Gating mostly helps the latent banks and the
 scale memory, which are idle most of the time. Every figure stays far inside
 the slice's 1.5% (10.5 mV).
+
+4. Rebuilt slice
+================
+
+The slice was rebuilt twice from synthesis on the flow of commit d3da0f1 (see
+below for the changes), and ``signoff run signoff/kvp_slice.toml --record -j 6``
+ran on the second build in 20 minutes. It ended::
+
+    SIGNOFF FAIL kvp_slice (not signed off): 26 passed; failed: electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Three changes led to this build.
+
+* Synthesis maps register arrays before its coarse passes (commit 30614cb), so
+  ``u_tile.product`` keeps the RTL's eight rows. The rtl check passes
+  (4,633 registers; 456 of 14,683 compare points rest on 20,000 random cycles
+  rather than a proof, as the check notes).
+* The first rebuild (hold margin 8 ps) failed slack on one input register by
+  2.8 ps at FF (``cmd_wrd_addr[3]`` to ``cmd_wrd_addr_q[3]``), so hold is now
+  repaired 14 ps ahead. Global route could not reach the margin on every
+  endpoint (RSZ-0064, setup bound) and the result is +0.7 ps.
+* The scan stitcher gained the top's wired slice segments. Its chains report
+  for the slice is unchanged.
+
+The table gives the main figures of the run against the first whole run of
+section 1.
+
+===============================  =========================  =========================
+Figure                           First run                  Rebuilt slice
+===============================  =========================  =========================
+setup WNS, func, SS / TT / FF    +22.3 / +83.8 / +114.4 ps  +9.9 / +76.9 / +110.3 ps
+hold WNS, func, SS / TT / FF     +20.7 / +7.4 / +0.5 ps     +30.5 / +10.6 / +0.7 ps
+port registers off the mean      9.3 ps                     7.5 ps (bar 44.45 ps)
+clock pin slew, TT               48.1 ps                    46.9 ps (bar 60 ps)
+power, workload at TT            62.21 mW                   62.48 mW (macros 35.84 mW)
+IR drop, VDD / VSS               0.436 / 0.449%             0.407 / 0.408%
+synthesized cells                51,478                     51,510
+cell area, share of the core     6,522 um2, 47.6%           6,613 um2, 47.9%
+die                              210.978 x 117.720 um       210.924 x 117.720 um
+===============================  =========================  =========================
+
+The electrical check fails on one net at FF, in both modes::
+
+    fail slew/func/FF: 15 pins over; worst u_upsum/place7734/A 0.3309 ns (at most 0.32)
+
+The net is ``u_upsum/net7735``, a ``BUFx10`` from placement repair that drives
+56 loads of the up-projection sums (86 fF, 11.7 fF of it wire). OpenSTA on the
+flow's own SPEF gives 21 ps at the driver and 331 ps at the farthest loads at
+FF (313 ps at SS and TT, just inside the bar), so the slew comes from the wire
+resistance to the far branch, which the flow's repair saw only on estimated
+wires. The fix is a repair of the routed database on extracted parasitics (a
+buffer on the far branch); it was not made in this session, because any change
+of the slice's views rebuilds the top, and the item is in ``signoff/pending``.
