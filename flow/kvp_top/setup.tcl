@@ -129,9 +129,10 @@ set scan_block_reports {kvp_slice build/kvp_slice/scan_chains.txt}
 # ------------------------------------------------------------------
 
 # The slice rows have rows only in the west strip. Cells that placement,
-# repair or the clock trees leave there move straight to the nearest
-# band or spine edge first, since the legalizer's search from the middle
-# of a slice row takes minutes a cell.
+# repair or the clock trees leave there move straight to the spine's
+# edge first, band members to their band's, since the legalizer's
+# search from the middle of a slice row takes minutes a cell, and the
+# bands take only their members.
 proc pull_onto_rows {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -146,6 +147,7 @@ proc pull_onto_rows {} {
       }
     }
   }
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
@@ -160,7 +162,8 @@ proc pull_onto_rows {} {
     dict for {bottom top} $spans {
       if {$y > $bottom && $y < $top} {
         set height [expr {[$box yMax] - [$box yMin]}]
-        set target [expr {$y - $bottom < $top - $y ? $bottom - $height : $top}]
+        set outward [expr {[$inst getGroup] ne "NULL"}]
+        set target [expr {($bottom > $middle) != $outward ? $bottom - $height : $top}]
         $inst setLocation $x $target
         incr moved
         break
