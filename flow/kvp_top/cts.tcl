@@ -415,7 +415,12 @@ proc path_ends {args} {
 proc register_clock_pins {pins} {
   set found {}
   foreach pin $pins {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    # Ports start the paths of the slices' wired scan inputs
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       dict set found [$inst getName] [sta::find_pin [[$inst findITerm CLK] getName]]
     }
