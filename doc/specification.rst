@@ -674,6 +674,15 @@ south     ``act_``, ``req_``, ``res_``
 west      ``s_axil_``, ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, scan
 ========  ====================================================================
 
+Standard cells stand only in the spine, the bands and the west strip. The
+channels and the east strip have no rows, so that no logic pulls the weight
+lanes or the spine's buses sideways over the slices, where only M7 is free.
+The west strip keeps its rows for the clock feeds of the bands. The weight
+pins of lanes k and k + 4 stand on the north edge between 12 and 40 um from
+the west edge of ``u_slice_k``, above the slices' ``wgt_`` pins (20 to 31 um
+from the slice's west edge), so each lane runs straight down on M7. The
+clock and reset pins enter the west edge within the spine's height.
+
 A keep-out of 30 x 30 um holds the core's droop and thermal sensor. It is
 centred at 35% of the top's width and at mid-height and contains no cells and
 no M1 to M4 shapes. It lies in the spine in line with ``u_slice_1`` and
