@@ -297,27 +297,28 @@ module kvp_top
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0]   slice_scan_in;
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0]   slice_scan_out;
 
-  // Slice scan segments in series behind the clk scan inputs. The
+  // Slice scan segments in series behind the clk scan inputs, each
+  // chain starting at a west-column slice beside the scan ports. The
   // stitching keeps these links and appends the spine's own flops of
   // each chain after its last segment, up to scan_out.
   assign slice_scan_in[0][0] = scan_in[0];
   assign slice_scan_in[0][1] = slice_scan_out[0][0];
-  assign slice_scan_in[4][0] = slice_scan_out[0][1];
-  assign slice_scan_in[4][1] = slice_scan_out[4][0];
-  assign slice_scan_in[1][0] = slice_scan_out[4][1];
+  assign slice_scan_in[1][0] = slice_scan_out[0][1];
   assign slice_scan_in[1][1] = slice_scan_out[1][0];
-
-  assign slice_scan_in[5][0] = scan_in[1];
-  assign slice_scan_in[5][1] = slice_scan_out[5][0];
-  assign slice_scan_in[2][0] = slice_scan_out[5][1];
+  assign slice_scan_in[2][0] = slice_scan_out[1][1];
   assign slice_scan_in[2][1] = slice_scan_out[2][0];
-  assign slice_scan_in[6][0] = slice_scan_out[2][1];
 
-  assign slice_scan_in[6][1] = scan_in[2];
+  assign slice_scan_in[4][0] = scan_in[1];
+  assign slice_scan_in[5][0] = slice_scan_out[4][0];
+  assign slice_scan_in[5][1] = slice_scan_out[5][0];
+  assign slice_scan_in[7][0] = slice_scan_out[5][1];
+  assign slice_scan_in[7][1] = slice_scan_out[7][0];
+
+  assign slice_scan_in[4][1] = scan_in[2];
+  assign slice_scan_in[6][0] = slice_scan_out[4][1];
+  assign slice_scan_in[6][1] = slice_scan_out[6][0];
   assign slice_scan_in[3][0] = slice_scan_out[6][1];
   assign slice_scan_in[3][1] = slice_scan_out[3][0];
-  assign slice_scan_in[7][0] = slice_scan_out[3][1];
-  assign slice_scan_in[7][1] = slice_scan_out[7][0];
 
   kvp_slice u_slice_0 (
     .clk             (clk),

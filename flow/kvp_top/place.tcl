@@ -121,6 +121,17 @@ if {$stage eq "gplace"} {
   # diverged (GPL-0307) at step limits of 1.03 and 1.02.
   global_placement -density $place_density -overflow $place_overflow -max_phi_coef $place_max_phi
 
+  # The band regions hold the port registers in the bands through global
+  # placement and go before legalization, which admits only a region's
+  # members into it. With them, the port and hold buffers of the band
+  # registers were legalized into the spine, 120 um away and back.
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+
   # Cells left over a slice lie far from any row, so they are moved
   # onto rows now and repair sees their real wires.
   pull_onto_rows
