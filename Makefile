@@ -108,6 +108,12 @@ build/%/groute.odb: build/%/groute.key
 # Detailed route, fill, parasitics and layout
 # ------------------------------------------------------------------
 
+# The top's global route did not clear its overflow in 25 minutes of
+# the stock 50 congestion iterations (runs/top_route.rst), so it stops
+# after 10 and leaves the rest to the detailed router, which is bounded
+# to 12 iterations to keep the top within a working session.
+ROUTE_ENV_kvp_top := CONGESTION_ITERATIONS=10 DROUTE_END_ITER=12
+
 build/%/droute.key: build/%/groute.odb flow/route.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/droute.odb: build/%/droute.key

@@ -678,8 +678,8 @@ Standard cells stand only in the spine, the bands and the west strip. The
 channels and the east strip have no rows, so that no logic pulls the weight
 lanes or the spine's buses sideways over the slices, where only M7 is free.
 The west strip keeps its rows for the clock feeds of the bands. The weight
-pins of lanes k and k + 4 stand on the north edge between 12 and 40 um from
-the west edge of ``u_slice_k``, above the slices' ``wgt_`` pins (20 to 31 um
+pins of lanes k and k + 4 stand on the north edge between 4 and 84 um from
+the west edge of ``u_slice_k``, over the slices' ``wgt_`` pins (20 to 31 um
 from the slice's west edge), so each lane runs straight down on M7. The
 clock and reset pins enter the west edge within the spine's height.
 

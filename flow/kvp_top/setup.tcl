@@ -47,9 +47,10 @@ set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
 set spine_pins         {clk ctrl_clk rst_n ctrl_rst_n}
 set spine_pin_inset    5.0
 set lane_width         64
-# Weight pins stand above the slice's wgt_ pins, 20 to 31 um from its
-# west edge, so that each lane runs straight down on M7
-set lane_pin_window    {12.0 40.0}
+# Weight pins stand over the west part of their slice, whose wgt_ pins
+# lie 20 to 31 um from its west edge, so that each lane runs straight
+# down on M7. A window of 28 um left the lanes' M7 columns overflowed.
+set lane_pin_window    {4.0 84.0}
 set pin_layers         {M4 M5}
 set tie_separation     5
 
