@@ -119,10 +119,22 @@ build/%/droute.key: build/%/groute.odb flow/route.tcl $(STAGE_INPUTS) FORCE
 build/%/droute.odb: build/%/droute.key
 	$(ROUTE_ENV_$*) $(call run_openroad,$*,droute,flow/route.tcl)
 
-build/%/final.key: build/%/droute.odb flow/finish.tcl $(STAGE_INPUTS) FORCE
+# Electrical repair of the routed slice on its extracted wires, in two
+# sessions, since extraction drops the detailed router's patches. The
+# top goes to fill straight from detailed route until it routes clean.
+build/%/eco.key: build/%/droute.odb flow/eco.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/eco.odb: build/%/eco.key
+	$(call run_openroad,$*,eco_extract,flow/eco.tcl)
+	$(ROUTE_ENV_$*) $(call run_openroad,$*,eco,flow/eco.tcl)
+
+ROUTED_kvp_slice := eco
+ROUTED_kvp_top   := droute
+
+build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/final.odb: build/%/final.key
-	$(call run_openroad,$*,final,flow/finish.tcl)
+	ROUTED_STAGE=$(ROUTED_$*) $(call run_openroad,$*,final,flow/finish.tcl)
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
 # The kit's cell layouts replace the LEF views, and the memories have

@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage droute
+load_stage $::env(ROUTED_STAGE)
 
 # ------------------------------------------------------------------
 # Fill

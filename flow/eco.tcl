@@ -1,0 +1,230 @@
+# ==================================================================
+# eco.tcl    Electrical repair of a routed level on extracted RC
+# ==================================================================
+
+source flow/common.tcl
+
+set stage $::env(STAGE)
+set ::clock_tree_built 1
+load_stage droute
+
+# Master and location of each instance
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Pins of each signal net
+proc net_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {$iterm getName}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+
+# The routed database is extracted in a session of its own that saves
+# nothing, because extraction drops the detailed router's patches.
+if {$stage eq "eco_extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_droute.spef
+}
+
+# ------------------------------------------------------------------
+# Repair on the extracted parasitics
+# ------------------------------------------------------------------
+
+if {$stage eq "eco"} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/eco_droute.spef
+  }
+  report_timing_figures eco_before
+  set violations_before [electrical_violations]
+  puts "Slew and capacitance violations before repair: $violations_before"
+
+  set block [ord::get_db_block]
+  set cells_before [cell_snapshot]
+  set nets_before [net_snapshot]
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+
+  set setup_before [sta::worst_slack -max -corner ss]
+  set hold_before [sta::worst_slack -min -corner ff]
+
+  # The resizer warns that it has no estimated parasitics (EST-0027)
+  # but judges the existing nets on the extracted RC. The nets that it
+  # creates are seen without wire, so the result is confirmed on the
+  # extraction of the finished database.
+  repair_design -max_utilization $max_repair_util
+
+  set violations_after [electrical_violations]
+  puts "Slew and capacitance violations after repair: $violations_after"
+  report_timing_figures eco_after
+  if {$violations_after > 0} {
+    error "$violations_after slew or capacitance violations remain after repair"
+  }
+  set setup_after [sta::worst_slack -max -corner ss]
+  set hold_after [sta::worst_slack -min -corner ff]
+  if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+    error "the repair leaves setup at $setup_after ps and hold at $hold_after ps"
+  }
+
+  # ----------------------------------------------------------------
+  # Placement of new and resized cells
+  # ----------------------------------------------------------------
+
+  # Only cells that the repair added or resized may move, so every
+  # other placed cell is locked while the placement is legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  # ----------------------------------------------------------------
+  # Changed cells and nets
+  # ----------------------------------------------------------------
+
+  set changed_cells {}
+  dict for {name placement} [cell_snapshot] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $placement} {
+      lappend changed_cells $name
+    }
+  }
+  set removed_cells [llength [lmap name [dict keys $cells_before] {
+    if {[$block findInst $name] ne "NULL"} continue
+    set name
+  }]]
+
+  set changed_nets {}
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      lappend changed_nets $name
+    }
+  }
+  foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+
+  # ----------------------------------------------------------------
+  # Incremental routing
+  # ----------------------------------------------------------------
+
+  # A repair that changes nothing leaves the routing as it is.
+  set drc_count 0
+  if {![llength $changed_nets]} {
+    global_route -end_incremental
+  } else {
+    # The changed nets lose their wires, so that the detailed router
+    # routes them again on the new guides and keeps every other wire.
+    foreach name $changed_nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+    set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+
+    # The router's first pass in a session can stop on a pin of an
+    # unchanged net without an access point (DRT-1231). That net loses
+    # its wires too, and the route is run again.
+    set route_log $build_dir/eco_droute.log
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeFileBegin $route_log
+      set failed [catch {
+        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+      } message]
+      utl::teeFileEnd
+      if {!$failed} {
+        break
+      }
+      set handle [open $route_log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+        error "detailed route failed: $message"
+      }
+      foreach {line pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        puts "Rerouting [$net getName] for $pin"
+        lappend changed_nets [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+
+    set handle [open $build_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+
+  # ----------------------------------------------------------------
+  # Record of the changes
+  # ----------------------------------------------------------------
+
+  set lines {}
+  lappend lines [format "%-40s %10d" "slew and capacitance violations before" $violations_before]
+  lappend lines [format "%-40s %10d" "slew and capacitance violations after" $violations_after]
+  lappend lines [format "%-40s %10d" "cells added, resized or moved" [llength $changed_cells]]
+  lappend lines [format "%-40s %10d" "cells removed" $removed_cells]
+  set changed_nets [lsort -unique $changed_nets]
+  lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
+  lappend lines [format "%-40s %10d" "routing violations" $drc_count]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $changed_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend lines [format "  %-38s %-22s %8.3f %8.3f" $name [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  foreach name $changed_nets {
+    lappend lines "  $name"
+  }
+  set handle [open $build_dir/eco_changes.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+  if {$drc_count > 0} {
+    error "$drc_count routing violations, see $build_dir/eco_drc.rpt"
+  }
+
+  save_stage eco
+}
