@@ -72,11 +72,94 @@ The routing stages of this pass were run outside make, with the
 environment that ``ROUTE_ENV_kvp_top`` in the Makefile now gives and 10
 threads, so the stage keys of the build folder do not record them.
 
-3. Next
-=======
+3. Second floorplan
+===================
 
-The top's floorplan has to give the routes room before any repair can close
-it: taller edge bands, or the weight-lane registers moved into the spine so
-that lanes cross the slices on M7 straight from the pins, wider channels, and
-a shorter clock tree (``top_clock_tree.rst``). These are changes of the
-floorplan of section 10 of the specification and were not run.
+The first pass showed where the overflow came from. Of the overflow that the
+congestion report lists, 51,177 lay in gcells over the slices and 1,576 in the
+channels, against 2,187 in the bands and one in the spine. Global placement
+had put 138 of the weight distribution's pipeline registers and 641 of its
+other cells in the channels and edge strips of the north row, so the lanes ran
+from the north band sideways into the channels and over the slices, where
+only M7 is free and nothing runs horizontally.
+
+The floorplan was changed as follows (commits fdf6cf0 to 2607871).
+
+* The channels and the east strip have no rows, so global placement keeps
+  logic out of them. Soft blockages there made the band regions diverge in
+  global placement (GPL-0305, twice), and removing the rows of the west strip
+  as well made ``check_placement`` fail with a range error, since no row was
+  left at those heights. The west strip keeps its rows for the bands' clock
+  feeds.
+* Lanes k and k + 4 have their pins between 12 and 40 um from the west edge
+  of ``u_slice_k``, above the slices' ``wgt_`` pins, and the clock and reset
+  pins enter the west edge within the spine.
+* The second, timing-driven global placement pass is now a wirelength pass:
+  its virtual repair buffered the long nets over the slices, where no row is
+  left, and the band regions diverged (GPL-0307) at step limits of 1.03 and
+  1.02.
+* Cells that placement, repair or the clock trees leave in a slice row are
+  moved to the spine's edge before each legalization. Without that, the
+  legalizer searched for minutes a cell (one stage was stopped after
+  20 minutes).
+* The band regions are removed after global placement. The legalizer admits
+  only a region's members into it, so the port and hold buffers of the band
+  registers had been legalized into the spine. After the clock tree of commit
+  192d6ad the weight port paths ran down to the spine and back::
+
+      wt_tdata[282] (in)                                 25.4  1298.5 ^
+      hold13188/Y (BUFx2_ASAP7_75t_R)      21.1 fF       96.1  1394.6 ^
+      hold11585/Y (BUFx2_ASAP7_75t_R)                   111.3  1505.9 ^
+      hold13189/Y (BUFx2_ASAP7_75t_R)      22.0 fF       90.5  1596.4 ^
+      input6621/Y (BUFx4_ASAP7_75t_L)      23.2 fF      126.8  1723.2 ^
+      hold11586/Y (BUFx2_ASAP7_75t_R)      24.8 fF      168.8  1892.0 ^
+      slack (VIOLATED)                                         -444.5
+
+  Without the regions, global placement of the top took 2 minutes instead
+  of 10.
+* Placement repair on commit 192d6ad ended at -153.6 ps on ``scan_in[2]`` to
+  ``u_slice_6/scan_in[1]``, a 450 um run within the functional scan-port
+  budget. The RTL now starts every chain at a slice of the west column.
+
+These trials ran in a scratch copy of the repository with 4 threads, and the
+stages of commit 192d6ad with make; only the build of section 4 is recorded
+in the run table.
+
+4. Second floorplan, clock tree and global route
+================================================
+
+The top of commit 5960e5d was built with make and 8 threads from synthesis.
+Global placement took 136 s and legalization 108 s. Placement repair left
+setup at +15.2 ps. After the clock tree (313 s)::
+
+    register latency mean (late)                  785.6 ps
+    port registers off the mean (late)             40.7 ps
+    worst clock pin slew                           60.2 ps  clk_tree_gate0_0_0_2/A
+    setup WNS (ss)                                  6.5 ps
+    hold WNS (ff)                                   2.0 ps
+
+Hold repair inserted 5,076 buffers at 1,848 endpoints. The weight port
+paths, at -444.5 ps after the tree of commit 192d6ad, met (worst +6.5 ps on
+``wt_tdata[246]``).
+
+Global route with the stock 50 congestion iterations ran 25 minutes in its
+extra iterations without reporting, and was stopped. With 10 iterations it
+ended::
+
+    M2             1062490        278089           26.17%             4 /  1 / 570
+    M3             1659082        262951           15.85%             1 /  3 / 15468
+    M4             1519746        384720           25.31%             5 /  1 / 591
+    setup WNS (ss)                               -404.4 ps
+    hold WNS (ff)                                 -47.9 ps
+
+The overflow fell from 133,504 to about 17,000 (the log was cut before the
+lines of M5 to M7). Of the listed overflow, 9,858 lies on vertical runs over
+the slices, in gcell columns that the report gives with no capacity left, and
+they cluster over the weight pin windows (x = 10 to 22 um over ``u_slice_0``,
+37 to 47 um over ``u_slice_1``) and the west strip; 921 lies in the north band.
+The worst setup path after global route is a north-band register driving the
+spine unbuffered (``u_wt_dist/in_user[1]`` QN at 551 ps of slew into 56 fF),
+before repair. The repair on the global route then ran 25 minutes inside
+incremental global routing, which searches the congested gcells after every
+inserted buffer, and was stopped. The pin windows were widened to 80 um
+(commit f7cd1af) for the next run.
