@@ -163,3 +163,37 @@ before repair. The repair on the global route then ran 25 minutes inside
 incremental global routing, which searches the congested gcells after every
 inserted buffer, and was stopped. The pin windows were widened to 80 um
 (commit f7cd1af) for the next run.
+
+5. Wider pin windows
+====================
+
+The top of commit f7cd1af (80 um weight pin windows) was run from synthesis
+to global route in a scratch copy of the repository with 6 threads. The tree
+stage ended at +9.3 ps setup and +3.1 ps hold. Global route with 10
+congestion iterations left::
+
+    M2             1062649        289046           27.20%             1 /  1 / 13
+    M3             1659082        262894           15.85%             0 /  2 / 16986
+    M4             1519746        366464           24.11%             1 /  0 / 17
+    setup WNS (ss)                               -427.6 ps
+    hold WNS (ff)                                 -83.2 ps
+
+The wider windows cleared the bands and M2 and M4, but not M3. A second
+global route of the same tree database, run to read the guides, gave the
+whole table::
+
+    M3             1659082        263725           15.90%             0 /  3 / 17153
+    M5             1648457        158113            9.59%             0 /  2 / 2985
+    M6             1081722        176164           16.29%             2 /  0 / 67
+    M7             1079697         11795            1.09%             0 /  1 / 18
+
+M7, the only layer free over the slices, carries 1.1% of its capacity. The
+overflow sits on 106 nets between the bands and the spine whose guides cross
+a slice row on M3 or M5, which the slices block. For example
+``u_act_bcast/_152_`` (a south-band register to the spine) has one M3 guide
+from y = 2.28 to 124.83 um at x = 365.94 um, and ``u_wt_dist/_1544_`` an M5
+guide from y = 161.88 to 286.14 um over ``u_slice_0``. The global router's
+layer assignment therefore leaves M7 unused for these crossings, and the
+cause was not found in this session. The repair on the global route ran
+again inside incremental routing of the overflowing gcells and was stopped
+after 20 minutes; no top database of this floorplan was routed in detail.
