@@ -616,7 +616,10 @@ clock tree and hold buffers are still to come. The plan's estimate, from
 
 These figures are from the trial netlist. With the input stage of section 3.2
 (187 more flip-flops) the same derivation gives a core of 209.90 x 116.64 um
-and a die of 210.98 x 117.72 um (1.79:1), which the routed slice has.
+and a die of 210.98 x 117.72 um (1.79:1). Synthesis that maps register
+arrays before its coarse passes gives 32 more cells and a slice one site
+narrower, a core of 209.84 x 116.64 um and a die of 210.92 x 117.72 um
+(1.79:1), which the routed slice has.
 
 All the slice's pins are on one long edge, which faces the top's spine. The
 macros stand in four columns flush with the far edge, each with its pin edge
@@ -660,7 +663,9 @@ channels to 11.93 um, within the limit of 12 um. The plan's estimate was
 
 With the routed slice's outline the same derivation gives a die of
 884.74 x 288.63 um and a core of 883.66 x 287.55 um (3.07:1), which the
-routed top has, and the keep-out's centre moves to x = 309.66 um.
+first routed top has, with the keep-out's centre at x = 309.66 um. The
+narrower slice gives a die of 884.52 x 288.63 um and a core of
+883.44 x 287.55 um (3.07:1), with the keep-out's centre at x = 309.58 um.
 
 The spine holds the broadcast pipelines, ``kvp_sched``, ``kvp_page_map`` and
 ``kvp_reduce``, with ``kvp_csr`` at its west end. The table gives the pin

@@ -27,5 +27,14 @@ kvp_slice   signoff    +22.3       0           +0.5        0          0         
 kvp_top     cts        -179.5      -14,217     +3.3        n/a        n/a        n/a         top_clock_tree
 kvp_top     groute     -548.1      -55,345     -104.7      133,504    n/a        n/a         top_route
 kvp_top     final      -508.9      -30,524     -39.1       133,504    474,736    n/a         top_route
+kvp_slice   cts        -7.1        -39.7       +11.2       n/a        n/a        n/a         slice_signoff (4)
+kvp_slice   groute     +0.1        0           +2.8        0          n/a        n/a         slice_signoff (4)
+kvp_slice   final      +7.1        0           +3.2        0          0          n/a         slice_signoff (4)
+kvp_slice   signoff    +9.9        0           +0.7        0          0          6,613       slice_signoff (4)
+kvp_slice   signoff    +9.9        0           +0.75       0          0          6,613       slice_signoff (5)
+kvp_top     cts        +6.5        0           +2.0        n/a        n/a        n/a         top_route (4)
+kvp_top     groute     -404.4      -33,536     -47.9       16,629     n/a        n/a         top_route (4)
+kvp_top     cts        +9.3        0           +3.1        n/a        n/a        n/a         top_route (5)
+kvp_top     groute     -427.6      -29,511     -83.2       20,254     n/a        n/a         top_route (5)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 

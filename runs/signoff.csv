@@ -3,15 +3,15 @@ kvp_slice,bench_down_cycles_per_token,8192
 kvp_slice,bench_first_result_cycles,44
 kvp_slice,bench_up_cycles_per_vector,1024
 kvp_slice,bench_up_shared_cycles_per_vector,256
-kvp_slice,cell_area_um2,6613.17
+kvp_slice,cell_area_um2,6613.49
 kvp_slice,core_area_um2,24476.2
 kvp_slice,die_area_um2,24830
 kvp_slice,excepted_endpoints,0
 kvp_slice,exceptions,2
-kvp_slice,hold_slack_ns,0.000749
+kvp_slice,hold_slack_ns,0.00075
 kvp_slice,period_ns,0.889
-kvp_slice,power_mw,62.4839
-kvp_slice,setup_slack_ns,0.009886
+kvp_slice,power_mw,62.4836
+kvp_slice,setup_slack_ns,0.009884
 kvp_slice,synth_cells,51510
 kvp_slice,timed_endpoints,20094
-kvp_slice,wire_length_um,236837
+kvp_slice,wire_length_um,236842

@@ -155,3 +155,52 @@ resistance to the far branch, which the flow's repair saw only on estimated
 wires. The fix is a repair of the routed database on extracted parasitics (a
 buffer on the far branch); it was not made in this session, because any change
 of the slice's views rebuilds the top, and the item is in ``signoff/pending``.
+
+5. Repair on extracted wires and sign-off
+=========================================
+
+The slice's routed database now goes through ``flow/eco.tcl`` before fill
+(commit 6b2a96c). One session extracts the routed database and saves nothing;
+the next reads that SPEF at SS and FF and runs ``repair_design``, legalizes
+only the new and resized cells, reroutes the nets whose pins changed and saves
+the result. On the slice of section 4 it wrote::
+
+    slew and capacitance violations before           15
+    slew and capacitance violations after             0
+    cells added, resized or moved                     1
+    nets rerouted                                     3
+    routing violations                                0
+
+It added ``u_upsum/wire11038`` (``BUFx16f``) on the far branch of
+``u_upsum/net7735``. The first detailed route of the session stopped on
+DRT-1231 (a pin without access point) on ``net8412``, a scan-enable net 43 um
+away; the stage destroys the wires of such nets and routes again, and the
+second attempt ended with 0 markers. The stage took 28 s and 695 s (10.2 GB)
+with 6 threads. The flow's own report after fill was unchanged: +7.1 ps setup
+at SS, +3.2 ps hold at FF.
+
+``signoff run signoff/kvp_slice.toml --record -j 6`` on the repaired slice,
+built with the flow of commit 6b2a96c, took 24 minutes and ended::
+
+    SIGNOFF PASS kvp_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
+
+The table gives its main figures.
+
+===============================  ======================================
+Figure                           Value
+===============================  ======================================
+setup WNS, func, SS / TT / FF    +9.9 / +76.9 / +110.3 ps
+hold WNS, func, SS / TT / FF     +30.6 / +10.6 / +0.75 ps
+worst slew, TT / FF              278.1 / 291.9 ps (bar 320 ps)
+port registers off the mean      7.5 ps (bar 44.45 ps)
+clock pin slew, TT               46.9 ps (bar 60 ps)
+power, workload at TT            62.48 mW (macros 35.84 mW)
+IR drop, VDD / VSS               0.407 / 0.408% (bar 1.5%)
+cell area, share of the core     6,613 um2, 47.9%
+die / core                       210.924 x 117.720 / 209.844 x 116.640 um
+===============================  ======================================
+
+The worst hold at FF is still the input register ``cmd_wrd_addr_q[6]``
+(+0.75 ps). Flat timing reads hold inside a block a few ps worse than the
+block alone, so the slice keeps no hold margin for the top.

@@ -138,6 +138,10 @@ setup at +15.2 ps. After the clock tree (313 s)::
     setup WNS (ss)                                  6.5 ps
     hold WNS (ff)                                   2.0 ps
 
+Both clocks' arrivals at the crossing registers and the slice pins are in
+``excerpts/kvp_top_cts_clocks.txt``: ``ctrl_clk`` comes 11.5 ps after ``clk``
+at SS and 14.4 ps at FF, and each slice pin plus its view latency lands 15 to
+32 ps before its top registers at SS and 15 to 30 ps after them at FF.
 Hold repair inserted 5,076 buffers at 1,848 endpoints. The weight port
 paths, at -444.5 ps after the tree of commit 192d6ad, met (worst +6.5 ps on
 ``wt_tdata[246]``).

@@ -13,31 +13,44 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed slice](runs/kvp_slice_final.png)
 
-The picture is the routed projection slice (metals M3 to M5) from
-`make slice-final`. The top's first pass, routed as it stands, is in
-`runs/kvp_top_final.png`.
+The picture is the routed projection slice (metals M3 to M5) of the
+slice's first signed-off build. The top's first pass, routed as it stood,
+is in `runs/kvp_top_final.png`, and its global-route congestion in
+`runs/kvp_top_groute_congestion.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f617675
-(every slice input registered at its pin); a later RTL change needs a
-reason from a report, a review or a failing test in its commit.
+The design is **not signed off**. The RTL was frozen at commit f617675;
+two changes followed, each with its reason in its commit: the slices'
+scan segments are wired in the top RTL (commits 07d1d6b and 5960e5d),
+because the top's equiv and rtl checks found the stitched slice scan
+inputs apart from the RTL.
 
-The slice is routed to GDS with no router marker and its whole sign-off
-run passes 26 checks, with `rtl` open: the run's register names do not
-match the RTL reading for `u_tile.product`, a naming difference of the
-flow's synthesis (`runs/slice_signoff.rst`). The top is placed, has its
-own clock trees and is globally routed, but its global route overflows
-(133,504) and its setup misses by 548 ps after it, so the top's first
-pass is routed as it stands to see every check run
-(`runs/top_clock_tree.rst`, `runs/top_route.rst`,
-`runs/top_signoff.rst`).
+The slice is signed off: its whole `signoff run` on the flow of commit
+6b2a96c ends in SIGNOFF PASS with 27 checks passed, after a repair of the
+routed database on its extracted wires removed the last slew miss
+(`runs/slice_signoff.rst`, sections 4 and 5). Its hold margin at FF is
++0.75 ps, which leaves nothing for the few ps by which flat timing reads
+a block's hold worse.
+
+The top does not route yet. Its floorplan was changed so that no logic
+stands in the channels, the weight pins stand over their slices and the
+clocks enter in the spine; global-route overflow fell from 133,504 to
+about 17,000 and the clock tree and hold repair now meet timing on the
+placement estimate (+6.5 ps setup, +2.0 ps hold). What remains is an
+overflow on M3 and M5 over the slices, where 106 nets between the bands
+and the spine are given guides on layers that the slices block while M7
+above them is 1% used; the cause is not found (`runs/top_route.rst`,
+sections 3 to 5). No top database of the current floorplan was routed in
+detail, so the top has no whole sign-off run of it; the only top runs
+are those of the first pass (`runs/top_signoff.rst`).
 
 The table gives each target against the measured figure and the run that
-gave it. Slice figures come from the sign-off run of
-`runs/slice_signoff.rst` on the flow of commit b2b7e6a (RTL of commit
-f617675); top figures from the flow of commit 56fae71, whose routing stages ran outside make with the Makefile's settings (`runs/top_route.rst`); bench, coverage and mutant
-figures from that slice run and from `make ci`.
+gave it. Slice figures come from the whole sign-off run of
+`runs/slice_signoff.rst` section 5 on the flow of commit 6b2a96c;
+top figures from the builds of `runs/top_route.rst` sections 4 and 5
+(commits 5960e5d and f7cd1af); bench, coverage and mutant figures from
+that slice run and from `make ci`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -46,51 +59,45 @@ figures from that slice run and from `make ci`.
 | Shared up-projection rate | 256 cycles per vector | 256 | bench `workload` |
 | First result latency | 48 cycles | 44 | bench `latency` |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage |
-| Mutants caught | 85% and 70% | passed (slice run) | signoff mutants |
-| Slice setup and hold, every mode and corner | 0 ps | +22.3 ps setup (SS), +0.5 ps hold (FF) | slice sign-off |
-| Slice clock pin slew at TT | 60 ps | 48.1 ps | slice sign-off |
-| Slice port registers off the mean | 44.45 ps | 9.3 ps | slice sign-off |
+| Mutants caught | 85% and 70% | passed | signoff mutants |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off |
+| Slice setup and hold, every mode and corner | 0 ps | +9.9 ps setup (SS), +0.75 ps hold (FF) | slice sign-off |
+| Slice clock pin slew at TT | 60 ps | 46.9 ps | slice sign-off |
+| Slice port registers off the mean | 44.45 ps | 7.5 ps | slice sign-off |
 | Slice DRC, LVS, routing | clean | clean, 0 router markers | slice sign-off |
-| Slice IR drop | 1.5% | 0.45% (3.15 mV) | slice sign-off |
-| Slice power, workload at TT | none | 62.2 mW (macros 35.8 mW) | slice sign-off |
-| Slice utilization | 52% | 47.6% | slice sign-off |
-| Slice outline | about 1.8:1 | 210.98 x 117.72 um die, 209.90 x 116.64 um core (1.79:1) | slice sign-off |
-| Top outline | about 3:1 | 884.74 x 288.63 um die, 883.66 x 287.55 um core (3.07:1) | top route |
-| Top setup and hold | 0 ps | -548.1 ps setup, -104.7 ps hold after global route | top route |
-| Top global-route overflow | zero | 133,504 | top route |
-| Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.8 and 7.7 ps after clk | top clock tree |
-| Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met: 0 cells, 0 M1 to M4 shapes | final check on the routed top |
-| SLVT share | at most 28% of cells | 0.2% slice, 0.9% top | final check |
-| Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,478 | slice sign-off |
-| Static IR drop, both levels | 3% in all | slice 0.45%, top not measured | slice sign-off |
-| Flat timing, both levels, every mode and corner | 0 ps | -752.1 ps setup (SS), -129.3 ps hold (FF) | flat timing |
-| Scan shift through every chain | all bits | pass, slice 2 chains, top 4 chains | scan shift |
+| Slice IR drop | 1.5% | 0.41% (2.86 mV) | slice sign-off |
+| Slice power, workload at TT | none | 62.48 mW (macros 35.84 mW) | slice sign-off |
+| Slice utilization | 52% | 47.9% | slice sign-off |
+| Slice outline | about 1.8:1 | 210.92 x 117.72 um die, 209.84 x 116.64 um core (1.80:1) | slice sign-off |
+| Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,510 | slice sign-off |
+| Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (4) |
+| Top setup and hold after the clock tree | 0 ps | +6.5 ps setup (SS), +2.0 ps hold (FF), estimated wires | top route (4) |
+| Top setup and hold after global route | 0 ps | -404.4 ps setup, -47.9 ps hold, before repair | top route (4) |
+| Top global-route overflow | zero | 16,629 on M2 to M4 (133,504 in the first pass) | top route (4) |
+| Top clocks at the crossing, SS and FF | matched | ctrl_clk 11.5 and 14.4 ps after clk, estimated wires | top route (4), `runs/excerpts/kvp_top_cts_clocks.txt` |
+| Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met on the first pass: 0 cells, 0 M1 to M4 shapes | final check |
+| SLVT share | at most 28% of cells | 0.2% slice, 0.9% top (first pass) | final check |
+| Static IR drop, both levels | 3% in all | slice 0.41%, top not measured | slice sign-off |
+| Flat timing, both levels, every mode and corner | 0 ps | -752.1 ps setup, -129.3 ps hold (first pass) | flat timing |
+| Scan shift through every chain | all bits | pass, slice 2 chains, top 4 chains (scan-stage netlist of the wired chains) | scan shift |
 
 ## Open items
 
-- The top's floorplan does not route: global route overflows by 133,504
-  on M2 to M4 in the slice rows, channels and edge bands, and the top's
-  clock tree is about 850 ps deep at SS, which costs its port paths
-  about 100 ps of setup through the derates (`runs/top_route.rst`,
-  `runs/top_clock_tree.rst`). The top's first pass is routed as it
-  stands, with bounded routers and no repair, so that every check runs;
-  its sign-off run fails as `signoff/pending` lists.
-- The slice's `rtl` check is open on a register naming difference in
-  `u_tile.product`. Early memory mapping in synthesis gives the names the
-  check expects (tried at synthesis only); it is not in the flow yet,
-  since it rebuilds both levels.
-- The slice's hold margin at FF is +0.5 ps, thinner than the few ps by
-  which flat timing reads hold inside a block worse than alone.
-- The top's whole sign-off run was stopped when the machine ran out of
-  memory; its function, netlist and placement checks ended, and a second
-  run covers the layout and timing checks without drc and lvs
-  (`runs/top_signoff.rst`). The IR sum of both levels needs the top's ir
-  figure and has not run. Flat timing ran at every corner and mode and
-  fails on the top's own paths.
-- The top's equiv and rtl checks are open on the 16 slice `scan_in` pins
-  that the stitching rewires, and structure on unlisted constant and
-  unread register-bus bits (`signoff/pending`).
-- The slice holds about twice the planned cells (51,478 against 25,000)
+- The top's global route overflows on M3 and M5 over the slices
+  (section 5 of `runs/top_route.rst`); until it routes, the top has no
+  detailed route, GDS or sign-off run of its current floorplan. The
+  global route's repair stalls inside incremental routing of the
+  overflowing gcells. Global and detailed routing of the top are bounded
+  in the Makefile (`ROUTE_ENV_kvp_top`).
+- The top's clock tree is about 786 ps deep at SS on the estimate, set
+  by the slices' own 272 ps and the run to the far slices; port registers
+  sit 40.7 ps off the register mean (bar 44.45 ps).
+- The top's sign-off results in `signoff/pending` are those of the first
+  pass. Flat timing and the IR sum of both levels need a routed top.
+- The slice's views changed with its repair on extracted wires (commit
+  6b2a96c), after the top builds of this record; the next `make` rebuilds
+  the top from its floorplan.
+- The slice holds about twice the planned cells (51,510 against 25,000)
   and the block about 438,000 against 214,000 (`runs/trial_synthesis.rst`).
 - The ECO revision has not started.
 
