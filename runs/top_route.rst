@@ -196,8 +196,15 @@ overflow sits on 106 nets between the bands and the spine whose guides cross
 a slice row on M3 or M5, which the slices block. For example
 ``u_act_bcast/_152_`` (a south-band register to the spine) has one M3 guide
 from y = 2.28 to 124.83 um at x = 365.94 um, and ``u_wt_dist/_1544_`` an M5
-guide from y = 161.88 to 286.14 um over ``u_slice_0``. The global router's
-layer assignment therefore leaves M7 unused for these crossings, and the
-cause was not found in this session. The repair on the global route ran
+guide from y = 161.88 to 286.14 um over ``u_slice_0``. A third global route of
+the same database with no adjustment on M7 (1.39 million tracks) changed
+nothing that matters::
+
+    M3             1659082        254170           15.32%             0 /  1 / 16990
+    M5             1648457        160690            9.75%             0 /  1 / 1901
+    M7             1393584         19301            1.38%             0 /  1 / 10
+
+So M7 has room and the global router's layer assignment leaves it unused
+for these crossings; the cause was not found in this session. The repair on the global route ran
 again inside incremental routing of the overflowing gcells and was stopped
 after 20 minutes; no top database of this floorplan was routed in detail.
