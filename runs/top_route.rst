@@ -205,6 +205,12 @@ nothing that matters::
     M7             1393584         19301            1.38%             0 /  1 / 10
 
 So M7 has room and the global router's layer assignment leaves it unused
-for these crossings; the cause was not found in this session. The repair on the global route ran
+for these crossings. A fourth run with M3 and M5 taken out of global
+routing altogether (adjustment 1.0) moved the vertical demand to M7, which
+then overflowed by 36,400 at 28% use, so the spine's own vertical wiring
+needs M3 and M5 and M7 alone cannot take it; a fix has to keep M3 and M5 in
+the spine and steer the crossings to M7. The cause was not found in this
+session. These three global routes ran on the tree database of this
+section's build, outside any stage, with 4 threads. The repair on the global route ran
 again inside incremental routing of the overflowing gcells and was stopped
 after 20 minutes; no top database of this floorplan was routed in detail.

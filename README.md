@@ -13,8 +13,8 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed slice](runs/kvp_slice_final.png)
 
-The picture is the routed projection slice (metals M3 to M5) of the
-slice's first signed-off build. The top's first pass, routed as it stood,
+The picture is the signed-off projection slice (metals M3 to M5, flow of
+commit 6b2a96c). The top's first pass, routed as it stood,
 is in `runs/kvp_top_final.png`, and its global-route congestion in
 `runs/kvp_top_groute_congestion.png`.
 
@@ -79,7 +79,7 @@ that slice run and from `make ci`.
 | SLVT share | at most 28% of cells | 0.2% slice, 0.9% top (first pass) | final check |
 | Static IR drop, both levels | 3% in all | slice 0.41%, top not measured | slice sign-off |
 | Flat timing, both levels, every mode and corner | 0 ps | -752.1 ps setup, -129.3 ps hold (first pass) | flat timing |
-| Scan shift through every chain | all bits | pass, slice 2 chains, top 4 chains (scan-stage netlist of the wired chains) | scan shift |
+| Scan shift through every chain | all bits | pass: slice 2 chains of the signed-off slice (4,698 shift cycles), top 4 chains on the scan-stage netlist of commit 5960e5d with the signed-off slice's netlist (28,914 shift cycles, 185 s) | scan shift |
 
 ## Open items
 
