@@ -99,34 +99,28 @@ build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl $(STAGE_INPUTS
 build/%/cts.odb: build/%/cts.key
 	$(call run_openroad,$*,cts,flow/$*/cts.tcl)
 
-build/%/groute.key: build/%/cts.odb flow/route.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
+build/%/groute.key: build/%/cts.odb flow/route.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/groute.odb: build/%/groute.key
-	$(ROUTE_ENV_$*) $(call run_openroad,$*,groute,flow/route.tcl)
+	$(call run_openroad,$*,groute,flow/route.tcl)
 
 # ------------------------------------------------------------------
 # Detailed route, fill, parasitics and layout
 # ------------------------------------------------------------------
 
-# The top's global route did not clear its overflow in 25 minutes of
-# the stock 50 congestion iterations (runs/top_route.rst), so it stops
-# after 10 and leaves the rest to the detailed router, which is bounded
-# to 12 iterations to keep the top within a working session.
-ROUTE_ENV_kvp_top := CONGESTION_ITERATIONS=10 DROUTE_END_ITER=12
-
-build/%/droute.key: build/%/groute.odb flow/route.tcl $(STAGE_INPUTS) FORCE
+build/%/droute.key: build/%/groute.odb flow/route.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/droute.odb: build/%/droute.key
-	$(ROUTE_ENV_$*) $(call run_openroad,$*,droute,flow/route.tcl)
+	$(call run_openroad,$*,droute,flow/route.tcl)
 
 # Electrical repair of the routed slice on its extracted wires, in two
 # sessions, since extraction drops the detailed router's patches. The
 # top goes to fill straight from detailed route until it routes clean.
-build/%/eco.key: build/%/droute.odb flow/eco.tcl $(STAGE_INPUTS) FORCE
+build/%/eco.key: build/%/droute.odb flow/eco.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/eco.odb: build/%/eco.key
 	$(call run_openroad,$*,eco_extract,flow/eco.tcl)
-	$(ROUTE_ENV_$*) $(call run_openroad,$*,eco,flow/eco.tcl)
+	$(call run_openroad,$*,eco,flow/eco.tcl)
 
 ROUTED_kvp_slice := eco
 ROUTED_kvp_top   := droute

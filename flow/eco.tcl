@@ -3,6 +3,7 @@
 # ==================================================================
 
 source flow/common.tcl
+source flow/layers.tcl
 
 set stage $::env(STAGE)
 set ::clock_tree_built 1
@@ -63,7 +64,7 @@ if {$stage eq "eco"} {
   set cells_before [cell_snapshot]
   set nets_before [net_snapshot]
 
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_route_layers
   global_route -start_incremental
 
   set setup_before [sta::worst_slack -max -corner ss]
@@ -168,7 +169,8 @@ if {$stage eq "eco"} {
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
       set failed [catch {
-        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1 \
+          {*}[detail_layer_options]
       } message]
       utl::teeFileEnd
       if {!$failed} {

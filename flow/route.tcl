@@ -4,11 +4,12 @@
 
 source flow/common.tcl
 source flow/repair.tcl
+source flow/layers.tcl
 
 set stage $::env(STAGE)
 
-# A level's make rule may bound the routers and leave out the repair for
-# a first pass through a floorplan that does not route yet.
+# Router bounds and the repair can be set from the environment for a
+# trial pass through a new floorplan.
 proc route_setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
@@ -26,7 +27,7 @@ set ::clock_tree_built 1
 if {$stage eq "groute"} {
   load_stage cts
 
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_route_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -73,8 +74,9 @@ if {$stage eq "groute"} {
 if {$stage eq "droute"} {
   load_stage groute
 
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build_dir/droute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  set_route_layers
+  detailed_route -output_drc $build_dir/droute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1 \
+    {*}[detail_layer_options]
 
   save_stage droute
 }

@@ -204,3 +204,18 @@ die / core                       210.924 x 117.720 / 209.844 x 116.640 um
 The worst hold at FF is still the input register ``cmd_wrd_addr_q[6]``
 (+0.75 ps). Flat timing reads hold inside a block a few ps worse than the
 block alone, so the slice keeps no hold margin for the top.
+
+6. Rebuild with the shared routing layers
+=========================================
+
+The routing stages of both levels now take their layers from
+``flow/layers.tcl`` (``runs/top_route.rst`` section 6). The slice names no
+spare layer, so its settings are unchanged, but the stage keys changed and the
+slice was rebuilt from global route with make (global and detailed route with
+8 threads, the repair on extracted wires, fill and views with 6, as in
+section 5). The rebuilt ``final.def``, ``final.v``, LEF and the three
+Liberty views are byte for byte those of section 5, and ``final.spef``
+differs only in its date line. ``final.gds``, merged from that DEF by the
+same script, differs in its bytes; the two layouts were not compared, since
+the earlier file was overwritten. The sign-off run of section 5 was not run
+again on the rebuild.

@@ -214,3 +214,38 @@ session. These three global routes ran on the tree database of this
 section's build, outside any stage, with 4 threads. The repair on the global route ran
 again inside incremental routing of the overflowing gcells and was stopped
 after 20 minutes; no top database of this floorplan was routed in detail.
+
+6. M7 over the slices
+=====================
+
+The gcell columns without capacity in sections 4 and 5 were M7's own. The
+capacity grid that global route writes into the database, read back for a
+few gcells, gave M2 to M7 fully used over the slices (9 of 9 tracks on M7),
+while the slice abstract obstructs only M1 to M6. The global router extends a
+block's obstructions to the top routing layer when they reach the layer just
+below it, so with M7 as the top routing layer it closed M7 over every slice.
+The 2D route then found no capacity over the slices at all, and the layer
+assignment, with every layer over its capacity, kept each crossing on the
+layer nearest its pins. The M7 resources that the router reported, 1.39
+million, were those of the spine, bands and channels only.
+
+The top therefore routes globally up to M8, with no tracks on M8
+(``spare_layer`` in the top's setup, ``flow/layers.tcl``), and the detailed
+router is held to M2 to M7. The same tree database as in section 5, with 10
+congestion iterations and 8 threads, then gave::
+
+    M7         Vertical      3468312       2633277          24.08%
+    M8         Horizontal    5590850             0          100.00%
+
+    M3             1659082        213800           12.89%             0 /  0 /  0
+    M4             1519746        356153           23.44%             1 /  0 /  2
+    M6             1081722        157065           14.52%             2 /  0 / 112
+    M7             2633277         89215            3.39%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
+    Total          9604933       1221568           12.72%             3 /  0 / 114
+
+``u_act_bcast/_152_`` now crosses the south row on one M7 guide, and no net
+has a guide on M8. The 60 gcells left over are single horizontal jogs over
+the west edge of ``u_slice_0`` beside the 2 um west strip. This global route
+took two minutes, loading included, where section 4's had run 25 minutes
+without ending.

@@ -97,6 +97,10 @@ set clock_repair_util   90
 
 set signal_layers      M2-M7
 set clock_layers       M4-M7
+# Global routing only, with no tracks (flow/layers.tcl). Without it the
+# router took M7 over the slices as blocked and laid the weight lanes
+# and south buses on M3 and M5 there, 17,000 gcells over (runs/top_route.rst).
+set spare_layer        M8
 # Clock wires are estimated at the RC of M6: on the first routed pass the
 # extracted register latency was 550 ps at SS against 850 ps estimated on
 # M5, whose RC product is 1.6 times that of M6 (runs/top_clock_tree.rst)

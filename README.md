@@ -37,13 +37,15 @@ The top does not route yet. Its floorplan was changed so that no logic
 stands in the channels, the weight pins stand over their slices and the
 clocks enter in the spine; global-route overflow fell from 133,504 to
 about 17,000 and the clock tree and hold repair now meet timing on the
-placement estimate (+6.5 ps setup, +2.0 ps hold). What remains is an
-overflow on M3 and M5 over the slices, where 106 nets between the bands
-and the spine are given guides on layers that the slices block while M7
-above them is 1% used; the cause is not found (`runs/top_route.rst`,
-sections 3 to 5). No top database of the current floorplan was routed in
-detail, so the top has no whole sign-off run of it; the only top runs
-are those of the first pass (`runs/top_signoff.rst`).
+placement estimate (+6.5 ps setup, +2.0 ps hold). The overflow that remained,
+on M3 and M5 over the slices, came from the global router closing M7
+over every slice, since the slice abstract obstructs the layers up to the
+one below it; the top now routes globally up to a spare M8 without
+tracks, and a global route of the tree database of commit f7cd1af fell
+from about 17,000 to 114 overflow (`runs/top_route.rst`, section 6). No
+top database of the current floorplan was routed in detail, so the top
+has no whole sign-off run of it; the only top runs are those of the first
+pass (`runs/top_signoff.rst`).
 
 The table gives each target against the measured figure and the run that
 gave it. Slice figures come from the whole sign-off run of
@@ -83,12 +85,10 @@ that slice run and from `make ci`.
 
 ## Open items
 
-- The top's global route overflows on M3 and M5 over the slices
-  (section 5 of `runs/top_route.rst`); until it routes, the top has no
-  detailed route, GDS or sign-off run of its current floorplan. The
-  global route's repair stalls inside incremental routing of the
-  overflowing gcells. Global and detailed routing of the top are bounded
-  in the Makefile (`ROUTE_ENV_kvp_top`).
+- The top has no detailed route, GDS or sign-off run of its current
+  floorplan; the global route of section 6 of `runs/top_route.rst` was
+  a probe outside the stages, and the in-stage repair on the global
+  route has not run on it.
 - The top's clock tree is about 786 ps deep at SS on the estimate, set
   by the slices' own 272 ps and the run to the far slices; port registers
   sit 40.7 ps off the register mean (bar 44.45 ps).
