@@ -249,3 +249,82 @@ has a guide on M8. The 60 gcells left over are single horizontal jogs over
 the west edge of ``u_slice_0`` beside the 2 um west strip. This global route
 took two minutes, loading included, where section 4's had run 25 minutes
 without ending.
+
+The probe's 60 gcells lay in the 2 um west strip beside the north row,
+where global placement had parked 113 cells of ``u_wt_dist`` and about 15
+others, between the north band and the spine. Moving them to the spine in
+the legalization step piled them at the spine's north-west corner and gave
+about 490 overflow there (a scratch run of this floorplan), so that change
+was dropped. Instead the top's global placement now runs with hard
+placement blockages over the west strip beside each slice row; they are
+removed after the band regions, so that the clock trees' band feeds can
+still stand there. The placed database then holds the 1,742 tap and end
+cells of the strip and 21 other cells.
+
+7. The result bus at the middle channel
+=======================================
+
+The top of commit f2b58d2 with the strip blockages of section 6, built with
+make from synthesis (8 threads), ended its clock tree stage at::
+
+    setup WNS (ss)                                -60.7 ps
+    setup TNS (ss)                                -60.7 ps
+    hold WNS (ff)                                   3.4 ps
+
+The one setup miss is ``u_sched/request_in_restart`` to ``u_sched/sts_set[0]``,
+whose capture clock comes 133 ps before the launch clock (656.3 against
+789.4 ps) and whose data crosses eight repeaters of wire. A global route of
+that tree database with 10 congestion iterations, run beside the stage with
+6 threads, left::
+
+    M2             1062472        276136           25.99%             2 /  0 / 43
+    M4             1519746        357814           23.54%             2 /  0 / 70
+    M6             1081722        157195           14.53%             2 /  0 / 215
+    Total          9604756       1233545           12.84%             6 /  0 / 328
+
+237 of the reported overflow lies in the south band at x = 420 to 440 um,
+beside the middle channel (x = 436.3 to 448.2 um). The place_pins step had
+put the 128 ``res_data`` pins at x = 392.7 to 429.1 um, all west of the
+channel, so the whole result bus, which comes down the channel from
+``u_reduce`` in the spine, turned west in the 5 um band. Before repair the
+worst setup path was ``u_reduce/res_data[95]`` to its port at -558.2 ps,
+with 50.8 fF on the register's output and 52.7 fF on the output buffer's
+input from the detours. The repair on that global route ran for more than
+25 minutes in repair_design, where each inserted buffer made the global
+router reroute the changed nets and then the nets of the gcells over
+capacity, and was stopped. The stage's own global route, with 50
+iterations, was still in its maze routing after 70 minutes and was
+stopped too.
+
+The result pins (``res_*``) now go half to each side of the middle channel,
+each half in a 32 um window beside the channel's centre (``channel_pins``
+in the top's setup); a single 64 um window had left them all on its west
+side again (x = 410.3 to 429.1 um). The top of commit f2b58d2 with this
+change, built with make in a scratch copy of the repository (8 threads),
+placed ``res_data`` at x = 410.3 to 448.5 um and ended its clock tree stage
+at::
+
+    register latency mean (late)                  789.6 ps
+    port registers off the mean (late)             62.3 ps
+    worst clock pin slew                           60.6 ps  clk_tree_gate0_0_0_3/A
+    setup WNS (ss)                                -61.2 ps
+    hold WNS (ff)                                   3.5 ps
+
+The same ``sts_set[0]`` path is the one setup miss. The port registers now
+miss their bar of 44.45 ps: ``u_reduce/res_data[40]`` is clocked at 851.8 ps,
+62.2 ps after the register mean, at the far end of the south band's strip
+tree from its tap. Global route of this tree database ended after 9 extra
+iterations with no overflow on any layer::
+
+    M2             1062486        271361           25.54%             0 /  0 /  0
+    Total          9604770       1204391           12.54%             0 /  0 /  0
+
+and, before repair::
+
+    setup WNS (ss)                               -208.3 ps
+    setup TNS (ss)                             -24104.8 ps
+    hold WNS (ff)                                 -37.9 ps
+    hold TNS (ff)                               -1998.1 ps
+
+The worst setup path is ``u_reduce/res_data[61]`` to its port: the register
+(SDFHx1) drives 36.3 fF at 408.5 ps of slew before the first repeater.

@@ -54,6 +54,26 @@ proc join_bands {} {
 if {$stage eq "gplace"} {
   load_stage pdn
 
+  # The west strip beside the slice rows is closed to global placement
+  # and opened again for the clock trees' band feeds. Placement parked
+  # weight lane logic there, between the north band and the spine, and
+  # the 2 um strip overflowed in global route (runs/top_route.rst).
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set strip_right [$core xMax]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set spans [$box yMin] [$box yMax]
+      set strip_right [expr {min($strip_right, [$box xMin])}]
+    }
+  }
+  set strip_blockages {}
+  dict for {bottom top} $spans {
+    lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] $bottom $strip_right $top]
+  }
+
   global_placement -skip_io -density $place_density
 
   # Weight lanes k and k + 4 above column k, which holds both slices
@@ -101,11 +121,32 @@ if {$stage eq "gplace"} {
   set_io_pin_constraint -pin_names $spine_pins \
     -region left:[expr {$spine_bottom + $spine_pin_inset}]-[expr {$spine_top - $spine_pin_inset}]
 
+  set slice_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend slice_spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set slice_spans [lsort -unique -integer -index 0 $slice_spans]
+  set middle [expr {[llength $slice_spans] / 2}]
+  set centre [expr {([lindex $slice_spans $middle-1 1] + [lindex $slice_spans $middle 0]) / 2.0 / $dbu}]
+  set channel {}
+  foreach pattern $channel_pins {
+    lappend channel {*}[all_pin_names $pattern]
+  }
+  set channel [lsort -dictionary $channel]
+  set half [expr {[llength $channel] / 2}]
+  set_io_pin_constraint -pin_names [lrange $channel 0 $half-1] \
+    -region bottom:[expr {$centre - $channel_pin_span}]-$centre
+  set_io_pin_constraint -pin_names [lrange $channel $half end] \
+    -region bottom:$centre-[expr {$centre + $channel_pin_span}]
+
   foreach {edge patterns} [list bottom $south_pins left $west_pins] {
     set names {}
     foreach pattern $patterns {
       foreach name [all_pin_names $pattern] {
-        if {$name ni $spine_pins} {
+        if {$name ni $spine_pins && $name ni $channel} {
           lappend names $name
         }
       }
@@ -130,6 +171,9 @@ if {$stage eq "gplace"} {
   }
   foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+  }
+  foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
   }
 
   # Cells left over a slice lie far from any row, so they are moved

@@ -51,6 +51,11 @@ set lane_width         64
 # lie 20 to 31 um from its west edge, so that each lane runs straight
 # down on M7. A window of 28 um left the lanes' M7 columns overflowed.
 set lane_pin_window    {4.0 84.0}
+# The result bus comes from the spine down the middle channel. Its pins
+# go half to each side of that channel, so that the 5 um south band
+# carries half of the bus each way; all on one side, the band overflowed.
+set channel_pins       {res_*}
+set channel_pin_span   32.0
 set pin_layers         {M4 M5}
 set tie_separation     5
 
