@@ -101,8 +101,15 @@ build/%/cts.odb: build/%/cts.key
 
 build/%/groute.key: build/%/cts.odb flow/route.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
+# The top is not repaired on its global route: each buffer that the
+# repair inserts makes the global router reroute the nets of the gcells
+# near capacity, and one such repair of the top ran for more than 25
+# minutes (runs/top_route.rst section 7). It goes to detailed routing
+# with the tree stage's repair.
+ROUTE_ENV_kvp_top := ROUTE_REPAIR=0
+
 build/%/groute.odb: build/%/groute.key
-	$(call run_openroad,$*,groute,flow/route.tcl)
+	$(ROUTE_ENV_$*) $(call run_openroad,$*,groute,flow/route.tcl)
 
 # ------------------------------------------------------------------
 # Detailed route, fill, parasitics and layout

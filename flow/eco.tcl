@@ -160,6 +160,7 @@ if {$stage eq "eco"} {
     }
     global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
+    set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
     # The router's first pass in a session can stop on a pin of an
@@ -169,8 +170,7 @@ if {$stage eq "eco"} {
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
       set failed [catch {
-        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1 \
-          {*}[detail_layer_options]
+        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
       } message]
       utl::teeFileEnd
       if {!$failed} {

@@ -6,8 +6,8 @@
 # obstructions reach the layer below it (all of M1 to M6 for a slice),
 # so at the top it would lose M7 over the slices. A level that routes
 # over its blocks therefore names a spare layer above its own. Global
-# routing gets the spare with no tracks on it, and the detailed router
-# is held to the level's own layers.
+# routing gets the spare with no tracks on it, and the detailed router,
+# which takes its layers from the same setting, gets the level's own.
 proc set_route_layers {} {
   global signal_layers clock_layers
   if {![info exists ::spare_layer]} {
@@ -19,10 +19,7 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment $::spare_layer 1.0
 }
 
-proc detail_layer_options {} {
-  if {![info exists ::spare_layer]} {
-    return {}
-  }
-  lassign [split $::signal_layers -] bottom_layer top_layer
-  return [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+proc set_detail_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 }

@@ -74,9 +74,8 @@ if {$stage eq "groute"} {
 if {$stage eq "droute"} {
   load_stage groute
 
-  set_route_layers
-  detailed_route -output_drc $build_dir/droute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1 \
-    {*}[detail_layer_options]
+  set_detail_layers
+  detailed_route -output_drc $build_dir/droute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 
   save_stage droute
 }
