@@ -3,7 +3,8 @@ Run table
 ==========
 
 Each row is one run of the flow. Setup is at SS, hold at FF; hold before
-the clock tree uses ideal clocks. Area is the placed standard-cell area
+the clock tree uses ideal clocks. Global-route rows of the top from
+section 4 on give timing before any repair on the global route. Area is the placed standard-cell area
 without macros. The records named in the last column give the details.
 
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
@@ -36,5 +37,12 @@ kvp_top     cts        +6.5        0           +2.0        n/a        n/a       
 kvp_top     groute     -404.4      -33,536     -47.9       16,629     n/a        n/a         top_route (4)
 kvp_top     cts        +9.3        0           +3.1        n/a        n/a        n/a         top_route (5)
 kvp_top     groute     -427.6      -29,511     -83.2       20,254     n/a        n/a         top_route (5)
+kvp_top     groute     n/a         n/a         n/a         114        n/a        n/a         top_route (6)
+kvp_slice   signoff    +9.9        0           +0.75       0          0          6,613       slice_signoff (6)
+kvp_top     cts        -60.7       -60.7       +3.4        n/a        n/a        n/a         top_route (7)
+kvp_top     groute     -558.2      -22,143     -67.7       328        n/a        n/a         top_route (7)
+kvp_top     cts        -61.2       -61.2       +3.5        n/a        n/a        n/a         top_route (7)
+kvp_top     groute     -208.3      -24,105     -37.9       0          n/a        n/a         top_route (7)
+kvp_top     final      -375.7      -4,573      -150.6      0          0          n/a         top_route (8)
+kvp_top     signoff    -279.9      -22,347     -150.6      0          0          5,915       top_signoff (3)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
-

@@ -209,13 +209,25 @@ block alone, so the slice keeps no hold margin for the top.
 =========================================
 
 The routing stages of both levels now take their layers from
-``flow/layers.tcl`` (``runs/top_route.rst`` section 6). The slice names no
-spare layer, so its settings are unchanged, but the stage keys changed and the
-slice was rebuilt from global route with make (global and detailed route with
-8 threads, the repair on extracted wires, fill and views with 6, as in
-section 5). The rebuilt ``final.def``, ``final.v``, LEF and the three
-Liberty views are byte for byte those of section 5, and ``final.spef``
-differs only in its date line. ``final.gds``, merged from that DEF by the
-same script, differs in its bytes; the two layouts were not compared, since
-the earlier file was overwritten. The sign-off run of section 5 was not run
-again on the rebuild.
+``flow/layers.tcl`` (``runs/top_route.rst`` sections 6 and 8). The slice
+names no spare layer, so its commands are unchanged, but the stage keys
+changed. On a new machine, with an empty build folder, the slice was built
+with make from synthesis on the flow of commit f2b58d2 (8 threads in every
+stage), and rebuilt from global route after the detailed stages' layer
+setting changed (``set_detail_layers``). Both builds gave ``final.def``,
+``final.v``, the LEF and the three Liberty views byte for byte alike, and
+``final.spef`` alike but for its date line; the repair on extracted wires
+again went from 15 slew and capacitance misses to none, at +7.1 ps setup and
++3.2 ps hold. ``final.gds``, merged from that DEF by the same script, differs
+in its bytes; its layout was not compared.
+
+``signoff run signoff/kvp_slice.toml --record -j 6`` ran on the first of
+these builds and ended::
+
+    SIGNOFF PASS kvp_slice: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+with the figures of section 5: setup slack +9.884 ps, hold slack +0.75 ps,
+62.484 mW, 20,094 timed endpoints. ``make scan-shift-slice`` passed on its
+netlist (2 chains, 4,698 shift cycles, 79 s) and ``make four-state``
+passed (529 clk edges, 265 ctrl_clk edges).

@@ -273,7 +273,10 @@ make from synthesis (8 threads), ended its clock tree stage at::
 
 The one setup miss is ``u_sched/request_in_restart`` to ``u_sched/sts_set[0]``,
 whose capture clock comes 133 ps before the launch clock (656.3 against
-789.4 ps) and whose data crosses eight repeaters of wire. A global route of
+789.4 ps) and whose data crosses eight repeaters of wire. The logic that
+feeds the register stands at x = 550 um, while global placement put the
+register at x = 114.7 um, beside its load at the west end of the spine
+(``u_sched/_2156_`` at x = 59.4 um). A global route of
 that tree database with 10 congestion iterations, run beside the stage with
 6 threads, left::
 
@@ -310,7 +313,11 @@ at::
     setup WNS (ss)                                -61.2 ps
     hold WNS (ff)                                   3.5 ps
 
-The same ``sts_set[0]`` path is the one setup miss. The port registers now
+At the crossing registers ``ctrl_clk`` comes 6.5 ps after ``clk`` at SS and
+11.6 ps at FF, and each slice pin plus its view latency lands 10 to 28 ps
+before its top registers at SS and 16 to 32 ps after them at FF
+(``excerpts/kvp_top_cts_clocks.txt``, estimated wires). The same
+``sts_set[0]`` path is the one setup miss. The port registers now
 miss their bar of 44.45 ps: ``u_reduce/res_data[40]`` is clocked at 851.8 ps,
 62.2 ps after the register mean, at the far end of the south band's strip
 tree from its tap. Global route of this tree database ended after 9 extra
@@ -328,3 +335,80 @@ and, before repair::
 
 The worst setup path is ``u_reduce/res_data[61]`` to its port: the register
 (SDFHx1) drives 36.3 fF at 408.5 ps of slew before the first repeater.
+
+8. First detailed route of the current floorplan
+================================================
+
+The repair on the global route of section 7, with no overflow left, still
+made the global router reroute after each inserted buffer; it was past
+repair_design and in repair_timing when it was stopped after 66 minutes.
+The top therefore goes to detailed routing with the tree stage's repair
+only (``ROUTE_ENV_kvp_top`` in the Makefile sets ``ROUTE_REPAIR=0``).
+
+The detailed router's ``-bottom_routing_layer`` and ``-top_routing_layer``
+options of section 6 are refused by this OpenROAD (DRT-0509, deprecated),
+so the detailed stages now set the level's own layers with
+``set_routing_layers`` (``set_detail_layers`` in ``flow/layers.tcl``); the
+slice's commands are unchanged by it.
+
+The routed top of this record comes from a scratch copy of the repository
+at commit de10475 with these two changes, run stage by stage outside make
+on the tree database of section 7: global route without repair (6 threads,
+523 s, 5.4 GB), detailed route (8 threads, 1,738 s, 7.6 GB) and
+``flow/finish.tcl`` (8 threads, 417 s), then the GDS with the commands of
+the Makefile's rule. The hardened slice is the one of
+``slice_signoff.rst`` section 6.
+
+Global route ended without overflow (total demand 12.54%, M7 3.09%). The
+detailed router's violations by iteration were::
+
+    8950  1013  555  8  5  5  0
+
+and it ended with 688,767 um of wire and 391,023 vias, with no violation
+left. On the extracted wires the flow's own report gave::
+
+    setup WNS (ss)                               -375.7 ps
+    setup TNS (ss)                              -4572.5 ps
+    hold WNS (ff)                                -150.6 ps
+    hold TNS (ff)                              -20875.5 ps
+    register latency mean (late)                  856.8 ps
+    port registers off the mean (late)            116.2 ps
+    worst clock pin slew                          212.9 ps  clk_tree_gate0_0_0_3/A
+    clock pins over 60 ps                             9
+
+and 1,256 pins over their slew or capacitance limit at SS, the worst on
+the weight lanes' repeaters in ``u_wt_dist`` (975.9 ps against 320 ps).
+
+The worst setup paths are the result ports. ``u_reduce/res_data[61]`` stands
+in the south band at (411.4, 3.0) um beside its pin, but the inverter from
+its QN to the port, ``u_reduce/_23288_``, and the two repeaters after it
+stand in the spine at y = 124 um, so the path runs up the middle of
+``u_slice_5`` and back down: 36.3 fF and 415.8 ps of slew on the register's
+output and 236.7 ps in the output buffer. The band regions hold only the
+port registers, so global placement left the cells between a port register
+and its port where its first pass had put them. The worst hold paths are
+inside ``u_reduce`` (``res_valid`` to ``res_data[67]``, -150.6 ps) and
+``u_act_bcast`` (``in_data[17]`` to ``pipe_data[17]``, -128.5 ps), between
+band and spine registers whose clocks the routed tree now sets further
+apart than the estimate did.
+
+The same stages then ran with make in the main build folder
+(``make THREADS=8 build/kvp_top/final.gds``), from the tree database that
+make had built in the scratch copy from the same inputs: global route with
+8 threads (503 s) gave the same timing and clock figures, and the detailed
+route's database, ``final.odb``, ``final.def`` and ``final.v`` came
+out byte for byte those of the scratch run, ``final.spef`` alike but for its
+date line. The routed layout is in ``kvp_top_final.png`` (M3 to M5 and M7)
+and the worst paths in ``excerpts/kvp_top_final_setup.txt`` and
+``excerpts/kvp_top_final_hold.txt``.
+
+What these runs leave for the next pass of the top:
+
+- the cells between a port register and its port join the register's band
+  region;
+- the routed top goes through the repair on its extracted wires (the
+  slice's ``eco`` stage) for the slew misses, and a timing repair there,
+  since the one on the global route is too slow at this size;
+- the south band's strip tree, whose far registers sit 62 ps late after
+  the tree and 116 ps after routing;
+- the ``u_sched/sts_set[0]`` path of section 7.

@@ -81,3 +81,90 @@ slice's by its instance path, one session a corner, in both modes (summary in
 ``excerpts/flat_timing_summary.txt``). Its worst paths are the top's own port
 paths (``wt_tdata`` to ``u_wt_dist/in_data``) and register paths in the spine,
 which the top's first pass does not close.
+
+3. Whole run on the first routed top of the current floorplan
+==============================================================
+
+``signoff run signoff/kvp_top.toml --record -j 12`` ran alone (nothing else
+heavy beside it) on the routed top of ``top_route.rst`` section 8, in the
+scratch copy where that top was built, with the slice of ``slice_signoff.rst``
+section 6 as its hardened block. It took 64 minutes and ended::
+
+    SIGNOFF FAIL kvp_top (not signed off): 14 passed; failed: equiv, rtl,
+    routing, power, drc, lvs, sdc, constrained, exceptions, goals, record;
+    open: ir, slack, clocks, electrical, levels; not applicable: frozen,
+    antenna, rebuilt, faults
+
+Every failed check failed only on its own pending row, which this run made
+stale ("nothing fails under the pending row"); those rows are removed. What
+stays open:
+
+=============  ======  ==============================================================
+Check          Result  Detail
+=============  ======  ==============================================================
+equiv, rtl     pass    compared with scan_en = 0; the slices' wired scan inputs now
+                       agree with the RTL
+lvs            pass    metal and vias traced to the cells' pins (the kit has no
+                       LVS deck); the slices traced to their pins
+drc            pass    the deck on 517 of the die's 2,581 windows; 152,639 markers
+                       in 15 rules that stock blocks break too are not judged
+routing        pass
+power          pass    20.41 mW at TT; the slices only as their Liberty states
+slack          open    setup -279.9 ps at SS (``res_data[61]`` output), -185.6 ps
+                       inside ``u_reduce``, 592 of 14,046 endpoints; hold -155.0 ps
+                       at SS, -148.0 ps at TT, -150.6 ps at FF (732 endpoints)
+electrical     open    1,227 pins over the slew limit at SS (worst 0.976 ns,
+                       ``u_wt_dist/wire10621/A``), 29 over capacitance (48.4 fF)
+clocks         open    port registers up to 117.8 ps off the mean at SS, 96.8 at
+                       TT, 86.5 at FF (bar 44.45 ps); 755 of 778 over
+ir             open    1.99% on VDD and 1.61% on VSS (bar 1.5%), north band
+levels         open    no run of the slice on the merged slice GDS in this copy
+=============  ======  ==============================================================
+
+Its figures are in ``runs/signoff.csv`` (``kvp_top`` rows): 29,502 synthesized
+cells of the top's own, 688,770 um of wire, 28,412 timed endpoints.
+
+Project checks on the same top:
+
+===========================  ======  =============================================
+Check                        Result  Detail
+===========================  ======  =============================================
+floorplan targets            pass    utilization 80.6%, aspect 3.06, channels
+                                     11.94 um, keep-out clean, 6,255 scan flops
+final targets                pass    keep-out free of cells and M1 to M4 shapes,
+                                     SLVT 1.2% of logic cells
+scan shift, top              pass    4 chains, 28,914 shift cycles, through the
+                                     slices' netlists (Verilator, 301 s)
+scan shift, slice            pass    2 chains, 4,698 shift cycles (79 s)
+four-state reset             pass    529 clk and 265 ctrl_clk edges
+flat timing                  fail    see below
+IR sum                       pass    VDD 2.40% (slice 0.41% + top 1.99%),
+                                     VSS 2.02%, against 3%
+===========================  ======  =============================================
+
+Flat timing read both levels' netlists from the runs' layouts and their
+SPEFs, each slice's by its instance path, one session a corner and mode.
+A whole run removes each corner's SPEF once its checks are done, so the
+slice's SPEFs came from a run of its timing group alone
+(``signoff run signoff/kvp_slice.toml --only timing``) and the top's SS and FF
+SPEFs were copied while its whole run was still going::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   SS         -304.4     -11721.3     -155.0     -12516.4           0
+    func   FF          -69.0        -88.0     -150.6     -23458.4           0
+    shift  SS         4206.6          0.0     -155.0     -12516.4           0
+    shift  FF         4442.0          0.0     -150.6     -23458.2           0
+
+The top's TT SPEF came from a run of signoff's parasitics check alone
+(``signoff run signoff/kvp_top.toml --only parasitics``) on the same layout,
+after the whole run, since the whole run had removed its own::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   TT         -155.3       -584.0     -148.0     -16877.6           0
+    shift  TT         4355.7          0.0     -148.0     -16877.6           0
+
+Every net was annotated. The flat slacks follow the top's own misses of
+section 3's table (result ports, ``u_reduce``, band-to-spine hold); the flat
+setup at SS reads 24.5 ps worse than the top alone (-304.4 against -279.9 ps),
+and hold the same to within a few ps. Summary in
+``excerpts/flat_timing_summary.txt``.

@@ -14,9 +14,10 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 ![Routed slice](runs/kvp_slice_final.png)
 
 The picture is the signed-off projection slice (metals M3 to M5, flow of
-commit 6b2a96c). The top's first pass, routed as it stood,
-is in `runs/kvp_top_final.png`, and its global-route congestion in
-`runs/kvp_top_groute_congestion.png`.
+commit 6b2a96c, rebuilt alike on the flow of commit 7d699b7). The top's
+first detailed route of its current floorplan is in
+`runs/kvp_top_final.png` (M3 to M5 and M7), and its global-route
+congestion in `runs/kvp_top_groute_congestion.png`.
 
 ## Status
 
@@ -26,33 +27,41 @@ scan segments are wired in the top RTL (commits 07d1d6b and 5960e5d),
 because the top's equiv and rtl checks found the stitched slice scan
 inputs apart from the RTL.
 
-The slice is signed off: its whole `signoff run` on the flow of commit
-6b2a96c ends in SIGNOFF PASS with 27 checks passed, after a repair of the
-routed database on its extracted wires removed the last slew miss
-(`runs/slice_signoff.rst`, sections 4 and 5). Its hold margin at FF is
+The slice is signed off: its whole `signoff run` ends in SIGNOFF PASS
+with 27 checks passed, on the flow of commit 6b2a96c and again on a
+rebuild from synthesis on a new machine; that rebuild, and the flow of
+commit 7d699b7, gave the same DEF, netlist, LEF and Liberty views byte
+for byte
+(`runs/slice_signoff.rst`, sections 5 and 6). Its hold margin at FF is
 +0.75 ps, which leaves nothing for the few ps by which flat timing reads
 a block's hold worse.
 
-The top does not route yet. Its floorplan was changed so that no logic
-stands in the channels, the weight pins stand over their slices and the
-clocks enter in the spine; global-route overflow fell from 133,504 to
-about 17,000 and the clock tree and hold repair now meet timing on the
-placement estimate (+6.5 ps setup, +2.0 ps hold). The overflow that remained,
-on M3 and M5 over the slices, came from the global router closing M7
-over every slice, since the slice abstract obstructs the layers up to the
-one below it; the top now routes globally up to a spare M8 without
-tracks, and a global route of the tree database of commit f7cd1af fell
-from about 17,000 to 114 overflow (`runs/top_route.rst`, section 6). No
-top database of the current floorplan was routed in detail, so the top
-has no whole sign-off run of it; the only top runs are those of the first
-pass (`runs/top_signoff.rst`).
+The top now routes, but does not meet timing. Three changes cleared its
+global route: a spare M8 without tracks, since the global router had
+closed M7 over every slice (the slice abstract obstructs the layers up to
+the one below it); blockages that keep placement out of the 2 um west
+strip; and the result pins split about the middle channel, where the
+whole result bus had turned west in the 5 um south band. Global route
+then ended with no overflow and detailed route with no violation in 29
+minutes (`runs/top_route.rst`, sections 6 to 8). The top is not repaired
+on its global route, since that repair reroutes the congested gcells
+after every buffer and ran for over an hour; on the extracted wires its
+setup misses by 375.7 ps and its hold by 150.6 ps, mostly on the result
+ports, whose inverter and repeaters stand in the spine while the port
+registers stand in the band beside the pins, and 1,256 pins miss their
+slew or capacitance limit, mostly on the weight lanes. The top's whole
+`signoff run` on that layout ends in SIGNOFF FAIL, but every check that
+failed did so only on its own stale pending row: equiv, rtl, LVS, DRC,
+routing and power pass, and slack, electrical, clocks, IR drop and levels
+stay open (`runs/top_signoff.rst`, section 3). The top's make build
+reproduces that layout byte for byte.
 
 The table gives each target against the measured figure and the run that
-gave it. Slice figures come from the whole sign-off run of
-`runs/slice_signoff.rst` section 5 on the flow of commit 6b2a96c;
-top figures from the builds of `runs/top_route.rst` sections 4 and 5
-(commits 5960e5d and f7cd1af); bench, coverage and mutant figures from
-that slice run and from `make ci`.
+gave it. Slice figures come from its whole sign-off runs
+(`runs/slice_signoff.rst` sections 5 and 6); top figures from
+`runs/top_route.rst` sections 7 and 8 and the whole top run of
+`runs/top_signoff.rst` section 3, all on the flow of commit 7d699b7;
+bench, coverage and mutant figures from those runs and from `make ci`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -72,31 +81,41 @@ that slice run and from `make ci`.
 | Slice utilization | 52% | 47.9% | slice sign-off |
 | Slice outline | about 1.8:1 | 210.92 x 117.72 um die, 209.84 x 116.64 um core (1.80:1) | slice sign-off |
 | Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,510 | slice sign-off |
-| Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (4) |
-| Top setup and hold after the clock tree | 0 ps | +6.5 ps setup (SS), +2.0 ps hold (FF), estimated wires | top route (4) |
-| Top setup and hold after global route | 0 ps | -404.4 ps setup, -47.9 ps hold, before repair | top route (4) |
-| Top global-route overflow | zero | 16,629 on M2 to M4 (133,504 in the first pass) | top route (4) |
-| Top clocks at the crossing, SS and FF | matched | ctrl_clk 11.5 and 14.4 ps after clk, estimated wires | top route (4), `runs/excerpts/kvp_top_cts_clocks.txt` |
-| Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met on the first pass: 0 cells, 0 M1 to M4 shapes | final check |
-| SLVT share | at most 28% of cells | 0.2% slice, 0.9% top (first pass) | final check |
-| Static IR drop, both levels | 3% in all | slice 0.41%, top not measured | slice sign-off |
-| Flat timing, both levels, every mode and corner | 0 ps | -752.1 ps setup, -129.3 ps hold (first pass) | flat timing |
-| Scan shift through every chain | all bits | pass: slice 2 chains of the signed-off slice (4,698 shift cycles), top 4 chains on the scan-stage netlist of commit 5960e5d with the signed-off slice's netlist (28,914 shift cycles, 185 s) | scan shift |
+| Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (8), floorplan check |
+| Top setup and hold after the clock tree | 0 ps | -61.2 ps setup (SS, one endpoint), +3.5 ps hold (FF), estimated wires | top route (7) |
+| Top setup and hold after routing | 0 ps | -375.7 ps setup (SS), -150.6 ps hold (FF), the flow's extraction, no repair after the tree | top route (8) |
+| Top global-route overflow | zero | 0 (133,504 in the first pass) | top route (7) |
+| Top detailed route | no violation | 0 violations after 7 iterations | top route (8) |
+| Top port registers off the mean | 44.45 ps | 62.3 ps after the tree, 116.2 ps routed (the flow's extraction) | top route (7) and (8) |
+| Top clocks at the crossing, SS and FF | matched | ctrl_clk 6.5 and 11.6 ps after clk, estimated wires | top route (7), `runs/excerpts/kvp_top_cts_clocks.txt` |
+| Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met on the routed top: 0 cells, 0 M1 to M4 shapes | final check |
+| SLVT share | at most 28% of cells | 0.2% slice, 1.2% top | final check |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: open slack, electrical, clocks, ir, levels; the rest pass | top sign-off |
+| Top setup and hold, sign-off | 0 ps | -279.9 ps setup (SS), -155.0 ps hold (SS), -150.6 ps hold (FF) | top sign-off |
+| Top DRC, LVS, routing | clean | pass (DRC on 517 of 2,581 windows) | top sign-off |
+| Top IR drop | 1.5% | 1.99% VDD, 1.61% VSS | top sign-off |
+| Static IR drop, both levels | 3% in all | 2.40% VDD, 2.02% VSS | IR sum |
+| Flat timing, both levels, every mode and corner | 0 ps | -304.4 ps setup (SS), -155.0 ps hold (SS), -150.6 ps hold (FF), both modes, SS, TT and FF | flat timing |
+| Scan shift through every chain | all bits | pass: slice 2 chains (4,698 shift cycles, 79 s), top 4 chains on the routed top's netlist with the slice's (28,914 shift cycles, 301 s) | scan shift |
 
 ## Open items
 
-- The top has no detailed route, GDS or sign-off run of its current
-  floorplan; the global route of section 6 of `runs/top_route.rst` was
-  a probe outside the stages, and the in-stage repair on the global
-  route has not run on it.
-- The top's clock tree is about 786 ps deep at SS on the estimate, set
-  by the slices' own 272 ps and the run to the far slices; port registers
-  sit 40.7 ps off the register mean (bar 44.45 ps).
-- The top's sign-off results in `signoff/pending` are those of the first
-  pass. Flat timing and the IR sum of both levels need a routed top.
-- The slice's views changed with its repair on extracted wires (commit
-  6b2a96c), after the top builds of this record; the next `make` rebuilds
-  the top from its floorplan.
+- The top misses timing: no repair runs after its clock tree, since the
+  repair on the global route takes over an hour at this size, and the
+  routed top has no repair on its extracted wires yet. The result ports'
+  inverters and repeaters stand in the spine while their registers and
+  pins stand in the south band (`runs/top_route.rst` section 8).
+- The top's port registers sit up to 117.8 ps off the register mean
+  after routing (bar 44.45 ps); the south band's strip tree puts its far
+  registers 62 ps late already on the estimate.
+- One setup path, `u_sched/request_in_restart` to `u_sched/sts_set[0]`,
+  misses by 61 ps after the tree: the register is placed 435 um from the
+  logic that feeds it, beside its load at the spine's west end (`runs/top_route.rst` section 7).
+- The top's IR drop reaches 1.99% in the north band (bar 1.5% a level;
+  2.40% over both levels against 3%).
+- Flat timing fails in every mode and corner (setup -304.4 ps at SS,
+  hold -155.0 ps, `runs/top_signoff.rst` section 3).
+- The top's levels check needs a slice run and a top run on one build.
 - The slice holds about twice the planned cells (51,510 against 25,000)
   and the block about 438,000 against 214,000 (`runs/trial_synthesis.rst`).
 - The ECO revision has not started.
