@@ -256,15 +256,22 @@ SIGNOFF_OUT := build/signoff
 CHECK_LOGS  := build/checks
 FLAT_FAULT  := build/flat_timing_fault
 
+# A whole sign-off run removes each corner's SPEF once its checks are
+# done, so flat timing reads the layout and SPEFs of a run of the
+# parasitics check alone on each level, each in a folder of its own.
+FLAT_OUT := $(SIGNOFF_OUT)/flat
 flat-timing:
-	SLICE_OUT=$(SIGNOFF_OUT)/kvp_slice TOP_OUT=$(SIGNOFF_OUT)/kvp_top REPORT_DIR=build/flat_timing \
+	mkdir -p $(FLAT_OUT)
+	signoff run signoff/kvp_slice.toml --only parasitics --out $(FLAT_OUT)/kvp_slice > $(FLAT_OUT)/kvp_slice.log
+	signoff run signoff/kvp_top.toml --only parasitics --out $(FLAT_OUT)/kvp_top > $(FLAT_OUT)/kvp_top.log
+	SLICE_OUT=$(FLAT_OUT)/kvp_slice TOP_OUT=$(FLAT_OUT)/kvp_top REPORT_DIR=build/flat_timing \
 	  THREADS=$(THREADS) scripts/flat_timing.sh
 flat-timing-fault:
 	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)/slice/parasitics
-	ln -s $(abspath $(SIGNOFF_OUT)/kvp_slice/layout) $(FLAT_FAULT)/slice/layout
+	ln -s $(abspath $(FLAT_OUT)/kvp_slice/layout) $(FLAT_FAULT)/slice/layout
 	cp tests/cases/flat_timing_stale.spef $(FLAT_FAULT)/slice/parasitics/SS.spef
 	scripts/expect_fail.sh "parasitics u_slice_0 .* not found" env SLICE_OUT=$(FLAT_FAULT)/slice \
-	  TOP_OUT=$(SIGNOFF_OUT)/kvp_top CORNERS=SS REPORT_DIR=$(FLAT_FAULT)/report scripts/flat_timing.sh
+	  TOP_OUT=$(FLAT_OUT)/kvp_top CORNERS=SS REPORT_DIR=$(FLAT_FAULT)/report scripts/flat_timing.sh
 ir-sum:
 	scripts/ir_sum.py $(SIGNOFF_OUT)/kvp_slice/report.json $(SIGNOFF_OUT)/kvp_top/report.json
 IR_SUM_FAULT := scripts/expect_fail.sh "ir_sum_no_figure.json has no ir_drop_mv figure" \

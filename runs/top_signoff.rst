@@ -163,7 +163,12 @@ after the whole run, since the whole run had removed its own::
     func   TT         -155.3       -584.0     -148.0     -16877.6           0
     shift  TT         4355.7          0.0     -148.0     -16877.6           0
 
-Every net was annotated. The flat slacks follow the top's own misses of
+Every net was annotated. Since a whole run leaves no SPEF behind,
+``make flat-timing`` now runs the parasitics check alone on each level, each
+into a folder of its own under ``build/signoff/flat``, and reads the layout
+and SPEFs from there; its bad-input check (``make flat-timing-fault``) was
+seen to fail as expected on those folders, and the whole ``make flat-timing``
+has not run yet in this form. The flat slacks follow the top's own misses of
 section 3's table (result ports, ``u_reduce``, band-to-spine hold); the flat
 setup at SS reads 24.5 ps worse than the top alone (-304.4 against -279.9 ps),
 and hold the same to within a few ps. Summary in

@@ -116,6 +116,9 @@ bench, coverage and mutant figures from those runs and from `make ci`.
 - Flat timing fails in every mode and corner (setup -304.4 ps at SS,
   hold -155.0 ps, `runs/top_signoff.rst` section 3).
 - The top's levels check needs a slice run and a top run on one build.
+- `make flat-timing` in its current form (parasitics-only runs) has not
+  run whole; the flat figures above come from the same scripts on copied
+  SPEFs (`runs/top_signoff.rst` section 3).
 - The slice holds about twice the planned cells (51,510 against 25,000)
   and the block about 438,000 against 214,000 (`runs/trial_synthesis.rst`).
 - The ECO revision has not started.
@@ -138,7 +141,7 @@ are in `build/ci/`.
 | `make slice-final` | slice routed to GDS, with its LEF and one Liberty view a corner |
 | `make top` | top synthesized and placed from the slice's views |
 | `make build/kvp_top/final.gds` | top through its clock trees and routing to GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing, scan shift, four-state, final floorplan checks and the IR sum, each with its bad input |
+| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks and the IR sum, each with its bad input |
 | `make feed-points` | the top's supply feed points for sign-off, from its power grid |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
