@@ -123,13 +123,13 @@ build/%/droute.odb: build/%/droute.key
 # Electrical repair of the routed slice on its extracted wires, in two
 # sessions, since extraction drops the detailed router's patches. The
 # top goes to fill straight from detailed route until it routes clean.
-build/%/eco.key: build/%/droute.odb flow/eco.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
+build/%/postroute.key: build/%/droute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
-build/%/eco.odb: build/%/eco.key
-	$(call run_openroad,$*,eco_extract,flow/eco.tcl)
-	$(call run_openroad,$*,eco,flow/eco.tcl)
+build/%/postroute.odb: build/%/postroute.key
+	$(call run_openroad,$*,postroute_extract,flow/postroute.tcl)
+	$(call run_openroad,$*,postroute,flow/postroute.tcl)
 
-ROUTED_kvp_slice := eco
+ROUTED_kvp_slice := postroute
 ROUTED_kvp_top   := droute
 
 build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE

@@ -1,9 +1,10 @@
 # ==================================================================
-# eco.tcl    Electrical repair of a routed level on extracted RC
+# postroute.tcl    Repair of a routed level on extracted RC
 # ==================================================================
 
 source flow/common.tcl
 source flow/layers.tcl
+source flow/repair.tcl
 
 set stage $::env(STAGE)
 set ::clock_tree_built 1
@@ -42,21 +43,21 @@ proc electrical_violations {} {
 
 # The routed database is extracted in a session of its own that saves
 # nothing, because extraction drops the detailed router's patches.
-if {$stage eq "eco_extract"} {
+if {$stage eq "postroute_extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_droute.spef
+  write_spef $build_dir/postroute_droute.spef
 }
 
 # ------------------------------------------------------------------
 # Repair on the extracted parasitics
 # ------------------------------------------------------------------
 
-if {$stage eq "eco"} {
+if {$stage eq "postroute"} {
   foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/eco_droute.spef
+    read_spef -corner $corner $build_dir/postroute_droute.spef
   }
-  report_timing_figures eco_before
+  report_timing_figures postroute_before
   set violations_before [electrical_violations]
   puts "Slew and capacitance violations before repair: $violations_before"
 
@@ -70,7 +71,7 @@ if {$stage eq "eco"} {
   set setup_before [sta::worst_slack -max -corner ss]
   set hold_before [sta::worst_slack -min -corner ff]
 
-  # The resizer warns that it has no estimated parasitics (EST-0027)
+  # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
   # but judges the existing nets on the extracted RC. The nets that it
   # creates are seen without wire, so the result is confirmed on the
   # extraction of the finished database.
@@ -78,10 +79,17 @@ if {$stage eq "eco"} {
 
   set violations_after [electrical_violations]
   puts "Slew and capacitance violations after repair: $violations_after"
-  report_timing_figures eco_after
   if {$violations_after > 0} {
     error "$violations_after slew or capacitance violations remain after repair"
   }
+
+  # Setup at SS, then hold at FF with the margin that flat timing
+  # reads worse inside the top than in the block alone
+  repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
+    -max_passes $postroute_max_passes
+  repair_hold $postroute_hold_margin_ps
+  report_timing_figures postroute_after
+
   set setup_after [sta::worst_slack -max -corner ss]
   set hold_after [sta::worst_slack -min -corner ff]
   if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
@@ -158,7 +166,7 @@ if {$stage eq "eco"} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/postroute_congestion.rpt
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
@@ -166,11 +174,11 @@ if {$stage eq "eco"} {
     # The router's first pass in a session can stop on a pin of an
     # unchanged net without an access point (DRT-1231). That net loses
     # its wires too, and the route is run again.
-    set route_log $build_dir/eco_droute.log
+    set route_log $build_dir/postroute_droute.log
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
       set failed [catch {
-        detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+        detailed_route -output_drc $build_dir/postroute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
       } message]
       utl::teeFileEnd
       if {!$failed} {
@@ -193,7 +201,7 @@ if {$stage eq "eco"} {
       }
     }
 
-    set handle [open $build_dir/eco_drc.rpt]
+    set handle [open $build_dir/postroute_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
   }
@@ -220,13 +228,13 @@ if {$stage eq "eco"} {
   foreach name $changed_nets {
     lappend lines "  $name"
   }
-  set handle [open $build_dir/eco_changes.txt w]
+  set handle [open $build_dir/postroute_changes.txt w]
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
   if {$drc_count > 0} {
-    error "$drc_count routing violations, see $build_dir/eco_drc.rpt"
+    error "$drc_count routing violations, see $build_dir/postroute_drc.rpt"
   }
 
-  save_stage eco
+  save_stage postroute
 }

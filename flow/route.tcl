@@ -45,7 +45,7 @@ if {$stage eq "groute"} {
     global_route -start_incremental
     repair_design -max_utilization $max_repair_util
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
-    repair_hold
+    repair_hold $hold_margin_ps
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/groute_congestion.rpt
   }

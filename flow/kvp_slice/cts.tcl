@@ -60,7 +60,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
-repair_hold
+repair_hold $hold_margin_ps
 
 # ------------------------------------------------------------------
 # Legalization

@@ -31,8 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps take about one site in forty along every row.
-set placed_area [expr {$cell_area * (1 + $cell_growth) * 1.025 + $macro_area}]
+set placed_area [expr {$cell_area * (1 + $cell_growth) * (1 + $tap_share) + $macro_area}]
 set core_area [expr {$placed_area / $utilization}]
 set width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set height [expr {ceil($width / $aspect_ratio / $row_height) * $row_height}]

@@ -18,6 +18,62 @@ if {$stage eq "gplace"} {
   place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
   global_placement -timing_driven -routability_driven -density $place_density
+
+  # Spare gates in a square around the rounding stage's centre. They
+  # stay out of repair and are legalized with the other cells.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $spare_module/ [$inst getName]] == 0} {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no cell of $spare_module to place the spare cells beside"
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+
+  set spares {}
+  foreach {name number} $spare_cells {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$primary_vt]
+    for {set index 0} {$index < $number} {incr index} {
+      lappend spares [odb::dbInst_create $block $master spare_${name}_$index]
+    }
+  }
+  set side [expr {int(ceil(sqrt([llength $spares])))}]
+  set step [expr {round($spare_pitch * $dbu)}]
+  set tie_master [[ord::get_db] findMaster $tie_lo_cell]
+  set position -1
+  foreach spare $spares {
+    incr position
+    set x [expr {round($centre_x + ($position % $side - $side / 2) * $step * 2)}]
+    set y [expr {round($centre_y + ($position / $side - $side / 2) * $step)}]
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    if {$position % $spare_tie_group == 0} {
+      set group [expr {$position / $spare_tie_group}]
+      set tie [odb::dbInst_create $block $tie_master spare_tie_$group]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block spare_tie_$group]
+      [$tie findITerm L] connect $tie_net
+    }
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+  }
+  set_dont_touch [get_cells {spare_*}]
+  puts "Spare cells: [llength $spares] beside $spare_module at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}])"
+
   global_connect
   check_supplies 1
   check_constrained

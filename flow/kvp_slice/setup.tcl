@@ -20,10 +20,14 @@ set synth_keep_modules {kvp_slice_ctrl kvp_wbuf kvp_tile kvp_accum kvp_quant_max
 # Floorplan
 # ------------------------------------------------------------------
 
-# Outline
+# Outline. The routed slice of runs/slice_signoff.rst section 6 held
+# 6,613 um2 of logic cells against 6,346 um2 in the scan netlist, and
+# 76 um2 of taps, so cells grow 4.2% to the final layout and taps add
+# 1.2%.
 set utilization        0.52
 set aspect_ratio       1.8
-set cell_growth        0.18
+set cell_growth        0.042
+set tap_share          0.012
 set core_margin        0.54
 
 # Macro columns from the west, each flush with the north edge.
@@ -95,6 +99,28 @@ set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15}
 set place_density      0.60
 set setup_margin_ps    15
 set max_repair_util    70
+
+# ------------------------------------------------------------------
+# Repair after routing
+# ------------------------------------------------------------------
+
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, so the routed slice keeps 6 ps at FF and repairs to 8.
+set postroute_setup_margin_ps 5
+set postroute_hold_margin_ps  8
+set postroute_max_passes      5
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Tied-off gates beside the rounding stage for a metal-only change, by
+# master and count, each input tie cell serving a group of spares
+set spare_module       u_quant_round
+set spare_cells        {NAND2xp5 6 NOR2xp33 6 INVx1 6 AND2x2 4 OR2x2 4 XOR2xp5 4
+                        XNOR2xp5 4 AO21x1 4 OAI21xp5 4 AOI22xp5 4}
+set spare_tie_group    8
+set spare_pitch        1.08
 
 # ------------------------------------------------------------------
 # Scan

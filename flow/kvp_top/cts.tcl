@@ -826,7 +826,7 @@ estimate_parasitics -placement
 # takes a cap of its own.
 set max_repair_util $clock_repair_util
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
-repair_hold
+repair_hold $hold_margin_ps
 
 # ------------------------------------------------------------------
 # Legalization
