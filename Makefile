@@ -120,9 +120,8 @@ build/%/droute.key: build/%/groute.odb flow/route.tcl flow/layers.tcl $(STAGE_IN
 build/%/droute.odb: build/%/droute.key
 	$(call run_openroad,$*,droute,flow/route.tcl)
 
-# Electrical repair of the routed slice on its extracted wires, in two
-# sessions, since extraction drops the detailed router's patches. The
-# top goes to fill straight from detailed route until it routes clean.
+# Repair of a routed level on its extracted wires, in two sessions,
+# since extraction drops the detailed router's patches
 build/%/postroute.key: build/%/droute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postroute.odb: build/%/postroute.key
@@ -130,7 +129,7 @@ build/%/postroute.odb: build/%/postroute.key
 	$(call run_openroad,$*,postroute,flow/postroute.tcl)
 
 ROUTED_kvp_slice := postroute
-ROUTED_kvp_top   := droute
+ROUTED_kvp_top   := postroute
 
 build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)

@@ -71,10 +71,11 @@ if {$stage eq "gplace"} {
       }
     }
   }
-  set_dont_touch [get_cells {spare_*}]
   puts "Spare cells: [llength $spares] beside $spare_module at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}])"
 
+  # Supplies first: global_connect skips cells that are dont_touch.
   global_connect
+  set_dont_touch [get_cells {spare_*}]
   check_supplies 1
   check_constrained
 

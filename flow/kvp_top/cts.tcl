@@ -325,31 +325,8 @@ proc clock_cells {} {
   return $cells
 }
 
-# Clock cells that stand in an edge band join the band's group, or
-# legalization moves them out of it
-proc join_bands {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach inst [clock_cells] {
-    if {[$inst getGroup] ne "NULL"} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach group [$block getGroups] {
-      foreach area [[$group getRegion] getBoundaries] {
-        if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
-          $group addInst $inst
-          incr joined
-        }
-      }
-    }
-  }
-  puts "Clock cells joined to the bands: $joined"
-}
-
 proc legalize {} {
   global legal_displacement
-  join_bands
   pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
   estimate_parasitics -placement
@@ -461,20 +438,16 @@ foreach slice $slices {
 # Floorplan landmarks
 # ------------------------------------------------------------------
 
-# Slice rows, spine and bands
+# Slice rows, spine and channels
 foreach slice $slices {
   set box [$slice getBBox]
   if {[$slice getOrient] eq "R0"} {
     set north_bottom [micron [$box yMin]]
-    set north_top [micron [$box yMax]]
   } else {
-    set south_bottom [micron [$box yMin]]
     set south_top [micron [$box yMax]]
   }
 }
 set spine_y [expr {($north_bottom + $south_top) / 2}]
-set north_band_y [expr {($north_top + [micron [$core yMax]]) / 2}]
-set south_band_y [expr {($south_bottom + [micron [$core yMin]]) / 2}]
 
 # Channel centres, the edge strips included
 set edges [list [micron [$core xMin]]]
@@ -493,8 +466,8 @@ foreach {left right} [lsort -real $edges] {
 # Clock sinks by region
 # ------------------------------------------------------------------
 
-# Registers and clock gates fall into the north band, the spine, the
-# south band or one half of a channel, each a branch of its own
+# Registers and clock gates fall into the spine or one half of a
+# channel, each a branch of its own
 set clock_net [[$block findBTerm clk] getNet]
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set branches {}
@@ -503,11 +476,7 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
   lassign [location $inst] x y
-  if {$y >= $north_top - $band_reach} {
-    set region north
-  } elseif {$y < $south_bottom + $band_reach} {
-    set region south
-  } elseif {$y >= $south_top && $y < $north_bottom} {
+  if {$y >= $south_top && $y < $north_bottom} {
     set region spine
   } else {
     set region [format "channel_%s%.0f" [expr {$y > $spine_y ? "n" : "s"}] [nearest $x $channels]]
@@ -550,14 +519,6 @@ set branch_pins {}
 set gate_index 0
 dict for {branch iterms} $branches {
   set point [centroid [lmap iterm $iterms {location [$iterm getInst]}]]
-  switch $branch {
-    north_registers {
-      set point [list [lindex $point 0] $north_band_y]
-    }
-    south_registers {
-      set point [list [lindex $point 0] $south_band_y]
-    }
-  }
   foreach iterm $iterms {
     $iterm disconnect
   }
@@ -615,7 +576,7 @@ dict for {name driver} $slice_drivers {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# Feeds of the spine and the bands
+# Feed of the spine
 # ------------------------------------------------------------------
 
 # One repeater stage, from the trunk
@@ -625,9 +586,10 @@ set trunk [lmap inst [$block getInsts] {
 set stage_delay [expr {([tcl::mathfunc::max {*}$trunk] - [tcl::mathfunc::min {*}$trunk]) /
                         ([llength $trunk] - 1)}]
 
-# Each is fed from the earliest point that reaches it, the spine first
+# The spine's registers are fed from the earliest point that reaches
+# them, and every other branch is balanced against them.
 set fed {}
-foreach branch {spine_registers north_registers south_registers} {
+foreach branch {spine_registers} {
   if {![dict exists $taps $branch]} continue
   set tap [dict get $taps $branch]
   hang $branch [$tap findITerm A] [location $tap]
@@ -819,12 +781,15 @@ read_constraints $level_sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# Setup at SS, then hold at FF
+# Slew and load, setup at SS, then hold at FF
 # ------------------------------------------------------------------
 
 # The resizer counts the slices in its utilization, so this stage
 # takes a cap of its own.
 set max_repair_util $clock_repair_util
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $max_repair_util
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
 repair_hold $hold_margin_ps
 
@@ -832,7 +797,6 @@ repair_hold $hold_margin_ps
 # Legalization
 # ------------------------------------------------------------------
 
-join_bands
 pull_onto_rows
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring

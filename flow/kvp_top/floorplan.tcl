@@ -1,5 +1,5 @@
 # ==================================================================
-# floorplan.tcl    Projector top outline, slices, keep-out and bands
+# floorplan.tcl    Projector top outline, slices and keep-out
 # ==================================================================
 
 source flow/common.tcl
@@ -24,7 +24,7 @@ set slice_width [expr {[$master getWidth] / double($dbu)}]
 set slice_height [expr {[$master getHeight] / double($dbu)}]
 
 set width [expr {2 * $edge_width + $slice_columns * $slice_width + ($slice_columns - 1) * $channel_width}]
-set height [expr {2 * $band_height + 2 * $slice_height + $spine_height}]
+set height [expr {2 * $slice_height + $spine_height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set core_right [expr {$core_margin + $width}]
@@ -44,8 +44,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The slice pins lie on its south edge, so the north row stands in R0
 # and the south row is mirrored about the x axis.
-set north_y [expr {$core_top - $band_height - $slice_height}]
-set south_y [expr {$core_margin + $band_height}]
+set north_y [expr {$core_top - $slice_height}]
+set south_y $core_margin
 for {set column 0} {$column < $slice_columns} {incr column} {
   set x [expr {$core_margin + $edge_width + $column * ($slice_width + $channel_width)}]
   place_macro -macro_name u_slice_$column -location [list $x $north_y] -orientation R0
@@ -79,10 +79,9 @@ foreach layer $keepout_layers {
 
 # No rows in the channels and the east strip beside the slices. Logic
 # placed there pulled the weight lanes and the spine's buses sideways
-# over the slices, where only M7 is free (runs/top_route.rst). Soft
-# blockages there upset the band regions in global placement (GPL-0305).
-# The west strip keeps its rows for the clock feeds of the bands, and
-# check_placement fails on a core with no row at some height.
+# over the slices, where only M7 is free (runs/top_route.rst). The west
+# strip keeps its rows, since check_placement fails on a core with no
+# row at some height, and placement keeps out of it by blockages.
 foreach row [list $south_y $north_y] {
   for {set column 0} {$column < $slice_columns} {incr column} {
     set x [expr {$core_margin + $edge_width + $column * ($slice_width + $channel_width)}]
@@ -96,36 +95,6 @@ foreach row [list $south_y $north_y] {
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $slice_row_halo -halo_width_y $slice_row_halo
-
-# ------------------------------------------------------------------
-# Port registers in the edge bands
-# ------------------------------------------------------------------
-
-proc band_region {name x0 y0 x1 y1 patterns} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach pattern $patterns {
-    foreach port [all_pin_names $pattern] {
-      foreach flop [port_registers [$block findBTerm $port]] {
-        if {[$flop getGroup] eq "NULL"} {
-          $group addInst $flop
-          incr count
-        }
-      }
-    }
-  }
-  puts "Band $name holds $count port registers"
-}
-
-band_region north_band $core_margin [expr {$core_top - $band_height}] $core_right $core_top \
-  $north_band_ports
-band_region south_band $core_margin $core_margin $core_right [expr {$core_margin + $band_height}] \
-  $south_band_ports
 
 # ------------------------------------------------------------------
 # Tie cells

@@ -15,7 +15,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------
-# Standard cell grid in the bands, channels and spine, with the
+# Standard cell grid in the spine and the west strip, with the
 # block's supply pins on M7
 # ------------------------------------------------------------------
 

@@ -6,47 +6,6 @@ source flow/common.tcl
 
 set stage $::env(STAGE)
 
-# Scan enable buffers whose loads all stand in one edge band join that
-# band's group, so that legalization keeps them beside the band's
-# registers instead of moving them to the nearest row in the spine.
-proc join_bands {} {
-  set block [ord::get_db_block]
-  set tree {}
-  set nets [list [[$block findBTerm scan_en] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
-          lappend tree $inst
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-
-  set joined 0
-  foreach inst [lreverse $tree] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
-    set groups {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend groups [[$iterm getInst] getGroup]
-      }
-    }
-    set groups [lsort -unique $groups]
-    if {[llength $groups] == 1 && $groups ne "NULL"} {
-      $groups addInst $inst
-      incr joined
-    }
-  }
-  puts "Scan enable buffers joined to the bands: $joined"
-}
-
 # ------------------------------------------------------------------
 # Global placement, pins placed from a first pass of the cells
 # ------------------------------------------------------------------
@@ -54,9 +13,8 @@ proc join_bands {} {
 if {$stage eq "gplace"} {
   load_stage pdn
 
-  # The west strip beside the slice rows is closed to global placement
-  # and opened again for the clock trees' band feeds. Placement parked
-  # weight lane logic there, between the north band and the spine, and
+  # The west strip beside the slice rows is closed to global placement.
+  # Placement parked weight lane logic there, beside the slice rows, and
   # the 2 um strip overflowed in global route (runs/top_route.rst).
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -104,8 +62,9 @@ if {$stage eq "gplace"} {
   }
   set_io_pin_constraint -pin_names $north -region top:*
 
-  # Clocks and resets enter at the west end of the spine, so that their
-  # trees start where most of their loads are.
+  # West pins enter at the west end of the spine, so that no net runs
+  # over the slices or through the west strip, and the clock trees start
+  # where their loads are.
   set spine_bottom 0
   set spine_top 0
   foreach inst [$block getInsts] {
@@ -118,62 +77,66 @@ if {$stage eq "gplace"} {
       }
     }
   }
-  set_io_pin_constraint -pin_names $spine_pins \
+  set west {}
+  foreach pattern $west_pins {
+    lappend west {*}[all_pin_names $pattern]
+  }
+  set_io_pin_constraint -pin_names $west \
     -region left:[expr {$spine_bottom + $spine_pin_inset}]-[expr {$spine_top - $spine_pin_inset}]
 
-  set slice_spans {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend slice_spans [list [$box xMin] [$box xMax]]
+  # South pins over the south slices, each group in its window
+  set south_row {}
+  foreach inst [lsort -command compare_names [$block getInsts]] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+      lappend south_row [expr {[[$inst getBBox] xMin] / double($dbu)}]
     }
   }
-  set slice_spans [lsort -unique -integer -index 0 $slice_spans]
-  set middle [expr {[llength $slice_spans] / 2}]
-  set centre [expr {([lindex $slice_spans $middle-1 1] + [lindex $slice_spans $middle 0]) / 2.0 / $dbu}]
-  set channel {}
-  foreach pattern $channel_pins {
-    lappend channel {*}[all_pin_names $pattern]
+  set south_row [lsort -real $south_row]
+  set windowed {}
+  foreach {pattern column window} $south_pin_windows {
+    set names [all_pin_names $pattern]
+    lassign $window from to
+    set x [lindex $south_row $column]
+    set_io_pin_constraint -pin_names $names -region bottom:[expr {$x + $from}]-[expr {$x + $to}]
+    lappend windowed {*}$names
   }
-  set channel [lsort -dictionary $channel]
-  set half [expr {[llength $channel] / 2}]
-  set_io_pin_constraint -pin_names [lrange $channel 0 $half-1] \
-    -region bottom:[expr {$centre - $channel_pin_span}]-$centre
-  set_io_pin_constraint -pin_names [lrange $channel $half end] \
-    -region bottom:$centre-[expr {$centre + $channel_pin_span}]
 
-  foreach {edge patterns} [list bottom $south_pins left $west_pins] {
-    set names {}
-    foreach pattern $patterns {
-      foreach name [all_pin_names $pattern] {
-        if {$name ni $spine_pins && $name ni $channel} {
-          lappend names $name
-        }
+  set south {}
+  foreach pattern $south_pins {
+    foreach name [all_pin_names $pattern] {
+      if {$name ni $windowed} {
+        lappend south $name
       }
     }
-    set_io_pin_constraint -pin_names $names -region $edge:*
+  }
+  if {[llength $south]} {
+    set_io_pin_constraint -pin_names $south -region bottom:*
   }
   place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
   # Wirelength only. The slices leave just M7 above them, so the
   # congestion estimate reads them as overflowed and routability mode
   # never settles. In timing-driven mode the virtual repair buffered the
-  # long nets over the slices, where no row is left, and the band regions
-  # diverged (GPL-0307) at step limits of 1.03 and 1.02.
+  # long nets over the slices, where no row is left.
   global_placement -density $place_density -overflow $place_overflow -max_phi_coef $place_max_phi
 
-  # The band regions hold the port registers in the bands through global
-  # placement and go before legalization, which admits only a region's
-  # members into it. With them, the port and hold buffers of the band
-  # registers were legalized into the spine, 120 um away and back.
-  foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
+  # The strip's end caps fail check_placement under a blockage, so the
+  # blockages go once the cells are placed.
   foreach blockage $strip_blockages {
     odb::dbBlockage_destroy $blockage
+  }
+
+  # Each status register feeds one register of the CSR block at the west
+  # end. Placed by wirelength alone, u_sched/sts_set[0] stood 435 um from
+  # the scheduler logic that sets it and missed setup by 61 ps after the
+  # tree (runs/top_route.rst section 7). The status registers go beside
+  # the driver of their input, so that the long wire lies between two
+  # registers.
+  foreach inst [$block getInsts] {
+    if {[string match {u_sched/sts_set*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      $inst setLocation {*}[[$driver getInst] getLocation]
+    }
   }
 
   # Cells left over a slice lie far from any row, so they are moved
@@ -228,7 +191,6 @@ if {$stage eq "repair"} {
 if {$stage eq "dplace"} {
   load_stage repair
 
-  join_bands
   pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
 
@@ -239,7 +201,6 @@ if {$stage eq "dplace"} {
   repair_design -max_utilization $max_repair_util
   set_case_analysis 0 [get_ports scan_en]
   global_connect
-  join_bands
   pull_onto_rows
   detailed_placement -max_displacement $legal_displacement
   optimize_mirroring

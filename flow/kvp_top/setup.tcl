@@ -25,8 +25,10 @@ set slice_columns      4
 # place_macro moves a slice up to 0.048 um onto the routing grid,
 # which the channel keeps below its 12 um limit.
 set channel_width      11.9
-set spine_height       42.0
-set band_height        5.0
+# The spine holds every top register, the port registers included, and
+# the buses along it (runs/top_route.rst records 0 overflow with 52 um
+# between the slice rows). 54 um gives the outline its 3:1.
+set spine_height       54.0
 set edge_width         2.0
 set core_margin        0.54
 set slice_row_halo     0.54
@@ -36,27 +38,27 @@ set keepout_size       30.0
 set keepout_centre     {0.35 0.5}
 set keepout_layers     {M1 M2 M3 M4}
 
-# Port registers kept in the bands along their edges
-set north_band_ports   {wt_*}
-set south_band_ports   {act_* req_* res_*}
-
 # Pins by edge
 set north_pins         {wt_*}
 set south_pins         {act_* req_* res_*}
 set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
-set spine_pins         {clk ctrl_clk rst_n ctrl_rst_n}
 set spine_pin_inset    5.0
 set lane_width         64
 # Weight pins stand over the west part of their slice, whose wgt_ pins
 # lie 20 to 31 um from its west edge, so that each lane runs straight
 # down on M7. A window of 28 um left the lanes' M7 columns overflowed.
 set lane_pin_window    {4.0 84.0}
-# The result bus comes from the spine down the middle channel. Its pins
-# go half to each side of that channel, so that the 5 um south band
-# carries half of the bus each way; all on one side, the band overflowed.
-set channel_pins       {res_*}
-set channel_pin_span   32.0
-set pin_layers         {M4 M5}
+# South pins over the south slices, by slice column and window from the
+# slice's west edge in um. The result pins stay within 200 um over one
+# slice beside the reduction's output near the middle channel, since
+# res_ready enables every result register in its cycle.
+set south_pin_windows {
+  act_*  1 {4.0 196.0}
+  res_*  2 {4.0 140.0}
+  req_*  2 {146.0 196.0}
+}
+# North and south pins on M7, which crosses the slices
+set pin_layers         {M4 M7}
 set tie_separation     5
 
 # ------------------------------------------------------------------
@@ -82,9 +84,6 @@ set clock_gate_master   ICGx5_ASAP7_75t_L
 set clock_chain_spacing 60.0
 set clock_leaf_span     40.0
 set clock_leaf_size     20
-
-# Registers this close to a band are clocked with it, in um
-set band_reach          10.0
 
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
@@ -126,6 +125,14 @@ set setup_margin_ps    15
 set max_repair_util    70
 
 # ------------------------------------------------------------------
+# Repair after routing
+# ------------------------------------------------------------------
+
+set postroute_setup_margin_ps 5
+set postroute_hold_margin_ps  5
+set postroute_max_passes      5
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -139,13 +146,11 @@ set scan_block_reports {kvp_slice build/kvp_slice/scan_chains.txt}
 # ------------------------------------------------------------------
 
 # The slice rows have rows only in the west strip. Cells that placement,
-# repair or the clock trees leave there move straight to the spine's
-# edge first, band members to their band's, since the legalizer's
-# search from the middle of a slice row takes minutes a cell, and the
-# bands take only their members.
+# repair or the clock tree leave over a slice move straight to the
+# spine's edge first, since the legalizer's search from the middle of a
+# slice row takes minutes a cell.
 proc pull_onto_rows {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set strip_right 0
   set spans {}
   foreach inst [$block getInsts] {
@@ -172,8 +177,7 @@ proc pull_onto_rows {} {
     dict for {bottom top} $spans {
       if {$y > $bottom && $y < $top} {
         set height [expr {[$box yMax] - [$box yMin]}]
-        set outward [expr {[$inst getGroup] ne "NULL"}]
-        set target [expr {($bottom > $middle) != $outward ? $bottom - $height : $top}]
+        set target [expr {$bottom > $middle ? $bottom - $height : $top}]
         $inst setLocation $x $target
         incr moved
         break
