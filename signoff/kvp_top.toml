@@ -92,17 +92,8 @@ reason = "scan flops are swapped in and stitched after floorplan"
 # Scan ports in functional mode, half their clock's period each way
 # ------------------------------------------------------------------
 
-# Chains 0 to 2 shift on clk and chain 3 on ctrl_clk
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4445]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.4445]
-
+# The first entry that matches a port binds it, so chain 3, which
+# shifts on ctrl_clk, comes ahead of the patterns for the clk chains.
 [[timing.port]]
 name      = "scan_in[3]"
 modes     = ["func"]
@@ -112,3 +103,13 @@ input_ns  = [0.0, 0.889]
 name      = "scan_out[3]"
 modes     = ["func"]
 output_ns = [0.0, 0.889]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4445]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4445]
