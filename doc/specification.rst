@@ -476,9 +476,10 @@ scan ports                             west      both (shift)      5 ns       4.
 =====================================  ========  ================  =========  =========
 
 Input drivers are ``BUFx4_ASAP7_75t_R``. Loads are 10 fF on the north edge and
-5 fF elsewhere. The remainders leave no room for logic after an output
-register or before an input register, so every output is driven straight from
-a register and every input is captured in a register before any logic.
+5 fF elsewhere. Every output is driven straight from a register and every input
+is captured in a register before any logic, so that the remainder covers only
+the wire across a slice row and the port buffer. Section 10.3 derives these
+paths from the kit's figures.
 
 The slice's port budgets are set by the top's floorplan and are not locked
 limits. A weight lane comes from its own spine register in front of the slice,
@@ -601,25 +602,41 @@ reset.
 10.1 Slice
 ----------
 
-The slice outline is derived from the synthesized area at the planned aspect
-ratio of 1.8:1 and utilization of 52%, counting standard cells and macros over
-the core area. After scan insertion the slice's standard cells cover
-6,268 um2. An allowance of 18% for the clock tree, repair and hold buffers and
-2.5% for tap cells raises this to 7,581 um2, and the macros add 5,043 um2
-(section 12.1), so 12,624 um2 are placed. At 52% the core needs 24,277 um2,
-which at 1.8:1 and rounded up to the site width and row height is
-209.09 x 116.37 um. With a margin of 0.54 um on each side the slice is
-210.17 x 117.45 um (1.79:1). After placement the core is 47.8% used, because
-placement repair added 4% to the cells against the allowance of 18%, and the
-clock tree and hold buffers are still to come. The plan's estimate, from
-3,600 um2 of cells, was 173 x 96 um.
+The slice outline is sized so that the routed slice comes out at 52%
+utilization, counting standard cells and macros over the core area, within 2
+points, at an aspect ratio of about 1.8:1. The floorplan stage takes the cell
+area of its netlist after scan insertion and adds the growth that the routed
+slice showed from that netlist to its final layout. The routed slice of the
+Slice sign-off record, section 6, held 6,613 um2 of logic cells against
+6,346 um2 in its scan netlist, a growth of 4.2% from the clock tree, repair and
+hold buffers, and 76 um2 of tap cells, or 1.2% of the netlist's cells. The
+table gives the derivation from that netlist.
 
-These figures are from the trial netlist. With the input stage of section 3.2
-(187 more flip-flops) the same derivation gives a core of 209.90 x 116.64 um
-and a die of 210.98 x 117.72 um (1.79:1). Synthesis that maps register
-arrays before its coarse passes gives 32 more cells and a slice one site
-narrower, a core of 209.84 x 116.64 um and a die of 210.92 x 117.72 um
-(1.79:1), which the routed slice has.
+===============================================  =======================
+Step                                             Value
+===============================================  =======================
+cells after scan insertion                       6,346 um2
+with 4.2% growth and 1.2% taps                   6,692 um2
+with the macros (section 12.1)                   11,735 um2
+core area at 52%                                 22,567 um2
+core width at 1.8:1, 3,733 sites of 0.054 um     201.582 um
+core height, 415 rows of 0.270 um                112.050 um
+die, with a margin of 0.54 um on each side       202.662 x 113.130 um
+die area                                         22,927 um2
+aspect ratio                                     1.79:1
+===============================================  =======================
+
+The die area is within the goal of 23,000 um2. A slice of this outline has
+not been routed yet. The table gives its planned figures beside the routed
+ones, which are to be filled in from its sign-off run.
+
+=======================================  ==============  ====================
+Figure                                   Planned         Routed
+=======================================  ==============  ====================
+cells and macros over the core           51.95%          *to be filled*
+logic cells                              6,613 um2       *to be filled*
+tap cells                                79 um2          *to be filled*
+=======================================  ==============  ====================
 
 All the slice's pins are on one long edge, which faces the top's spine. The
 macros stand in four columns flush with the far edge, each with its pin edge
@@ -648,61 +665,166 @@ free for the ECO.
 Four slices stand in a north row (``u_slice_0`` to ``u_slice_3`` from the
 west) with their pin edge facing south, and four in a south row (``u_slice_4``
 to ``u_slice_7``) mirrored about the x axis, so both rows face a central spine
-42 um tall. A band 5 um tall along the north edge holds the weight input
-registers, and one along the south edge holds the ``act_``, ``req_`` and
-``res_`` port registers. A strip 2 um wide is left at the east and west edges.
+54 um tall. Channels of 11.9 um separate the slices of a row. Every register
+of the top stands in the spine, the port registers included. The spine holds
+the broadcast pipelines, ``kvp_sched``, ``kvp_page_map`` and ``kvp_reduce``,
+with ``kvp_csr`` at its west end.
 
-The top's outline follows from the slice's. Four slices, three channels of
-11.9 um and the two edge strips take 4 x 210.17 + 3 x 11.9 + 2 x 2 = 880.37 um
-of width. Two slices, the spine and the two bands take
-2 x 117.45 + 42 + 2 x 5 = 286.90 um of height. Rounded up to the site width
-and row height and with the 0.54 um margin, the top is 881.50 x 288.09 um
-(3.06:1). Placement moves each slice onto the routing grid, which widens the
-channels to 11.93 um, within the limit of 12 um. The plan's estimate was
-732 x 244 um.
+A strip 2 um wide along the west edge keeps its rows under a placement
+blockage, so that no logic stands there, and a strip of the same width along
+the east edge has no rows. The channels have no rows either, so that no logic
+pulls the weight lanes or the spine's buses sideways over the slices, where
+only M7 is free.
 
-With the routed slice's outline the same derivation gives a die of
-884.74 x 288.63 um and a core of 883.66 x 287.55 um (3.07:1), which the
-first routed top has, with the keep-out's centre at x = 309.66 um. The
-narrower slice gives a die of 884.52 x 288.63 um and a core of
-883.44 x 287.55 um (3.07:1), with the keep-out's centre at x = 309.58 um.
+The top's outline follows from the slice's. The table gives the planned
+derivation. The exact outline comes from the flow on the abstract of the slice
+of section 10.1.
 
-The spine holds the broadcast pipelines, ``kvp_sched``, ``kvp_page_map`` and
-``kvp_reduce``, with ``kvp_csr`` at its west end. The table gives the pin
-edges.
+=============================================  ======================================
+Step                                           Value
+=============================================  ======================================
+width: four slices, three channels, strips     4 x 202.662 + 3 x 11.9 + 2 x 2
+                                               = 850.348 um
+height: two slices and the spine               2 x 113.130 + 54 = 280.260 um
+core on the site and row grid                  850.392 x 280.260 um
+die, with the 0.54 um margin                   851.472 x 281.340 um
+die area                                       239,553 um2
+aspect ratio                                   3.03:1
+=============================================  ======================================
+
+The die area is within the goal of 245,000 um2. Placement moves each slice
+onto the routing grid, by up to 0.048 um, which keeps the channels within
+their limit of 12 um.
+
+The table gives the pin edges.
 
 ========  ====================================================================
 Edge      Ports
 ========  ====================================================================
-north     ``wt_``
-south     ``act_``, ``req_``, ``res_``
+north     ``wt_``, lanes k and k + 4 over the west part of ``u_slice_k``
+south     ``act_`` and ``req_`` over the south slices, ``res_`` data, valid
+          and ready within about 200 um over one south slice, beside the
+          output of ``kvp_reduce``
 west      ``s_axil_``, ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, scan
 ========  ====================================================================
 
-Standard cells stand only in the spine, the bands and the west strip. The
-channels and the east strip have no rows, so that no logic pulls the weight
-lanes or the spine's buses sideways over the slices, where only M7 is free.
-The west strip keeps its rows for the clock feeds of the bands. The weight
-pins of lanes k and k + 4 stand on the north edge between 4 and 84 um from
-the west edge of ``u_slice_k``, over the slices' ``wgt_`` pins (20 to 31 um
-from the slice's west edge), so each lane runs straight down on M7. The
-clock and reset pins enter the west edge within the spine's height.
+Each port net crosses one slice row straight on M7, which the slices leave
+free, to the spine's edge, where its port buffer and register stand. No
+repeater stands over a slice. The weight pins of a lane stand over the
+slices' ``wgt_`` pins, so the lane runs straight down to its registers and
+from them to both slices of its column. The clock and reset pins enter the
+west edge within the spine's height.
 
 A keep-out of 30 x 30 um holds the core's droop and thermal sensor. It is
-centred at 35% of the top's width and at mid-height and contains no cells and
+centred at 35% of the die's width and at mid-height and contains no cells and
 no M1 to M4 shapes. It lies in the spine in line with ``u_slice_1`` and
 ``u_slice_5``. The first reduction stage for that pair stands beside it, and
 their partial-sum pins are placed clear of it.
 
-The keep-out's centre is at x = 0.35 x 881.50 = 308.52 um and
-y = 144.05 um, so it spans x = 293.52 to 323.52 um and y = 129.05 to
-159.05 um. The spine spans y = 122.99 to 165.10 um, which leaves a strip of
-about 6.05 um above and below the keep-out. ``u_slice_1`` spans x = 224.64
-to 434.81 um and covers the keep-out's span. Horizontal routing past the
-keep-out has M6 over the full spine (42.11 um / 0.064 um, 657 tracks) and M4
-in the two strips (12.11 um / 0.048 um, 252 tracks), 909 tracks in all.
+On the planned outline the keep-out's centre is at x = 0.35 x 851.472 =
+298.02 um and y = 140.67 um, so it spans x = 283.02 to 313.02 um and
+y = 125.67 to 155.67 um. The spine spans y = 113.67 to 167.67 um, which leaves
+a strip of 12.0 um above and below the keep-out, and ``u_slice_1`` spans
+x = 217.10 to 419.76 um. Horizontal routing past the keep-out has M6 over the
+full spine (54.0 um / 0.064 um, 843 tracks) and M4 in the two strips
+(24.0 um / 0.048 um, 500 tracks), 1,343 tracks in all.
 
-10.3 Routing layers
+10.3 Port paths
+---------------
+
+Every port on the north and south edges has its register in the spine, at
+the end of a wire that crosses one slice row on M7. The wire runs 114 um, over
+a slice of 113.13 um and the 0.54 um margin, from the die edge to the spine's
+edge, where the port buffer (``BUFx4_ASAP7_75t_L``) stands. The register
+stands within about 20 um of the buffer.
+
+Each path is derived from the kit's figures at SS. Cell delays, setup and
+clock to output come from the SS Liberty at the load and input slew that the
+path gives each cell, with a clock slew of 40 ps at the registers. The M7 wire
+takes the platform's RC setting of 0.01253 kohm and 0.1470 fF per um, so
+114 um have 1.429 kohm and 16.76 fF, and its delay is taken as R(C/2 + load),
+with the port buffer's 0.53 fF on an input and the 5 fF port load on an
+output. The input driver (``BUFx4_ASAP7_75t_R``) is read into the whole
+wire's capacitance and the buffer's pin, 17.3 fF. Every delay takes the 5%
+late derate. What is left inside is the period less the outside budget and
+the 27 ps setup uncertainty (section 7.3), counted from the register mean.
+The figures come from the Top port path model record, section 2.
+
+The table gives the arithmetic in ps. The ``act_`` column holds for the
+``req_`` data inputs as well, and the ``act_valid`` column for ``req_valid``.
+
+========================================  =======  ========  =============  =============  =============  ========
+Step                                      ``wt_``  ``act_``  ``wt_tvalid``  ``act_valid``  ``res_ready``  ``res_``
+                                          data     data                                                   out
+========================================  =======  ========  =============  =============  =============  ========
+outside budget                            489      356       489            356            356            400
+inside, less the setup uncertainty        373      506       373            506            506            462
+register clock to output (SDFHx1)         --       --        --             --             --             64.6
+input driver, or output inverter (INVx2)  31.7     31.7      31.7           31.7           31.7           12.5
+port buffer                               48.6     48.6      46.9           46.9           46.8           56.1
+M7 wire, 114 um                           12.7     12.7      12.7           12.7           12.7           19.1
+gate before the register (AND3x1, OR2x2)  --       --        34.9           34.9           27.8           --
+delays with the 5% late derate            97.7     97.7      132.5          132.5          125.0          159.9
+setup (SDFHx1, or ICGx5 enable)           21.1     21.1      21.0           21.0           51.0           --
+clock gate ahead of its registers         --       --        --             --             145.9          --
+margin, registers at the mean             254.2    387.2     219.5          352.5          184.1          302.1
+margin on the RC wire (model, derated)    259.8    392.8     225.1          358.1          182.4          311.9
+margin less the clock derate of 85.7 ps   168.5    301.5     133.8          266.8          98.4           216.4
+========================================  =======  ========  =============  =============  =============  ========
+
+The model, which timed the same cells on a distributed RC wire in OpenSTA,
+agrees with the arithmetic within 10 ps. An input or output delay counts from
+a reference register, with no common-path credit against the register at the
+other end of the path, so the 5% derates apply to the whole clock latency
+(Top clock trees record, section 3). At the routed top's register latency of
+857 ps at SS (Top routing record, section 8) this takes 85.7 ps from every
+margin, and a shorter tree takes less. Every margin then still exceeds the
+44.45 ps by which a port register may lie off the register mean, so each path
+holds wherever the tree puts its register within that bar.
+
+The enable reach of the port registers is kept short, as the table gives.
+The ``wt_`` and ``act_`` data registers capture every cycle with no enable, so
+no valid input reaches them.
+
+=============  ===================================================================
+Input          Registers it reaches
+=============  ===================================================================
+``wt_tvalid``  one valid register, through an AND gate with the ``wt_tready``
+               register and the reset
+``act_valid``  one valid register, likewise
+``req_valid``  one valid register, likewise
+``res_ready``  the clock gate of the 128 result data registers, which take it
+               through that gate alone, and the ``res_valid``, ``res_last``,
+               ``beat_pop`` and result FIFO occupancy registers beside it
+=============  ===================================================================
+
+The tightest path is ``res_ready`` into the enable of the result clock gate.
+The gate's clock pin stands ahead of its registers by the delay of the gated
+tree, which the model sets at one ``BUFx12f`` and seven ``BUFx8`` leaves over
+200 um of spine. The ``res_`` pins therefore stand within about 200 um, so
+that the gated tree stays that short.
+
+10.4 Input hold
+---------------
+
+Every input has a minimum input delay of 0 ps, so hold at FF rests on the
+path inside the block alone. The shortest is a data input straight into its
+register. At FF with the 5% early derate its driver and M7 wire take 18.6 ps,
+the port buffer 25.0 ps and the wire to the register 1.6 ps, 45.3 ps in all,
+against 8 ps of hold uncertainty and a hold time of 5.8 ps. A valid input also
+passes its AND gate and takes 56.6 ps against a hold time of 6.4 ps. A port
+register at the register mean therefore keeps 31.5 to 42.2 ps of hold slack
+(Top port path model record, section 2), less than the 44.45 ps by which the
+clocks bar lets it lie off the mean.
+
+The top's tree therefore clocks the port registers at or before the register
+mean, and hold repair covers the rest. The rest includes the early derate on
+the whole clock latency, about 50 ps at FF (Top clock trees record,
+section 3), which leaves about 20 ps of hold delay to add at FF on a data
+input. The hold buffers for it cost about four times as much at SS, about
+80 ps, which the setup margins of section 10.3 cover.
+
+10.5 Routing layers
 -------------------
 
 The layer use of each level is given below.
@@ -711,7 +833,7 @@ The layer use of each level is given below.
 Level    Layers       Notes
 =======  ===========  ===============================================================
 slice    M1 to M6     supply pins on M6, M7 left free for the top
-top      M1 to M7     weight lanes and south-edge buses cross the slice rows on M7
+top      M1 to M7     port nets and weight lanes cross the slice rows on M7
 =======  ===========  ===============================================================
 
 11. Power grid
@@ -774,16 +896,19 @@ slice                   7                   5,042.75
 
 The block's 56 macros cover 40,342 um2.
 
-Synthesis gave far more cells than the plan estimated, as the table gives. The
-slice and top outlines of section 10 are derived from the synthesized figures.
+Four tile columns (``TILE_COLUMNS`` = 4) are needed for the rates of section 5
+(section 3.1), and the planned cell counts are corrected to those that
+synthesis gives at that width. The first estimates missed by about a factor of
+two, as the table gives. The layout's targets are the utilization and die area
+of section 10, not a cell count.
 
-====================  ============  ==========
-Cells                 Plan          Synthesis
-====================  ============  ==========
-slice                 25,000        51,093
-top's own logic       14,000        29,534
-block                 214,000       438,278
-====================  ============  ==========
+====================  ========  ===========  ===============================================
+Cells                 Estimate  Synthesized  Run
+====================  ========  ===========  ===============================================
+slice                 25,000    51,510       Slice sign-off record, section 4
+top's own logic       14,000    29,502       Top sign-off record, section 3
+block                 214,000   441,582      8 x 51,510 + 29,502
+====================  ========  ===========  ===============================================
 
 12.2 Reduction width
 --------------------
@@ -816,15 +941,30 @@ slice                   7                                                       
 ======================  =====  ===================================================  ======
 
 653 buffers of ``HB1xp67_ASAP7_75t_R`` (0.058 um2) take about 38 um2, under
-1% of the cell area, and are covered by the allowance of section 10.1.
+1% of the cell area. They are part of the growth to the routed layout that
+section 10.1 allows for.
 
 13. ECO provisions
 ==================
 
 The ECO changes element rounding from half away from zero to half to even
-(section 2.3). ``kvp_quant_round`` is kept as its own hierarchy, its stage has
-at least 100 ps of setup slack in the base revision, and spare cells are placed
-beside it after global placement. The ECO is a script on the routed slice
-database with the RTL change as a patch, and it adds or moves at most 250
-cells. It changes no clock tree, macro, pin or top-level object, and its new
+(section 2.3). ``kvp_quant_round`` is kept as its own hierarchy and its stage
+has at least 100 ps of setup slack in the base revision.
+
+After global placement 46 spare gates are placed in a square around the centre
+of ``kvp_quant_round``'s cells, as the table gives. Their inputs are tied low,
+one tie cell to each group of eight gates. Repair leaves them alone, and they
+are legalized with the other cells.
+
+=======================================================  ====  =====
+Gates                                                    Each  Count
+=======================================================  ====  =====
+``NAND2xp5``, ``NOR2xp33``, ``INVx1``                    6     18
+``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``XNOR2xp5``,        4     28
+``AO21x1``, ``OAI21xp5``, ``AOI22xp5``
+total                                                          46
+=======================================================  ====  =====
+
+The ECO is a script on the routed slice database with the RTL change as a
+patch, and it adds or moves at most 250 cells. It changes no clock tree, macro, pin or top-level object, and its new
 flip-flops join existing clock leaves and scan chains.
