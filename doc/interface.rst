@@ -294,7 +294,10 @@ Bit    Event                                                   Section
 
 A STATUS bit stays set until a write with a 1 in that bit clears it. Writing 0
 has no effect. When an event and a clearing write meet in one cycle the bit
-stays set.
+stays set. The edge at which an event sets its bit is free up to the point from
+which a read must see it (section 8), and an event may set its bit more than
+once in that span. A clearing write that takes effect before that point may
+therefore leave the bit set.
 
 The PAGE_MAP fields are given below.
 
@@ -312,9 +315,10 @@ Bits   Field       Meaning
 One access is served at a time. The write address and data may arrive in
 either order or together. When a read and a write are both pending, the order
 in which they are served is free. Accesses to STATUS and PAGE_MAP cross to the
-``clk`` domain, and a write takes effect there no later than the edge at which
-its response is raised. A read returns the register as it stands at some point
-between the acceptance of its address and its response.
+``clk`` domain. A write takes effect there at a single ``clk`` edge, which is
+free from the first edge after the acceptance of its address and data up to the
+edge at which its response is raised. A read returns the register as it stands
+at some point between the acceptance of its address and its response.
 
 The accesses below complete with SLVERR, have no effect and return 0 on a read.
 
