@@ -28,7 +28,7 @@ endef
 
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
-        scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
+        scan-shift-fault port-paths signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
         check-final check-final-fault feed-points
 .SECONDEXPANSION:
 .SECONDARY:
@@ -195,6 +195,16 @@ slice-final: $(SLICE)/final.gds $(SLICE_VIEWS)
 flow-ci: slice-gplace
 	$(MAKE) check-floorplan-slice SLICE_DB=$(SLICE)/gplace.odb
 top: $(TOP)/place_report.txt
+
+# ------------------------------------------------------------------
+# Port paths of the top
+# ------------------------------------------------------------------
+
+# The enables of the port registers (res_ready, wt_tvalid, act_valid)
+# at setup and every input bus at hold, placed and routed
+port-paths: $(TOP)/place.odb $(TOP)/final.odb
+	LEVEL=kvp_top STAGE_NAME=place openroad -no_init -exit scripts/port_paths.tcl
+	LEVEL=kvp_top STAGE_NAME=final SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels

@@ -62,7 +62,9 @@ if {$stage eq "gplace"} {
       set tie [odb::dbInst_create $block $tie_master spare_tie_$group]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block spare_tie_$group]
+      # The net must not share the tie cell's name, or Yosys cannot read
+      # the written netlist.
+      set tie_net [odb::dbNet_create $block spare_low_$group]
       [$tie findITerm L] connect $tie_net
     }
     foreach iterm [$spare getITerms] {
