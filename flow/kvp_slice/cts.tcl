@@ -15,10 +15,22 @@ load_stage place
 # delays the whole register tree to match that branch, so every gate
 # takes a stronger drive before the tree is built.
 set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set index 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
   }
+  $inst swapMaster $gate_master
+
+  # Even the kit's strongest gate left 71 ps of slew at SS on its own
+  # output with the macro pin on it, over the 60 ps of the clock tree,
+  # so a root-size buffer beside the gate drives the pin.
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  incr index
 }
 detailed_placement
 
