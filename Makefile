@@ -29,7 +29,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points
+        check-final check-final-fault check-utilization-fault feed-points
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -291,10 +291,26 @@ CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
 check-final-fault:
 	$(CHECK_FINAL_FAULT)
 
+# The slice's content at its earlier, larger outline, which both
+# utilization checks must fail
+UTILIZATION_CASE := build/cases/slice_outline_large.def
+UTILIZATION_FAULT_FLOORPLAN := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_floorplan.tcl; }
+UTILIZATION_FAULT_FINAL := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^final_utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_final.tcl; }
+check-utilization-fault:
+	$(UTILIZATION_FAULT_FLOORPLAN)
+	$(UTILIZATION_FAULT_FINAL)
+
 # Both levels are built to GDS, signed off, and then checked by the
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
-                 scan-shift-fault four-state four-state-fault check-final check-final-fault ir-sum ir-sum-fault
+                 scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
+                 ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
@@ -334,7 +350,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 12
+	test $$failed -eq 0 -a $$passed -eq 14
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -346,6 +362,8 @@ ci-model:
 	@$(call ci_step,scan_fault,$(SCAN_FAULT))
 	@$(call ci_step,ir_sum_fault,$(IR_SUM_FAULT))
 	@$(call ci_step,final_fault,$(CHECK_FINAL_FAULT))
+	@$(call ci_step,utilization_fault_floorplan,$(UTILIZATION_FAULT_FLOORPLAN))
+	@$(call ci_step,utilization_fault_final,$(UTILIZATION_FAULT_FINAL))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants

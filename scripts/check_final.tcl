@@ -62,14 +62,16 @@ foreach inst [$block getInsts] {
 }
 set share [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 
-# The slice keeps the floorplan check's allowance of two points.
+# The slice's target holds within two points either way.
 if {$level eq "kvp_slice"} {
-  set bar [expr {100.0 * $utilization + 2.0}]
+  set lowest [expr {100.0 * $utilization - 2.0}]
+  set highest [expr {100.0 * $utilization + 2.0}]
 } else {
-  set bar 100.0
+  set lowest 0.0
+  set highest 100.0
 }
-result final_utilization [expr {$share <= $bar}] \
-  [format "%.1f %% of the core without %d fill cells, at most %.0f %%" $share $fill $bar]
+result final_utilization [expr {$share >= $lowest && $share <= $highest}] \
+  [format "%.1f %% of the core without %d fill cells, from %.0f to %.0f %%" $share $fill $lowest $highest]
 result final_slvt_share [expr {$cells > 0 && $slvt <= 0.28 * $cells}] \
   [format "%d of %d logic cells (%.1f %%), at most 28 %%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 

@@ -45,13 +45,18 @@ proc microns {value} {
 # ------------------------------------------------------------------
 
 set used 0.0
+set logic 0.0
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  set used [expr {$used + $area}]
   if {![$master isBlock]} {
     incr cells
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      set logic [expr {$logic + $area}]
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
@@ -61,9 +66,15 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set used_share [expr {100.0 * $used / $core_area}]
 set aspect [expr {[$die dx] / double([$die dy])}]
 
+# The slice's target holds on the routed layout within two points
+# either way. Placed cells have their growth to the routed layout
+# still ahead, so the lower bar gives way by that growth.
 if {$level eq "kvp_slice"} {
-  result utilization [expr {$used_share <= 100.0 * $utilization + 2.0}] \
-    [format "%.1f %% of the core, target %.0f %%" $used_share [expr {100.0 * $utilization}]]
+  set target [expr {100.0 * $utilization}]
+  set lowest [expr {$target - 2.0 - 100.0 * $cell_growth * $logic / $core_area}]
+  set highest [expr {$target + 2.0}]
+  result utilization [expr {$used_share >= $lowest && $used_share <= $highest}] \
+    [format "%.1f %% of the core, target %.0f %%, bar %.1f to %.0f %%" $used_share $target $lowest $highest]
   result aspect [expr {abs($aspect - $aspect_ratio) <= 0.1}] [format "%.2f, target %.2f" $aspect $aspect_ratio]
 } else {
   result utilization [expr {$used_share <= 100.0}] [format "%.1f %% of the core" $used_share]

@@ -78,7 +78,7 @@ bench, coverage and mutant figures from those runs and from `make ci`.
 | Slice DRC, LVS, routing | clean | clean, 0 router markers | slice sign-off |
 | Slice IR drop | 1.5% | 0.41% (2.86 mV) | slice sign-off |
 | Slice power, workload at TT | none | 62.48 mW (macros 35.84 mW) | slice sign-off |
-| Slice utilization | 52% | 47.9% | slice sign-off |
+| Slice utilization | 52%, within 2 points either way | 47.9% | slice sign-off |
 | Slice outline | about 1.8:1 | 210.92 x 117.72 um die, 209.84 x 116.64 um core (1.80:1) | slice sign-off |
 | Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,510 | slice sign-off |
 | Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (8), floorplan check |
@@ -131,8 +131,8 @@ coverage and mutants at the top and lock, design and bench for the
 slice, the slice flow through global placement with the floorplan check,
 `signoff run --early` on the placed slice and on the synthesized top,
 the four-state reset simulation, and the project's checks on bad inputs
-that must fail (floorplan, final keep-out, four-state, scan shift and IR
-sum). It ends with a line that counts the passed and failed steps; logs
+that must fail (floorplan, final keep-out, slice utilization at placement
+and after routing, four-state, scan shift and IR sum). It ends with a line that counts the passed and failed steps; logs
 are in `build/ci/`.
 
 | Command | Result |
