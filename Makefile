@@ -29,7 +29,8 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault check-utilization-fault feed-points
+        check-final check-final-fault check-utilization-fault feed-points \
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -306,11 +307,24 @@ check-utilization-fault:
 	$(UTILIZATION_FAULT_FLOORPLAN)
 	$(UTILIZATION_FAULT_FINAL)
 
+# Slew at every pin of each level's clock tree, in every mode and at
+# every corner, on the flow's own extraction
+clock-slew: clock-slew-slice clock-slew-top
+clock-slew-slice: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice scripts/clock_slew.sh
+clock-slew-top: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)
+	LEVEL=kvp_top scripts/clock_slew.sh
+CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps" env LEVEL=kvp_slice \
+  DATABASE=tests/cases/clock_slew_long_wire.def SPEF=tests/cases/clock_slew_long_wire.spef \
+  CONFIG=tests/cases/clock_slew_long_wire.toml REPORT_DIR=build/clock_slew/fault scripts/clock_slew.sh
+clock-slew-fault:
+	$(CLOCK_SLEW_FAULT)
+
 # Both levels are built to GDS, signed off, and then checked by the
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 ir-sum ir-sum-fault
+                 clock-slew-slice clock-slew-top clock-slew-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
@@ -350,7 +364,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 14
+	test $$failed -eq 0 -a $$passed -eq 15
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -364,6 +378,7 @@ ci-model:
 	@$(call ci_step,final_fault,$(CHECK_FINAL_FAULT))
 	@$(call ci_step,utilization_fault_floorplan,$(UTILIZATION_FAULT_FLOORPLAN))
 	@$(call ci_step,utilization_fault_final,$(UTILIZATION_FAULT_FINAL))
+	@$(call ci_step,clock_slew_fault,$(CLOCK_SLEW_FAULT))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants
