@@ -30,7 +30,7 @@ endef
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
-        clock-slew clock-slew-slice clock-slew-top clock-slew-fault
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -320,11 +320,22 @@ CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps
 clock-slew-fault:
 	$(CLOCK_SLEW_FAULT)
 
+# ECO provisions of the routed slice: the free strips beside the
+# latent banks, the rounding stage's setup slack at SS and its spares
+eco-provisions: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef REPORT=build/eco/stage_path.rpt \
+	  openroad -no_init -exit -threads 2 scripts/eco_provisions.tcl
+ECO_FAULT := { mkdir -p build/cases && python3 tests/cases/eco_spares_far.py build/cases/eco_spares_far.def && \
+  scripts/expect_fail.sh "^eco_spare_distance +FAIL" env LEVEL=kvp_slice DATABASE=build/cases/eco_spares_far.def \
+  SPEF=tests/cases/eco_spares_far.spef SDC=tests/cases/eco_spares_far.sdc openroad -no_init -exit scripts/eco_provisions.tcl; }
+eco-provisions-fault:
+	$(ECO_FAULT)
+
 # Both levels are built to GDS, signed off, and then checked by the
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 clock-slew-slice clock-slew-top clock-slew-fault ir-sum ir-sum-fault
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
@@ -364,7 +375,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 15
+	test $$failed -eq 0 -a $$passed -eq 16
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -379,6 +390,7 @@ ci-model:
 	@$(call ci_step,utilization_fault_floorplan,$(UTILIZATION_FAULT_FLOORPLAN))
 	@$(call ci_step,utilization_fault_final,$(UTILIZATION_FAULT_FINAL))
 	@$(call ci_step,clock_slew_fault,$(CLOCK_SLEW_FAULT))
+	@$(call ci_step,eco_fault,$(ECO_FAULT))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants

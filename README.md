@@ -132,8 +132,9 @@ slice, the slice flow through global placement with the floorplan check,
 `signoff run --early` on the placed slice and on the synthesized top,
 the four-state reset simulation, and the project's checks on bad inputs
 that must fail (floorplan, final keep-out, slice utilization at placement
-and after routing, clock tree slew, four-state, scan shift and IR sum). It ends with a line that counts the passed and failed steps; logs
-are in `build/ci/`.
+and after routing, clock tree slew, spare gate distance, four-state, scan
+shift and IR sum). It ends with a line that counts the passed and failed
+steps; logs are in `build/ci/`.
 
 | Command | Result |
 |---|---|
@@ -141,8 +142,9 @@ are in `build/ci/`.
 | `make slice-final` | slice routed to GDS, with its LEF and one Liberty view a corner |
 | `make top` | top synthesized and placed from the slice's views |
 | `make build/kvp_top/final.gds` | top through its clock trees and routing to GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew and the IR sum, each with its bad input |
+| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions and the IR sum, each with its bad input |
 | `make clock-slew` | the slew at every pin of both levels' clock trees in every mode and at SS, TT and FF, against the 60 ps clock slew limit |
+| `make eco-provisions` | the routed slice's ECO provisions: free site area in the strips beside the latent banks, setup slack at SS through `u_quant_round`, and the count and distance of the spare gates |
 | `make feed-points` | the top's supply feed points for sign-off, from its power grid |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
