@@ -30,7 +30,7 @@ endef
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
-        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -165,6 +165,12 @@ build/%/report.key: build/%/place.odb flow/report.tcl flow/picture.py $(STAGE_IN
 build/%/place_report.txt: build/%/report.key
 	$(call run_openroad,$*,report,flow/report.tcl)
 	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture.py > build/$*/picture.log
+
+# Routed and placement pictures of a level for the run record
+PICTURES := $(foreach level,kvp_slice kvp_top,runs/$(level)_final.png runs/$(level)_final_placement.png)
+pictures: $(PICTURES)
+runs/%_final.png runs/%_final_placement.png: build/%/final.def flow/picture_final.py $$(PICTURE_LEFS_$$*)
+	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture_final.py > build/$*/picture_final.log 2>&1
 
 # ------------------------------------------------------------------
 # Slice views for the top
