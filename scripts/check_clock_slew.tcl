@@ -102,7 +102,7 @@ proc pin_class {iterm} {
   if {[$master isBlock]} {
     return "macro clock pin"
   }
-  if {[regexp {^(SDFH|DFF|DHL|DLL|ASYNC)} $name]} {
+  if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
     return "register clock pin"
   }
   if {[regexp {^ICG} $name]} {
