@@ -289,8 +289,8 @@ ir-sum-fault:
 # The floorplan targets are read before fill, which would count as
 # used area, and the final checks after it.
 check-final:
-	LEVEL=kvp_slice DATABASE=$(SLICE)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=kvp_top DATABASE=$(TOP)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_slice DATABASE=$(SLICE)/$(ROUTED_kvp_slice).odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_top DATABASE=$(TOP)/$(ROUTED_kvp_top).odb openroad -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb openroad -no_init -exit scripts/check_final.tcl
 	LEVEL=kvp_top DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_final.tcl
 CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
