@@ -29,7 +29,8 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault port-paths signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points
+        check-final check-final-fault check-utilization-fault feed-points \
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -164,6 +165,12 @@ build/%/place_report.txt: build/%/report.key
 	$(call run_openroad,$*,report,flow/report.tcl)
 	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture.py > build/$*/picture.log
 
+# Routed and placement pictures of a level for the run record
+PICTURES := $(foreach level,kvp_slice kvp_top,runs/$(level)_final.png runs/$(level)_final_placement.png)
+pictures: $(PICTURES)
+runs/%_final.png runs/%_final_placement.png: build/%/final.def flow/picture_final.py $$(PICTURE_LEFS_$$*)
+	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture_final.py > build/$*/picture_final.log 2>&1
+
 # ------------------------------------------------------------------
 # Slice views for the top
 # ------------------------------------------------------------------
@@ -291,8 +298,8 @@ ir-sum-fault:
 # The floorplan targets are read before fill, which would count as
 # used area, and the final checks after it.
 check-final:
-	LEVEL=kvp_slice DATABASE=$(SLICE)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=kvp_top DATABASE=$(TOP)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_slice DATABASE=$(SLICE)/$(ROUTED_kvp_slice).odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_top DATABASE=$(TOP)/$(ROUTED_kvp_top).odb openroad -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb openroad -no_init -exit scripts/check_final.tcl
 	LEVEL=kvp_top DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_final.tcl
 CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
@@ -300,10 +307,50 @@ CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
 check-final-fault:
 	$(CHECK_FINAL_FAULT)
 
+# The slice's content at its earlier, larger outline, which both
+# utilization checks must fail
+UTILIZATION_CASE := build/cases/slice_outline_large.def
+UTILIZATION_FAULT_FLOORPLAN := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_floorplan.tcl; }
+UTILIZATION_FAULT_FINAL := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^final_utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_final.tcl; }
+check-utilization-fault:
+	$(UTILIZATION_FAULT_FLOORPLAN)
+	$(UTILIZATION_FAULT_FINAL)
+
+# Slew at every pin of each level's clock tree, in every mode and at
+# every corner, on the flow's own extraction
+clock-slew: clock-slew-slice clock-slew-top
+clock-slew-slice: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice scripts/clock_slew.sh
+clock-slew-top: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)
+	LEVEL=kvp_top scripts/clock_slew.sh
+CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps" env LEVEL=kvp_slice \
+  DATABASE=tests/cases/clock_slew_long_wire.def SPEF=tests/cases/clock_slew_long_wire.spef \
+  CONFIG=tests/cases/clock_slew_long_wire.toml REPORT_DIR=build/clock_slew/fault scripts/clock_slew.sh
+clock-slew-fault:
+	$(CLOCK_SLEW_FAULT)
+
+# ECO provisions of the routed slice: the free strips beside the
+# latent banks, the rounding stage's setup slack at SS and its spares
+eco-provisions: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef REPORT=build/eco/stage_path.rpt \
+	  openroad -no_init -exit -threads 2 scripts/eco_provisions.tcl
+ECO_FAULT := { mkdir -p build/cases && python3 tests/cases/eco_spares_far.py build/cases/eco_spares_far.def && \
+  scripts/expect_fail.sh "^eco_spare_distance +FAIL" env LEVEL=kvp_slice DATABASE=build/cases/eco_spares_far.def \
+  SPEF=tests/cases/eco_spares_far.spef SDC=tests/cases/eco_spares_far.sdc openroad -no_init -exit scripts/eco_provisions.tcl; }
+eco-provisions-fault:
+	$(ECO_FAULT)
+
 # Both levels are built to GDS, signed off, and then checked by the
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
-                 scan-shift-fault four-state four-state-fault check-final check-final-fault ir-sum ir-sum-fault
+                 scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
@@ -343,7 +390,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 12
+	test $$failed -eq 0 -a $$passed -eq 16
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -355,6 +402,10 @@ ci-model:
 	@$(call ci_step,scan_fault,$(SCAN_FAULT))
 	@$(call ci_step,ir_sum_fault,$(IR_SUM_FAULT))
 	@$(call ci_step,final_fault,$(CHECK_FINAL_FAULT))
+	@$(call ci_step,utilization_fault_floorplan,$(UTILIZATION_FAULT_FLOORPLAN))
+	@$(call ci_step,utilization_fault_final,$(UTILIZATION_FAULT_FINAL))
+	@$(call ci_step,clock_slew_fault,$(CLOCK_SLEW_FAULT))
+	@$(call ci_step,eco_fault,$(ECO_FAULT))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants

@@ -78,7 +78,7 @@ bench, coverage and mutant figures from those runs and from `make ci`.
 | Slice DRC, LVS, routing | clean | clean, 0 router markers | slice sign-off |
 | Slice IR drop | 1.5% | 0.41% (2.86 mV) | slice sign-off |
 | Slice power, workload at TT | none | 62.48 mW (macros 35.84 mW) | slice sign-off |
-| Slice utilization | 52% | 47.9% | slice sign-off |
+| Slice utilization | 52%, within 2 points either way | 47.9% | slice sign-off |
 | Slice outline | about 1.8:1 | 210.92 x 117.72 um die, 209.84 x 116.64 um core (1.80:1) | slice sign-off |
 | Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,510 | slice sign-off |
 | Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (8), floorplan check |
@@ -131,9 +131,10 @@ coverage and mutants at the top and lock, design and bench for the
 slice, the slice flow through global placement with the floorplan check,
 `signoff run --early` on the placed slice and on the synthesized top,
 the four-state reset simulation, and the project's checks on bad inputs
-that must fail (floorplan, final keep-out, four-state, scan shift and IR
-sum). It ends with a line that counts the passed and failed steps; logs
-are in `build/ci/`.
+that must fail (floorplan, final keep-out, slice utilization at placement
+and after routing, clock tree slew, spare gate distance, four-state, scan
+shift and IR sum). It ends with a line that counts the passed and failed
+steps; logs are in `build/ci/`.
 
 | Command | Result |
 |---|---|
@@ -141,7 +142,10 @@ are in `build/ci/`.
 | `make slice-final` | slice routed to GDS, with its LEF and one Liberty view a corner |
 | `make top` | top synthesized and placed from the slice's views |
 | `make build/kvp_top/final.gds` | top through its clock trees and routing to GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks and the IR sum, each with its bad input |
+| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions and the IR sum, each with its bad input |
+| `make clock-slew` | the slew at every pin of both levels' clock trees in every mode and at SS, TT and FF, against the 60 ps clock slew limit |
+| `make eco-provisions` | the routed slice's ECO provisions: free site area in the strips beside the latent banks, setup slack at SS through `u_quant_round`, and the count and distance of the spare gates |
+| `make pictures` | `runs/<level>_final.png` (wires of M3 to M7 over the placed cells, macros and, at the top, the keep-out) and `runs/<level>_final_placement.png` (the same without wires) of both levels from `build/<level>/final.def` |
 | `make feed-points` | the top's supply feed points for sign-off, from its power grid |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
