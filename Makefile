@@ -350,7 +350,7 @@ eco-provisions-fault:
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault ir-sum ir-sum-fault
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
