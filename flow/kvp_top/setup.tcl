@@ -146,23 +146,28 @@ set scan_block_reports {kvp_slice build/kvp_slice/scan_chains.txt}
 # ------------------------------------------------------------------
 
 # The slice rows have rows only in the west strip. Cells that placement,
-# repair or the clock tree leave over a slice move straight to the
-# spine's edge first, since the legalizer's search from the middle of a
-# slice row takes minutes a cell.
+# repair or the clock tree leave over a slice, in a channel or beyond
+# the core's edge move straight to the spine's edge first. The
+# legalizer's search from the middle of a slice row takes minutes a
+# cell, and from the north edge it took the nearer west strip: the
+# port buffers of the first weight lane stood there, 110 um from their
+# registers, and cost 120 ps at SS after the tree.
 proc pull_onto_rows {} {
   set block [ord::get_db_block]
   set strip_right 0
-  set spans {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      dict set spans [$box yMin] [$box yMax]
+      if {[$inst getOrient] eq "R0"} {
+        set spine_top [$box yMin]
+      } else {
+        set spine_bottom [$box yMax]
+      }
       if {$strip_right == 0 || [$box xMin] < $strip_right} {
         set strip_right [$box xMin]
       }
     }
   }
-  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
@@ -174,15 +179,13 @@ proc pull_onto_rows {} {
     if {$x < $strip_right} {
       continue
     }
-    dict for {bottom top} $spans {
-      if {$y > $bottom && $y < $top} {
-        set height [expr {[$box yMax] - [$box yMin]}]
-        set target [expr {$bottom > $middle ? $bottom - $height : $top}]
-        $inst setLocation $x $target
-        incr moved
-        break
-      }
+    if {$y > $spine_top} {
+      $inst setLocation $x [expr {$spine_top - ([$box yMax] - [$box yMin])}]
+      incr moved
+    } elseif {$y < $spine_bottom} {
+      $inst setLocation $x $spine_bottom
+      incr moved
     }
   }
-  puts "Cells moved out of the slice rows: $moved"
+  puts "Cells moved onto the spine: $moved"
 }
