@@ -374,6 +374,95 @@ signoff-top:
 	tail -1 $(SIGNOFF_OUT)/kvp_top.log | grep -q "^SIGNOFF PASS"
 
 # ------------------------------------------------------------------
+# Hand-off views of both revisions
+# ------------------------------------------------------------------
+
+# Build folders of each revision. The ECO's stages write the base's
+# file names into folders of their own.
+HANDOFF            := build/handoff
+HANDOFF_SLICE_base := $(SLICE)
+HANDOFF_TOP_base   := $(TOP)
+HANDOFF_SLICE_eco  := build/kvp_slice_eco
+HANDOFF_TOP_eco    := build/kvp_top_eco
+HANDOFF_CORNERS    := ss tt ff
+
+HANDOFF_SDC_func  = $(call SDC,$(1))
+HANDOFF_SDC_shift = $(wildcard constraints/$(1)_shift.sdc constraints/$(1)_scan.sdc)
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+# Netlist and SPEF of one level come from a sign-off run of the
+# parasitics check alone. It runs in a folder of the hand-off's own,
+# since a whole run deletes its SPEFs and flat-timing empties its own
+# folders. $(1) revision, $(2) level
+define handoff_parasitics
+@mkdir -p $(HANDOFF)/$(1)/runs
+signoff run $(HANDOFF)/$(1)/config/$(2).toml --only parasitics -j $(THREADS) --out $(HANDOFF)/$(1)/runs/$(2) \
+  > $(HANDOFF)/$(1)/runs/$(2).log
+grep -q "^PASS  *parasitics" $(HANDOFF)/$(1)/runs/$(2).log
+cp $(HANDOFF)/$(1)/runs/$(2)/layout/final.v $(HANDOFF)/$(1)/$(2).v
+for corner in $(HANDOFF_CORNERS); do \
+  cp $(HANDOFF)/$(1)/runs/$(2)/parasitics/$${corner^^}.spef $(HANDOFF)/$(1)/$(2)_$$corner.spef; done
+endef
+
+# One mode's SDC of one level, with the port delays' reference
+# register named. $(1) revision, $(2) level, $(3) mode, $(4) settings
+handoff_sdc = @mkdir -p $(HANDOFF)/$(1)/work/$(2) && $(4) LEVEL=$(2) BUILD_DIR=$(HANDOFF)/$(1)/work/$(2) \
+  RUN_DIR=$(HANDOFF)/$(1)/runs/$(2) MODE_SDC="$(call HANDOFF_SDC_$(3),$(2))" OUTPUT=$@ \
+  openroad -no_init -exit -threads $(THREADS) -log $(HANDOFF)/$(1)/work/$(2)/sdc_$(3).log scripts/handoff_sdc.tcl > /dev/null
+
+# $(1) revision, $(2) its slice build, $(3) its top build
+define handoff_revision
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/,kvp_slice.gds kvp_top.gds kvp_slice.lef kvp_slice.v kvp_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),kvp_slice_$(corner).lib kvp_slice_$(corner).spef kvp_top_$(corner).spef) \
+  $(foreach mode,func shift,kvp_slice_$(mode).sdc kvp_top_$(mode).sdc))
+
+handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
+$(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_VIEWS_$(1))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+
+# Layouts and slice views as built
+$(HANDOFF)/$(1)/kvp_slice.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_top.gds: $(3)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_slice.lef: $(2)/views/kvp_slice.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_slice_%.lib: $(2)/views/kvp_slice_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Sign-off configurations that read this revision's builds
+$(HANDOFF)/$(1)/config/%.toml: signoff/%.toml
+	@mkdir -p $$(@D)
+	sed -e 's#build/kvp_slice/#$(2)/#g' -e 's#build/kvp_top/#$(3)/#g' $$< > $$@
+
+# Netlists and parasitics
+$(HANDOFF)/$(1)/kvp_slice.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/kvp_slice_$(corner).spef) &: \
+    $(HANDOFF)/$(1)/config/kvp_slice.toml $(2)/final.odb
+	$$(call handoff_parasitics,$(1),kvp_slice)
+$(HANDOFF)/$(1)/kvp_top.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/kvp_top_$(corner).spef) &: \
+    $(HANDOFF)/$(1)/config/kvp_top.toml $(3)/final.odb $(2)/views/kvp_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/kvp_slice_$(corner).lib)
+	$$(call handoff_parasitics,$(1),kvp_top)
+
+# Constraints by mode
+$(HANDOFF)/$(1)/kvp_slice_%.sdc: $(HANDOFF)/$(1)/kvp_slice.v scripts/handoff_sdc.tcl $(FLOW_BASE) \
+    flow/kvp_slice/setup.tcl $(wildcard constraints/kvp_slice*.sdc)
+	$$(call handoff_sdc,$(1),kvp_slice,$$*)
+$(HANDOFF)/$(1)/kvp_top_%.sdc: $(HANDOFF)/$(1)/kvp_top.v scripts/handoff_sdc.tcl $(FLOW_BASE) \
+    flow/kvp_top/setup.tcl $(wildcard constraints/kvp_top*.sdc) $(2)/views/kvp_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/kvp_slice_$(corner).lib)
+	$$(call handoff_sdc,$(1),kvp_top,$$*,BLOCK_VIEWS=$(2)/views)
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision),$(HANDOFF_SLICE_$(revision)),$(HANDOFF_TOP_$(revision)))))
+
+# ------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------
 
