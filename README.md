@@ -149,6 +149,7 @@ steps; logs are in `build/ci/`.
 | `make feed-points` | the top's supply feed points for sign-off, from its power grid |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
+| `make handoff` | the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`) in `build/handoff/<revision>/`: GDS of both levels, the slice's LEF and Liberty at SS, TT and FF, and both levels' netlists, SPEF at each corner and SDC of each mode |
 | `make ci` | the landing checks |
 
 Every stage saves a database under `build/<level>/` and reruns only when
@@ -168,6 +169,7 @@ ASAP7 platform of OpenROAD-flow-scripts where it is installed
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface and design review |
+| `doc/integration.rst` | integration datasheet: outline, pins, clocks, resets, port budgets, supply, keep-out, views and revisions |
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | behavioural models of the four SRAM macros |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
