@@ -112,7 +112,31 @@ if {$stage eq "gplace"} {
   if {[llength $south]} {
     set_io_pin_constraint -pin_names $south -region bottom:*
   }
-  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+
+  # North and south pins keep clear of the M7 straps, so that each port
+  # net runs straight down a free column of M7 to the spine. Over the
+  # slices no layer takes a horizontal jog, and the first trial's pins
+  # above a strap overflowed their gcell column and spilled sideways.
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set excludes {}
+  foreach strap [lsort -unique -integer -index 0 $straps] {
+    lassign $strap low high
+    set low [expr {$low / double($dbu) - $strap_pin_clearance}]
+    set high [expr {$high / double($dbu) + $strap_pin_clearance}]
+    foreach edge {top bottom} {
+      lappend excludes -exclude $edge:[format %.3f $low]-[format %.3f $high]
+    }
+  }
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$excludes
 
   # Wirelength only. The slices leave just M7 above them, so the
   # congestion estimate reads them as overflowed and routability mode

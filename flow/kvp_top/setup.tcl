@@ -57,8 +57,10 @@ set south_pin_windows {
   res_*  2 {4.0 140.0}
   req_*  2 {146.0 196.0}
 }
-# North and south pins on M7, which crosses the slices
+# North and south pins on M7, which crosses the slices, each at least
+# one gcell clear of a strap
 set pin_layers         {M4 M7}
+set strap_pin_clearance 0.6
 set tie_separation     5
 
 # ------------------------------------------------------------------
