@@ -136,7 +136,8 @@ if {$stage eq "gplace"} {
       lappend excludes -exclude $edge:[format %.3f $low]-[format %.3f $high]
     }
   }
-  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$excludes
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$excludes \
+    -min_distance $pin_min_tracks -min_distance_in_tracks
 
   # Wirelength only. The slices leave just M7 above them, so the
   # congestion estimate reads them as overflowed and routability mode

@@ -61,6 +61,10 @@ set south_pin_windows {
 # one gcell clear of a strap
 set pin_layers         {M4 M7}
 set strap_pin_clearance 0.6
+# At the placer's default the lane pins stood every other M7 track, up
+# to five in one gcell column, and their nets stepped sideways over the
+# slice to find room. Five tracks apart leaves two at most.
+set pin_min_tracks     5
 set tie_separation     5
 
 # ------------------------------------------------------------------
