@@ -145,7 +145,7 @@ output (Interface document, section 1). The budget of a port is the time that
 the chip may take outside the block. It is the maximum input or output delay of
 the SDC, counted from the mean clock arrival at the block's registers. The
 table gives the budgets and what they leave inside the block in ``func``
-(Specification, section 7.3).
+(Specification, section 7.4).
 
 =====================================  ======  ==============  ========  =========
 Ports                                  Edge    Clock           Budget    Remainder

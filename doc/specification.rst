@@ -455,7 +455,45 @@ types and levels as the ``clk`` trunk up to the crossing registers, to avoid
 a skew that grows from SS to FF, and hold buffers on the crossing bits are
 budgeted at FF.
 
-7.3 Port budgets
+7.3 Clock trees
+---------------
+
+The slice's tree is built by the tool with sink clustering (``BUFx4`` to
+``BUFx12f``, a ``BUFx16f`` root). Each macro clock gate is an ``ICGx5``, the
+kit's strongest, and drives its macro's clock pin through a ``BUFx16f``
+beside it, because the gate alone left 71 ps of slew on its output at SS
+against the 60 ps limit of the tree.
+
+The top keeps a tree builder of its own (``flow/kvp_top/cts.tcl``), for two
+reasons that the tool's builder does not serve. Each slice's clock pin must
+arrive its view latency ahead of the top registers that exchange data with
+that slice, since the slice's Liberty view carries its own register latency
+on the clock pin (273 ps at SS and 173 ps at FF). And the ``ctrl_clk`` tree
+copies the ``clk`` path to the crossing registers cell for cell, so that both
+scale alike from SS to FF (section 7.2). With the register bands gone, every
+top register stands in the spine and the builder has one register branch.
+A trunk of ``BUFx12f`` every 60 um runs from the west clock pin along the
+spine to a hub in the channel nearest the registers. Each branch has a
+``BUFx24`` tap and a binary strip tree along the spine with leaves of 20
+registers over at most 40 um, and each clock gate drives a strip tree of its
+own. Delay buffers at the taps bring every branch to one arrival. Each slice
+pin is fed from the trunk point that reaches it early enough, and is aimed
+early at SS by the amount that leaves its SS and FF errors equal.
+
+The table gives the arrivals at the end of the tree stage (after repair) of the top's run on the slice of
+section 10.1 (Top floorplan record, section 3), on estimated wires.
+
+==========================================  ============  ============
+Figure                                      SS (late)     FF (early)
+==========================================  ============  ============
+register arrival, mean                      759.9 ps      402.5 ps
+port registers off the mean, worst          32.3 ps       13.6 ps
+``ctrl_clk`` after ``clk`` at the crossing  8.3 ps        11.1 ps
+slice pins, view latency added, against     -25.3 to      +21.2 to
+their top registers                         +0.2 ps       +37.7 ps
+==========================================  ============  ============
+
+7.4 Port budgets
 ----------------
 
 The port budgets below are the specification's limits. The remainder is what is
@@ -747,7 +785,7 @@ with the port buffer's 0.53 fF on an input and the 5 fF port load on an
 output. The input driver (``BUFx4_ASAP7_75t_R``) is read into the whole
 wire's capacitance and the buffer's pin, 17.3 fF. Every delay takes the 5%
 late derate. What is left inside is the period less the outside budget and
-the 27 ps setup uncertainty (section 7.3), counted from the register mean.
+the 27 ps setup uncertainty (section 7.1), counted from the register mean.
 The figures come from the Top port path model record, section 2.
 
 The table gives the arithmetic in ps. The ``act_`` column holds for the
