@@ -45,4 +45,12 @@ kvp_top     cts        -61.2       -61.2       +3.5        n/a        n/a       
 kvp_top     groute     -208.3      -24,105     -37.9       0          n/a        n/a         top_route (7)
 kvp_top     final      -375.7      -4,573      -150.6      0          0          n/a         top_route (8)
 kvp_top     signoff    -279.9      -22,347     -150.6      0          0          5,915       top_signoff (3)
+kvp_slice   cts        -12.3       -55.1       +12.7       n/a        n/a        n/a         slice_outline (2)
+kvp_slice   groute     -1.5        -1.5        +9.8        0          n/a        n/a         slice_outline (2)
+kvp_slice   final      +7.1        0           +8.3        0          0          6,613       slice_outline (2)
+kvp_slice   signoff    +10.5       0           +6.05       0          0          6,613       slice_outline (3)
+kvp_top     cts        -134.6      -6,348      +2.5        n/a        n/a        n/a         top_floorplan (2)
+kvp_top     cts        +15.3       0           +2.5        n/a        n/a        n/a         top_floorplan (3)
+kvp_top     groute     stopped     stopped     stopped     stopped    n/a        n/a         top_floorplan (3)
+kvp_top     cts        +15.3       0           +3.2        n/a        n/a        n/a         top_floorplan (3)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================

@@ -105,8 +105,10 @@ power, workload at TT              62.48 mW           62.51 mW
 wire length                        236,842 um         239,363 um
 =================================  =================  ==================
 
-DRC, LVS, routing, IR drop, clocks, gate-level simulation and equivalence
-pass. The ``die_area_um2`` goal of 23,000 um2 is met.
+DRC, LVS, routing, clocks, gate-level simulation and equivalence pass. The
+static IR drop is 0.65% on VDD and 0.57% on VSS (bar 1.5%), at the weight
+buffer's macro clock buffer, and the port registers stand 7.6 ps off the
+register mean at SS (bar 44.45 ps). The ``die_area_um2`` goal of 23,000 um2 is met.
 
 4. ECO provisions
 =================

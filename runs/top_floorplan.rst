@@ -1,0 +1,129 @@
+==============================
+Top without register bands
+==============================
+
+1. Floorplan
+============
+
+The first routed top kept its port registers in 5 um bands along the north
+and south edges (``top_route.rst`` sections 6 to 8). Their strip trees put
+them up to 117.8 ps off the register mean, they missed hold against spine
+registers by up to 150.6 ps at FF, the result bus detoured through the south
+band, and the worst IR drop lay in the north band. The floorplan is revised
+as the design review's findings F1 to F3 describe: the bands, their regions,
+their strip trees and the band-only code are gone, and every register of the
+top stands in the spine.
+
+=====================================  ==========================================
+Item                                   Now
+=====================================  ==========================================
+slice abstract                         202.662 x 113.130 um (``slice_outline.rst``)
+spine                                  54 um between the slice rows
+core                                   850.392 x 280.260 um
+die                                    851.472 x 281.340 um, 239,553 um2, 3.03:1
+``wt_`` pins                           north edge on M7, lanes k and k + 4 over
+                                       4 to 84 um of ``u_slice_k``
+``act_`` pins                          south edge on M7 over ``u_slice_5``
+``res_`` pins                          south edge on M7 over 4 to 140 um of
+                                       ``u_slice_6``, beside the reduction's
+                                       output near the middle channel
+``req_`` pins                          south edge on M7 over 146 to 196 um of
+                                       ``u_slice_6``
+west pins                              on M4 within the spine's height
+=====================================  ==========================================
+
+The die meets the goal of 245,000 um2. The status registers
+``u_sched/sts_set*`` feed one register each in the CSR block at the spine's
+west end, and placement by wirelength had left ``sts_set[0]`` 435 um from
+the scheduler logic that sets it (-61.2 ps after the tree, ``top_route.rst``
+section 7). Global placement now puts each of them on the driver of its input,
+so the long wire lies between two registers.
+
+2. Trials
+=========
+
+A first pass ran on the previous slice's views (210.924 x 117.720 um), with 4
+threads, while the slice was being rebuilt. Its global placement stopped
+because a tie cell named ``u_sched/sts_set[0]...`` matched the status
+register pattern; the move now takes scan flip-flops only. Its legalization
+then failed ``check_placement`` (DPL-0033, 1,744 end caps of the west strip
+"not in rows") because the strip's placement blockages were kept after global
+placement; they are removed again once global placement ends, as before.
+
+After the tree that pass read -134.6 ps of setup at SS, all on weight input
+ports::
+
+    489.0 1247.9 ^ input external delay
+     73.7 1321.5 ^ wt_tdata[19] (in)
+    120.3 1441.9 ^ hold10709/Y (BUFx2_ASAP7_75t_R)
+    127.2 1569.1 ^ input6529/Y (BUFx4_ASAP7_75t_L)
+     49.1 1618.2 ^ u_wt_dist/in_data[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                           -134.6   slack (VIOLATED)
+
+The port buffer ``input6529`` stood at (1.1, 276.5) um, in the west strip
+beside the north slice row, 110 um from its register at (28.9, 164.4) um. The
+resizer had put it at its pin on the die's edge, above the slice row, and the
+pass that moves cells off the slices onto the spine covered only cells inside
+a slice row, so the legalizer took the nearer west strip. That pass now moves
+every cell above or below the spine, outside the west strip, to the spine's
+edge at the same x. The same stage of the next run read +15.3 ps.
+
+The global route of that pass had run more than 20 minutes of extra
+iterations when it was stopped. A global route of its tree database with 3
+iterations gave the overflow by place::
+
+    M6             1071676        122269           11.41%             7 /  0 / 9555
+
+=========================  ===========================  ==========
+Direction, place           gcell capacity               Overflow
+=========================  ===========================  ==========
+horizontal, north row      0 (no layer over a slice)    8,740
+horizontal, south row      0                            1,362
+vertical, north row        3 to 27                      1,217
+vertical, south row        3                            48
+=========================  ===========================  ==========
+
+Of 6,910 overflowed gcells, 7,265 net entries are ``wt_tdata`` and 2,077
+``res_data``. Over a slice the only free layer is M7, which runs vertically,
+so a port net can jog only in the spine. Pins that fell above an M7 strap
+(0.544 um wide, VDD and VSS 0.128 um apart every 10.8 um) found a gcell
+column with three tracks or fewer, and the router spilled them sideways over
+the slice. The north and south pins are now placed at least 0.6 um, about one
+gcell, clear of every strap (``place_pins -exclude``).
+
+3. Runs on the new slice
+========================
+
+The second run took the 52% slice's views and the fix of the port buffers,
+with 8 threads. After the tree it met setup and hold on estimated wires:
+
+=============================================  ============  ============
+Figure, tree stage after repair                Second run    Third run
+=============================================  ============  ============
+setup WNS at SS                                +15.3 ps      +15.3 ps
+hold WNS at FF                                 +2.5 ps       +3.2 ps
+register arrival, mean, SS / FF                759.8 /       759.9 /
+                                               402.5 ps      402.5 ps
+port registers off the mean, SS / FF           32.1 /        32.3 /
+                                               15.5 ps       13.6 ps
+worst clock pin slew, SS                       56.5 ps       60.0 ps
+=============================================  ============  ============
+
+Its global route ran 25 extra iterations and more without ending and was
+stopped. The third run added the strap clearance of section 2 and reached
+the same point: 20 minutes into its extra iterations it was stopped too. The
+guides of its tree database, routed with 3 iterations, showed why. Of
+3,573 overflowed gcells, all but 15 lie over a slice row, horizontal, with
+capacity 0, on ``wt_tdata`` (5,090 entries) and ``res_data`` (2,134), and
+the guides of ``wt_tdata[481]`` step down and sideways on M6 over the north
+slice for 6 um below the pin. The pins were packed every other M7 track
+(0.128 um), up to five in one gcell column whose M7 holds about six
+tracks after the strap and the layer adjustment::
+
+    7.68 281.271 7.712 281.34 M7 {wt_tdata[0]}
+    7.808 281.271 7.84 281.34 M7 {wt_tdata[21]}
+    7.936 281.271 7.968 281.34 M7 {wt_tdata[305]}
+
+so the router spilled the rest sideways, where no horizontal layer is free.
+The pins are now placed five tracks apart (``place_pins -min_distance 5
+-min_distance_in_tracks``), two at most in a gcell column.

@@ -13,55 +13,42 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed slice](runs/kvp_slice_final.png)
 
-The picture is the signed-off projection slice (metals M3 to M5, flow of
-commit 6b2a96c, rebuilt alike on the flow of commit 7d699b7). The top's
-first detailed route of its current floorplan is in
-`runs/kvp_top_final.png` (M3 to M5 and M7), and its global-route
-congestion in `runs/kvp_top_groute_congestion.png`.
+The picture is the routed projection slice at its 52% outline (202.662 x
+113.130 um, wires over placed cells and macro outlines), from the build of
+commit a770b82's flow recorded in `runs/slice_outline.rst`. The top's
+revised floorplan, placed and with its clock tree built, is in
+`runs/kvp_top_place.png` (slices, spine cells and the sensor keep-out in
+red); the top has not been routed on this floorplan yet.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit f617675;
-two changes followed, each with its reason in its commit: the slices'
-scan segments are wired in the top RTL (commits 07d1d6b and 5960e5d),
-because the top's equiv and rtl checks found the stitched slice scan
-inputs apart from the RTL.
+The design is **not signed off**. Figures below come from the flow and
+sign-off runs of commits d8c3f90 to a770b82, as each record says.
 
-The slice is signed off: its whole `signoff run` ends in SIGNOFF PASS
-with 27 checks passed, on the flow of commit 6b2a96c and again on a
-rebuild from synthesis on a new machine; that rebuild, and the flow of
-commit 7d699b7, gave the same DEF, netlist, LEF and Liberty views byte
-for byte
-(`runs/slice_signoff.rst`, sections 5 and 6). Its hold margin at FF is
-+0.75 ps, which leaves nothing for the few ps by which flat timing reads
-a block's hold worse.
+The slice was shrunk to the specification's 52% utilization: die 202.662 x
+113.130 um (22,927 um2, goal 23,000 um2), core 201.582 x 112.050 um, 51.9%
+used on the final layout. Its whole `signoff run` passes 27 checks and
+fails one: seven loads of one net in `u_upsum` reach 326 ps of slew at FF
+against 320 ps (`runs/slice_outline.rst` section 3). Setup slack is +10.5 ps
+and hold slack +6.05 ps, which keeps the margin by which flat timing reads
+a block's hold worse. Spare gates (46, tied off) stand beside
+`kvp_quant_round`, whose stage has 123.1 ps of setup slack at SS.
 
-The top now routes, but does not meet timing. Three changes cleared its
-global route: a spare M8 without tracks, since the global router had
-closed M7 over every slice (the slice abstract obstructs the layers up to
-the one below it); blockages that keep placement out of the 2 um west
-strip; and the result pins split about the middle channel, where the
-whole result bus had turned west in the 5 um south band. Global route
-then ended with no overflow and detailed route with no violation in 29
-minutes (`runs/top_route.rst`, sections 6 to 8). The top is not repaired
-on its global route, since that repair reroutes the congested gcells
-after every buffer and ran for over an hour; on the extracted wires its
-setup misses by 375.7 ps and its hold by 150.6 ps, mostly on the result
-ports, whose inverter and repeaters stand in the spine while the port
-registers stand in the band beside the pins, and 1,256 pins miss their
-slew or capacitance limit, mostly on the weight lanes. The top's whole
-`signoff run` on that layout ends in SIGNOFF FAIL, but every check that
-failed did so only on its own stale pending row: equiv, rtl, LVS, DRC,
-routing and power pass, and slack, electrical, clocks, IR drop and levels
-stay open (`runs/top_signoff.rst`, section 3). The top's make build
-reproduces that layout byte for byte.
+The top's register bands are gone: every top register stands in the spine,
+the port pins stand over the slices on M7, and the result pins over one
+south slice beside the reduction's output. The outline from the new slice
+is 851.472 x 281.340 um (239,553 um2, goal 245,000 um2). After the clock
+tree the top meets setup at SS (+15.3 ps) and hold at FF (+3.2 ps) on
+estimated wires, with its port registers within 32.3 ps of the register mean
+(bar 44.45 ps). Its global route did not converge: port nets cannot jog
+over a slice, and pins above the M7 straps or packed two tracks apart
+spilled sideways (`runs/top_floorplan.rst`). Both causes are fixed in the
+flow, and the top is not routed, repaired or signed off on this floorplan.
+The previous floorplan's routed top and its sign-off figures
+(`runs/top_signoff.rst` section 3) no longer describe the design.
 
 The table gives each target against the measured figure and the run that
-gave it. Slice figures come from its whole sign-off runs
-(`runs/slice_signoff.rst` sections 5 and 6); top figures from
-`runs/top_route.rst` sections 7 and 8 and the whole top run of
-`runs/top_signoff.rst` section 3, all on the flow of commit 7d699b7;
-bench, coverage and mutant figures from those runs and from `make ci`.
+gave it.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -69,59 +56,42 @@ bench, coverage and mutant figures from those runs and from `make ci`.
 | Up-projection rate | 1,024 cycles per vector | 1,024 | bench `workload` |
 | Shared up-projection rate | 256 cycles per vector | 256 | bench `workload` |
 | First result latency | 48 cycles | 44 | bench `latency` |
-| Line and branch coverage | 90% | 100% and 100% | signoff coverage |
-| Mutants caught | 85% and 70% | passed | signoff mutants |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off |
-| Slice setup and hold, every mode and corner | 0 ps | +9.9 ps setup (SS), +0.75 ps hold (FF) | slice sign-off |
-| Slice clock pin slew at TT | 60 ps | 46.9 ps | slice sign-off |
-| Slice port registers off the mean | 44.45 ps | 7.5 ps | slice sign-off |
-| Slice DRC, LVS, routing | clean | clean, 0 router markers | slice sign-off |
-| Slice IR drop | 1.5% | 0.41% (2.86 mV) | slice sign-off |
-| Slice power, workload at TT | none | 62.48 mW (macros 35.84 mW) | slice sign-off |
-| Slice utilization | 52%, within 2 points either way | 47.9% | slice sign-off |
-| Slice outline | about 1.8:1 | 210.92 x 117.72 um die, 209.84 x 116.64 um core (1.80:1) | slice sign-off |
-| Synthesized cells, slice | 25,000 planned, 75,000 allowed | 51,510 | slice sign-off |
-| Top outline | about 3:1 | 884.52 x 288.63 um die, 883.44 x 287.55 um core (3.07:1) | top route (8), floorplan check |
-| Top setup and hold after the clock tree | 0 ps | -61.2 ps setup (SS, one endpoint), +3.5 ps hold (FF), estimated wires | top route (7) |
-| Top setup and hold after routing | 0 ps | -375.7 ps setup (SS), -150.6 ps hold (FF), the flow's extraction, no repair after the tree | top route (8) |
-| Top global-route overflow | zero | 0 (133,504 in the first pass) | top route (7) |
-| Top detailed route | no violation | 0 violations after 7 iterations | top route (8) |
-| Top port registers off the mean | 44.45 ps | 62.3 ps after the tree, 116.2 ps routed (the flow's extraction) | top route (7) and (8) |
-| Top clocks at the crossing, SS and FF | matched | ctrl_clk 6.5 and 11.6 ps after clk, estimated wires | top route (7), `runs/excerpts/kvp_top_cts_clocks.txt` |
-| Keep-out, 30 x 30 um at 35% width, mid-height | no cells, no M1 to M4 | met on the routed top: 0 cells, 0 M1 to M4 shapes | final check |
-| SLVT share | at most 28% of cells | 0.2% slice, 1.2% top | final check |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: open slack, electrical, clocks, ir, levels; the rest pass | top sign-off |
-| Top setup and hold, sign-off | 0 ps | -279.9 ps setup (SS), -155.0 ps hold (SS), -150.6 ps hold (FF) | top sign-off |
-| Top DRC, LVS, routing | clean | pass (DRC on 517 of 2,581 windows) | top sign-off |
-| Top IR drop | 1.5% | 1.99% VDD, 1.61% VSS | top sign-off |
-| Static IR drop, both levels | 3% in all | 2.40% VDD, 2.02% VSS | IR sum |
-| Flat timing, both levels, every mode and corner | 0 ps | -304.4 ps setup (SS), -155.0 ps hold (SS), -150.6 ps hold (FF), both modes, SS, TT and FF | flat timing |
-| Scan shift through every chain | all bits | pass: slice 2 chains (4,698 shift cycles, 79 s), top 4 chains on the routed top's netlist with the slice's (28,914 shift cycles, 301 s) | scan shift |
+| Line and branch coverage | 90% | 100% and 100% (slice run) | slice outline (3) |
+| Mutants caught | 85% and 70% | 86.7% and 80% (8 survive, `runs/bench_mutants.rst`) | signoff mutants |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (7 pins at FF); 27 checks pass | slice outline (3) |
+| Slice setup and hold, every mode and corner | 0 ps | +10.5 ps setup, +6.05 ps hold | slice outline (3) |
+| Slice slew at FF | 320 ps | 326.2 ps on 7 pins | slice outline (3) |
+| Slice clock tree slew, every pin, mode and corner | 60 ps | 57.8 ps (SS), 44.5 ps (TT) | clock slew check, slice outline (3) |
+| Slice utilization | 52%, within 2 points | 51.9% | final check |
+| Slice die area | 23,000 um2 | 22,927 um2 (202.662 x 113.130 um) | slice outline (1) |
+| Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (3) |
+| Slice DRC, LVS, routing | clean | pass | slice outline (3) |
+| ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
+| Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
+| Top setup and hold after the tree | 0 ps | +15.3 ps (SS), +3.2 ps (FF), estimated wires | top floorplan (3) |
+| Top port registers off the mean | 44.45 ps | 32.3 ps (SS), 13.6 ps (FF), estimated wires | top floorplan (3) |
+| Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
+| Top global-route overflow | zero | not converged | top floorplan (2) and (3) |
+| Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
+| Scan shift through every chain | all bits | not run on this floorplan | |
 
 ## Open items
 
-- The top misses timing: no repair runs after its clock tree, since the
-  repair on the global route takes over an hour at this size, and the
-  routed top has no repair on its extracted wires yet. The result ports'
-  inverters and repeaters stand in the spine while their registers and
-  pins stand in the south band (`runs/top_route.rst` section 8).
-- The top's port registers sit up to 117.8 ps off the register mean
-  after routing (bar 44.45 ps); the south band's strip tree puts its far
-  registers 62 ps late already on the estimate.
-- One setup path, `u_sched/request_in_restart` to `u_sched/sts_set[0]`,
-  misses by 61 ps after the tree: the register is placed 435 um from the
-  logic that feeds it, beside its load at the spine's west end (`runs/top_route.rst` section 7).
-- The top's IR drop reaches 1.99% in the north band (bar 1.5% a level;
-  2.40% over both levels against 3%).
-- Flat timing fails in every mode and corner (setup -304.4 ps at SS,
-  hold -155.0 ps, `runs/top_signoff.rst` section 3).
-- The top's levels check needs a slice run and a top run on one build.
-- `make flat-timing` in its current form (parasitics-only runs) has not
-  run whole; the flat figures above come from the same scripts on copied
-  SPEFs (`runs/top_signoff.rst` section 3).
-- The slice holds about twice the planned cells (51,510 against 25,000)
-  and the block about 438,000 against 214,000 (`runs/trial_synthesis.rst`).
-- The ECO revision has not started.
+- The top is not routed on the revised floorplan. The pins' fixes (clear
+  of the M7 straps, five tracks apart) are in the flow and were tried only
+  on a tree database (`runs/top_floorplan.rst` section 3); the top's postroute
+  repair stage has not run yet.
+- The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
+  whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
+- Flat timing, the levels check, the top's IR drop, scan shift at the top
+  and the IR sum of both levels wait for the routed top.
+- `make signoff` has not run whole from a clean checkout, and `make
+  flat-timing` in its current form has not run whole.
+- The ECO revision: the patch, the model and bench changes and the
+  configurations are in; its stage on the routed slice is not landed yet
+  (see below if it is).
+- Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
+  the interface states where the order or edge is free.
 
 ## Use
 
