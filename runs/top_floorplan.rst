@@ -127,3 +127,42 @@ tracks after the strap and the layer adjustment::
 so the router spilled the rest sideways, where no horizontal layer is free.
 The pins are now placed five tracks apart (``place_pins -min_distance 5
 -min_distance_in_tracks``), two at most in a gcell column.
+
+4. Fourth run and what is still open
+====================================
+
+The fourth run has both pin changes. After its tree it reads +16.9 ps of
+setup at SS and +3.2 ps of hold at FF on estimated wires, with the port
+registers 35.8 ps off the register mean at SS and 15.3 ps at FF, and a
+worst clock pin slew of 60.1 ps at SS on the estimate.
+
+The pins' spacing did not cure the global route. A global route of the
+third run's tree database with the pins placed again five tracks apart, and
+3 iterations, read more overflow, not less::
+
+    M6             1071676        129901           12.12%             5 /  0 / 7642
+
+all of it horizontal over the slice rows within 20 um of the north and
+south edges (6,019 north, 1,960 south), on ``wt_tdata`` and ``res_data``,
+with no vertical overflow anywhere. The guides of ``wt_tdata[392]`` show the
+router's choice: from the port buffer in the spine the net runs west in the
+spine to the middle channel, up the channel on M5 to 11 um below the die's
+edge, and then steps east over the slice on M6 and M7, one gcell at a time,
+to its pin at x = 455 um::
+
+    M5 429.78 161.88 430.35 270.18
+    M6 429.78 269.61 440.61 270.18
+    M7 440.04 269.61 440.61 271.32
+    M6 440.04 270.75 441.18 271.32
+
+So the router treats M7 over a slice, close to the die's edge, as dearer
+than overflowing a layer that has no capacity there, although its vertical
+usage is under its capacity. The cause is not found yet. The next checks are
+the global router's M7 capacity in the gcells next to the pins (the pins
+stand in the 0.54 um margin above the slice's edge), and a trial with the
+north and south pins set back from the die's edge or on a layer that
+reaches the slice's edge without a via.
+
+The fourth run's global route was still in its extra iterations when this
+record was written, and it has not been routed in detail, repaired on its
+extracted wires or signed off.
