@@ -14,8 +14,9 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 ![Routed slice](runs/kvp_slice_final.png)
 
 The picture is the routed projection slice at its 52% outline (202.662 x
-113.130 um, wires over placed cells and macro outlines), from the build of
-commit a770b82's flow recorded in `runs/slice_outline.rst`. The top's
+113.130 um, wires over placed cells and macro outlines), from the build recorded in
+`runs/slice_outline.rst`, made with the slice flow of commit 8738f98, which
+the later commits leave unchanged. The top's
 revised floorplan, placed and with its clock tree built, is in
 `runs/kvp_top_place.png` (slices, spine cells and the sensor keep-out in
 red); the top has not been routed on this floorplan yet.
@@ -23,7 +24,8 @@ red); the top has not been routed on this floorplan yet.
 ## Status
 
 The design is **not signed off**. Figures below come from the flow and
-sign-off runs of commits d8c3f90 to a770b82, as each record says.
+sign-off runs of commits d8c3f90 to 549381c, as each record says; the
+slice's figures come from the flow of commit 8738f98.
 
 The slice was shrunk to the specification's 52% utilization: die 202.662 x
 113.130 um (22,927 um2, goal 23,000 um2), core 201.582 x 112.050 um, 51.9%
@@ -38,12 +40,14 @@ The top's register bands are gone: every top register stands in the spine,
 the port pins stand over the slices on M7, and the result pins over one
 south slice beside the reduction's output. The outline from the new slice
 is 851.472 x 281.340 um (239,553 um2, goal 245,000 um2). After the clock
-tree the top meets setup at SS (+15.3 ps) and hold at FF (+3.2 ps) on
-estimated wires, with its port registers within 32.3 ps of the register mean
-(bar 44.45 ps). Its global route did not converge: port nets cannot jog
-over a slice, and pins above the M7 straps or packed two tracks apart
-spilled sideways (`runs/top_floorplan.rst`). Both causes are fixed in the
-flow, and the top is not routed, repaired or signed off on this floorplan.
+tree the top meets setup at SS (+16.9 ps) and hold at FF (+3.2 ps) on
+estimated wires, with its port registers within 35.8 ps of the register mean
+(bar 44.45 ps). Its global route does not converge: the router takes the
+port nets up the channels and sideways over the slices near the die's edge
+instead of straight down M7 (`runs/top_floorplan.rst` sections 3 and 4).
+Two fixes of the pins (clear of the M7 straps, five tracks apart) did not
+cure it, and the top is not routed, repaired or signed off on this
+floorplan.
 The previous floorplan's routed top and its sign-off figures
 (`runs/top_signoff.rst` section 3) no longer describe the design.
 
@@ -68,19 +72,19 @@ gave it.
 | Slice DRC, LVS, routing | clean | pass | slice outline (3) |
 | ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
-| Top setup and hold after the tree | 0 ps | +15.3 ps (SS), +3.2 ps (FF), estimated wires | top floorplan (3) |
-| Top port registers off the mean | 44.45 ps | 32.3 ps (SS), 13.6 ps (FF), estimated wires | top floorplan (3) |
+| Top setup and hold after the tree | 0 ps | +16.9 ps (SS), +3.2 ps (FF), estimated wires | top floorplan (4) |
+| Top port registers off the mean | 44.45 ps | 35.8 ps (SS), 15.3 ps (FF), estimated wires | top floorplan (4) |
 | Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
-| Top global-route overflow | zero | not converged | top floorplan (2) and (3) |
+| Top global-route overflow | zero | not converged (7,979 gcells over a slice after 3 iterations) | top floorplan (3) and (4) |
 | Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
 | Scan shift through every chain | all bits | not run on this floorplan | |
 
 ## Open items
 
-- The top is not routed on the revised floorplan. The pins' fixes (clear
-  of the M7 straps, five tracks apart) are in the flow and were tried only
-  on a tree database (`runs/top_floorplan.rst` section 3); the top's postroute
-  repair stage has not run yet.
+- The top is not routed on the revised floorplan: its global route takes
+  the port nets up the channels and over the slices near the die's edge
+  (`runs/top_floorplan.rst` section 4). The top's postroute repair stage
+  has not run yet.
 - The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
   whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
 - Flat timing, the levels check, the top's IR drop, scan shift at the top
