@@ -44,18 +44,20 @@ set south_pins         {act_* req_* res_*}
 set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
 set spine_pin_inset    5.0
 set lane_width         64
-# Weight pins stand over the west part of their slice, whose wgt_ pins
-# lie 20 to 31 um from its west edge, so that each lane runs straight
-# down on M7. A window of 28 um left the lanes' M7 columns overflowed.
-set lane_pin_window    {4.0 84.0}
+# Weight pins stand over the slice pair whose lanes they carry, so that
+# each lane runs straight down on M7. The global router gives M7 about
+# three tracks a gcell over a slice: 128 pins in 80 um filled those
+# columns and spilled the nets sideways, so the pins take the slice's
+# whole width.
+set lane_pin_window    {4.0 196.0}
 # South pins over the south slices, by slice column and window from the
 # slice's west edge in um. The result pins stay within 200 um over one
 # slice beside the reduction's output near the middle channel, since
 # res_ready enables every result register in its cycle.
 set south_pin_windows {
   act_*  1 {4.0 196.0}
-  res_*  2 {4.0 140.0}
-  req_*  2 {146.0 196.0}
+  res_*  2 {4.0 196.0}
+  req_*  3 {4.0 100.0}
 }
 # North and south pins on M7, which crosses the slices, each at least
 # one gcell clear of a strap
