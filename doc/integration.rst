@@ -58,13 +58,13 @@ column beneath it, as the top's placement sets them.
 =====  =====  =================================================  ================================================
 Edge   Layer  Ports                                              Position
 =====  =====  =================================================  ================================================
-north  M7     ``wt_tdata`` lanes k and k + 4 (k = 0 to 3)        4 to 84 um over ``u_slice_k``, the west part of
-                                                                 the slice, above its ``wgt_`` pins
+north  M7     ``wt_tdata`` lanes k and k + 4 (k = 0 to 3)        4 to 196 um over ``u_slice_k``, each pin at least
+                                                                 0.6 um clear of an M7 strap
 north  M7     ``wt_tvalid``, ``wt_tready``, ``wt_tlast``,        along the north edge
               ``wt_tuser``
 south  M7     ``act_``                                           4 to 196 um over ``u_slice_5``
-south  M7     ``res_``                                           4 to 140 um over ``u_slice_6``
-south  M7     ``req_``                                           146 to 196 um over ``u_slice_6``
+south  M7     ``res_``                                           4 to 196 um over ``u_slice_6``
+south  M7     ``req_``                                           4 to 100 um over ``u_slice_7``
 west   M4     ``s_axil_``, ``clk``, ``ctrl_clk``, ``rst_n``,     within the spine's height, at least 5 um from
               ``ctrl_rst_n``, ``scan_en``, ``scan_in``,          each of its edges
               ``scan_out``

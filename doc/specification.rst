@@ -739,7 +739,7 @@ The table gives the pin edges.
 ========  ====================================================================
 Edge      Ports
 ========  ====================================================================
-north     ``wt_``, lanes k and k + 4 over the west part of ``u_slice_k``
+north     ``wt_``, lanes k and k + 4 over ``u_slice_k``, five M7 tracks apart
 south     ``act_`` and ``req_`` over the south slices, ``res_`` data, valid
           and ready within about 200 um over one south slice, beside the
           output of ``kvp_reduce``

@@ -22,13 +22,16 @@ spine                                  54 um between the slice rows
 core                                   850.392 x 280.260 um
 die                                    851.472 x 281.340 um, 239,553 um2, 3.03:1
 ``wt_`` pins                           north edge on M7, lanes k and k + 4 over
-                                       4 to 84 um of ``u_slice_k``
+                                       4 to 84 um of ``u_slice_k`` (4 to 196
+                                       um from the fifth run)
 ``act_`` pins                          south edge on M7 over ``u_slice_5``
 ``res_`` pins                          south edge on M7 over 4 to 140 um of
-                                       ``u_slice_6``, beside the reduction's
+                                       ``u_slice_6`` (4 to 196 um from the
+                                       fifth run), beside the reduction's
                                        output near the middle channel
 ``req_`` pins                          south edge on M7 over 146 to 196 um of
-                                       ``u_slice_6``
+                                       ``u_slice_6`` (4 to 100 um of
+                                       ``u_slice_7`` from the fifth run)
 west pins                              on M4 within the spine's height
 =====================================  ==========================================
 
@@ -166,3 +169,19 @@ reaches the slice's edge without a via.
 The fourth run's global route was still in its extra iterations when this
 record was written, and it has not been routed in detail, repaired on its
 extracted wires or signed off.
+
+5. Fifth run
+============
+
+The guides of the third run's trial database hold at most three M7 guides in
+any gcell column over the north slices, between x = 430 and 480 um, at every
+height probed (200, 240, 275 and 279 um). The router's M7 resources come to
+about 4.5 tracks a gcell of 0.57 um before its 15% adjustment and the straps,
+so a column over a slice holds about three nets, not the nine that the track
+pitch suggests. 128 lane pins in a window of 80 um, less the strap
+clearances, put up to two nets in most columns and three in many, so the
+columns near the pins filled and the nets stepped sideways. The fifth run
+spreads each slice pair's lane pins over 4 to 196 um of the slice, the
+result pins over 4 to 196 um of ``u_slice_6`` (within the 200 um that
+``res_ready`` reaches, section 1), and moves the request pins to 4 to 100 um
+of ``u_slice_7``.
