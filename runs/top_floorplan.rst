@@ -185,3 +185,22 @@ spreads each slice pair's lane pins over 4 to 196 um of the slice, the
 result pins over 4 to 196 um of ``u_slice_6`` (within the 200 um that
 ``res_ready`` reaches, section 1), and moves the request pins to 4 to 100 um
 of ``u_slice_7``.
+
+A global route of the fifth run's tree database with 3 iterations reads
+2,222 overflowed gcell edges, against 7,979 for the third run's pins and
+10,388 for the first pass::
+
+    Total          9385477       1140680           12.15%             9 /  0 / 2222
+
+The south row is nearly clean (79), while the north row keeps 1,860, spread
+evenly over the four slices, on ``wt_tdata`` (1,926 entries) and
+``res_data`` (442). The guides of ``wt_tdata[386]`` show that a lane still
+leaves its own column although its port buffer stands under its pin: the net
+drops 7 um on M7 from the pin at x = 448.3 um, runs west on M6 over the
+slice to the channel at x = 430 um, down the channel on M5, and back east in
+the spine to the buffer at x = 448.3 um. The M7 column between them holds at
+most three guides, like every column probed between x = 430 and 480 um, so
+the router's cost of that column, not its use by other nets, sends the net
+round. The cause lies in how the global router rates M7 over the slice, and
+is not found yet. The fifth run's own global route was still in its extra
+iterations when this record was written.
