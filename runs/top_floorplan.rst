@@ -204,3 +204,7 @@ the router's cost of that column, not its use by other nets, sends the net
 round. The cause lies in how the global router rates M7 over the slice, and
 is not found yet. The fifth run's own global route was still in its extra
 iterations when this record was written.
+
+After the fifth run's tree, on estimated wires, setup reads +16.5 ps at SS
+and hold +1.6 ps at FF, and the port registers stand 36.5 ps off the
+register mean at SS and 15.7 ps at FF.

@@ -40,14 +40,15 @@ The top's register bands are gone: every top register stands in the spine,
 the port pins stand over the slices on M7, and the result pins over one
 south slice beside the reduction's output. The outline from the new slice
 is 851.472 x 281.340 um (239,553 um2, goal 245,000 um2). After the clock
-tree the top meets setup at SS (+16.9 ps) and hold at FF (+3.2 ps) on
-estimated wires, with its port registers within 35.8 ps of the register mean
+tree the top meets setup at SS (+16.5 ps) and hold at FF (+1.6 ps) on
+estimated wires, with its port registers within 36.5 ps of the register mean
 (bar 44.45 ps). Its global route does not converge: the router takes the
-port nets up the channels and sideways over the slices near the die's edge
-instead of straight down M7 (`runs/top_floorplan.rst` sections 3 and 4).
-Two fixes of the pins (clear of the M7 straps, five tracks apart) did not
-cure it, and the top is not routed, repaired or signed off on this
-floorplan.
+weight lanes up the channels and sideways over the north slices near the
+die's edge instead of straight down M7 (`runs/top_floorplan.rst` sections 3
+to 5). Three changes of the pins (clear of the M7 straps, five tracks apart,
+spread over the slice's width) cut the overflow of a short global route from
+10,388 to 2,222 gcell edges but did not cure it, and the top is not routed,
+repaired or signed off on this floorplan.
 The previous floorplan's routed top and its sign-off figures
 (`runs/top_signoff.rst` section 3) no longer describe the design.
 
@@ -72,18 +73,18 @@ gave it.
 | Slice DRC, LVS, routing | clean | pass | slice outline (3) |
 | ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
-| Top setup and hold after the tree | 0 ps | +16.9 ps (SS), +3.2 ps (FF), estimated wires | top floorplan (4) |
-| Top port registers off the mean | 44.45 ps | 35.8 ps (SS), 15.3 ps (FF), estimated wires | top floorplan (4) |
+| Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
+| Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
 | Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
-| Top global-route overflow | zero | not converged (7,979 gcells over a slice after 3 iterations) | top floorplan (3) and (4) |
+| Top global-route overflow | zero | not converged (2,222 gcell edges over the slices after 3 iterations) | top floorplan (5) |
 | Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
 | Scan shift through every chain | all bits | not run on this floorplan | |
 
 ## Open items
 
 - The top is not routed on the revised floorplan: its global route takes
-  the port nets up the channels and over the slices near the die's edge
-  (`runs/top_floorplan.rst` section 4). The top's postroute repair stage
+  the weight lanes up the channels and over the north slices near the die's
+  edge (`runs/top_floorplan.rst` sections 4 and 5). The top's postroute repair stage
   has not run yet.
 - The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
   whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
