@@ -118,8 +118,12 @@ set spare_layer        M8
 # M5, whose RC product is 1.6 times that of M6 (runs/top_clock_tree.rst)
 set clock_wire_layer M6
 
-# Share of each layer's tracks kept back from global routing
-set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Share of each layer's tracks kept back from global routing. M7 keeps
+# none: over a slice the global router counts about 4.5 of its tracks a
+# gcell, and with 15% kept back and the straps a column held three nets,
+# so the weight lanes near their pins filled their columns and spilled
+# sideways over the slices (runs/top_floorplan.rst section 6).
+set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.0}
 
 # ------------------------------------------------------------------
 # Placement
