@@ -208,3 +208,21 @@ iterations when this record was written.
 After the fifth run's tree, on estimated wires, setup reads +16.5 ps at SS
 and hold +1.6 ps at FF, and the port registers stand 36.5 ps off the
 register mean at SS and 15.7 ps at FF.
+
+6. Cause found
+==============
+
+A global route of the same tree database with no M7 tracks kept back (the
+layer adjustment of M7 set from 0.15 to 0) and 3 iterations ends with no
+overflow on any layer::
+
+    M6             1071676        119862           11.18%             0 /  0 /  0
+    M7             3298126        135403            4.11%             0 /  0 /  0
+
+The router's M7 resource over the die is 3,298,126 tracks, about 4.5 a gcell
+of 0.57 um. The adjustment of 0.15 and the straps brought a column over a
+slice to about three, and the weight lanes near their pins filled them; M7
+is used at 4.1% over the whole top, so keeping tracks back there buys
+nothing. The flow now keeps no M7 tracks back at the top. The sixth run, a
+make run from synthesis with that setting, was started at the end of this
+pass and had not reached its global route when this record was written.
