@@ -42,13 +42,14 @@ south slice beside the reduction's output. The outline from the new slice
 is 851.472 x 281.340 um (239,553 um2, goal 245,000 um2). After the clock
 tree the top meets setup at SS (+16.5 ps) and hold at FF (+1.6 ps) on
 estimated wires, with its port registers within 36.5 ps of the register mean
-(bar 44.45 ps). Its global route does not converge: the router takes the
-weight lanes up the channels and sideways over the north slices near the
-die's edge instead of straight down M7 (`runs/top_floorplan.rst` sections 3
-to 5). Three changes of the pins (clear of the M7 straps, five tracks apart,
-spread over the slice's width) cut the overflow of a short global route from
-10,388 to 2,222 gcell edges but did not cure it, and the top is not routed,
-repaired or signed off on this floorplan.
+(bar 44.45 ps). Its global route did not converge in five runs. The cause is the global
+router's M7 capacity over a slice, about three nets a gcell once 15% of M7
+was kept back, so the weight lanes near their pins filled their columns and
+spilled sideways. With no M7 kept back, a short global route of the fifth
+run's tree database ends with no overflow (`runs/top_floorplan.rst`
+sections 2 to 6). The flow now keeps no M7 back; the run with that setting
+was started at the end of this pass, and the top is not routed, repaired or
+signed off on this floorplan yet.
 The previous floorplan's routed top and its sign-off figures
 (`runs/top_signoff.rst` section 3) no longer describe the design.
 
@@ -76,15 +77,16 @@ gave it.
 | Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
 | Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
 | Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
-| Top global-route overflow | zero | not converged (2,222 gcell edges over the slices after 3 iterations) | top floorplan (5) |
+| Top global-route overflow | zero | 0 after 3 iterations with no M7 kept back (trial on the fifth run's tree); 2,222 with 15% kept back | top floorplan (5) and (6) |
 | Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
 | Scan shift through every chain | all bits | not run on this floorplan | |
 
 ## Open items
 
-- The top is not routed on the revised floorplan: its global route takes
-  the weight lanes up the channels and over the north slices near the die's
-  edge (`runs/top_floorplan.rst` sections 4 and 5). The top's postroute repair stage
+- The top is not routed on the revised floorplan. The cause of its
+  global-route overflow is found and fixed in the flow (no M7 kept back,
+  `runs/top_floorplan.rst` section 6), but no full run has passed global
+  route with it yet. The top's postroute repair stage
   has not run yet.
 - The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
   whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
