@@ -53,4 +53,7 @@ kvp_top     cts        -134.6      -6,348      +2.5        n/a        n/a       
 kvp_top     cts        +15.3       0           +2.5        n/a        n/a        n/a         top_floorplan (3)
 kvp_top     groute     stopped     stopped     stopped     stopped    n/a        n/a         top_floorplan (3)
 kvp_top     cts        +15.3       0           +3.2        n/a        n/a        n/a         top_floorplan (3)
+kvp_top     cts        +16.9       0           +3.2        n/a        n/a        n/a         top_floorplan (4)
+kvp_top     cts        +16.5       0           +1.6        n/a        n/a        n/a         top_floorplan (5)
+kvp_top     groute     -45.7       -3,786      -31.9       0          n/a        n/a         top_floorplan (7)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================

@@ -223,6 +223,34 @@ The router's M7 resource over the die is 3,298,126 tracks, about 4.5 a gcell
 of 0.57 um. The adjustment of 0.15 and the straps brought a column over a
 slice to about three, and the weight lanes near their pins filled them; M7
 is used at 4.1% over the whole top, so keeping tracks back there buys
-nothing. The flow now keeps no M7 tracks back at the top. The sixth run, a
-make run from synthesis with that setting, was started at the end of this
-pass and had not reached its global route when this record was written.
+nothing. The flow now keeps no M7 tracks back at the top.
+
+7. Sixth run
+============
+
+The sixth run, a make run from synthesis with no M7 kept back, passed its
+global route with no overflow on any layer, in 320 s and 5.3 GB::
+
+    Total         10177544       1121968           11.02%             0 /  0 /  0
+
+Its congestion picture is ``runs/kvp_top_groute_congestion.png``. The top
+has no repair on its global route (``ROUTE_REPAIR=0``), so the figures after
+it are those of the tree stage's repair on the global route's wires:
+
+=============================================  ==========================
+Figure, after global route                     Value
+=============================================  ==========================
+setup WNS / TNS at SS                          -45.7 / -3,785.6 ps
+hold WNS / TNS at FF                           -31.9 / -11,355.9 ps
+register arrival, mean, SS / FF                811.5 / 445.9 ps
+port registers off the mean, SS / FF           38.3 / 16.7 ps
+worst clock pin slew, SS                       62.8 ps (5 pins over 60 ps)
+=============================================  ==========================
+
+The worst setup path crosses from ``ctrl_clk`` to ``clk``
+(``u_csr/addr_q[2]`` to ``u_page_map/entry_ppage[122]``), and the worst hold
+path is an input port, ``wt_tdata[454]`` to ``u_wt_dist/in_data[454]``, the
+case of the design review's finding F3. Both are what the postroute stage
+repairs on extracted wires. The run was in detailed routing when this
+pass ended; its detailed route, postroute repair, final extraction and the
+top's sign-off are still to come.

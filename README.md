@@ -47,9 +47,11 @@ router's M7 capacity over a slice, about three nets a gcell once 15% of M7
 was kept back, so the weight lanes near their pins filled their columns and
 spilled sideways. With no M7 kept back, a short global route of the fifth
 run's tree database ends with no overflow (`runs/top_floorplan.rst`
-sections 2 to 6). The flow now keeps no M7 back; the run with that setting
-was started at the end of this pass, and the top is not routed, repaired or
-signed off on this floorplan yet.
+sections 2 to 6). The flow now keeps no M7 back, and its make run with that
+setting passed global route with no overflow (setup -45.7 ps at SS and hold
+-31.9 ps at FF before any repair on routed wires, section 7 of that
+record). It was in detailed routing when this pass ended, so the top is not
+routed, repaired or signed off on this floorplan yet.
 The previous floorplan's routed top and its sign-off figures
 (`runs/top_signoff.rst` section 3) no longer describe the design.
 
@@ -77,16 +79,17 @@ gave it.
 | Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
 | Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
 | Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
-| Top global-route overflow | zero | 0 after 3 iterations with no M7 kept back (trial on the fifth run's tree); 2,222 with 15% kept back | top floorplan (5) and (6) |
+| Top global-route overflow | zero | 0 (sixth run, 320 s) | top floorplan (7) |
+| Top setup and hold after global route | 0 ps | -45.7 ps (SS), -31.9 ps (FF), no repair on routed wires yet | top floorplan (7) |
 | Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
 | Scan shift through every chain | all bits | not run on this floorplan | |
 
 ## Open items
 
-- The top is not routed on the revised floorplan. The cause of its
-  global-route overflow is found and fixed in the flow (no M7 kept back,
-  `runs/top_floorplan.rst` section 6), but no full run has passed global
-  route with it yet. The top's postroute repair stage
+- The top is not routed in detail on the revised floorplan. Its global
+  route passes with no overflow since the M7 adjustment was found
+  (`runs/top_floorplan.rst` sections 6 and 7); detailed route, the postroute
+  repair on extracted wires and the top's sign-off are still to come. The top's postroute repair stage
   has not run yet.
 - The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
   whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
