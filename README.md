@@ -24,7 +24,7 @@ red); the top has not been routed on this floorplan yet.
 ## Status
 
 The design is **not signed off**. Figures below come from the flow and
-sign-off runs of commits d8c3f90 to 549381c, as each record says; the
+sign-off runs of commits d8c3f90 to 4f9e542, as each record says; the
 slice's figures come from the flow of commit 8738f98.
 
 The slice was shrunk to the specification's 52% utilization: die 202.662 x
