@@ -29,7 +29,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points
+        check-final check-final-fault feed-points eco-rtl
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -316,6 +316,22 @@ signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/kvp_top.toml --out $(SIGNOFF_OUT)/kvp_top | tee $(SIGNOFF_OUT)/kvp_top.log
 	tail -1 $(SIGNOFF_OUT)/kvp_top.log | grep -q "^SIGNOFF PASS"
+
+# ------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------
+
+# The ECO's RTL is a copy of the base RTL with the rounding patch
+# applied. rtl/ stays the base revision, and both revisions ship.
+ECO_PATCH := eco/round_half_even.patch
+ECO_RTL   := $(patsubst rtl/%,build/eco/rtl/%,$(RTL))
+
+$(ECO_RTL) &: $(RTL) $(ECO_PATCH)
+	rm -rf build/eco/rtl && mkdir -p build/eco/rtl
+	cp $(RTL) build/eco/rtl/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d build/eco < $(ECO_PATCH)
+
+eco-rtl: $(ECO_RTL)
 
 # ------------------------------------------------------------------
 # Landing checks
