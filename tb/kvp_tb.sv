@@ -304,11 +304,14 @@ module kvp_tb;
   int            result_beats         = 0;
   longint        result_beat_cycle [$];
 
-  // Workload file
-  bit            workload_compare     = 1'b0;
-  logic [128:0]  workload_lines [0:255];
-  int            workload_count       = 0;
-  int            workload_index       = 0;
+  // Expected results from the reference model, chosen by rounding
+  string         cases_suffix         = "";
+  string         expected_file        = "";
+  bit            expected_compare     = 1'b0;
+  logic [128:0]  expected_lines [0:1023];
+  int            expected_count       = 0;
+  int            expected_index       = 0;
+  int            expected_misses      = 0;
 
   // Resets
   reset_event_t  reset_events [$];
@@ -647,15 +650,18 @@ module kvp_tb;
       if (core_age == 0) begin
         result_beats++;
         result_beat_cycle.push_back(cycle);
-        if (workload_compare) begin
-          if (workload_index >= workload_count)
-            error($sformatf("result beat %0d is beyond the %0d lines of workload_results.hex",
-                            workload_index, workload_count));
-          else if ({result_last_seen, result_data_seen} !== workload_lines[workload_index])
-            error($sformatf("result beat %0d: workload_results.hex has %h, got %h",
-                            workload_index, workload_lines[workload_index],
-                            {result_last_seen, result_data_seen}));
-          workload_index++;
+        if (expected_compare) begin
+          if (expected_index >= expected_count) begin
+            error($sformatf("result beat %0d is beyond the %0d lines of %s",
+                            expected_index, expected_count, expected_file));
+          end else if ({result_last_seen, result_data_seen} !== expected_lines[expected_index]) begin
+            for (int lane = 0; lane < 4; lane++)
+              if (result_data_seen[32 * lane +: 32] !== expected_lines[expected_index][32 * lane +: 32])
+                expected_misses++;
+            error($sformatf("result beat %0d: %s has %h, got %h", expected_index, expected_file,
+                            expected_lines[expected_index], {result_last_seen, result_data_seen}));
+          end
+          expected_index++;
         end
         model.result_beat(result_last_seen, result_data_seen);
       end
@@ -1402,6 +1408,7 @@ module kvp_tb;
       "resets":           test_resets();
       "backpressure":     test_backpressure();
       "framing":          test_framing();
+
       default:            error($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1416,26 +1423,37 @@ module kvp_tb;
   // Workload
   // ------------------------------------------------------------------
 
-  task automatic load_workload_results();
+  task automatic load_expected_results(string name, int beats);
     int file;
-    for (int i = 0; i < 256; i++)
-      workload_lines[i] = '1;
-    file = $fopen("tests/cases/workload_results.hex", "r");
+    expected_file = {"tests/cases/", name, cases_suffix, ".hex"};
+    for (int i = 0; i < 1024; i++)
+      expected_lines[i] = '1;
+    file = $fopen(expected_file, "r");
     if (file == 0) begin
-      error("tests/cases/workload_results.hex is missing, so the workload cannot be checked");
+      error($sformatf("%s is missing, so the results cannot be checked", expected_file));
       end_run();
       return;
     end
     $fclose(file);
-    $readmemh("tests/cases/workload_results.hex", workload_lines);
-    workload_count = 0;
-    while (workload_count < 256 && workload_lines[workload_count] !== '1)
-      workload_count++;
-    if (workload_count != 6 * COLUMN_GROUPS)
-      error($sformatf("tests/cases/workload_results.hex holds %0d beats, expected %0d",
-                      workload_count, 6 * COLUMN_GROUPS));
-    workload_compare = 1'b1;
+    $readmemh(expected_file, expected_lines);
+    expected_count = 0;
+    while (expected_count < 1024 && expected_lines[expected_count] !== '1)
+      expected_count++;
+    if (expected_count != beats)
+      error($sformatf("%s holds %0d beats, expected %0d", expected_file, expected_count, beats));
+    expected_compare = 1'b1;
   endtask
+
+  // Printed whatever the error count, since the expect-fail runs read it
+  function automatic void check_expected_results();
+    if (expected_index != expected_count)
+      error($sformatf("%0d result beats compared with %s, expected %0d",
+                      expected_index, expected_file, expected_count));
+    if (expected_misses > 0) begin
+      $display("%0d of %0d result elements differ from %s", expected_misses, 4 * expected_count, expected_file);
+      error($sformatf("%0d result elements differ from %s", expected_misses, expected_file));
+    end
+  endfunction
 
   task automatic test_workload();
     int          bases [4]  = '{0, 4, 8, 16};
@@ -1450,7 +1468,7 @@ module kvp_tb;
     longint      shared_cycles;
 
     cycle_limit = 180000;
-    load_workload_results();
+    load_expected_results("workload_results", 6 * COLUMN_GROUPS);
     start_run();
     map_page(0, 5);
     map_page(1, 2);
@@ -1468,9 +1486,7 @@ module kvp_tb;
     wait_idle(170000);
     read_status(status);
 
-    if (workload_index != workload_count)
-      error($sformatf("%0d result beats compared with workload_results.hex, expected %0d",
-                      workload_index, workload_count));
+    check_expected_results();
 
     down_cycles   = (weight_first_cycle[down[3]] - weight_first_cycle[down[1]] + 7) / 8;
     single_cycles = model.last_result_cycle[request_model_serial[items[1]]] -
@@ -2741,6 +2757,9 @@ module kvp_tb;
       seed = 1;
     if (!$value$plusargs("rounding=%s", rounding))
       rounding = "away";
+    if (rounding != "away" && rounding != "even")
+      error($sformatf("+rounding=%s is neither away nor even", rounding));
+    cases_suffix = (rounding == "even") ? "_half_even" : "";
     random      = new(longint'(seed));
     model       = new(rounding == "even");
     cycle_limit = 400000;
