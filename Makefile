@@ -29,7 +29,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points eco-rtl
+        check-final check-final-fault feed-points eco-rtl rounding-ties-fault
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -332,6 +332,17 @@ $(ECO_RTL) &: $(RTL) $(ECO_PATCH)
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d build/eco < $(ECO_PATCH)
 
 eco-rtl: $(ECO_RTL)
+
+# The tie cases run on each revision against the other's expected
+# results must fail on exactly the elements where the roundings differ,
+# which the generator counts (546 of 2,560).
+TIES_DIFFER := 546 of 2560 result elements differ from tests/cases/rounding_ties_results
+
+rounding-ties-fault: $(ECO_RTL)
+	scripts/expect_fail.sh "$(TIES_DIFFER)_half_even.hex" \
+	  scripts/bench_run.sh --rtl rtl --build build/bench/base +test=rounding_ties +rounding=even
+	scripts/expect_fail.sh "$(TIES_DIFFER).hex" \
+	  scripts/bench_run.sh --rtl build/eco/rtl --build build/bench/eco +test=rounding_ties +rounding=away
 
 # ------------------------------------------------------------------
 # Landing checks

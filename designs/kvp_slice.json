@@ -60,7 +60,8 @@
       "+test=r6_reframe",
       "+test=resets",
       "+test=backpressure",
-      "+test=framing"
+      "+test=framing",
+      "+test=rounding_ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,8 @@
 # revision's (--rounding half_even) end in _half_even.
 #
 #   workload_results, workload_latents   the bench's workload run
+#   rounding_ties_sums                   down sums of the tie cases, both revisions
+#   rounding_ties_results                result beats of the tie cases
 
 import argparse
 import os
@@ -54,6 +56,145 @@ def run_workload(rounding):
     return beats, latents
 
 # ------------------------------------------------------------------
+# Rounding ties
+# ------------------------------------------------------------------
+
+# Two down groups. In the first, token t owns hidden rows 1024t to
+# 1024t+1023, with x = -128 on the first 1,023 and 1 on the last, so
+# each sum is set column by column up to about 2^24 (scales 0 to 16).
+# In the second, token 4 has x = -128 on every row, which reaches 2^26
+# in steps of 128 (scales 17 to 20), and tokens 5 to 7 are zero. The
+# bench builds the same weights from rounding_ties_sums.hex.
+TIE_PAGE = (0, 0x80000003)
+TIE_BASES = (0, 4)
+TIE_TOKENS = 5
+SHARED_ROWS = 1023
+FINE_LIMITS = (-129921 * 128 - 64, 130944 * 128 + 63)
+WIDE_LIMITS = (-520192 * 128, 524288 * 128)
+PRIMARY_FRACTIONS = (0, 1, 2, 3, 64, 65, 126, 127)
+EXTRA_FRACTIONS = (4, 5, 31, 32, 62, 63, 100, 101, 125)
+
+
+def tie_block(scale, sign, step, limits, lead=None, extra_first=False):
+    """32 sums at one scale. The first sets the scale: by default the
+    tie at 127.5 that the clamp holds at 127, where the limits allow it,
+    else the tie at 126.5. Then ties of both signs and both parities of
+    the integer part, sums one step either side of a tie where the step
+    is below half a unit, and two exact multiples."""
+    half = 1 << (scale - 1)
+    low, high = limits
+
+    def fits(value):
+        return low <= value <= high and abs(value) < 1 << (scale + 7)
+
+    def ties(fractions):
+        return [side * (2 * fraction + 1) * half for fraction in fractions for side in (1, -1)]
+
+    if lead is None:
+        lead = sign * 255 * half if fits(sign * 255 * half) else sign * 253 * half
+    near = []
+    if step < half:
+        for fraction, offset in ((2, step), (2, -step), (3, step), (126, step), (127, step), (4, half - step)):
+            near += [side * ((2 * fraction + 1) * half + offset) for side in (1, -1)]
+    exact = [5 << scale, -(6 << scale)]
+    if extra_first:
+        rest = ties(EXTRA_FRACTIONS) + near + exact + ties(PRIMARY_FRACTIONS)
+    else:
+        rest = ties(PRIMARY_FRACTIONS) + near + exact + ties(EXTRA_FRACTIONS)
+    values = [lead] + [value for value in rest if fits(value) and value != lead]
+    values = values[:model.BLOCK_COLUMNS]
+    return values + [0] * (model.BLOCK_COLUMNS - len(values))
+
+
+def exact_block():
+    return [127, -127, 1, -1, 64, -64, 63, -63, 2, -2] + [3 * i - 40 for i in range(22)]
+
+
+def tie_sums():
+    """Sums of tokens 0 to 4, 512 each."""
+    zero = [0] * model.BLOCK_COLUMNS
+    blocks = [exact_block(), zero]
+    for scale in range(1, 17):
+        blocks.append(tie_block(scale, 1, 1, FINE_LIMITS))
+        blocks.append(tie_block(scale, -1, 1, FINE_LIMITS))
+    for scale in range(1, 17):
+        blocks.append(tie_block(scale, 1, 1, FINE_LIMITS, extra_first=True))
+    blocks += [zero] * (4 * model.BLOCKS - len(blocks))
+
+    # The only sum of bit length 27 is 2^26, so it alone sets scale 20.
+    for scale in range(17, 20):
+        blocks.append(tie_block(scale, 1, 128, WIDE_LIMITS))
+        blocks.append(tie_block(scale, -1, 128, WIDE_LIMITS))
+    blocks.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26))
+    blocks.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26, extra_first=True))
+    blocks += [zero] * (5 * model.BLOCKS - len(blocks))
+
+    columns = [value for block in blocks for value in block]
+    return [columns[token * model.LATENT:(token + 1) * model.LATENT] for token in range(TIE_TOKENS)]
+
+
+def spread(total, rows):
+    """rows values in [-128, 127] that add up to total, larger ones first."""
+    quotient, remainder = divmod(total, rows)
+    if quotient < -128 or quotient + (remainder > 0) > 127:
+        raise ValueError("sum %d does not fit %d rows" % (total, rows))
+    return [quotient + (row < remainder) for row in range(rows)]
+
+
+def tie_groups(sums):
+    """Down weights and activations of the two groups."""
+    shared = [[0] * model.LATENT for _ in range(model.HIDDEN)]
+    shared_x = [[0] * model.HIDDEN for _ in range(model.GROUP_TOKENS)]
+    for token in range(model.GROUP_TOKENS):
+        first = 1024 * token
+        for row in range(SHARED_ROWS):
+            shared_x[token][first + row] = -128
+        shared_x[token][first + SHARED_ROWS] = 1
+        for column, target in enumerate(sums[token]):
+            multiple = (target + 64) >> 7
+            for row, weight in enumerate(spread(-multiple, SHARED_ROWS)):
+                shared[first + row][column] = weight
+            shared[first + SHARED_ROWS][column] = target - 128 * multiple
+
+    wide = [[0] * model.LATENT for _ in range(model.HIDDEN)]
+    wide_x = [[-128] * model.HIDDEN] + [[0] * model.HIDDEN for _ in range(model.GROUP_TOKENS - 1)]
+    for column, target in enumerate(sums[4]):
+        if target % 128:
+            raise ValueError("sum %d of token 4 is not a multiple of 128" % target)
+        for row, weight in enumerate(spread(-(target // 128), model.HIDDEN)):
+            wide[row][column] = weight
+    return [(shared, shared_x), (wide, wide_x)]
+
+
+def select_weights(head):
+    """Output o of head h reads latent 128h + o alone, weight 1."""
+    return [[int(row == 128 * head + column) for column in range(model.HEAD_WIDTH)]
+            for row in range(model.LATENT)]
+
+
+def run_ties(rounding, sums):
+    projector = model.Projector(rounding)
+    projector.write_page_map(*TIE_PAGE)
+    latents = {}
+    for base, (weights, tokens) in zip(TIE_BASES, tie_groups(sums)):
+        packed = model.pack_down_weights(weights)
+        found = model.down_project(tokens, packed)
+        for offset in range(model.GROUP_TOKENS):
+            if base + offset < TIE_TOKENS and found[offset] != sums[base + offset]:
+                raise RuntimeError("the weights of token %d do not give its sums" % (base + offset))
+        for offset, latent in enumerate(projector.down_group(base, tokens, packed)):
+            latents[base + offset] = latent
+
+    beats = []
+    for head in range(4):
+        beats.extend(projector.up_block(head, [(token, head) for token in range(4)], select_weights(head)))
+    for head in range(4):
+        beats.extend(projector.up_block(head, [(4, head)], select_weights(head)))
+    if projector.status:
+        raise RuntimeError("rounding ties set STATUS 0x%x" % projector.status)
+    return beats, latents
+
+# ------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------
 
@@ -81,6 +222,20 @@ def main():
     write_lines(output("workload_results"), header, [model.beat_hex(beat) for beat in beats])
     write_lines(output("workload_latents"), header, [model.latent_hex(latents[token]) for token in sorted(latents)])
     print("gen_cases: workload, %d beats, %d tokens" % (len(beats), len(latents)))
+
+    sums = tie_sums()
+    tie_beats, tie_latents = run_ties(arguments.rounding, sums)
+    other = model.HALF_EVEN if arguments.rounding == model.HALF_AWAY else model.HALF_AWAY
+    _, other_latents = run_ties(other, sums)
+    differing = sum(mine != theirs
+                    for token in range(TIE_TOKENS)
+                    for mine, theirs in zip(tie_latents[token][0], other_latents[token][0]))
+    write_lines(os.path.join(arguments.output, "rounding_ties_sums.hex"),
+                "Generated by model/gen_cases.py, sums of tokens 0 to 4, both roundings, do not edit",
+                ["%08x" % (value & 0xFFFFFFFF) for token in sums for value in token])
+    write_lines(output("rounding_ties_results"), header, [model.beat_hex(beat) for beat in tie_beats])
+    print("gen_cases: rounding ties, %d beats, %d of %d elements differ from %s rounding"
+          % (len(tie_beats), differing, TIE_TOKENS * model.LATENT, other))
 
     print("gen_cases: %s rounding, %.1f s" % (arguments.rounding, time.time() - start))
     return 0

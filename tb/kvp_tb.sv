@@ -1409,6 +1409,9 @@ module kvp_tb;
       "backpressure":     test_backpressure();
       "framing":          test_framing();
 
+      // ECO rounding
+      "rounding_ties":    test_rounding_ties();
+
       default:            error($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -2744,6 +2747,154 @@ module kvp_tb;
     s3_page_lookup();
     s3_done = 1'b1;
   end
+
+  // ==================================================================
+  // ECO rounding: ties at every scale
+  // ==================================================================
+
+  // The sums of tokens 0 to 4 come from rounding_ties_sums.hex and the
+  // result beats from rounding_ties_results*.hex, both written by the
+  // reference model's generator, which builds the same weights.
+  localparam int TIE_TOKENS  = 5;
+  localparam int TIE_BEATS   = 20 * COLUMN_GROUPS;
+  localparam int SHARED_ROWS = 1023;
+
+  logic [31:0] tie_sums [0:TIE_TOKENS * LATENT - 1];
+  bit          ties_go   = 1'b0;
+  bit          ties_done = 1'b0;
+
+  function automatic bit load_tie_sums();
+    string name = "tests/cases/rounding_ties_sums.hex";
+    int    file;
+    foreach (tie_sums[i])
+      tie_sums[i] = 'x;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      error($sformatf("%s is missing, so the tie cases cannot be built", name));
+      return 1'b0;
+    end
+    $fclose(file);
+    $readmemh(name, tie_sums);
+    foreach (tie_sums[i])
+      if ($isunknown(tie_sums[i])) begin
+        error($sformatf("%s has no sum for token %0d column %0d", name, i / LATENT, i % LATENT));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // rows values in [-128, 127] that add up to total, the larger first
+  function automatic bit spread_rows(ref byte weights [], input int first, int rows, int column, int total);
+    int quotient;
+    int remainder;
+    quotient = total / rows;
+    if (total % rows != 0 && total < 0)
+      quotient--;
+    remainder = total - rows * quotient;
+    if (quotient < -128 || quotient + (remainder > 0 ? 1 : 0) > 127)
+      return 1'b0;
+    for (int h = 0; h < rows; h++)
+      weights[(first + h) * LATENT + column] = byte'(quotient + ((h < remainder) ? 1 : 0));
+    return 1'b1;
+  endfunction
+
+  // Group at token 0: token t owns rows 1024t to 1024t+1023, 1,023 of
+  // them at x = -128 and the last at x = 1. Group at token 4: token 4
+  // has x = -128 on every row, and the others are zero.
+  task automatic build_tie_groups(output int shared_down, output int shared_act,
+                                  output int wide_down, output int wide_act);
+    byte weights [];
+    byte x [];
+    int  target;
+    int  multiple;
+
+    weights = new[HIDDEN * LATENT];
+    x       = new[GROUP_TOKENS * HIDDEN];
+    foreach (weights[i])
+      weights[i] = 0;
+    foreach (x[i])
+      x[i] = 0;
+    for (int t = 0; t < GROUP_TOKENS; t++) begin
+      for (int h = 0; h < SHARED_ROWS; h++)
+        x[t * HIDDEN + 1024 * t + h] = -128;
+      x[t * HIDDEN + 1024 * t + SHARED_ROWS] = 1;
+      for (int l = 0; l < LATENT; l++) begin
+        target   = int'(tie_sums[t * LATENT + l]);
+        multiple = (target + 64) >>> 7;
+        if (!spread_rows(weights, 1024 * t, SHARED_ROWS, l, -multiple))
+          error($sformatf("tie sum %0d of token %0d column %0d cannot be built", target, t, l));
+        weights[(1024 * t + SHARED_ROWS) * LATENT + l] = byte'(target - 128 * multiple);
+      end
+    end
+    shared_down = add_down_table("down ties shared", weights);
+    shared_act  = add_act_table("act ties shared", x);
+
+    foreach (x[i])
+      x[i] = (i < HIDDEN) ? byte'(-128) : byte'(0);
+    for (int l = 0; l < LATENT; l++) begin
+      target = int'(tie_sums[4 * LATENT + l]);
+      if (target % 128 != 0 || !spread_rows(weights, 0, HIDDEN, l, -(target / 128)))
+        error($sformatf("tie sum %0d of token 4 column %0d cannot be built", target, l));
+    end
+    wide_down = add_down_table("down ties wide", weights);
+    wide_act  = add_act_table("act ties wide", x);
+  endtask
+
+  // Output o of head h reads latent 128h + o alone, with weight 1, so
+  // each result element is one latent times its power of two, exactly.
+  function automatic int up_select(int head);
+    byte weights [];
+    weights = new[LATENT * HEAD_WIDTH];
+    for (int l = 0; l < LATENT; l++)
+      for (int o = 0; o < HEAD_WIDTH; o++)
+        weights[l * HEAD_WIDTH + o] = (l == 128 * head + o) ? 8'sd1 : 8'sd0;
+    return add_up_table($sformatf("up select %0d", head), weights);
+  endfunction
+
+  task automatic rounding_ties();
+    int          shared_down;
+    int          shared_act;
+    int          wide_down;
+    int          wide_act;
+    logic [31:0] status;
+
+    cycle_limit = 100000;
+    if (!load_tie_sums())
+      return;
+    build_tie_groups(shared_down, shared_act, wide_down, wide_act);
+    load_expected_results("rounding_ties_results", TIE_BEATS);
+    start_run();
+    map_page(0, 3);
+
+    void'(push_down(shared_down));
+    void'(push_act(shared_act, 0));
+    void'(push_down(wide_down));
+    void'(push_act(wide_act, 4));
+    for (int head = 0; head < 4; head++) begin
+      void'(push_up(head, 4, up_select(head)));
+      for (int t = 0; t < 4; t++)
+        void'(push_request(t, head));
+    end
+    for (int head = 0; head < 4; head++) begin
+      void'(push_up(head, 1, up_select(head)));
+      void'(push_request(4, head));
+    end
+    wait_idle(95000);
+    read_status(status);
+    check_expected_results();
+  endtask
+
+  // A process of its own, for the same reason as s1 and s3
+  initial begin
+    wait (ties_go);
+    rounding_ties();
+    ties_done = 1'b1;
+  end
+
+  task automatic test_rounding_ties();
+    ties_go = 1'b1;
+    wait (ties_done);
+  endtask
 
   // ==================================================================
   // Main
