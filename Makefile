@@ -29,7 +29,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points eco-rtl rounding-ties-fault
+        check-final check-final-fault feed-points eco-rtl rounding-ties-fault eco-synth
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -332,6 +332,17 @@ $(ECO_RTL) &: $(RTL) $(ECO_PATCH)
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d build/eco < $(ECO_PATCH)
 
 eco-rtl: $(ECO_RTL)
+
+# Synthesis of the patched RTL, the ECO's reference for equivalence
+ECO_SLICE := build/kvp_slice_eco
+ECO_TOP   := build/kvp_top_eco
+
+$(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: $(ECO_RTL) flow/synth.tcl flow/platform.tcl flow/%/setup.tcl
+	mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(@D) RTL_FILES="$(ECO_RTL)" /usr/bin/time -f "synth %e s %M kB" -o $(@D)/synth.time \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
+
+eco-synth: $(ECO_SLICE)/synth.v
 
 # The tie cases run on each revision against the other's expected
 # results must fail on exactly the elements where the roundings differ,
