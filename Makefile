@@ -30,7 +30,8 @@ endef
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault port-paths signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
-        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures \
+        eco-rtl rounding-ties-fault eco-synth
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -461,6 +462,44 @@ $(HANDOFF)/$(1)/kvp_top_%.sdc: $(HANDOFF)/$(1)/kvp_top.v scripts/handoff_sdc.tcl
 endef
 
 $(foreach revision,base eco,$(eval $(call handoff_revision,$(revision),$(HANDOFF_SLICE_$(revision)),$(HANDOFF_TOP_$(revision)))))
+
+# ------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------
+
+# The ECO's RTL is a copy of the base RTL with the rounding patch
+# applied. rtl/ stays the base revision, and both revisions ship.
+ECO_PATCH := eco/round_half_even.patch
+ECO_RTL   := $(patsubst rtl/%,build/eco/rtl/%,$(RTL))
+
+$(ECO_RTL) &: $(RTL) $(ECO_PATCH)
+	rm -rf build/eco/rtl && mkdir -p build/eco/rtl
+	cp $(RTL) build/eco/rtl/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d build/eco < $(ECO_PATCH)
+
+eco-rtl: $(ECO_RTL)
+
+# Synthesis of the patched RTL, the ECO's reference for equivalence
+ECO_SLICE := build/kvp_slice_eco
+ECO_TOP   := build/kvp_top_eco
+
+$(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: $(ECO_RTL) flow/synth.tcl flow/platform.tcl flow/%/setup.tcl
+	mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(@D) RTL_FILES="$(ECO_RTL)" /usr/bin/time -f "synth %e s %M kB" -o $(@D)/synth.time \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
+
+eco-synth: $(ECO_SLICE)/synth.v
+
+# The tie cases run on each revision against the other's expected
+# results must fail on exactly the elements where the roundings differ,
+# which the generator counts (546 of 2,560).
+TIES_DIFFER := 546 of 2560 result elements differ from tests/cases/rounding_ties_results
+
+rounding-ties-fault: $(ECO_RTL)
+	scripts/expect_fail.sh "$(TIES_DIFFER)_half_even.hex" \
+	  scripts/bench_run.sh --rtl rtl --build build/bench/base +test=rounding_ties +rounding=even
+	scripts/expect_fail.sh "$(TIES_DIFFER).hex" \
+	  scripts/bench_run.sh --rtl build/eco/rtl --build build/bench/eco +test=rounding_ties +rounding=away
 
 # ------------------------------------------------------------------
 # Landing checks

@@ -304,11 +304,14 @@ module kvp_tb;
   int            result_beats         = 0;
   longint        result_beat_cycle [$];
 
-  // Workload file
-  bit            workload_compare     = 1'b0;
-  logic [128:0]  workload_lines [0:255];
-  int            workload_count       = 0;
-  int            workload_index       = 0;
+  // Expected results from the reference model, chosen by rounding
+  string         cases_suffix         = "";
+  string         expected_file        = "";
+  bit            expected_compare     = 1'b0;
+  logic [128:0]  expected_lines [0:1023];
+  int            expected_count       = 0;
+  int            expected_index       = 0;
+  int            expected_misses      = 0;
 
   // Resets
   reset_event_t  reset_events [$];
@@ -647,15 +650,18 @@ module kvp_tb;
       if (core_age == 0) begin
         result_beats++;
         result_beat_cycle.push_back(cycle);
-        if (workload_compare) begin
-          if (workload_index >= workload_count)
-            error($sformatf("result beat %0d is beyond the %0d lines of workload_results.hex",
-                            workload_index, workload_count));
-          else if ({result_last_seen, result_data_seen} !== workload_lines[workload_index])
-            error($sformatf("result beat %0d: workload_results.hex has %h, got %h",
-                            workload_index, workload_lines[workload_index],
-                            {result_last_seen, result_data_seen}));
-          workload_index++;
+        if (expected_compare) begin
+          if (expected_index >= expected_count) begin
+            error($sformatf("result beat %0d is beyond the %0d lines of %s",
+                            expected_index, expected_count, expected_file));
+          end else if ({result_last_seen, result_data_seen} !== expected_lines[expected_index]) begin
+            for (int lane = 0; lane < 4; lane++)
+              if (result_data_seen[32 * lane +: 32] !== expected_lines[expected_index][32 * lane +: 32])
+                expected_misses++;
+            error($sformatf("result beat %0d: %s has %h, got %h", expected_index, expected_file,
+                            expected_lines[expected_index], {result_last_seen, result_data_seen}));
+          end
+          expected_index++;
         end
         model.result_beat(result_last_seen, result_data_seen);
       end
@@ -1402,6 +1408,10 @@ module kvp_tb;
       "resets":           test_resets();
       "backpressure":     test_backpressure();
       "framing":          test_framing();
+
+      // ECO rounding
+      "rounding_ties":    test_rounding_ties();
+
       default:            error($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1416,26 +1426,37 @@ module kvp_tb;
   // Workload
   // ------------------------------------------------------------------
 
-  task automatic load_workload_results();
+  task automatic load_expected_results(string name, int beats);
     int file;
-    for (int i = 0; i < 256; i++)
-      workload_lines[i] = '1;
-    file = $fopen("tests/cases/workload_results.hex", "r");
+    expected_file = {"tests/cases/", name, cases_suffix, ".hex"};
+    for (int i = 0; i < 1024; i++)
+      expected_lines[i] = '1;
+    file = $fopen(expected_file, "r");
     if (file == 0) begin
-      error("tests/cases/workload_results.hex is missing, so the workload cannot be checked");
+      error($sformatf("%s is missing, so the results cannot be checked", expected_file));
       end_run();
       return;
     end
     $fclose(file);
-    $readmemh("tests/cases/workload_results.hex", workload_lines);
-    workload_count = 0;
-    while (workload_count < 256 && workload_lines[workload_count] !== '1)
-      workload_count++;
-    if (workload_count != 6 * COLUMN_GROUPS)
-      error($sformatf("tests/cases/workload_results.hex holds %0d beats, expected %0d",
-                      workload_count, 6 * COLUMN_GROUPS));
-    workload_compare = 1'b1;
+    $readmemh(expected_file, expected_lines);
+    expected_count = 0;
+    while (expected_count < 1024 && expected_lines[expected_count] !== '1)
+      expected_count++;
+    if (expected_count != beats)
+      error($sformatf("%s holds %0d beats, expected %0d", expected_file, expected_count, beats));
+    expected_compare = 1'b1;
   endtask
+
+  // Printed whatever the error count, since the expect-fail runs read it
+  function automatic void check_expected_results();
+    if (expected_index != expected_count)
+      error($sformatf("%0d result beats compared with %s, expected %0d",
+                      expected_index, expected_file, expected_count));
+    if (expected_misses > 0) begin
+      $display("%0d of %0d result elements differ from %s", expected_misses, 4 * expected_count, expected_file);
+      error($sformatf("%0d result elements differ from %s", expected_misses, expected_file));
+    end
+  endfunction
 
   task automatic test_workload();
     int          bases [4]  = '{0, 4, 8, 16};
@@ -1450,7 +1471,7 @@ module kvp_tb;
     longint      shared_cycles;
 
     cycle_limit = 180000;
-    load_workload_results();
+    load_expected_results("workload_results", 6 * COLUMN_GROUPS);
     start_run();
     map_page(0, 5);
     map_page(1, 2);
@@ -1468,9 +1489,7 @@ module kvp_tb;
     wait_idle(170000);
     read_status(status);
 
-    if (workload_index != workload_count)
-      error($sformatf("%0d result beats compared with workload_results.hex, expected %0d",
-                      workload_index, workload_count));
+    check_expected_results();
 
     down_cycles   = (weight_first_cycle[down[3]] - weight_first_cycle[down[1]] + 7) / 8;
     single_cycles = model.last_result_cycle[request_model_serial[items[1]]] -
@@ -2730,6 +2749,154 @@ module kvp_tb;
   end
 
   // ==================================================================
+  // ECO rounding: ties at every scale
+  // ==================================================================
+
+  // The sums of tokens 0 to 4 come from rounding_ties_sums.hex and the
+  // result beats from rounding_ties_results*.hex, both written by the
+  // reference model's generator, which builds the same weights.
+  localparam int TIE_TOKENS  = 5;
+  localparam int TIE_BEATS   = 20 * COLUMN_GROUPS;
+  localparam int SHARED_ROWS = 1023;
+
+  logic [31:0] tie_sums [0:TIE_TOKENS * LATENT - 1];
+  bit          ties_go   = 1'b0;
+  bit          ties_done = 1'b0;
+
+  function automatic bit load_tie_sums();
+    string name = "tests/cases/rounding_ties_sums.hex";
+    int    file;
+    foreach (tie_sums[i])
+      tie_sums[i] = 'x;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      error($sformatf("%s is missing, so the tie cases cannot be built", name));
+      return 1'b0;
+    end
+    $fclose(file);
+    $readmemh(name, tie_sums);
+    foreach (tie_sums[i])
+      if ($isunknown(tie_sums[i])) begin
+        error($sformatf("%s has no sum for token %0d column %0d", name, i / LATENT, i % LATENT));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // rows values in [-128, 127] that add up to total, the larger first
+  function automatic bit spread_rows(ref byte weights [], input int first, int rows, int column, int total);
+    int quotient;
+    int remainder;
+    quotient = total / rows;
+    if (total % rows != 0 && total < 0)
+      quotient--;
+    remainder = total - rows * quotient;
+    if (quotient < -128 || quotient + (remainder > 0 ? 1 : 0) > 127)
+      return 1'b0;
+    for (int h = 0; h < rows; h++)
+      weights[(first + h) * LATENT + column] = byte'(quotient + ((h < remainder) ? 1 : 0));
+    return 1'b1;
+  endfunction
+
+  // Group at token 0: token t owns rows 1024t to 1024t+1023, 1,023 of
+  // them at x = -128 and the last at x = 1. Group at token 4: token 4
+  // has x = -128 on every row, and the others are zero.
+  task automatic build_tie_groups(output int shared_down, output int shared_act,
+                                  output int wide_down, output int wide_act);
+    byte weights [];
+    byte x [];
+    int  target;
+    int  multiple;
+
+    weights = new[HIDDEN * LATENT];
+    x       = new[GROUP_TOKENS * HIDDEN];
+    foreach (weights[i])
+      weights[i] = 0;
+    foreach (x[i])
+      x[i] = 0;
+    for (int t = 0; t < GROUP_TOKENS; t++) begin
+      for (int h = 0; h < SHARED_ROWS; h++)
+        x[t * HIDDEN + 1024 * t + h] = -128;
+      x[t * HIDDEN + 1024 * t + SHARED_ROWS] = 1;
+      for (int l = 0; l < LATENT; l++) begin
+        target   = int'(tie_sums[t * LATENT + l]);
+        multiple = (target + 64) >>> 7;
+        if (!spread_rows(weights, 1024 * t, SHARED_ROWS, l, -multiple))
+          error($sformatf("tie sum %0d of token %0d column %0d cannot be built", target, t, l));
+        weights[(1024 * t + SHARED_ROWS) * LATENT + l] = byte'(target - 128 * multiple);
+      end
+    end
+    shared_down = add_down_table("down ties shared", weights);
+    shared_act  = add_act_table("act ties shared", x);
+
+    foreach (x[i])
+      x[i] = (i < HIDDEN) ? byte'(-128) : byte'(0);
+    for (int l = 0; l < LATENT; l++) begin
+      target = int'(tie_sums[4 * LATENT + l]);
+      if (target % 128 != 0 || !spread_rows(weights, 0, HIDDEN, l, -(target / 128)))
+        error($sformatf("tie sum %0d of token 4 column %0d cannot be built", target, l));
+    end
+    wide_down = add_down_table("down ties wide", weights);
+    wide_act  = add_act_table("act ties wide", x);
+  endtask
+
+  // Output o of head h reads latent 128h + o alone, with weight 1, so
+  // each result element is one latent times its power of two, exactly.
+  function automatic int up_select(int head);
+    byte weights [];
+    weights = new[LATENT * HEAD_WIDTH];
+    for (int l = 0; l < LATENT; l++)
+      for (int o = 0; o < HEAD_WIDTH; o++)
+        weights[l * HEAD_WIDTH + o] = (l == 128 * head + o) ? 8'sd1 : 8'sd0;
+    return add_up_table($sformatf("up select %0d", head), weights);
+  endfunction
+
+  task automatic rounding_ties();
+    int          shared_down;
+    int          shared_act;
+    int          wide_down;
+    int          wide_act;
+    logic [31:0] status;
+
+    cycle_limit = 100000;
+    if (!load_tie_sums())
+      return;
+    build_tie_groups(shared_down, shared_act, wide_down, wide_act);
+    load_expected_results("rounding_ties_results", TIE_BEATS);
+    start_run();
+    map_page(0, 3);
+
+    void'(push_down(shared_down));
+    void'(push_act(shared_act, 0));
+    void'(push_down(wide_down));
+    void'(push_act(wide_act, 4));
+    for (int head = 0; head < 4; head++) begin
+      void'(push_up(head, 4, up_select(head)));
+      for (int t = 0; t < 4; t++)
+        void'(push_request(t, head));
+    end
+    for (int head = 0; head < 4; head++) begin
+      void'(push_up(head, 1, up_select(head)));
+      void'(push_request(4, head));
+    end
+    wait_idle(95000);
+    read_status(status);
+    check_expected_results();
+  endtask
+
+  // A process of its own, for the same reason as s1 and s3
+  initial begin
+    wait (ties_go);
+    rounding_ties();
+    ties_done = 1'b1;
+  end
+
+  task automatic test_rounding_ties();
+    ties_go = 1'b1;
+    wait (ties_done);
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
 
@@ -2741,6 +2908,9 @@ module kvp_tb;
       seed = 1;
     if (!$value$plusargs("rounding=%s", rounding))
       rounding = "away";
+    if (rounding != "away" && rounding != "even")
+      error($sformatf("+rounding=%s is neither away nor even", rounding));
+    cases_suffix = (rounding == "even") ? "_half_even" : "";
     random      = new(longint'(seed));
     model       = new(rounding == "even");
     cycle_limit = 400000;
