@@ -97,9 +97,12 @@ gave it.
   and the IR sum of both levels wait for the routed top.
 - `make signoff` has not run whole from a clean checkout, and `make
   flat-timing` in its current form has not run whole.
-- The ECO revision: the patch, the model and bench changes and the
-  configurations are in; its stage on the routed slice is not landed yet
-  (see below if it is).
+- The ECO revision: the patch (`eco/round_half_even.patch`, applied by
+  `make eco-rtl` to a copy of the RTL), the bench on either revision with
+  the model's expected data, the `rounding_ties` test with its fault target
+  (`make rounding-ties-fault`) and the ECO sign-off configurations are in.
+  The ECO stage on the routed slice, the ECO's sign-off runs, the hand-off
+  views of both revisions and release 1.0 are not.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
@@ -130,6 +133,8 @@ steps; logs are in `build/ci/`.
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
 | `make handoff` | the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`) in `build/handoff/<revision>/`: GDS of both levels, the slice's LEF and Liberty at SS, TT and FF, and both levels' netlists, SPEF at each corner and SDC of each mode |
+| `make eco-rtl`, `make eco-synth` | the ECO revision's RTL (a patched copy in `build/eco/rtl/`) and its synthesis |
+| `make rounding-ties-fault` | the rounding tie cases on each revision against the other revision's expected data, which must fail |
 | `make ci` | the landing checks |
 
 Every stage saves a database under `build/<level>/` and reruns only when
