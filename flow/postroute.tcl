@@ -61,6 +61,10 @@ if {$stage eq "postroute"} {
   set violations_before [electrical_violations]
   puts "Slew and capacitance violations before repair: $violations_before"
 
+  if {[info exists postroute_repair_util]} {
+    set max_repair_util $postroute_repair_util
+  }
+
   set block [ord::get_db_block]
   set cells_before [cell_snapshot]
   set nets_before [net_snapshot]
@@ -78,9 +82,8 @@ if {$stage eq "postroute"} {
   repair_design -max_utilization $max_repair_util
 
   # What the repair leaves is reported and judged on the extraction of
-  # the finished layout: a net whose extracted RC the resizer cannot
-  # mend (seven pins of one BUFx24 net in u_upsum, 326 ps at its far
-  # pins behind a 16 ps driver) must not stop the level here.
+  # the finished layout, since a net that it has split still carries
+  # its old extracted wire here.
   set violations_after [electrical_violations]
   puts "Slew and capacitance violations after repair: $violations_after"
   if {$violations_after > 0} {

@@ -43,7 +43,10 @@ if {$stage eq "groute"} {
   # untouched nets stay as they are.
   if {$repair_after_route} {
     global_route -start_incremental
-    repair_design -max_utilization $max_repair_util
+    # Slew is repaired to 30% below the limit here, because a 62-load
+    # net of the slice read 240 ps on its global route and 326 ps once
+    # extracted after detailed routing.
+    repair_design -slew_margin 30 -max_utilization $max_repair_util
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
     repair_hold $hold_margin_ps
     detailed_placement

@@ -143,6 +143,7 @@ set max_repair_util    70
 set postroute_setup_margin_ps 5
 set postroute_hold_margin_ps  5
 set postroute_max_passes      5
+set postroute_repair_util     $clock_repair_util
 
 # ------------------------------------------------------------------
 # Scan
