@@ -14,9 +14,14 @@ SLICE      := build/kvp_slice
 TOP        := build/kvp_top
 
 # OpenROAD stages of one level, with time and peak memory recorded
-# beside their logs
+# beside their logs. A stage that runs past its bound is stopped and
+# fails, since a repair or route that long has stopped converging.
+STAGE_BOUND           := 3600
+STAGE_BOUND_droute    := 5400
+STAGE_BOUND_postroute := 5400
+stage_bound = $(or $(STAGE_BOUND_$(1)),$(STAGE_BOUND))
 run_openroad = LEVEL=$(1) STAGE=$(2) /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/$(2).time \
-  openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
+  timeout $(call stage_bound,$(2)) openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
 
 # A stage is redone when the content of its inputs changes. Its key
 # file holds their hashes and is rewritten only when they differ.

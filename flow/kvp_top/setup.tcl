@@ -91,7 +91,7 @@ set clock_gate_master   ICGx5_ASAP7_75t_L
 # Repeater step and leaf size, in um and sinks
 set clock_chain_spacing 60.0
 set clock_leaf_span     40.0
-set clock_leaf_size     20
+set clock_leaf_size     16
 
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
@@ -144,6 +144,10 @@ set postroute_setup_margin_ps 5
 set postroute_hold_margin_ps  5
 set postroute_max_passes      5
 set postroute_repair_util     $clock_repair_util
+# The incremental global route after about 1,500 hold buffers ran for
+# 40 minutes without ending, so the repaired top is routed again in
+# full (about 5 minutes global and 25 detailed).
+set postroute_reroute         full
 
 # ------------------------------------------------------------------
 # Scan
