@@ -99,6 +99,9 @@ if {$stage eq "postroute"} {
   # reads worse inside the top than in the block alone
   repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
     -max_passes $postroute_max_passes
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
   repair_hold $postroute_hold_margin_ps
   report_timing_figures postroute_after
 

@@ -254,3 +254,68 @@ case of the design review's finding F3. Both are what the postroute stage
 repairs on extracted wires. The run was in detailed routing when this
 pass ended; its detailed route, postroute repair, final extraction and the
 top's sign-off are still to come.
+
+8. Repair of the routed top
+===========================
+
+The sixth run's detailed route ended clean (no violation in
+``droute_drc.rpt``) in 1,405 s at 7.8 GB peak. The figures on the extracted
+wires before any repair were these:
+
+=============================================  ==========================
+Figure, detailed route extracted               Value
+=============================================  ==========================
+setup WNS / TNS at SS                          -10.5 / -25.3 ps
+hold WNS / TNS at FF                           -45.0 / -19,539.0 ps
+slew and capacitance violations                53
+=============================================  ==========================
+
+The postroute stage of that make run stopped in its hold repair::
+
+    [ERROR RSZ-0025] max utilization reached.
+
+The stage used the level's placement cap of 70%, while the resizer counts
+the slices, about 77% of the core, in its utilization. The tree stage had
+the same cause and already used a cap of its own (90%), which the postroute
+stage now takes at the top.
+
+A scratch copy of that run, with the 90% cap, repaired in about two
+minutes: 25 buffers on 19 slew nets, setup from -10.5 to +8.1 ps at SS by 55
+resized cells, and 3,964 hold buffers on 1,508 endpoints, after which the
+resizer read -6.5 ps of hold on the new, still unrouted nets. Its
+incremental global route of the changed nets then ran for 40 minutes
+without ending, inside the global router's maze routing, and was stopped.
+The repair on the top's global route had been stopped after more than 25
+minutes of such rerouting (``runs/top_route.rst`` section 7).
+
+The hold endpoints fall into these groups, read on the extracted detailed
+route at FF with the sign-off constraints, 1,135 endpoints in the
+functional mode (the repair, which frees the scan enable, counted 1,508):
+
+==========================================================  =========  ==========
+Startpoint                                                  Endpoints  Worst (ps)
+==========================================================  =========  ==========
+``wt_tdata``, ``wt_tuser``, ``wt_tvalid``, ``wt_tlast``     465        -45.0
+``act_data``, ``act_token``, ``act_valid``                  51         -41.0
+slice outputs to top registers (``u_slice_1``, 2, 5, 6)     348        -39.2
+``u_reduce`` registers                                      250        -20.1
+``u_csr`` registers (``ctrl_clk``)                          13         -22.2
+other                                                       8          -8.7
+==========================================================  =========  ==========
+
+The input ports show the cause most plainly. At the tree stage
+``wt_tdata[454]`` met hold by 2.0 ps. Routed, its M7 port wire took 20.0 ps
+where placement had estimated 37.4 ps, and its input buffer 24.4 ps instead
+of 32.6 ps, while the capture register's late clock at FF stood 63 ps after
+the early clock of the reference register that the port delays count from
+(451.1 and 514.2 ps), against 55 ps at the tree stage. Most of that gap is
+the 5% derate on each side of a latency of about 480 ps at FF, which no
+common path removes between a port's reference and its register. The
+registers' latency is set by the farthest slice pin, which must be clocked
+one slice latency (273 ps at SS) ahead of them and is 433 ps from the
+earliest feed point at SS.
+
+The top's postroute stage therefore repairs on the extracted wires and then
+routes the whole top again, global and detailed, rather than the changed
+nets alone (``postroute_reroute``). The hold buffers get their wires from
+that route, and the final extraction judges the result.

@@ -791,7 +791,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_repair_util
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
+unset_dont_use $hold_cells
 repair_hold $hold_margin_ps
+set_dont_use $hold_cells
 
 # ------------------------------------------------------------------
 # Legalization

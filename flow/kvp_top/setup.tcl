@@ -99,6 +99,11 @@ set clock_copy_span     150.0
 set hold_margin_ps      5
 set clock_slew_limit_ps 60
 
+# Hold repair may use the kit's delay cells, which the flow keeps out
+# elsewhere. With buffers alone the routed top took about 4,000 of them
+# on 1,500 endpoints, and the spine could no longer be routed globally.
+set hold_cells          {HB*xp67_ASAP7*}
+
 # The resizer counts the slices in its utilization, about 80% of the
 # core, so repair after the tree needs a cap above that.
 set clock_repair_util   90
