@@ -664,16 +664,16 @@ die area                                         22,927 um2
 aspect ratio                                     1.79:1
 ===============================================  =======================
 
-The die area is within the goal of 23,000 um2. A slice of this outline has
-not been routed yet. The table gives its planned figures beside the routed
-ones, which are to be filled in from its sign-off run.
+The die area is within the goal of 23,000 um2. The table gives the planned
+figures beside those of the routed slice's fourth sign-off run at this
+outline (Slice outline record, section 5).
 
 =======================================  ==============  ====================
 Figure                                   Planned         Routed
 =======================================  ==============  ====================
-cells and macros over the core           51.95%          *to be filled*
-logic cells                              6,613 um2       *to be filled*
-tap cells                                79 um2          *to be filled*
+cells and macros over the core           51.95%          51.93%
+logic cells                              6,613 um2       6,614.5 um2
+tap cells                                79 um2          73.4 um2
 =======================================  ==============  ====================
 
 All the slice's pins are on one long edge, which faces the top's spine. The

@@ -69,13 +69,8 @@ if {$stage eq "postroute"} {
   set cells_before [cell_snapshot]
   set nets_before [net_snapshot]
 
-  # A level whose incremental global route does not end in reasonable
-  # time is routed again in full after the repair.
-  set full_reroute [expr {[info exists postroute_reroute] && $postroute_reroute eq "full"}]
   set_route_layers
-  if {!$full_reroute} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
 
   set setup_before [sta::worst_slack -max -corner ss]
   set hold_before [sta::worst_slack -min -corner ff]
@@ -99,10 +94,9 @@ if {$stage eq "postroute"} {
   # reads worse inside the top than in the block alone
   repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
     -max_passes $postroute_max_passes
-  if {[info exists hold_cells]} {
-    unset_dont_use $hold_cells
+  if {![info exists postroute_repair_hold] || $postroute_repair_hold} {
+    repair_hold $postroute_hold_margin_ps
   }
-  repair_hold $postroute_hold_margin_ps
   report_timing_figures postroute_after
 
   set setup_after [sta::worst_slack -max -corner ss]
@@ -171,19 +165,8 @@ if {$stage eq "postroute"} {
   # A repair that changes nothing leaves the routing as it is.
   set drc_count 0
   if {![llength $changed_nets]} {
-    if {!$full_reroute} {
-      global_route -end_incremental
-    }
+    global_route -end_incremental
   } else {
-    if {$full_reroute} {
-      set changed_nets {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          lappend changed_nets [$net getName]
-        }
-      }
-    }
-
     # The changed nets lose their wires, so that the detailed router
     # routes them again on the new guides and keeps every other wire.
     foreach name $changed_nets {
@@ -192,16 +175,7 @@ if {$stage eq "postroute"} {
         odb::dbWire_destroy $wire
       }
     }
-    if {$full_reroute} {
-      foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
-      pin_access
-      global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $build_dir/postroute_congestion.rpt
-    } else {
-      global_route -end_incremental -congestion_report_file $build_dir/postroute_congestion.rpt
-    }
+    global_route -end_incremental -congestion_report_file $build_dir/postroute_congestion.rpt
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

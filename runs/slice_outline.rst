@@ -123,3 +123,62 @@ its nearest cell::
 
     eco_stage_slack        pass  123.1 ps through u_quant_round/_2690_/A at SS, at least 100 ps
     All ECO provisions met in build/kvp_slice/final.odb
+
+5. Fourth build: slew margin on the global route
+================================================
+
+The slew miss of section 3 lay on one net, ``u_upsum/net6769``: 62 loads over
+36 x 16 um, driven by a BUFx24 at the east end of its loads. The same net
+read 144 ps of slew at its worst pin on the placement estimate, 240 ps on the
+global route and 326 ps extracted after detailed routing, so the repair at
+either estimate saw nothing to mend. The repair on the global route now keeps
+30% of slew margin (``repair_design -slew_margin 30`` in ``flow/route.tcl``).
+The slice was built again from its global route, at 8 threads::
+
+    [INFO RSZ-0034] Found 15 slew violations.
+    [INFO RSZ-0039] Resized 10 instances.
+    [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+
+The table gives the stages of the build (make, commit 6a5f31c's flow for the
+slice).
+
+==============  ==========  ===========  ==========  ==========
+Stage           Time (s)    Peak (GB)    Setup (ps)  Hold (ps)
+==============  ==========  ===========  ==========  ==========
+groute          500         2.9          -1.5        +9.8
+droute          720         9.2          n/a         n/a
+postroute       581         10.7         n/a         n/a
+final           215         3.1          +5.1        +8.4
+==============  ==========  ===========  ==========  ==========
+
+Timing in the table is the flow's own, setup at SS and hold at FF. The routed
+repair found no slew or capacitance violation and changed 13 cells (hold
+buffers) and 26 nets, and the detailed route ended with no violation.
+
+``make signoff-slice`` on this build ended::
+
+    SIGNOFF FAIL kvp_slice (not signed off): 27 passed; failed: electrical,
+    record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Electrical failed only because its pending row no longer had a miss to
+cover: every slew and capacitance item passed, the worst slew 288 ps at FF
+(``u_tile/operand_buffer[1][10]/SE``, limit 320 ps). The row is removed.
+Record failed because ``runs/signoff.csv`` held every figure of the earlier
+run rather than the main figures that the check compares. The file now holds
+this run's main figures. The run's figures against those of section 3 are
+given in the table.
+
+=================================  =================  ==================
+Figure                             Third build        Fourth build
+=================================  =================  ==================
+setup WNS, worst mode and corner   +10.5 ps           +8.9 ps
+hold WNS, worst mode and corner    +6.05 ps           +5.98 ps
+slew, worst pin                    326.2 ps (FF)      288.0 ps (FF)
+IR drop, VDD / VSS                 0.65% / 0.57%      0.65% / 0.57%
+cell area                          6,613 um2          6,614.5 um2
+wire length                        239,363 um         239,282 um
+power, workload at TT              62.51 mW           62.51 mW
+=================================  =================  ==================
+
+A whole run with the corrected record is still to come, and the ECO
+provisions of section 4 are to be measured again on this build.

@@ -146,13 +146,14 @@ set max_repair_util    70
 # ------------------------------------------------------------------
 
 set postroute_setup_margin_ps 5
-set postroute_hold_margin_ps  5
 set postroute_max_passes      5
 set postroute_repair_util     $clock_repair_util
-# The incremental global route after about 1,500 hold buffers ran for
-# 40 minutes without ending, so the repaired top is routed again in
-# full (about 5 minutes global and 25 detailed).
-set postroute_reroute         full
+# No hold repair on the routed top. Every global route of the top that
+# followed a hold repair on its routed database, incremental or in
+# full, ran for more than 20 minutes in the global router's maze
+# routing without ending, with buffers or delay cells. Hold is repaired
+# after the tree instead.
+set postroute_repair_hold     0
 
 # ------------------------------------------------------------------
 # Scan
