@@ -124,7 +124,7 @@ proc clock_chain {name net points master} {
 # intervals and repeaters split each run into equal steps, so every
 # sink sees the same buffers and the same wire down to its leaf.
 proc strip_tree {name net point sinks} {
-  global clock_buffer clock_leaf_buffer clock_leaf_size clock_leaf_span clock_chain_spacing
+  global clock_buffer clock_leaf_buffer clock_leaf_size clock_leaf_span clock_leaf_reach clock_chain_spacing
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -172,9 +172,12 @@ proc strip_tree {name net point sinks} {
         continue
       }
 
-      # Leaves in groups of equal size across the strip
+      # Leaves in groups of equal size across the strip, each group at
+      # most clock_leaf_reach across it on average
       set leaves [lsort -real -index $across [dict get $bottom $index]]
-      set groups [expr {int(ceil([llength $leaves] / double($clock_leaf_size)))}]
+      set spread [expr {[lindex $leaves end $across] - [lindex $leaves 0 $across]}]
+      set groups [expr {max(int(ceil([llength $leaves] / double($clock_leaf_size))),
+                            int(ceil($spread / $clock_leaf_reach)))}]
       set size [expr {int(ceil([llength $leaves] / double($groups)))}]
       set leaf 0
       for {set first 0} {$first < [llength $leaves]} {incr first $size} {

@@ -91,7 +91,10 @@ set clock_gate_master   ICGx5_ASAP7_75t_L
 # Repeater step and leaf size, in um and sinks
 set clock_chain_spacing 60.0
 set clock_leaf_span     40.0
-set clock_leaf_size     16
+set clock_leaf_size     20
+# A leaf of 15 sinks that spanned the spine's height (50 um) drove them
+# at 62.9 ps of slew, over the 60 ps limit.
+set clock_leaf_reach    20.0
 
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
@@ -99,10 +102,11 @@ set clock_copy_span     150.0
 set hold_margin_ps      5
 set clock_slew_limit_ps 60
 
-# Hold repair may use the kit's delay cells, which the flow keeps out
-# elsewhere. With buffers alone the routed top took about 4,000 of them
-# on 1,500 endpoints, and the spine could no longer be routed globally.
-set hold_cells          {HB*xp67_ASAP7*}
+# Hold repair after the tree may use the kit's LVT delay cells, which
+# the flow keeps out elsewhere. An input port has about 45 ps of hold to
+# make up at FF and little setup to spare at SS, and the RVT delay cell
+# that an earlier run placed on wt_tdata[119] took 108 ps at SS.
+set hold_cells          {HB*xp67_ASAP7_75t_L}
 
 # The resizer counts the slices in its utilization, about 80% of the
 # core, so repair after the tree needs a cap above that.
