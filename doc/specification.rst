@@ -820,6 +820,17 @@ margin, and a shorter tree takes less. Every margin then still exceeds the
 44.45 ps by which a port register may lie off the register mean, so each path
 holds wherever the tree puts its register within that bar.
 
+The seventh routed top (Top floorplan record, section 9) misses the ``wt_``
+data budget at SS by 24.2 ps on ``wt_tdata[119]``. Its driver and port wire
+took 91.1 ps into 27 fF, the port buffer 64.3 ps and an RVT delay cell that
+the hold repair had placed 108.2 ps, while the derates took 115 ps at a
+register latency of about 730 ps. The same ports need about 45 ps of added
+delay at FF to meet hold, because the derates apply at FF too and no
+common path credits them. The LVT delay cell ``HB4xp67`` takes 28.5 ps at
+FF and 50.3 ps at SS unloaded by the kit's tables, so the flow's hold repair
+now uses LVT delay cells only. No routed top has been built with that
+choice yet.
+
 The enable reach of the port registers is kept short, as the table gives.
 The ``wt_`` and ``act_`` data registers capture every cycle with no enable, so
 no valid input reaches them.

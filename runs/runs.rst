@@ -56,4 +56,37 @@ kvp_top     cts        +15.3       0           +3.2        n/a        n/a       
 kvp_top     cts        +16.9       0           +3.2        n/a        n/a        n/a         top_floorplan (4)
 kvp_top     cts        +16.5       0           +1.6        n/a        n/a        n/a         top_floorplan (5)
 kvp_top     groute     -45.7       -3,786      -31.9       0          n/a        n/a         top_floorplan (7)
+kvp_slice   groute     -1.5        -1.5        +9.8        0          n/a        n/a         slice_outline (5)
+kvp_slice   final      +5.1        0           +8.4        0          0          6,615       slice_outline (5)
+kvp_slice   signoff    +8.9        0           +5.98       0          0          6,615       slice_outline (5)
+kvp_top     postroute  +8.1        0           -6.5        n/a        n/a        n/a         top_floorplan (8), stopped
+kvp_top     cts        +5.0        0           +3.7        n/a        n/a        n/a         top_floorplan (9)
+kvp_top     groute     -48.5       -4,531      -26.9       0          n/a        n/a         top_floorplan (9)
+kvp_top     postroute  +5.0        0           -40.6       n/a        0          n/a         top_floorplan (9)
+kvp_top     final      -24.2       -44.4       -40.5       0          0          n/a         top_floorplan (9)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
+
+Stage time and peak memory of the last build of each level are given in the
+next table, at 8 threads, from the ``.time`` file that the flow writes beside
+each stage's log. Every stage runs under a bound (``STAGE_BOUND`` in the
+Makefile, 3,600 s, and 5,400 s for the detailed route and the routed
+repair), and one that runs past it fails.
+
+==========  ==================  ==========  ==========  ==================
+Level       Stage               Time (s)    Peak (GB)   Record
+==========  ==================  ==========  ==========  ==================
+kvp_slice   groute              500         2.9         slice_outline (5)
+kvp_slice   droute              720         9.2         slice_outline (5)
+kvp_slice   postroute           617         10.7        slice_outline (5)
+kvp_slice   final               215         3.1         slice_outline (5)
+kvp_top     synthesis           27          0.3         top_floorplan (9)
+kvp_top     floorplan, pdn      52          0.9         top_floorplan (9)
+kvp_top     gplace              308         1.6         top_floorplan (9)
+kvp_top     resize, repair      311         0.9         top_floorplan (9)
+kvp_top     dplace              218         3.0         top_floorplan (9)
+kvp_top     cts                 463         3.5         top_floorplan (9)
+kvp_top     groute              439         5.3         top_floorplan (9)
+kvp_top     droute              1,436       7.9         top_floorplan (9)
+kvp_top     postroute           1,160       12.7        top_floorplan (9)
+kvp_top     final               392         7.0         top_floorplan (9)
+==========  ==================  ==========  ==========  ==================

@@ -1,6 +1,6 @@
-=========================
-Slice at 52% utilization
-=========================
+=============
+Slice outline
+=============
 
 1. Outline
 ==========
@@ -147,7 +147,7 @@ Stage           Time (s)    Peak (GB)    Setup (ps)  Hold (ps)
 ==============  ==========  ===========  ==========  ==========
 groute          500         2.9          -1.5        +9.8
 droute          720         9.2          n/a         n/a
-postroute       581         10.7         n/a         n/a
+postroute       617         10.7         n/a         n/a
 final           215         3.1          +5.1        +8.4
 ==============  ==========  ===========  ==========  ==========
 

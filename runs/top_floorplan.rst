@@ -1,6 +1,6 @@
-==============================
-Top without register bands
-==============================
+=============
+Top floorplan
+=============
 
 1. Floorplan
 ============
@@ -315,7 +315,75 @@ registers' latency is set by the farthest slice pin, which must be clocked
 one slice latency (273 ps at SS) ahead of them and is 433 ps from the
 earliest feed point at SS.
 
-The top's postroute stage therefore repairs on the extracted wires and then
-routes the whole top again, global and detailed, rather than the changed
-nets alone (``postroute_reroute``). The hold buffers get their wires from
-that route, and the final extraction judges the result.
+A second scratch run repaired the same way and then routed the whole top
+again, global and detailed. Its global route ran for 35 minutes in the maze
+routing and was stopped. A third allowed the kit's delay cells
+(``HB*xp67``) in the hold repair: the resizer inserted 473 of them, stopped
+at -43.2 ps with RSZ-0064 (unable to repair all hold checks within margin),
+and the full global route after it again ran for over 20 minutes. A global
+route of the same detailed-routed database with its wires removed and no
+repair took 47 s, and one after the slew repair alone (25 buffers) took
+64 s, so the hold repair's cells are what the global router could not
+place routes for. Which of their pins it could not reach was not found.
+
+The top's routed repair therefore leaves hold alone
+(``postroute_repair_hold 0``), keeps its slew, load and setup repair, and
+routes the changed nets incrementally.
+
+9. Seventh run
+==============
+
+The seventh run is a make run from synthesis at 8 threads with these
+changes: the routed repair's utilization cap of 90%, the kit's delay cells
+allowed in the tree stage's hold repair (``hold_cells``), no hold repair on
+the routed top, and the slice of the fourth build (Slice outline record,
+section 5). The table gives each stage's time, peak memory and timing from
+the flow's own reports (setup at SS, hold at FF).
+
+==================  ==========  ==========  ==========  ==========
+Stage               Time (s)    Peak (GB)   Setup (ps)  Hold (ps)
+==================  ==========  ==========  ==========  ==========
+synthesis           27          0.3         n/a         n/a
+floorplan and pdn   52          0.9         n/a         n/a
+gplace              308         1.6         n/a         n/a
+resize and repair   311         0.9         n/a         n/a
+dplace              218         3.0         n/a         n/a
+cts                 463         3.5         +5.0        +3.7
+groute              439         5.3         -48.5       -26.9
+droute              1,436       7.9         -76.1       -40.6
+postroute           1,160       12.7        +5.0        -40.6
+final               392         7.0         -24.2       -40.5
+==================  ==========  ==========  ==========  ==========
+
+The droute row gives the figures of the postroute stage's extraction before
+its repair, and the postroute row those after its repair on the same
+extraction. The global route had no overflow after three extra iterations,
+and the detailed route ended with no violation. With the delay cells, the
+tree stage's hold repair met its 5 ps margin on 1,827 endpoints with 75
+cells, against 2,248 buffers in the sixth run. The routed repair inserted
+26 buffers on 20 slew nets and resized 81 cells for setup, and changed 90
+cells and 187 nets in all, routed again with no violation.
+
+The final extraction reads -24.2 ps of setup at SS on ``wt_tdata[119]``.
+The path shows how little an input port leaves between its two checks::
+
+    787.7  1276.7   clock network delay (propagated), input external delay 489.0
+     91.1  1367.8 v wt_tdata[119] (in)
+     64.3  1432.1 v input6440/Y (BUFx4_ASAP7_75t_SL)
+    108.2  1540.3 v hold10421/Y (HB4xp67_ASAP7_75t_R)
+    672.4  1561.4   clock network delay (propagated), capture
+                     -24.2   slack (VIOLATED)
+
+The reference register's late clock (787.7 ps) stands 115 ps after the
+port register's early clock (672.4 ps), most of it the 5% derate on either
+side of a latency of about 730 ps, and the delay cell that the tree stage
+put in for hold adds 108 ps at SS. At FF the same derate leaves about 45 ps
+of hold to make up on every input port. The register latency is set by the
+farthest slice pin, which must be clocked one slice latency ahead of the
+registers and lies 433 ps from the earliest feed point at SS.
+
+A scratch run from this run's placement raised the tree stage's hold margin
+to 45 ps with the delay cells and to 40 ps with buffers alone. In both the
+resizer stopped early with RSZ-0064 (10 and 1,258 cells), and with buffers
+the tree stage ended at -27.8 ps of hold, worse than with the 5 ps margin,
+so neither run was taken further.
