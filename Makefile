@@ -29,7 +29,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points eco-rtl rounding-ties-fault eco-synth
+        check-final check-final-fault feed-points eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -343,6 +343,72 @@ $(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: $(ECO_RTL) flow/sy
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
 
 eco-synth: $(ECO_SLICE)/synth.v
+
+# The ECO's OpenROAD stages run on the slice's settings in a build
+# folder of their own.
+ECO_BASE ?= $(SLICE)
+eco_openroad = LEVEL=kvp_slice BUILD_DIR=$(ECO_SLICE) ECO_BASE=$(ECO_BASE) STAGE=$(1) \
+  /usr/bin/time -f "$(1) %e s %M kB" -o $(ECO_SLICE)/$(1).time \
+  openroad -no_init -exit -threads $(THREADS) -log $(ECO_SLICE)/$(1).log $(2) > /dev/null
+
+# The mapping library that synthesis merges serves the cone too.
+# The edit and the placement run on the whole slice, and the changed
+# nets are routed in a window of it (eco_window.py) whose wiring then
+# goes back into the slice's DEF.
+$(ECO_SLICE)/eco.key: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SLICE)/synth.v $(wildcard eco/*.sv) \
+                      flow/kvp_slice/eco.tcl flow/kvp_slice/eco_window.py flow/layers.tcl $(FLOW_BASE) \
+                      flow/kvp_slice/setup.tcl $(call SDC,kvp_slice) FORCE
+	$(content_key)
+$(ECO_SLICE)/eco.odb: $(ECO_SLICE)/eco.key
+	$(call eco_openroad,eco,flow/kvp_slice/eco.tcl)
+	python3 flow/kvp_slice/eco_window.py crop --full $(ECO_SLICE)/eco_placed.def --nets $(ECO_SLICE)/eco_nets.txt \
+	  --lef $(CELL_LEFS) --layers M1 M2 M3 M4 M5 M6 --guides $(ECO_SLICE)/eco.guide \
+	  --window-guides $(ECO_SLICE)/eco_window.guide --output $(ECO_SLICE)/eco_window.def
+	$(call eco_openroad,eco_route,flow/kvp_slice/eco.tcl)
+	python3 flow/kvp_slice/eco_window.py splice --full $(ECO_SLICE)/eco_placed.def \
+	  --routed $(ECO_SLICE)/eco_window_routed.def --nets $(ECO_SLICE)/eco_nets.txt --output $(ECO_SLICE)/eco_wires.tcl --rerouted $(ECO_SLICE)/eco_rerouted.txt
+	$(call eco_openroad,eco_load,flow/kvp_slice/eco.tcl)
+
+$(ECO_SLICE)/final.key: $(ECO_SLICE)/eco.odb flow/finish.tcl $(FLOW_BASE) flow/kvp_slice/setup.tcl $(call SDC,kvp_slice) FORCE
+	$(content_key)
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/final.key
+	ROUTED_STAGE=eco $(call eco_openroad,final,flow/finish.tcl)
+	$(call eco_openroad,eco_report,flow/kvp_slice/eco.tcl)
+$(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef: $(ECO_SLICE)/final.odb ;
+
+ECO_SLICE_VIEWS := $(ECO_SLICE)/views/kvp_slice.lef $(foreach corner,ss tt ff,$(ECO_SLICE)/views/kvp_slice_$(corner).lib)
+$(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef flow/kvp_slice/abstract.tcl
+	CORNER=ss $(call eco_openroad,abstract_ss,flow/kvp_slice/abstract.tcl)
+	CORNER=tt $(call eco_openroad,abstract_tt,flow/kvp_slice/abstract.tcl)
+	CORNER=ff $(call eco_openroad,abstract_ff,flow/kvp_slice/abstract.tcl)
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(abspath $(@D))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kvp_slice -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS)
+
+# The top's layout is the base one over the ECO slice, whose abstract
+# must equal the base's (flow/kvp_top/eco.tcl), with the ECO slice's
+# layout merged into its GDS.
+$(ECO_TOP)/final.odb: $(TOP)/final.odb $(ECO_SLICE)/views/kvp_slice.lef $(SLICE)/views/kvp_slice.lef flow/kvp_top/eco.tcl
+	mkdir -p $(@D)
+	LEVEL=kvp_top BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP) ECO_SLICE_LEF=$(ECO_SLICE)/views/kvp_slice.lef \
+	  openroad -no_init -exit -threads $(THREADS) -log $(ECO_TOP)/final.log flow/kvp_top/eco.tcl > /dev/null
+
+$(ECO_TOP)/final.gds: $(TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/kvp_slice.lef
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEFS) $(abspath $(ECO_SLICE)/views/kvp_slice.lef) \
+	  --reference-dir $(abspath $(TOP))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kvp_top -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(CELL_GDS) $(ECO_SLICE)/final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+
+eco-top: $(ECO_TOP)/synth.v $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 
 # The tie cases run on each revision against the other's expected
 # results must fail on exactly the elements where the roundings differ,
