@@ -826,10 +826,20 @@ if {$stage eq "eco_load"} {
   }
   check_placement -verbose
 
+  # The base names each spare tie cell and its net alike (spare_tie_0),
+  # which Yosys cannot read back, so the nets are renamed as the flow
+  # now names them.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^spare_tie_([0-9]+)$} [$net getName] -> group] &&
+        [[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+      $net rename spare_low_$group
+    }
+  }
+
   set handle [open $build_dir/eco_rerouted.txt]
   set rerouted [llength [split [string trim [read $handle]] \n]]
   close $handle
-  set handle [open $build_dir/eco_changes.txt a]
+  set handle [open $build_dir/eco_wiring.txt w]
   puts $handle [format "%-40s %10d" "nets with new wiring from the window" $rerouted]
   close $handle
   save_stage eco
