@@ -121,7 +121,13 @@ bench, coverage and mutant figures from those runs and from `make ci`.
   SPEFs (`runs/top_signoff.rst` section 3).
 - The slice holds about twice the planned cells (51,510 against 25,000)
   and the block about 438,000 against 214,000 (`runs/trial_synthesis.rst`).
-- The ECO revision has not started.
+- The ECO revision (half-to-even rounding) is built on the routed slice by
+  `make eco-slice`, with 196 cells added and none moved, and its changed
+  paths meet timing at +38.7 ps (the slice rounding ECO record in `runs/`).
+  Its frozen check cannot read the base's netlist, whose spare tie cells
+  and nets share names, until the slice is rebuilt on the flow that names
+  them apart. The ECO top has not been built, since no routed top stands
+  on the current slice.
 
 ## Use
 
@@ -146,6 +152,10 @@ are in `build/ci/`.
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make four-state` | the four-state reset simulation of the top's control outputs |
 | `make ci` | the landing checks |
+| `make eco-rtl` | the ECO revision's RTL, the rounding patch applied to a copy under `build/eco/rtl` |
+| `make eco-slice` | the rounding ECO on the routed slice, to GDS and views under `build/kvp_slice_eco` |
+| `make eco-top` | the ECO revision of the top: the base's layout over the ECO slice |
+| `make rounding-ties-fault` | the tie cases of the bench run against the other revision's results, which must fail |
 
 Every stage saves a database under `build/<level>/` and reruns only when
 the content of its inputs changes.
