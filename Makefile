@@ -28,8 +28,10 @@ endef
 
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
-        scan-shift-fault signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
-        check-final check-final-fault feed-points eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
+        scan-shift-fault port-paths signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
+        check-final check-final-fault check-utilization-fault feed-points \
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures \
+        eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -120,9 +122,8 @@ build/%/droute.key: build/%/groute.odb flow/route.tcl flow/layers.tcl $(STAGE_IN
 build/%/droute.odb: build/%/droute.key
 	$(call run_openroad,$*,droute,flow/route.tcl)
 
-# Electrical repair of the routed slice on its extracted wires, in two
-# sessions, since extraction drops the detailed router's patches. The
-# top goes to fill straight from detailed route until it routes clean.
+# Repair of a routed level on its extracted wires, in two sessions,
+# since extraction drops the detailed router's patches
 build/%/postroute.key: build/%/droute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postroute.odb: build/%/postroute.key
@@ -130,7 +131,7 @@ build/%/postroute.odb: build/%/postroute.key
 	$(call run_openroad,$*,postroute,flow/postroute.tcl)
 
 ROUTED_kvp_slice := postroute
-ROUTED_kvp_top   := droute
+ROUTED_kvp_top   := postroute
 
 build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
@@ -165,6 +166,12 @@ build/%/place_report.txt: build/%/report.key
 	$(call run_openroad,$*,report,flow/report.tcl)
 	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture.py > build/$*/picture.log
 
+# Routed and placement pictures of a level for the run record
+PICTURES := $(foreach level,kvp_slice kvp_top,runs/$(level)_final.png runs/$(level)_final_placement.png)
+pictures: $(PICTURES)
+runs/%_final.png runs/%_final_placement.png: build/%/final.def flow/picture_final.py $$(PICTURE_LEFS_$$*)
+	klayout -b -rd level=$* -rd lefs="$(PICTURE_LEFS_$*)" -r flow/picture_final.py > build/$*/picture_final.log 2>&1
+
 # ------------------------------------------------------------------
 # Slice views for the top
 # ------------------------------------------------------------------
@@ -196,6 +203,16 @@ slice-final: $(SLICE)/final.gds $(SLICE_VIEWS)
 flow-ci: slice-gplace
 	$(MAKE) check-floorplan-slice SLICE_DB=$(SLICE)/gplace.odb
 top: $(TOP)/place_report.txt
+
+# ------------------------------------------------------------------
+# Port paths of the top
+# ------------------------------------------------------------------
+
+# The enables of the port registers (res_ready, wt_tvalid, act_valid)
+# at setup and every input bus at hold, placed and routed
+port-paths: $(TOP)/place.odb $(TOP)/final.odb
+	LEVEL=kvp_top STAGE_NAME=place openroad -no_init -exit scripts/port_paths.tcl
+	LEVEL=kvp_top STAGE_NAME=final SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
@@ -282,8 +299,8 @@ ir-sum-fault:
 # The floorplan targets are read before fill, which would count as
 # used area, and the final checks after it.
 check-final:
-	LEVEL=kvp_slice DATABASE=$(SLICE)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=kvp_top DATABASE=$(TOP)/droute.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_slice DATABASE=$(SLICE)/$(ROUTED_kvp_slice).odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=kvp_top DATABASE=$(TOP)/$(ROUTED_kvp_top).odb openroad -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb openroad -no_init -exit scripts/check_final.tcl
 	LEVEL=kvp_top DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_final.tcl
 CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
@@ -291,10 +308,50 @@ CHECK_FINAL_FAULT := scripts/expect_fail.sh "final_keepout_wires +FAIL" \
 check-final-fault:
 	$(CHECK_FINAL_FAULT)
 
+# The slice's content at its earlier, larger outline, which both
+# utilization checks must fail
+UTILIZATION_CASE := build/cases/slice_outline_large.def
+UTILIZATION_FAULT_FLOORPLAN := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_floorplan.tcl; }
+UTILIZATION_FAULT_FINAL := { mkdir -p $(dir $(UTILIZATION_CASE)) && \
+  python3 tests/cases/slice_outline_large.py $(UTILIZATION_CASE) && \
+  scripts/expect_fail.sh "^final_utilization +FAIL" \
+  env LEVEL=kvp_slice DATABASE=$(UTILIZATION_CASE) openroad -no_init -exit scripts/check_final.tcl; }
+check-utilization-fault:
+	$(UTILIZATION_FAULT_FLOORPLAN)
+	$(UTILIZATION_FAULT_FINAL)
+
+# Slew at every pin of each level's clock tree, in every mode and at
+# every corner, on the flow's own extraction
+clock-slew: clock-slew-slice clock-slew-top
+clock-slew-slice: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice scripts/clock_slew.sh
+clock-slew-top: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)
+	LEVEL=kvp_top scripts/clock_slew.sh
+CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps" env LEVEL=kvp_slice \
+  DATABASE=tests/cases/clock_slew_long_wire.def SPEF=tests/cases/clock_slew_long_wire.spef \
+  CONFIG=tests/cases/clock_slew_long_wire.toml REPORT_DIR=build/clock_slew/fault scripts/clock_slew.sh
+clock-slew-fault:
+	$(CLOCK_SLEW_FAULT)
+
+# ECO provisions of the routed slice: the free strips beside the
+# latent banks, the rounding stage's setup slack at SS and its spares
+eco-provisions: $(SLICE)/final.odb $(SLICE)/final.spef
+	LEVEL=kvp_slice DATABASE=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef REPORT=build/eco/stage_path.rpt \
+	  openroad -no_init -exit -threads 2 scripts/eco_provisions.tcl
+ECO_FAULT := { mkdir -p build/cases && python3 tests/cases/eco_spares_far.py build/cases/eco_spares_far.def && \
+  scripts/expect_fail.sh "^eco_spare_distance +FAIL" env LEVEL=kvp_slice DATABASE=build/cases/eco_spares_far.def \
+  SPEF=tests/cases/eco_spares_far.spef SDC=tests/cases/eco_spares_far.sdc openroad -no_init -exit scripts/eco_provisions.tcl; }
+eco-provisions-fault:
+	$(ECO_FAULT)
+
 # Both levels are built to GDS, signed off, and then checked by the
 # project's own scripts. Every step runs, and the summary counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
-                 scan-shift-fault four-state four-state-fault check-final check-final-fault ir-sum ir-sum-fault
+                 scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
@@ -316,6 +373,95 @@ signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/kvp_top.toml --out $(SIGNOFF_OUT)/kvp_top | tee $(SIGNOFF_OUT)/kvp_top.log
 	tail -1 $(SIGNOFF_OUT)/kvp_top.log | grep -q "^SIGNOFF PASS"
+
+# ------------------------------------------------------------------
+# Hand-off views of both revisions
+# ------------------------------------------------------------------
+
+# Build folders of each revision. The ECO's stages write the base's
+# file names into folders of their own.
+HANDOFF            := build/handoff
+HANDOFF_SLICE_base := $(SLICE)
+HANDOFF_TOP_base   := $(TOP)
+HANDOFF_SLICE_eco  := build/kvp_slice_eco
+HANDOFF_TOP_eco    := build/kvp_top_eco
+HANDOFF_CORNERS    := ss tt ff
+
+HANDOFF_SDC_func  = $(call SDC,$(1))
+HANDOFF_SDC_shift = $(wildcard constraints/$(1)_shift.sdc constraints/$(1)_scan.sdc)
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+# Netlist and SPEF of one level come from a sign-off run of the
+# parasitics check alone. It runs in a folder of the hand-off's own,
+# since a whole run deletes its SPEFs and flat-timing empties its own
+# folders. $(1) revision, $(2) level
+define handoff_parasitics
+@mkdir -p $(HANDOFF)/$(1)/runs
+signoff run $(HANDOFF)/$(1)/config/$(2).toml --only parasitics -j $(THREADS) --out $(HANDOFF)/$(1)/runs/$(2) \
+  > $(HANDOFF)/$(1)/runs/$(2).log
+grep -q "^PASS  *parasitics" $(HANDOFF)/$(1)/runs/$(2).log
+cp $(HANDOFF)/$(1)/runs/$(2)/layout/final.v $(HANDOFF)/$(1)/$(2).v
+for corner in $(HANDOFF_CORNERS); do \
+  cp $(HANDOFF)/$(1)/runs/$(2)/parasitics/$${corner^^}.spef $(HANDOFF)/$(1)/$(2)_$$corner.spef; done
+endef
+
+# One mode's SDC of one level, with the port delays' reference
+# register named. $(1) revision, $(2) level, $(3) mode, $(4) settings
+handoff_sdc = @mkdir -p $(HANDOFF)/$(1)/work/$(2) && $(4) LEVEL=$(2) BUILD_DIR=$(HANDOFF)/$(1)/work/$(2) \
+  RUN_DIR=$(HANDOFF)/$(1)/runs/$(2) MODE_SDC="$(call HANDOFF_SDC_$(3),$(2))" OUTPUT=$@ \
+  openroad -no_init -exit -threads $(THREADS) -log $(HANDOFF)/$(1)/work/$(2)/sdc_$(3).log scripts/handoff_sdc.tcl > /dev/null
+
+# $(1) revision, $(2) its slice build, $(3) its top build
+define handoff_revision
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/,kvp_slice.gds kvp_top.gds kvp_slice.lef kvp_slice.v kvp_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),kvp_slice_$(corner).lib kvp_slice_$(corner).spef kvp_top_$(corner).spef) \
+  $(foreach mode,func shift,kvp_slice_$(mode).sdc kvp_top_$(mode).sdc))
+
+handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
+$(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_VIEWS_$(1))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+
+# Layouts and slice views as built
+$(HANDOFF)/$(1)/kvp_slice.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_top.gds: $(3)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_slice.lef: $(2)/views/kvp_slice.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/kvp_slice_%.lib: $(2)/views/kvp_slice_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Sign-off configurations that read this revision's builds
+$(HANDOFF)/$(1)/config/%.toml: signoff/%.toml
+	@mkdir -p $$(@D)
+	sed -e 's#build/kvp_slice/#$(2)/#g' -e 's#build/kvp_top/#$(3)/#g' $$< > $$@
+
+# Netlists and parasitics
+$(HANDOFF)/$(1)/kvp_slice.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/kvp_slice_$(corner).spef) &: \
+    $(HANDOFF)/$(1)/config/kvp_slice.toml $(2)/final.odb
+	$$(call handoff_parasitics,$(1),kvp_slice)
+$(HANDOFF)/$(1)/kvp_top.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/kvp_top_$(corner).spef) &: \
+    $(HANDOFF)/$(1)/config/kvp_top.toml $(3)/final.odb $(2)/views/kvp_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/kvp_slice_$(corner).lib)
+	$$(call handoff_parasitics,$(1),kvp_top)
+
+# Constraints by mode
+$(HANDOFF)/$(1)/kvp_slice_%.sdc: $(HANDOFF)/$(1)/kvp_slice.v scripts/handoff_sdc.tcl $(FLOW_BASE) \
+    flow/kvp_slice/setup.tcl $(wildcard constraints/kvp_slice*.sdc)
+	$$(call handoff_sdc,$(1),kvp_slice,$$*)
+$(HANDOFF)/$(1)/kvp_top_%.sdc: $(HANDOFF)/$(1)/kvp_top.v scripts/handoff_sdc.tcl $(FLOW_BASE) \
+    flow/kvp_top/setup.tcl $(wildcard constraints/kvp_top*.sdc) $(2)/views/kvp_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/kvp_slice_$(corner).lib)
+	$$(call handoff_sdc,$(1),kvp_top,$$*,BLOCK_VIEWS=$(2)/views)
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision),$(HANDOFF_SLICE_$(revision)),$(HANDOFF_TOP_$(revision)))))
 
 # ------------------------------------------------------------------
 # ECO revision
@@ -438,7 +584,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 12
+	test $$failed -eq 0 -a $$passed -eq 16
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -450,6 +596,10 @@ ci-model:
 	@$(call ci_step,scan_fault,$(SCAN_FAULT))
 	@$(call ci_step,ir_sum_fault,$(IR_SUM_FAULT))
 	@$(call ci_step,final_fault,$(CHECK_FINAL_FAULT))
+	@$(call ci_step,utilization_fault_floorplan,$(UTILIZATION_FAULT_FLOORPLAN))
+	@$(call ci_step,utilization_fault_final,$(UTILIZATION_FAULT_FINAL))
+	@$(call ci_step,clock_slew_fault,$(CLOCK_SLEW_FAULT))
+	@$(call ci_step,eco_fault,$(ECO_FAULT))
 
 # Check lists are variables, since a comma would split the call.
 TOP_CHECKS   := lock,design,bench,coverage,mutants

@@ -25,8 +25,10 @@ set slice_columns      4
 # place_macro moves a slice up to 0.048 um onto the routing grid,
 # which the channel keeps below its 12 um limit.
 set channel_width      11.9
-set spine_height       42.0
-set band_height        5.0
+# The spine holds every top register, the port registers included, and
+# the buses along it (runs/top_route.rst records 0 overflow with 52 um
+# between the slice rows). 54 um gives the outline its 3:1.
+set spine_height       54.0
 set edge_width         2.0
 set core_margin        0.54
 set slice_row_halo     0.54
@@ -36,27 +38,35 @@ set keepout_size       30.0
 set keepout_centre     {0.35 0.5}
 set keepout_layers     {M1 M2 M3 M4}
 
-# Port registers kept in the bands along their edges
-set north_band_ports   {wt_*}
-set south_band_ports   {act_* req_* res_*}
-
 # Pins by edge
 set north_pins         {wt_*}
 set south_pins         {act_* req_* res_*}
 set west_pins          {clk ctrl_clk rst_n ctrl_rst_n s_axil_* scan_*}
-set spine_pins         {clk ctrl_clk rst_n ctrl_rst_n}
 set spine_pin_inset    5.0
 set lane_width         64
-# Weight pins stand over the west part of their slice, whose wgt_ pins
-# lie 20 to 31 um from its west edge, so that each lane runs straight
-# down on M7. A window of 28 um left the lanes' M7 columns overflowed.
-set lane_pin_window    {4.0 84.0}
-# The result bus comes from the spine down the middle channel. Its pins
-# go half to each side of that channel, so that the 5 um south band
-# carries half of the bus each way; all on one side, the band overflowed.
-set channel_pins       {res_*}
-set channel_pin_span   32.0
-set pin_layers         {M4 M5}
+# Weight pins stand over the slice pair whose lanes they carry, so that
+# each lane runs straight down on M7. The global router gives M7 about
+# three tracks a gcell over a slice: 128 pins in 80 um filled those
+# columns and spilled the nets sideways, so the pins take the slice's
+# whole width.
+set lane_pin_window    {4.0 196.0}
+# South pins over the south slices, by slice column and window from the
+# slice's west edge in um. The result pins stay within 200 um over one
+# slice beside the reduction's output near the middle channel, since
+# res_ready enables every result register in its cycle.
+set south_pin_windows {
+  act_*  1 {4.0 196.0}
+  res_*  2 {4.0 196.0}
+  req_*  3 {4.0 100.0}
+}
+# North and south pins on M7, which crosses the slices, each at least
+# one gcell clear of a strap
+set pin_layers         {M4 M7}
+set strap_pin_clearance 0.6
+# At the placer's default the lane pins stood every other M7 track, up
+# to five in one gcell column, and their nets stepped sideways over the
+# slice to find room. Five tracks apart leaves two at most.
+set pin_min_tracks     5
 set tie_separation     5
 
 # ------------------------------------------------------------------
@@ -83,9 +93,6 @@ set clock_chain_spacing 60.0
 set clock_leaf_span     40.0
 set clock_leaf_size     20
 
-# Registers this close to a band are clocked with it, in um
-set band_reach          10.0
-
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
 
@@ -111,8 +118,12 @@ set spare_layer        M8
 # M5, whose RC product is 1.6 times that of M6 (runs/top_clock_tree.rst)
 set clock_wire_layer M6
 
-# Share of each layer's tracks kept back from global routing
-set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Share of each layer's tracks kept back from global routing. M7 keeps
+# none: over a slice the global router counts about 4.5 of its tracks a
+# gcell, and with 15% kept back and the straps a column held three nets,
+# so the weight lanes near their pins filled their columns and spilled
+# sideways over the slices (runs/top_floorplan.rst section 6).
+set layer_adjustments  {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.0}
 
 # ------------------------------------------------------------------
 # Placement
@@ -124,6 +135,14 @@ set place_max_phi      1.03
 set legal_displacement {300 150}
 set setup_margin_ps    15
 set max_repair_util    70
+
+# ------------------------------------------------------------------
+# Repair after routing
+# ------------------------------------------------------------------
+
+set postroute_setup_margin_ps 5
+set postroute_hold_margin_ps  5
+set postroute_max_passes      5
 
 # ------------------------------------------------------------------
 # Scan
@@ -139,25 +158,28 @@ set scan_block_reports {kvp_slice build/kvp_slice/scan_chains.txt}
 # ------------------------------------------------------------------
 
 # The slice rows have rows only in the west strip. Cells that placement,
-# repair or the clock trees leave there move straight to the spine's
-# edge first, band members to their band's, since the legalizer's
-# search from the middle of a slice row takes minutes a cell, and the
-# bands take only their members.
+# repair or the clock tree leave over a slice, in a channel or beyond
+# the core's edge move straight to the spine's edge first. The
+# legalizer's search from the middle of a slice row takes minutes a
+# cell, and from the north edge it took the nearer west strip: the
+# port buffers of the first weight lane stood there, 110 um from their
+# registers, and cost 120 ps at SS after the tree.
 proc pull_onto_rows {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set strip_right 0
-  set spans {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      dict set spans [$box yMin] [$box yMax]
+      if {[$inst getOrient] eq "R0"} {
+        set spine_top [$box yMin]
+      } else {
+        set spine_bottom [$box yMax]
+      }
       if {$strip_right == 0 || [$box xMin] < $strip_right} {
         set strip_right [$box xMin]
       }
     }
   }
-  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
@@ -169,16 +191,13 @@ proc pull_onto_rows {} {
     if {$x < $strip_right} {
       continue
     }
-    dict for {bottom top} $spans {
-      if {$y > $bottom && $y < $top} {
-        set height [expr {[$box yMax] - [$box yMin]}]
-        set outward [expr {[$inst getGroup] ne "NULL"}]
-        set target [expr {($bottom > $middle) != $outward ? $bottom - $height : $top}]
-        $inst setLocation $x $target
-        incr moved
-        break
-      }
+    if {$y > $spine_top} {
+      $inst setLocation $x [expr {$spine_top - ([$box yMax] - [$box yMin])}]
+      incr moved
+    } elseif {$y < $spine_bottom} {
+      $inst setLocation $x $spine_bottom
+      incr moved
     }
   }
-  puts "Cells moved out of the slice rows: $moved"
+  puts "Cells moved onto the spine: $moved"
 }

@@ -1,0 +1,256 @@
+==============================
+Top without register bands
+==============================
+
+1. Floorplan
+============
+
+The first routed top kept its port registers in 5 um bands along the north
+and south edges (``top_route.rst`` sections 6 to 8). Their strip trees put
+them up to 117.8 ps off the register mean, they missed hold against spine
+registers by up to 150.6 ps at FF, the result bus detoured through the south
+band, and the worst IR drop lay in the north band. The floorplan is revised
+as the design review's findings F1 to F3 describe: the bands, their regions,
+their strip trees and the band-only code are gone, and every register of the
+top stands in the spine.
+
+=====================================  ==========================================
+Item                                   Now
+=====================================  ==========================================
+slice abstract                         202.662 x 113.130 um (``slice_outline.rst``)
+spine                                  54 um between the slice rows
+core                                   850.392 x 280.260 um
+die                                    851.472 x 281.340 um, 239,553 um2, 3.03:1
+``wt_`` pins                           north edge on M7, lanes k and k + 4 over
+                                       4 to 84 um of ``u_slice_k`` (4 to 196
+                                       um from the fifth run)
+``act_`` pins                          south edge on M7 over ``u_slice_5``
+``res_`` pins                          south edge on M7 over 4 to 140 um of
+                                       ``u_slice_6`` (4 to 196 um from the
+                                       fifth run), beside the reduction's
+                                       output near the middle channel
+``req_`` pins                          south edge on M7 over 146 to 196 um of
+                                       ``u_slice_6`` (4 to 100 um of
+                                       ``u_slice_7`` from the fifth run)
+west pins                              on M4 within the spine's height
+=====================================  ==========================================
+
+The die meets the goal of 245,000 um2. The status registers
+``u_sched/sts_set*`` feed one register each in the CSR block at the spine's
+west end, and placement by wirelength had left ``sts_set[0]`` 435 um from
+the scheduler logic that sets it (-61.2 ps after the tree, ``top_route.rst``
+section 7). Global placement now puts each of them on the driver of its input,
+so the long wire lies between two registers.
+
+2. Trials
+=========
+
+A first pass ran on the previous slice's views (210.924 x 117.720 um), with 4
+threads, while the slice was being rebuilt. Its global placement stopped
+because a tie cell named ``u_sched/sts_set[0]...`` matched the status
+register pattern; the move now takes scan flip-flops only. Its legalization
+then failed ``check_placement`` (DPL-0033, 1,744 end caps of the west strip
+"not in rows") because the strip's placement blockages were kept after global
+placement; they are removed again once global placement ends, as before.
+
+After the tree that pass read -134.6 ps of setup at SS, all on weight input
+ports::
+
+    489.0 1247.9 ^ input external delay
+     73.7 1321.5 ^ wt_tdata[19] (in)
+    120.3 1441.9 ^ hold10709/Y (BUFx2_ASAP7_75t_R)
+    127.2 1569.1 ^ input6529/Y (BUFx4_ASAP7_75t_L)
+     49.1 1618.2 ^ u_wt_dist/in_data[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                           -134.6   slack (VIOLATED)
+
+The port buffer ``input6529`` stood at (1.1, 276.5) um, in the west strip
+beside the north slice row, 110 um from its register at (28.9, 164.4) um. The
+resizer had put it at its pin on the die's edge, above the slice row, and the
+pass that moves cells off the slices onto the spine covered only cells inside
+a slice row, so the legalizer took the nearer west strip. That pass now moves
+every cell above or below the spine, outside the west strip, to the spine's
+edge at the same x. The same stage of the next run read +15.3 ps.
+
+The global route of that pass had run more than 20 minutes of extra
+iterations when it was stopped. A global route of its tree database with 3
+iterations gave the overflow by place::
+
+    M6             1071676        122269           11.41%             7 /  0 / 9555
+
+=========================  ===========================  ==========
+Direction, place           gcell capacity               Overflow
+=========================  ===========================  ==========
+horizontal, north row      0 (no layer over a slice)    8,740
+horizontal, south row      0                            1,362
+vertical, north row        3 to 27                      1,217
+vertical, south row        3                            48
+=========================  ===========================  ==========
+
+Of 6,910 overflowed gcells, 7,265 net entries are ``wt_tdata`` and 2,077
+``res_data``. Over a slice the only free layer is M7, which runs vertically,
+so a port net can jog only in the spine. Pins that fell above an M7 strap
+(0.544 um wide, VDD and VSS 0.128 um apart every 10.8 um) found a gcell
+column with three tracks or fewer, and the router spilled them sideways over
+the slice. The north and south pins are now placed at least 0.6 um, about one
+gcell, clear of every strap (``place_pins -exclude``).
+
+3. Runs on the new slice
+========================
+
+The second run took the 52% slice's views and the fix of the port buffers,
+with 8 threads. After the tree it met setup and hold on estimated wires:
+
+=============================================  ============  ============
+Figure, tree stage after repair                Second run    Third run
+=============================================  ============  ============
+setup WNS at SS                                +15.3 ps      +15.3 ps
+hold WNS at FF                                 +2.5 ps       +3.2 ps
+register arrival, mean, SS / FF                759.8 /       759.9 /
+                                               402.5 ps      402.5 ps
+port registers off the mean, SS / FF           32.1 /        32.3 /
+                                               15.5 ps       13.6 ps
+worst clock pin slew, SS                       56.5 ps       60.0 ps
+=============================================  ============  ============
+
+Its global route ran 25 extra iterations and more without ending and was
+stopped. The third run added the strap clearance of section 2 and reached
+the same point: 20 minutes into its extra iterations it was stopped too. The
+guides of its tree database, routed with 3 iterations, showed why. Of
+3,573 overflowed gcells, all but 15 lie over a slice row, horizontal, with
+capacity 0, on ``wt_tdata`` (5,090 entries) and ``res_data`` (2,134), and
+the guides of ``wt_tdata[481]`` step down and sideways on M6 over the north
+slice for 6 um below the pin. The pins were packed every other M7 track
+(0.128 um), up to five in one gcell column whose M7 holds about six
+tracks after the strap and the layer adjustment::
+
+    7.68 281.271 7.712 281.34 M7 {wt_tdata[0]}
+    7.808 281.271 7.84 281.34 M7 {wt_tdata[21]}
+    7.936 281.271 7.968 281.34 M7 {wt_tdata[305]}
+
+so the router spilled the rest sideways, where no horizontal layer is free.
+The pins are now placed five tracks apart (``place_pins -min_distance 5
+-min_distance_in_tracks``), two at most in a gcell column.
+
+4. Fourth run and what is still open
+====================================
+
+The fourth run has both pin changes. After its tree it reads +16.9 ps of
+setup at SS and +3.2 ps of hold at FF on estimated wires, with the port
+registers 35.8 ps off the register mean at SS and 15.3 ps at FF, and a
+worst clock pin slew of 60.1 ps at SS on the estimate.
+
+The pins' spacing did not cure the global route. A global route of the
+third run's tree database with the pins placed again five tracks apart, and
+3 iterations, read more overflow, not less::
+
+    M6             1071676        129901           12.12%             5 /  0 / 7642
+
+all of it horizontal over the slice rows within 20 um of the north and
+south edges (6,019 north, 1,960 south), on ``wt_tdata`` and ``res_data``,
+with no vertical overflow anywhere. The guides of ``wt_tdata[392]`` show the
+router's choice: from the port buffer in the spine the net runs west in the
+spine to the middle channel, up the channel on M5 to 11 um below the die's
+edge, and then steps east over the slice on M6 and M7, one gcell at a time,
+to its pin at x = 455 um::
+
+    M5 429.78 161.88 430.35 270.18
+    M6 429.78 269.61 440.61 270.18
+    M7 440.04 269.61 440.61 271.32
+    M6 440.04 270.75 441.18 271.32
+
+So the router treats M7 over a slice, close to the die's edge, as dearer
+than overflowing a layer that has no capacity there, although its vertical
+usage is under its capacity. The cause is not found yet. The next checks are
+the global router's M7 capacity in the gcells next to the pins (the pins
+stand in the 0.54 um margin above the slice's edge), and a trial with the
+north and south pins set back from the die's edge or on a layer that
+reaches the slice's edge without a via.
+
+The fourth run's global route was still in its extra iterations when this
+record was written, and it has not been routed in detail, repaired on its
+extracted wires or signed off.
+
+5. Fifth run
+============
+
+The guides of the third run's trial database hold at most three M7 guides in
+any gcell column over the north slices, between x = 430 and 480 um, at every
+height probed (200, 240, 275 and 279 um). The router's M7 resources come to
+about 4.5 tracks a gcell of 0.57 um before its 15% adjustment and the straps,
+so a column over a slice holds about three nets, not the nine that the track
+pitch suggests. 128 lane pins in a window of 80 um, less the strap
+clearances, put up to two nets in most columns and three in many, so the
+columns near the pins filled and the nets stepped sideways. The fifth run
+spreads each slice pair's lane pins over 4 to 196 um of the slice, the
+result pins over 4 to 196 um of ``u_slice_6`` (within the 200 um that
+``res_ready`` reaches, section 1), and moves the request pins to 4 to 100 um
+of ``u_slice_7``.
+
+A global route of the fifth run's tree database with 3 iterations reads
+2,222 overflowed gcell edges, against 7,979 for the third run's pins and
+10,388 for the first pass::
+
+    Total          9385477       1140680           12.15%             9 /  0 / 2222
+
+The south row is nearly clean (79), while the north row keeps 1,860, spread
+evenly over the four slices, on ``wt_tdata`` (1,926 entries) and
+``res_data`` (442). The guides of ``wt_tdata[386]`` show that a lane still
+leaves its own column although its port buffer stands under its pin: the net
+drops 7 um on M7 from the pin at x = 448.3 um, runs west on M6 over the
+slice to the channel at x = 430 um, down the channel on M5, and back east in
+the spine to the buffer at x = 448.3 um. The M7 column between them holds at
+most three guides, like every column probed between x = 430 and 480 um, so
+the router's cost of that column, not its use by other nets, sends the net
+round. The cause lies in how the global router rates M7 over the slice, and
+is not found yet. The fifth run's own global route was still in its extra
+iterations when this record was written.
+
+After the fifth run's tree, on estimated wires, setup reads +16.5 ps at SS
+and hold +1.6 ps at FF, and the port registers stand 36.5 ps off the
+register mean at SS and 15.7 ps at FF.
+
+6. Cause found
+==============
+
+A global route of the same tree database with no M7 tracks kept back (the
+layer adjustment of M7 set from 0.15 to 0) and 3 iterations ends with no
+overflow on any layer::
+
+    M6             1071676        119862           11.18%             0 /  0 /  0
+    M7             3298126        135403            4.11%             0 /  0 /  0
+
+The router's M7 resource over the die is 3,298,126 tracks, about 4.5 a gcell
+of 0.57 um. The adjustment of 0.15 and the straps brought a column over a
+slice to about three, and the weight lanes near their pins filled them; M7
+is used at 4.1% over the whole top, so keeping tracks back there buys
+nothing. The flow now keeps no M7 tracks back at the top.
+
+7. Sixth run
+============
+
+The sixth run, a make run from synthesis with no M7 kept back, passed its
+global route with no overflow on any layer, in 320 s and 5.3 GB::
+
+    Total         10177544       1121968           11.02%             0 /  0 /  0
+
+Its congestion picture is ``runs/kvp_top_groute_congestion.png``. The top
+has no repair on its global route (``ROUTE_REPAIR=0``), so the figures after
+it are those of the tree stage's repair on the global route's wires:
+
+=============================================  ==========================
+Figure, after global route                     Value
+=============================================  ==========================
+setup WNS / TNS at SS                          -45.7 / -3,785.6 ps
+hold WNS / TNS at FF                           -31.9 / -11,355.9 ps
+register arrival, mean, SS / FF                811.5 / 445.9 ps
+port registers off the mean, SS / FF           38.3 / 16.7 ps
+worst clock pin slew, SS                       62.8 ps (5 pins over 60 ps)
+=============================================  ==========================
+
+The worst setup path crosses from ``ctrl_clk`` to ``clk``
+(``u_csr/addr_q[2]`` to ``u_page_map/entry_ppage[122]``), and the worst hold
+path is an input port, ``wt_tdata[454]`` to ``u_wt_dist/in_data[454]``, the
+case of the design review's finding F3. Both are what the postroute stage
+repairs on extracted wires. The run was in detailed routing when this
+pass ended; its detailed route, postroute repair, final extraction and the
+top's sign-off are still to come.
