@@ -491,29 +491,29 @@ $(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: $(ECO_RTL) flow/sy
 eco-synth: $(ECO_SLICE)/synth.v
 
 # The ECO's OpenROAD stages run on the slice's settings in a build
-# folder of their own.
-ECO_BASE ?= $(SLICE)
+# folder of their own. They run at four threads whatever THREADS says,
+# since the detailed route repeats exactly only at one thread count.
+ECO_BASE    ?= $(SLICE)
+ECO_THREADS := 4
 eco_openroad = LEVEL=kvp_slice BUILD_DIR=$(ECO_SLICE) ECO_BASE=$(ECO_BASE) STAGE=$(1) \
   /usr/bin/time -f "$(1) %e s %M kB" -o $(ECO_SLICE)/$(1).time \
-  openroad -no_init -exit -threads $(THREADS) -log $(ECO_SLICE)/$(1).log $(2) > /dev/null
+  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_SLICE)/$(1).log $(2) > /dev/null
 
-# The mapping library that synthesis merges serves the cone too.
-# The edit and the placement run on the whole slice, and the changed
-# nets are routed in a window of it (eco_window.py) whose wiring then
-# goes back into the slice's DEF.
-$(ECO_SLICE)/eco.key: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SLICE)/synth.v $(wildcard eco/*.sv) \
-                      flow/kvp_slice/eco.tcl flow/kvp_slice/eco_window.py flow/layers.tcl $(FLOW_BASE) \
-                      flow/kvp_slice/setup.tcl $(call SDC,kvp_slice) FORCE
+# The mapping library that synthesis merges serves the cone too. The
+# edit, placement and global route of the changed nets run in one
+# session, and the detailed route of the whole slice in another.
+$(ECO_SLICE)/eco_placed.key: $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SLICE)/synth.v $(wildcard eco/*.sv) \
+                             flow/kvp_slice/eco.tcl flow/layers.tcl $(FLOW_BASE) flow/kvp_slice/setup.tcl \
+                             $(call SDC,kvp_slice) FORCE
+	$(content_key)
+$(ECO_SLICE)/eco_placed.odb: $(ECO_SLICE)/eco_placed.key
+	$(call eco_openroad,eco,flow/kvp_slice/eco.tcl)
+
+$(ECO_SLICE)/eco.key: $(ECO_SLICE)/eco_placed.odb flow/kvp_slice/eco.tcl flow/layers.tcl $(FLOW_BASE) \
+                      flow/kvp_slice/setup.tcl FORCE
 	$(content_key)
 $(ECO_SLICE)/eco.odb: $(ECO_SLICE)/eco.key
-	$(call eco_openroad,eco,flow/kvp_slice/eco.tcl)
-	python3 flow/kvp_slice/eco_window.py crop --full $(ECO_SLICE)/eco_placed.def --nets $(ECO_SLICE)/eco_nets.txt \
-	  --lef $(CELL_LEFS) --layers M1 M2 M3 M4 M5 M6 --guides $(ECO_SLICE)/eco.guide \
-	  --window-guides $(ECO_SLICE)/eco_window.guide --output $(ECO_SLICE)/eco_window.def
 	$(call eco_openroad,eco_route,flow/kvp_slice/eco.tcl)
-	python3 flow/kvp_slice/eco_window.py splice --full $(ECO_SLICE)/eco_placed.def \
-	  --routed $(ECO_SLICE)/eco_window_routed.def --nets $(ECO_SLICE)/eco_nets.txt --output $(ECO_SLICE)/eco_wires.tcl --rerouted $(ECO_SLICE)/eco_rerouted.txt
-	$(call eco_openroad,eco_load,flow/kvp_slice/eco.tcl)
 
 $(ECO_SLICE)/final.key: $(ECO_SLICE)/eco.odb flow/finish.tcl $(FLOW_BASE) flow/kvp_slice/setup.tcl $(call SDC,kvp_slice) FORCE
 	$(content_key)

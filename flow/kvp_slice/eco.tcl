@@ -254,27 +254,8 @@ proc cone_targets {cells port_nets} {
   return $targets
 }
 
-# Nearest point of the free strips beside the latent banks, or the
-# point itself where no strip lies within reach
-proc strip_point {strips point reach} {
-  lassign $point x y
-  set best $point
-  set best_distance $reach
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    set px [expr {min(max($x, $x0), $x1)}]
-    set py [expr {min(max($y, $y0), $y1)}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list $px $py]
-    }
-  }
-  return $best
-}
-
 # ------------------------------------------------------------------
-# Routing window
+# Routing
 # ------------------------------------------------------------------
 
 proc destroy_wires {names} {
@@ -284,33 +265,6 @@ proc destroy_wires {names} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-  }
-}
-
-# Box of every cell on the changed nets, in database units
-proc changed_window {names} {
-  set block [ord::get_db_block]
-  set window {}
-  foreach name $names {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {![llength $window]} {
-        set window $corners
-      }
-      lassign $window x0 y0 x1 y1
-      set window [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
-        [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
-    }
-  }
-  return $window
-}
-
-proc read_layouts {} {
-  global tech_lef cell_lefs macro_lefs
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
   }
 }
 
@@ -516,20 +470,14 @@ if {$stage eq "eco"} {
   # Places and spares
   # ----------------------------------------------------------------
 
-  set strips {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $eco_strip_masters} {
-      set box [pin_edge_strip $inst $eco_strip_width [expr {$macro_row_halo + $hold_strip_width}]]
-      lappend strips [lmap value $box {expr {round($value * $dbu)}}]
-    }
-  }
-  if {![llength $strips]} {
-    error "no latent bank to place the ECO cells beside"
-  }
   set target_nets $cone_nets
   dict for {port net} $assigns {
     dict set target_nets $net [dict get $cone_nets $port]
   }
+  # Each new cell goes to the mean of the pins that it connects, beside
+  # the rounding logic. The free rows along the latent banks lie about
+  # 60 um east of that logic, and cells placed there missed setup by
+  # 704 ps on the long wires.
   set targets [cone_targets $cells $target_nets]
 
   # A spare serves a cone cell of the same function and pins, the
@@ -542,7 +490,6 @@ if {$stage eq "eco"} {
     }
   }
   set reach [expr {40 * $dbu}]
-  set strip_reach [expr {20 * $dbu}]
   set used_spares {}
   set placements {}
   foreach cell $cells {
@@ -571,7 +518,7 @@ if {$stage eq "eco"} {
       lappend used_spares [$best getName]
       dict set placements $name [list spare $best]
     } else {
-      dict set placements $name [list new [strip_point $strips $target $strip_reach]]
+      dict set placements $name [list new $target]
     }
   }
 
@@ -696,14 +643,13 @@ if {$stage eq "eco"} {
   }
   check_placement -verbose
 
-  # The changed nets lose their wires and are routed in the window.
+  # The changed nets lose their wires, and the incremental global route
+  # gives them new guides that the database keeps for detailed routing.
   destroy_wires $changed_nets
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  write_guides $build_dir/eco.guide
   set handle [open $build_dir/eco_nets.txt w]
-  puts $handle [join [concat [list [changed_window $changed_nets]] $changed_nets] \n]
+  puts $handle [join $changed_nets \n]
   close $handle
-  write_def $build_dir/eco_placed.def
   save_stage eco_placed
 
   # ----------------------------------------------------------------
@@ -725,25 +671,13 @@ if {$stage eq "eco"} {
       lappend moved $name
     }
   }
-  set in_strips 0
-  foreach inst $added {
-    lassign [$inst getLocation] x y
-    foreach strip $strips {
-      lassign $strip x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        incr in_strips
-        break
-      }
-    }
-  }
   set lines {}
   lappend lines [format "%-40s %10d" "cone cells" [llength $cells]]
   lappend lines [format "%-40s %10d" "cells added" [llength $added]]
-  lappend lines [format "%-40s %10d" "cells added in the latent bank strips" $in_strips]
   lappend lines [format "%-40s %10d" "spare cells used" [llength $used_spares]]
   lappend lines [format "%-40s %10d" "cells moved" [llength $moved]]
   lappend lines [format "%-40s %10d" "cells resized" [llength $resized]]
-  lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
+  lappend lines [format "%-40s %10d" "nets whose pins changed" [llength $changed_nets]]
   lappend lines [format "%-40s %10.1f ps" "out_value setup slack before (ss)" $setup_before]
   lappend lines [format "%-40s %10.1f ps" "out_value hold slack before (ff)" $hold_before]
   foreach name [concat $used_spares $moved $resized] {
@@ -759,89 +693,63 @@ if {$stage eq "eco"} {
 }
 
 # ==================================================================
-# Route of the changed nets in the window
+# Detailed route of the whole slice
 # ==================================================================
 
-# The scratch design from eco_window.py holds the window's cells, the
-# changed nets and every other net there as fixed special wiring.
+# The router keeps every wire and routes the nets that have none on
+# their new guides. The session reads no timing views, since the router
+# needs about 9 GB on the whole slice.
 if {$stage eq "eco_route"} {
-  read_layouts
-  read_def $build_dir/eco_window.def
-  read_guides $build_dir/eco_window.guide
+  read_db $build_dir/eco_placed.odb
+  set block [ord::get_db_block]
   set_detail_layers
   set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+  set handle [open $build_dir/eco_nets.txt]
+  set rerouted [split [string trim [read $handle]] \n]
+  close $handle
 
-  # A violation that the router leaves on a routed net goes away when
-  # that net loses its wires and is routed again, in up to two more
-  # passes. One with a held net or a blockage stops the stage.
+  # The router's first pass in a session can stop on a pin of an
+  # unchanged net without an access point (DRT-1231). That net loses
+  # its wires too, and the route is run again.
+  set route_log $build_dir/eco_droute.log
   for {set attempt 1} {1} {incr attempt} {
-    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-    set handle [open $build_dir/eco_drc.rpt]
-    set report [read $handle]
-    close $handle
-    set drc_count [regexp -all -line {^\s*violation type} $report]
-    puts [format "%-40s %10d" "routing violations, pass $attempt" $drc_count]
-    if {$drc_count == 0 || $attempt == 3} {
+    utl::teeFileBegin $route_log
+    set failed [catch {
+      detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
       break
+    }
+    set handle [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+      error "detailed route failed: $message"
     }
     set again {}
-    foreach {whole name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-      if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet $name]
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lappend again [$net getName]
-      }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      puts "Rerouting [$net getName] for $pin"
+      lappend again [$net getName]
     }
-    if {![llength $again]} {
-      break
-    }
-    puts "Routing again: [lsort -unique $again]"
     destroy_wires [lsort -unique $again]
+    lappend rerouted {*}$again
   }
+
+  set handle [open $build_dir/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  set lines {}
+  lappend lines [format "%-40s %10d" "nets routed again" [llength [lsort -unique $rerouted]]]
+  lappend lines [format "%-40s %10d" "routing violations" $drc_count]
+  set handle [open $build_dir/eco_route.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
   if {$drc_count > 0} {
-    error "$drc_count routing violations in the window, see $build_dir/eco_drc.rpt"
+    error "$drc_count routing violations, see $build_dir/eco_drc.rpt"
   }
-  write_def $build_dir/eco_window_routed.def
-}
-
-# ==================================================================
-# Routed database with the window's wiring
-# ==================================================================
-
-# The wiring goes into the placed database itself, since a database read
-# back from DEF names its cells differently for the parasitics reader.
-if {$stage eq "eco_load"} {
-  read_db $build_dir/eco_placed.odb
-  source $build_dir/eco_wires.tcl
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  if {$unrouted} {
-    error "$unrouted nets have no wiring after the splice"
-  }
-  check_placement -verbose
-
-  # The base names each spare tie cell and its net alike (spare_tie_0),
-  # which Yosys cannot read back, so the nets are renamed as the flow
-  # now names them.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^spare_tie_([0-9]+)$} [$net getName] -> group] &&
-        [[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-      $net rename spare_low_$group
-    }
-  }
-
-  set handle [open $build_dir/eco_rerouted.txt]
-  set rerouted [llength [split [string trim [read $handle]] \n]]
-  close $handle
-  set handle [open $build_dir/eco_wiring.txt w]
-  puts $handle [format "%-40s %10d" "nets with new wiring from the window" $rerouted]
-  close $handle
   save_stage eco
 }
 
