@@ -690,12 +690,20 @@ Column  Macros                                          Pins face
 ======  ==============================================  ================================
 
 The tile region between columns 1 and 2 holds ``kvp_tile``, ``kvp_accum`` and
-``kvp_upsum``. The quantizer region between columns 3 and 4 holds
-``kvp_quant_round`` and ``kvp_latent``, so the rounding logic sits beside the
-latent banks. The band of rows along the pin edge carries the slice's ports and
-the buses between the two regions, 128 bits of final sums one way and 64 bits
-of latent operands the other. Rows along the latent banks' pin edges are left
-free for the ECO.
+``kvp_upsum``. The quantizer region between columns 3 and 4 is sized for
+``kvp_quant_round`` and ``kvp_latent``, but no fence holds either there. In the
+routed slice ``kvp_latent`` fills it, and the placer puts ``kvp_quant_round``
+in the tile region beside the accumulator banks that feed it, with 90% of its
+cells between x = 76 and 125 um. The band of rows along the pin edge carries
+the slice's ports and the buses between the two regions, 128 bits of final
+sums one way and 64 bits of latent operands the other.
+
+Rows along the latent banks' pin edges are kept free, at x = 167.9 to 170.1 um
+and 180.5 to 182.7 um. They lie about 60 um east of the rounding logic, so the
+rounding ECO does not use them. A first ECO run that placed its cells there
+missed setup by 704 ps on the long wires. The ECO places each new cell beside
+the cells that it connects, and its spare gates stand beside
+``kvp_quant_round`` (section 13, Slice rounding ECO record, section 3).
 
 10.2 Top
 --------
@@ -1004,5 +1012,14 @@ total                                                          46
 =======================================================  ====  =====
 
 The ECO is a script on the routed slice database with the RTL change as a
-patch, and it adds or moves at most 250 cells. It changes no clock tree, macro, pin or top-level object, and its new
-flip-flops join existing clock leaves and scan chains.
+patch, and it adds or moves at most 250 cells. It changes no clock tree, macro,
+pin or top-level object, and its new flip-flops join existing clock leaves and
+scan chains.
+
+Each new cell of the ECO is placed at the mean of the pins that it connects
+and legalized with every other cell locked, so no existing cell moves. A spare
+gate of the same function within 40 um serves in place of a new cell. The
+latent banks' free rows of section 10.1 are not used, since they lie about
+60 um from the rounding logic (Slice rounding ECO record, section 3). The
+changed nets lose their wires and are routed again by incremental global and
+detailed routing of the whole slice, which keeps every other wire.
