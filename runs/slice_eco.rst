@@ -13,11 +13,13 @@ are. It adds the sticky bit to ``kvp_quant_round`` and rounds a tie up only
 from an odd level. Both revisions agree everywhere but at a tie above an even
 level, where the ECO's level is one lower.
 
-The routed base is the slice of the flow of commit d8c3f90 with the 46 spare
-gates beside ``u_quant_round``, copied from its build (``final.odb``, setup
-WNS +5.0 ps at SS, hold +8.3 ps at FF on its own extraction).
-``flow/kvp_slice/eco.tcl`` edits it in the stages that ``make eco-slice``
-runs.
+The routed base is the third build of the slice at 52% utilization (Slice at
+52% utilization record, section 3), with the 46 spare gates and six tie cells
+beside ``u_quant_round``, whose tie nets are named ``spare_low_0`` to
+``spare_low_5``. Its own sign-off run read setup slack +10.5 ps and hold slack
++6.05 ps. ``flow/kvp_slice/eco.tcl`` edits it in the stages that
+``make eco-slice`` runs. The stages read whatever ``build/kvp_slice`` holds,
+and their content keys run them again when the base is rebuilt.
 
 2. Cone
 =======
@@ -56,18 +58,23 @@ changes.
 
 Each new cell is placed at the mean of the pins that it connects, with two
 free sites on either side, and legalized with every other cell locked. The
-free rows beside the latent banks lie about 60 um east of the rounding stage
-in this base (``u_quant_round`` spans x = 71 to 177 um, mean 106 um, and the
-strips are at x = 168 and 181 um), and cells placed there in a first run made
-the changed paths miss setup by 704 ps on the long wires, so a cell goes into
-a strip only where one lies within 20 um of its place, which none did. A spare
-gate of the same function and pins within 40 um serves a cone cell in place,
-except the cells that drive ``out_value``, since the spares are the weakest
-sizes. The shift registers already drive the whole barrel shifter, so the
-cone takes them through five buffers of its own.
+legalizer moved no new cell more than 2.7 um. In the base ``u_quant_round``
+spans x = 71.6 to 176.6 um, with 90% of its 1,533 cells between 76 and
+125 um and their mean at 106.1 um. The free rows beside the latent banks lie
+at x = 167.9 to 170.1 um and 180.5 to 182.7 um, about 60 um east of that
+logic. Cells placed there in the first run missed setup by 704 ps on the long
+wires (section 5), so the stage no longer uses the strips.
 
-The table gives the changes of the final run, from ``eco_changes.txt`` of
-the ECO build.
+A spare gate of the same function and pins within 40 um of a cone cell's
+place serves it in place, except the cells that drive ``out_value``, since
+the spares are the weakest sizes. The spares stand beside ``u_quant_round``
+(0.6 um from its nearest cell on average, Slice at 52% utilization record,
+section 4). The shift registers already drive the whole barrel shifter, so
+the cone takes them through five buffers of its own.
+
+The table gives the changes of run 7, from ``eco_changes.txt`` and
+``eco_route.txt`` of the ECO build and from the frozen check of the sign-off
+run of section 7.
 
 =====================================  ========
 Change                                 Count
@@ -79,82 +86,100 @@ cells moved                            0
 cells resized                          0
 cells removed                          0
 nets whose pins changed                408
-nets with new wiring                   496
+nets with new wiring (frozen check)    439
 =====================================  ========
 
-The 88 nets with new wiring beyond the changed ones are neighbours that the
-router moved. The base names each spare tie cell and its net alike
-(``spare_tie_0``), which Yosys cannot read back from the written netlist, so
-the ECO renames the four tie nets ``spare_low_0`` to ``spare_low_3``, the
-names that the flow now gives them.
+The frozen check counts 31 rerouted nets beyond the changed ones. They are
+most likely neighbours that the detailed router ripped up and routed again,
+but they were not listed net by net.
 
 4. Routing
 ==========
 
-The detailed router needs about 9 GB on the whole slice however few nets it
-routes (9.6 GB in a first run of this ECO, over the machine's limit of 6 GB),
-so the changed nets are routed in a window. The stage writes the placed
-slice as DEF with the base's guides and the changed nets' new guides from an
-incremental global route, and ``flow/kvp_slice/eco_window.py`` crops it to
-the box of every cell on a changed net
-box plus 15 um: the cells that touch the box, the nets wholly inside it as
-routed nets that the router may rip up, every net that crosses its edge as
-fixed special wiring, and routing blockages outside it. The router's wiring
-of every net that it changed is then rebuilt in the placed database with the
-wire encoder. The window of the final run held 17,772 cells, 15,846 movable
-nets and 1,607 held nets.
+The changed nets are routed on the whole slice. The edit session removes the
+fillers and starts an incremental global route, so that every other net keeps
+the base's guides. After placement each of the 408 nets whose pins changed
+loses its wires (``odb::dbWire_destroy``), and the incremental global route
+ends with new guides for them, which the saved database keeps. A second
+session reads that database alone, without timing views or parasitics, and
+runs ``detailed_route``, which keeps every existing wire and routes the nets
+that have none. A first pass that stops on DRT-1231 (a pin of an unchanged
+net without an access point) would destroy that net's wires as well and
+route again, but the route of run 7 did not need it. Both sessions run at
+four threads (``ECO_THREADS`` in the Makefile), since the detailed route
+repeats exactly only at a fixed thread count.
 
-Without the base's guides the window routes converged slowly (188
-violations after 12 iterations). With a 3 um margin a short remained between
-a changed net and a scan net that crossed the window's edge, and two passes
-that rerouted the changed net did not clear it, so the margin is 15 um. The
-final route took 502 s and 2.8 GB and ended clean after five iterations::
+The route of run 7 took 825 s and 8.3 GB at its peak, of which pin access
+took 248 s and the search and repair 551 s, and it ended clean in four
+iterations::
 
-    [INFO DRT-0199]   Number of violations = 784.
-    [INFO DRT-0199]   Number of violations = 229.
-    [INFO DRT-0199]   Number of violations = 217.
-    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 709.
+    [INFO DRT-0199]   Number of violations = 88.
+    [INFO DRT-0199]   Number of violations = 85.
     [INFO DRT-0199]   Number of violations = 0.
 
-A DEF read back into a fresh database named the cells differently for the
-parasitics reader (STA-1650 on every SPEF line that named an instance, and
-20.7 ps of false hold misses), so the wiring goes into the placed database
-itself.
+Runs 2 to 6 routed the changed nets in a window of the slice instead, cropped
+from its DEF with every net that crossed the window's edge held as fixed
+special wiring, and spliced the window's wiring back into the database. The
+router does not check corner spacing against special wiring, so the window
+route of run 6 ended clean while sign-off found 18 corner-spacing markers on
+M2 and M3 between rerouted nets and held ones, for example::
+
+    Corner Spacing/M2: net7208 and u_quant_round/eco_net54 at 101.472 78.741 um
+
+The whole-slice route checks every wire as the base's own route did, so the
+window and its script are gone.
 
 5. Timing
 =========
 
 Setup is at SS and hold at FF on the flow's extraction. The table gives the
 worst slack of the 32 ``out_value`` inputs, the endpoints of every path that
-the ECO changes, before the ECO (the base's SPEF) and after each run.
+the ECO changes, before the ECO (the base's SPEF) and after each run. Runs 1
+to 6 stood on the earlier base of commit d8c3f90, and run 7 on the base of
+section 1.
 
-====  ===========================================================  ==========  =========
-Run   Correction                                                   Setup (ps)  Hold (ps)
-====  ===========================================================  ==========  =========
-base  none                                                         +114.9      +27.9
-1     cells in the latent-bank strips, flips from the base's bits  -704.4      not read
-2     cells at their connections, flips from the base's bits       -283.3      +45.6
-3     flips from the kept level, buffered shift, new last cell     -47.0       +46.0
-4     as 3, even-tie and flip signals kept in mapping              -22.2       +45.1
-5     as 4, flip stage in a module that the reader inlined         -45.3       +45.6
-6     flip stage mapped on its own, apart from the sticky tree     +38.7       +45.8
-====  ===========================================================  ==========  =========
+=====  ===========================================================  ==========  =========
+Run    Correction                                                   Setup (ps)  Hold (ps)
+=====  ===========================================================  ==========  =========
+base   none, earlier base                                           +114.9      +27.9
+1      cells in the latent-bank strips, flips from the base's bits  -704.4      not read
+2      cells at their connections, flips from the base's bits       -283.3      +45.6
+3      flips from the kept level, buffered shift, new last cell     -47.0       +46.0
+4      as 3, even-tie and flip signals kept in mapping              -22.2       +45.1
+5      as 4, flip stage in a module that the reader inlined         -45.3       +45.6
+6      flip stage mapped on its own, apart from the sticky tree     +38.7       +45.8
+base   none, current base                                           +123.1      +26.2
+7      as 6, routed on the whole slice                              +40.0       +46.5
+=====  ===========================================================  ==========  =========
 
 Run 1 is the first run, routed on the whole slice. In runs 2 to 5 the base's
 value passed through the correction behind the late aligned bits, whose
-kept-level chain ABC mapped deep, since it sees no arrival times. In run 6
-the worst changed path runs from the shift register through the sticky tree
-and the flips, 38.7 ps inside the period. The slice's own worst slack after
-run 6 is +5.0 ps for setup, the base's port path, and +6.0 ps for hold
-(base +8.3 ps), both on the flow's extraction.
+kept-level chain ABC mapped deep, since it sees no arrival times. In run 7
+the worst changed path runs from a shift register through its buffer, a
+spare ``AO21x1``, the sticky tree and the flips, 40.0 ps inside the period::
+
+    151.5  417.1 ^ u_quant_round/shift[4]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     91.7  508.8 ^ u_quant_round/eco_shift_buffer_4/Y (BUFx4_ASAP7_75t_L)
+     82.0  590.8 ^ spare_AO21x1_3/Y (AO21x1_ASAP7_75t_L)
+     ...
+     39.3 1044.0 ^ u_quant_round/eco_957/Y (XNOR2x2_ASAP7_75t_L)
+           40.0   slack (MET)
+
+The slice's own worst slack after run 7 is +7.1 ps for setup and +7.6 ps for
+hold on the flow's extraction, against +7.1 ps and +8.3 ps on the base's
+final stage.
 
 6. Bench on the ECO revision
 ============================
 
-The bench was built by ``scripts/bench_run.sh`` on ``build/eco/rtl`` and run
-with ``+rounding=even``, which selects the ECO's expected results. Every test
-passed. The table gives the figures against their bars (Specification,
-section 5).
+The bench runs of the sign-off run of section 7 built the patched RTL and ran
+every test with ``+rounding=even``, which selects the ECO's expected results.
+Every test passed, ``rounding_ties`` among them. The merge of the current
+flow changed none of the bench's inputs (the RTL, the patch, the bench, the
+models, the expected data and ``scripts/bench_run.sh``), so the bench was
+not run again on its own. The table gives the figures against their bars
+(Specification, section 5).
 
 =================================  ========  =======
 Figure                             Bar       ECO
@@ -165,9 +190,10 @@ Figure                             Bar       ECO
 ``first_result_cycles``            48        44
 =================================  ========  =======
 
-``rounding_ties`` passes on each revision with its own results and fails on
-the other's with 546 of its 2,560 result elements differing, which is the
-number of even ties among its cases (``make rounding-ties-fault``). Its odd
+In the earlier runs ``rounding_ties`` passed on each revision with its own
+results and failed on the other's with 546 of its 2,560 result elements
+differing, which is the number of even ties among its cases
+(``make rounding-ties-fault``, not run again for the same reason). Its odd
 ties, near-ties, exact values, scale 0, the all-zero block and the clamp at
 127 round alike in both revisions and cannot fail there: the tie at 127.5
 rounds up to 128 in both, and both clamp it to 127.
@@ -175,57 +201,79 @@ rounds up to 128 in both, and both clamp it to 127.
 7. Sign-off
 ===========
 
-The whole ``signoff run signoff/kvp_slice_eco.toml`` ran on this build with
-two cores in 85 minutes. It ended::
+The whole ``signoff run signoff/kvp_slice_eco.toml`` ran twice on the build
+of run 7, with four cores (``-j 4``). The first run, with ``--record``, wrote
+the ECO slice's rows of ``runs/signoff.csv`` and ended in 47 minutes::
 
-    SIGNOFF FAIL kvp_slice_eco (not signed off): 25 passed; failed: frozen, routing, drc, goals, record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kvp_slice_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-The table gives the checks that did not pass.
+Its record check was not applicable, since a recording run compares nothing.
+The electrical miss then went into ``signoff/pending``, and the second run,
+without ``--record``, ended in 58 minutes::
 
-===========  =======  ==================================================================
-Check        Result   Cause
-===========  =======  ==================================================================
-frozen       error    the start netlist, the base's, cannot be read: its tie cells and
-                      nets share names (``spare_tie_0``)
-routing      fail     18 corner-spacing markers on M2 and M3
-drc          fail     the same markers in the deck (M2.S.6 once, M3.S.6 8 times, in the
-                      51 of 252 windows that it ran on)
-goals        error    no ``cells_added`` figure, which only the frozen check gives
-record       error    the run table of sign-off figures has no row for ``kvp_slice_eco``
-===========  =======  ==================================================================
+    SIGNOFF OPEN kvp_slice_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
 
-``equiv`` proves the ECO netlist against the patched RTL's synthesis and
-``rtl`` compares it with the patched RTL (456 of 14,683 points on random
-cycles, in ``u_tile``). The bench, gate simulation, coverage, mutants, slack
-at every corner, electrical limits, IR drop, LVS and placement pass. The run
-gave setup slack +10.3 ps, hold slack +6.0 ps, 62.42 mW and the bench figures
-of section 6.
+The table gives the checks that did not pass in the second run.
 
-Every one of the 18 corner-spacing markers lies between a net that the window
-rerouted and a net that it held as special wiring, for example::
+===========  ===============  ==============================================================
+Check        Result           Reason
+===========  ===============  ==============================================================
+electrical   open             7 pins 6.2 ps over the 320 ps slew limit at FF in both modes,
+                              the base slice's miss (worst ``u_upsum/_12027_/B`` 326.2 ps)
+antenna      not applicable   the kit has no antenna rules
+rebuilt      not applicable   no committed view is listed
+levels       not applicable   the slice holds no hardened block
+faults       not applicable   no fault is listed for the ECO slice
+===========  ===============  ==============================================================
 
-    Corner Spacing/M2: net7208 and u_quant_round/eco_net54 at 101.472 78.741 um
+The slew miss is the one of the base's own run (Slice at 52% utilization
+record, section 3), on the loads of one ``BUFx24`` net in ``u_upsum`` whose
+routed wire holds 7.4 kOhm. The ECO changes no pin of that net, and the
+figures are the same to the picosecond. The fix belongs to the base flow,
+and the ECO stage runs again on the rebuilt base.
 
-The router does not check that rule against special wiring, so the window
-route reported no violation. The held nets need another form in the window
-that the router checks fully (fixed regular wiring or obstructions), and the
-route and these two checks must be run again. The frozen check needs a base
-slice built on the flow that names the tie nets apart.
+The frozen check found the clock tree, pins, outline and placement of the
+base unchanged, with 196 cells added and none moved, resized or removed,
+and 439 nets rerouted, so the goal of at most 250 cells added or moved
+passes. The routing check found no violation, short or open on 55,436 nets,
+and the DRC deck found no marker in the 51 of the die's 252 windows that it
+ran on (15,266 markers in 13 rules that stock blocks break too are not
+judged). ``equiv`` proves the ECO netlist against the patched RTL's
+synthesis, and ``rtl`` compares it with the patched RTL, where 456 of 14,683
+points in ``u_tile`` rest on random cycles. The bench, gate simulation,
+coverage, mutants, slack at every corner, clocks, IR drop, LVS and placement
+pass. The table gives the main figures against the base's own run.
+
+=================================  =================  ==================
+Figure                             Base               ECO
+=================================  =================  ==================
+setup WNS, worst mode and corner   +10.5 ps           +10.8 ps
+hold WNS, worst mode and corner    +6.05 ps           +6.08 ps
+cell area                          6,613 um2          6,634 um2
+utilization                        51.9%              52.0%
+wire length                        239,363 um         242,497 um
+power, workload at TT              62.51 mW           62.52 mW
+IR drop, VDD and VSS               0.65% and 0.57%    0.65% and 0.57%
+=================================  =================  ==================
+
+Both worst paths are the base's port paths (``opd_data[6]`` for setup at SS,
+``cmd_tile_last`` for hold at FF), which the ECO does not touch.
 
 8. Run and not run
 ==================
 
-The stages ran as ``make eco-slice`` with two threads and ``DROUTE_END_ITER=30``,
-after which the tie-net renaming was added and the last stages (the
-database from the window, fill, the ECO report, the views and the GDS) were
-run again by hand with the same commands. The peak memory was 2.9 GB in the
-window route and 3.1 GB in fill and extraction. The first run of the stage
-routed the whole slice and took 9.6 GB, over the machine's limit.
-
-``signoff`` itself held about 6.2 GB during its run.
+The stages ran as ``make eco-slice`` from commit dbeef67, at four threads,
+on the base build described in section 1. The edit session took 95 s and
+2.7 GB, the detailed route 825 s and 8.3 GB, the fill, final database and
+extraction 194 s and 3.1 GB, and each Liberty view about 40 s and 1.4 GB at
+most. The rows of ``runs/signoff.csv`` come from the first sign-off run, and
+the second run measured the same main figures.
 
 Not run: the ECO top (``make eco-top``), since no routed top stands on the
-current slice (the one in the base's build folder predates its outline), and
-so neither ``signoff/kvp_top_eco.toml`` beyond ``signoff validate``. The
-spliced cone's self-check was not run on a wrong cone to see it fail. The
-flow's own full-slice DRC was not run on the ECO database.
+current slice, and so ``signoff/kvp_top_eco.toml`` only passed
+``signoff validate``. The spliced cone's self-check was not run on a wrong
+cone to see it fail. The flow's own full-slice DRC was not run on the ECO
+database, and the sign-off deck ran on a sample of 51 windows only. The ECO
+provisions check (``make eco-provisions``) still measures the free strips
+beside the latent banks, which the ECO no longer uses, and was not run on
+the ECO slice.
