@@ -91,13 +91,18 @@ set clock_gate_master   ICGx5_ASAP7_75t_L
 # Repeater step and leaf size, in um and sinks
 set clock_chain_spacing 60.0
 set clock_leaf_span     40.0
-set clock_leaf_size     20
+set clock_leaf_size     16
 
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
 
 set hold_margin_ps      5
 set clock_slew_limit_ps 60
+
+# Hold repair may use the kit's delay cells, which the flow keeps out
+# elsewhere. With buffers alone the routed top took about 4,000 of them
+# on 1,500 endpoints, and the spine could no longer be routed globally.
+set hold_cells          {HB*xp67_ASAP7*}
 
 # The resizer counts the slices in its utilization, about 80% of the
 # core, so repair after the tree needs a cap above that.
@@ -141,8 +146,14 @@ set max_repair_util    70
 # ------------------------------------------------------------------
 
 set postroute_setup_margin_ps 5
-set postroute_hold_margin_ps  5
 set postroute_max_passes      5
+set postroute_repair_util     $clock_repair_util
+# No hold repair on the routed top. Every global route of the top that
+# followed a hold repair on its routed database, incremental or in
+# full, ran for more than 20 minutes in the global router's maze
+# routing without ending, with buffers or delay cells. Hold is repaired
+# after the tree instead.
+set postroute_repair_hold     0
 
 # ------------------------------------------------------------------
 # Scan
