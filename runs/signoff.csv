@@ -19,19 +19,19 @@ kvp_slice_eco,bench_down_cycles_per_token,8192
 kvp_slice_eco,bench_first_result_cycles,44
 kvp_slice_eco,bench_up_cycles_per_vector,1024
 kvp_slice_eco,bench_up_shared_cycles_per_vector,256
-kvp_slice_eco,cell_area_um2,6633.99
+kvp_slice_eco,cell_area_um2,6635.72
 kvp_slice_eco,core_area_um2,22587.3
 kvp_slice_eco,die_area_um2,22927.2
 kvp_slice_eco,eco_cells_added_or_moved,196
 kvp_slice_eco,excepted_endpoints,0
 kvp_slice_eco,exceptions,2
-kvp_slice_eco,hold_slack_ns,0.006081
+kvp_slice_eco,hold_slack_ns,0.005865
 kvp_slice_eco,period_ns,0.889
-kvp_slice_eco,power_mw,62.5156
-kvp_slice_eco,setup_slack_ns,0.010812
+kvp_slice_eco,power_mw,62.5162
+kvp_slice_eco,setup_slack_ns,0.008996
 kvp_slice_eco,synth_cells,52027
 kvp_slice_eco,timed_endpoints,20094
-kvp_slice_eco,wire_length_um,242497
+kvp_slice_eco,wire_length_um,242415
 kvp_top,bench_down_cycles_per_token,8192
 kvp_top,bench_first_result_cycles,44
 kvp_top,bench_up_cycles_per_vector,1024
