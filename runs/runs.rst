@@ -58,4 +58,6 @@ kvp_top     cts        +16.5       0           +1.6        n/a        n/a       
 kvp_top     groute     -45.7       -3,786      -31.9       0          n/a        n/a         top_floorplan (7)
 kvp_slice   eco        +7.1        0           +7.6        n/a        0          6,634       slice rounding ECO (5)
 kvp_slice   signoff    +10.8       0           +6.08       n/a        0          6,634       slice rounding ECO (7)
+kvp_slice   eco        +5.1        0           +7.5        n/a        0          6,636       slice rounding ECO (5)
+kvp_slice   signoff    +9.0        0           +5.87       n/a        0          6,636       slice rounding ECO (7)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================

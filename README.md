@@ -26,7 +26,7 @@ red); the top has not been routed on this floorplan yet.
 The design is **not signed off**. Figures below come from the flow and
 sign-off runs of commits d8c3f90 to 4f9e542, as each record says; the
 slice's figures come from the flow of commit 8738f98, and the ECO slice's
-from the ECO stage of commit dbeef67.
+from the ECO stage of commit 227726c.
 
 The slice was shrunk to the specification's 52% utilization: die 202.662 x
 113.130 um (22,927 um2, goal 23,000 um2), core 201.582 x 112.050 um, 51.9%
@@ -37,12 +37,16 @@ and hold slack +6.05 ps, which keeps the margin by which flat timing reads
 a block's hold worse. Spare gates (46, tied off) stand beside
 `kvp_quant_round`, whose stage has 123.1 ps of setup slack at SS.
 
-The ECO revision's slice (half-to-even rounding) is built on that slice by
-`make eco-slice`: 196 cells added, 26 spare gates used in place, none moved,
-and the changed nets routed again on the whole slice. Its changed paths keep
-+40.0 ps of setup at SS (+123.1 ps before the ECO). Its whole `signoff run`
-is open only on the base's slew miss at FF, with 29 checks passed (Slice
-rounding ECO record, section 7).
+The ECO revision's slice (half-to-even rounding) is built by
+`make eco-slice` on the slice's fourth build, whose repair on the global
+route keeps 30% of slew margin (Slice at 52% utilization record, section 5):
+196 cells added, 26 spare gates used in place, none moved, and the changed nets
+routed again on the whole slice. Its changed paths keep +39.5 ps of setup at
+SS (+126.4 ps before the ECO). Its whole `signoff run` passed 28 checks and
+failed only on the electrical pending row, which no longer covered a miss
+and is removed. Every slew and capacitance item passed, and the electrical
+check run alone after the removal passes (Slice rounding ECO record,
+section 7).
 
 The top's register bands are gone: every top register stands in the spine,
 the port pins stand over the slices on M7, and the result pins over one
@@ -83,9 +87,9 @@ gave it.
 | Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (3) |
 | Slice DRC, LVS, routing | clean | pass | slice outline (3) |
 | ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical (the base's 7 pins at FF); 29 checks pass | slice rounding ECO (7) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, on its pending row alone, now removed; 28 checks pass | slice rounding ECO (7) |
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
-| ECO changed paths, setup at SS | 0 ps | +40.0 ps | slice rounding ECO (5) |
+| ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
 | Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
 | Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
@@ -112,9 +116,10 @@ gave it.
   `make eco-rtl` to a copy of the RTL), the bench on either revision with
   the model's expected data, the `rounding_ties` test with its fault target
   (`make rounding-ties-fault`), the ECO sign-off configurations and the
-  ECO stage on the routed slice (`make eco-slice`) are in. The ECO slice's
-  sign-off is open only on the base's slew miss, which a rebuilt base must
-  mend before the stage runs again (Slice rounding ECO record, section 7).
+  ECO stage on the routed slice (`make eco-slice`) are in. On the slice's
+  fourth build the ECO slice's sign-off failed only on its electrical
+  pending row, which is removed; a whole run after the removal is still to
+  come (Slice rounding ECO record, section 7).
   The ECO top, the hand-off views of both revisions and release 1.0 are
   not done.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
