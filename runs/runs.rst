@@ -64,6 +64,10 @@ kvp_top     cts        +5.0        0           +3.7        n/a        n/a       
 kvp_top     groute     -48.5       -4,531      -26.9       0          n/a        n/a         top_floorplan (9)
 kvp_top     postroute  +5.0        0           -40.6       n/a        0          n/a         top_floorplan (9)
 kvp_top     final      -24.2       -44.4       -40.5       0          0          n/a         top_floorplan (9)
+kvp_slice   eco        +7.1        0           +7.6        n/a        0          6,634       slice rounding ECO (5)
+kvp_slice   signoff    +10.8       0           +6.08       n/a        0          6,634       slice rounding ECO (7)
+kvp_slice   eco        +5.1        0           +7.5        n/a        0          6,636       slice rounding ECO (5)
+kvp_slice   signoff    +9.0        0           +5.87       n/a        0          6,636       slice rounding ECO (7)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the

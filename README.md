@@ -25,7 +25,8 @@ red); the top has not been routed on this floorplan yet.
 
 The design is **not signed off**. Figures below come from the flow and
 sign-off runs of commits d8c3f90 to 4f9e542, as each record says; the
-slice's figures come from the flow of commit 8738f98.
+slice's figures come from the flow of commit 8738f98, and the ECO slice's
+from the ECO stage of commit 227726c.
 
 The slice was shrunk to the specification's 52% utilization: die 202.662 x
 113.130 um (22,927 um2, goal 23,000 um2), core 201.582 x 112.050 um, 51.9%
@@ -35,6 +36,17 @@ against 320 ps (`runs/slice_outline.rst` section 3). Setup slack is +10.5 ps
 and hold slack +6.05 ps, which keeps the margin by which flat timing reads
 a block's hold worse. Spare gates (46, tied off) stand beside
 `kvp_quant_round`, whose stage has 123.1 ps of setup slack at SS.
+
+The ECO revision's slice (half-to-even rounding) is built by
+`make eco-slice` on the slice's fourth build, whose repair on the global
+route keeps 30% of slew margin (Slice at 52% utilization record, section 5):
+196 cells added, 26 spare gates used in place, none moved, and the changed nets
+routed again on the whole slice. Its changed paths keep +39.5 ps of setup at
+SS (+126.4 ps before the ECO). Its whole `signoff run` passed 28 checks and
+failed only on the electrical pending row, which no longer covered a miss
+and is removed. Every slew and capacitance item passed, and the electrical
+check run alone after the removal passes (Slice rounding ECO record,
+section 7).
 
 The top's register bands are gone: every top register stands in the spine,
 the port pins stand over the slices on M7, and the result pins over one
@@ -75,6 +87,9 @@ gave it.
 | Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (3) |
 | Slice DRC, LVS, routing | clean | pass | slice outline (3) |
 | ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, on its pending row alone, now removed; 28 checks pass | slice rounding ECO (7) |
+| ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
+| ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
 | Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
 | Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
@@ -100,9 +115,13 @@ gave it.
 - The ECO revision: the patch (`eco/round_half_even.patch`, applied by
   `make eco-rtl` to a copy of the RTL), the bench on either revision with
   the model's expected data, the `rounding_ties` test with its fault target
-  (`make rounding-ties-fault`) and the ECO sign-off configurations are in.
-  The ECO stage on the routed slice, the ECO's sign-off runs, the hand-off
-  views of both revisions and release 1.0 are not.
+  (`make rounding-ties-fault`), the ECO sign-off configurations and the
+  ECO stage on the routed slice (`make eco-slice`) are in. On the slice's
+  fourth build the ECO slice's sign-off failed only on its electrical
+  pending row, which is removed; a whole run after the removal is still to
+  come (Slice rounding ECO record, section 7).
+  The ECO top, the hand-off views of both revisions and release 1.0 are
+  not done.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
@@ -135,6 +154,8 @@ steps; logs are in `build/ci/`.
 | `make handoff` | the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`) in `build/handoff/<revision>/`: GDS of both levels, the slice's LEF and Liberty at SS, TT and FF, and both levels' netlists, SPEF at each corner and SDC of each mode |
 | `make eco-rtl`, `make eco-synth` | the ECO revision's RTL (a patched copy in `build/eco/rtl/`) and its synthesis |
 | `make rounding-ties-fault` | the rounding tie cases on each revision against the other revision's expected data, which must fail |
+| `make eco-slice` | the rounding ECO on the routed slice, to GDS and views under `build/kvp_slice_eco` |
+| `make eco-top` | the ECO revision of the top: the base's layout over the ECO slice |
 | `make ci` | the landing checks |
 
 Every stage saves a database under `build/<level>/` and reruns only when
