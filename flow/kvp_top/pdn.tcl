@@ -34,9 +34,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Slices, their M6 supply pins fed from the M7 straps
 # ------------------------------------------------------------------
 
-# Vias between M6 and M7 keep 45 nm apart only at this cut pitch.
+# Vias between M6 and M7 keep 45 nm apart only at this cut pitch. The
+# core grid stops half a row short of the slices, because the spine's
+# outer rails lie on the row halo's edge: with the grid cut there they
+# kept 25 vias each, and the top row read 144 mV of drop at sign-off.
 define_pdn_grid -name slices -macro -voltage_domains CORE -cells $slice_master \
-  -halo [lrepeat 4 $slice_row_halo]
+  -halo [lrepeat 4 [expr {$slice_row_halo / 2}]]
 add_pdn_connect -grid slices -layers [list $slice_supply_layer M7] -cut_pitch {0.34 0.08}
 
 pdngen
