@@ -213,15 +213,15 @@ power at the typical corner (0.70 V), where 1.5% is 10.5 mV. The slice grid
 is sized for its macros' figures plus their Liberty clock energy, 44.24 mW per
 slice, which rests on the typical-only memory views and is an estimate.
 
-The last measured drops are on the earlier outlines, as the table gives. The
-new outlines have not been measured yet.
+The measured drops of the current outlines are given in the table. The
+top's figure counts each slice with its own run's power, and it is over its
+share (Top floorplan record, section 10).
 
 =======================  ================  ================================================
 Level                    VDD / VSS         Run
 =======================  ================  ================================================
-slice                    0.41% / 0.41%     Slice sign-off record, section 6
-top                      1.99% / 1.61%     Top sign-off record, section 3 (over its 1.5%)
-both levels              2.40% / 2.02%     Top sign-off record, section 3 (IR sum, 3%)
+slice                    0.65% / 0.57%     Slice outline record, section 5
+top                      20.5% / 15.0%     Top floorplan record, section 10
 =======================  ================  ================================================
 
 8. Keep-out
@@ -232,9 +232,9 @@ chip places. It is centred at 35% of the die's width and at mid-height, and
 contains no cells of the block and no M1 to M4 shapes. Wires of the block on
 M5 and above pass over it. On the planned outline it spans x = 283.02 to
 313.02 um and y = 125.67 to 155.67 um, in the spine in line with ``u_slice_1``
-and ``u_slice_5`` (Specification, section 10.2). On the routed top of the
-earlier outline the final check found no cell and no M1 to M4 shape inside it
-(Top sign-off record, section 3).
+and ``u_slice_5`` (Specification, section 10.2). On the seventh routed top of
+the current outline the final check found no cell and no M1 to M4 shape
+inside it (Top floorplan record, section 10).
 
 9. Views
 ========
@@ -343,9 +343,10 @@ estimate. This covers the slice's paths into and out of its macros, the hold
 buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
-The slice passed sign-off on its earlier outline (Slice sign-off record,
-section 6). The top has not passed sign-off. On its first routed build, slack,
-clocks, electrical rules, IR drop and the check between the levels were open,
-with setup missing by 279.9 ps at SS on the result ports and hold by
-155.0 ps at SS and 150.6 ps at FF (Top sign-off record, section 3). Views
-built from that state carry those misses.
+The slice's fourth build at the current outline passed every sign-off
+check but its record and a stale pending row, both corrected since (Slice
+outline record, section 5). The top has not passed sign-off. Its seventh
+routed build misses setup by 11.3 ps at SS and hold by 51.2 ps at FF on the
+``wt_tdata`` inputs, port register skew by 5.6 ps, the slew limit on 5 pins
+and the IR share, and DRC was not run on it (Top floorplan record, section
+10). Views built from that state carry those misses.

@@ -180,5 +180,13 @@ wire length                        239,363 um         239,282 um
 power, workload at TT              62.51 mW           62.51 mW
 =================================  =================  ==================
 
-A whole run with the corrected record is still to come, and the ECO
-provisions of section 4 are to be measured again on this build.
+The next whole run on the same build (``signoff run
+signoff/kvp_slice.toml -j 4``, 46 minutes beside other runs) ended::
+
+    SIGNOFF PASS kvp_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The ECO provisions check on this build read 126.4 ps of setup slack at SS
+on the ``kvp_quant_round`` stage (through ``u_quant_round/_2707_/Y``, 100 ps
+required), 354.6 um2 free in the strips beside the latent banks and the 46
+spare gates beside the stage, 2.5 um at most from its nearest cell.

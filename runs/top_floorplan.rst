@@ -387,3 +387,100 @@ to 45 ps with the delay cells and to 40 ps with buffers alone. In both the
 resizer stopped early with RSZ-0064 (10 and 1,258 cells), and with buffers
 the tree stage ended at -27.8 ps of hold, worse than with the 5 ps margin,
 so neither run was taken further.
+
+10. Sign-off of the seventh run
+===============================
+
+``signoff run signoff/kvp_top.toml -j 10`` ran every check but ``drc`` on the
+seventh run's build, with the slice of the fourth build, in 57 minutes::
+
+    SIGNOFF FAIL kvp_top (not signed off): 22 passed; failed: goals; open: ir,
+    slack, clocks, electrical, levels, record; not applicable: frozen,
+    antenna, rebuilt, faults; not run: drc
+
+Goals and record failed on their stale pending rows and runs/signoff.csv's
+figures of the banded floorplan. The die area goal is met (239,553 um2
+against 245,000 um2), its row is removed, and the record now holds this
+run's main figures. The open classes are given in the table.
+
+===========  ==============================================================
+Check        Result
+===========  ==============================================================
+slack        setup -11.3 ps at SS (``wt_tdata[119]``, 2 endpoints); hold
+             -57.1 ps at SS, -51.3 ps at TT, -51.2 ps at FF (685 endpoints
+             at FF), worst on the ``wt_tdata`` inputs
+clocks       3 of 775 port registers up to 50.0 ps off the mean at SS (bar
+             44.45 ps)
+electrical   5 pins over the slew limit at SS, worst 340 ps
+             (``u_act_bcast/_430_/Y``)
+ir           20.5% on VDD, 15.0% on VSS (bar 1.5%)
+levels       the slice's sign-off run in the build had ended FAIL
+===========  ==============================================================
+
+Equivalence, RTL, the bench, coverage, mutants, gate-level simulation,
+crossings, LVS, routing, placement, the grid, power (514.7 mW at TT with
+each slice counted at its own run's 62.51 mW) and every constraint check
+passed.
+
+The IR map splits into two causes. On VDD the spine's top row alone read
+144 mV, against about 17 mV in the rows below it. Its rail lies on the edge
+of the 0.54 um halo around the slices, where the core grid was cut, and
+kept 25 vias. With the core grid stopped at half the halo, a trial of the
+power grid stage gives that rail and the spine's bottom VDD rail 478 vias
+each. On VSS, and on VDD away from that row, the worst nodes are the slices
+themselves at 58 to 105 mV. Sign-off now counts each slice with its own
+run's power, so about 0.71 A reaches the slices through the M7 straps and
+their vias to the slices' M6 pins, with no grid above M7. The banded
+floorplan's run counted the slices only as their Liberty states and read
+1.99%. A mesh on M8 and M9 over the whole die, fed at the bumps, is the
+fix that follows. It is not built yet.
+
+The project's own checks on the same build gave these results.
+
+==================  ======  ======================================================
+Check               Result  Detail
+==================  ======  ======================================================
+check-final         pass    keep-out clean, utilization and SLVT share in range
+scan-shift-top      pass    4 chains, 28,914 shift cycles, 0 wrong bits
+clock-slew-top      fail    10 pins over 60 ps at SS, worst 64.1 ps at
+                            ``clk_feed_slice_u_slice_0_0/A``
+port-paths          report  8 input buses miss hold at FF, ``wt_tdata`` worst
+                            at -40.5 ps hold and -24.2 ps setup (flow's
+                            extraction)
+eco-provisions      pass    slice: 126.4 ps on ``kvp_quant_round`` at SS, 354.6
+                            um2 free, 46 spares
+==================  ======  ======================================================
+
+``make flat-timing`` ran whole on the same build, in the six modes and
+corners, and failed in each, as the table gives (ps, from
+``build/flat_timing/summary.txt``).
+
+======  ======  =========  =========  =========  ==========
+Mode    Corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS
+======  ======  =========  =========  =========  ==========
+func    SS      -14.3      -60.7      -99.5      -26,105.9
+func    TT      +108.4     0          -79.3      -23,493.3
+func    FF      +149.1     0          -70.4      -23,669.2
+shift   SS      +4,454.3   0          -99.5      -26,105.9
+shift   TT      +4,622.8   0          -79.3      -23,493.3
+shift   FF      +4,675.1   0          -70.4      -23,668.8
+======  ======  =========  =========  =========  ==========
+
+Every hold miss at the head of the reports is a ``wt_`` input. Flat, the
+input delays count from a reference register whose early clock stands
+151 ps before the port register's late clock at SS (633.9 and 785.3 ps for
+``wt_tdata[385]``), against 115 ps in the top's own run. The slices'
+registers join the flat mean that picks the reference register, which is
+the likely cause; it was not traced further. The setup miss
+runs from ``u_sched/stage_data[0]`` into ``u_slice_7/cmd_lat_addr_q[0]``.
+
+The slice's whole sign-off run on the same slice build, after the record
+and pending corrections of the Slice outline record, section 5, ended::
+
+    SIGNOFF PASS kvp_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+with which the top's levels check passes (run alone, its only failing item
+was the pending row, now removed). The IR sum of both levels
+(``scripts/ir_sum.py`` on the two runs) is 21.19% on VDD and 15.54% on VSS,
+against 3%.

@@ -11,61 +11,69 @@ spine that holds the page map, the stream distribution, the eight-way
 reduction and the AXI4-Lite registers (`kvp_top`). The kit is ASAP7 and
 the core clock is 1.125 GHz (889 ps) at the SS corner.
 
-![Routed slice](runs/kvp_slice_final.png)
+![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed projection slice at its 52% outline (202.662 x
-113.130 um, wires over placed cells and macro outlines), from the build recorded in
-`runs/slice_outline.rst`, made with the slice flow of commit 8738f98, which
-the later commits leave unchanged. The top's
-revised floorplan, placed and with its clock tree built, is in
-`runs/kvp_top_place.png` (slices, spine cells and the sensor keep-out in
-red); the top has not been routed on this floorplan yet.
+The picture is the routed top of its seventh run (851.472 x 281.340 um): the
+eight slices as outlines, the spine's wires on M3 to M7 and the sensor
+keep-out in red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. Figures below come from the flow and
-sign-off runs of commits d8c3f90 to 4f9e542, as each record says; the
-slice's figures come from the flow of commit 8738f98, and the ECO slice's
-from the ECO stage of commit 227726c.
+The design is **not signed off**. The figures below come from the slice's
+fourth build and the top's seventh run, both made by `make` with the flow of
+commit e9d86f4, and from the sign-off runs on that build (Slice outline
+record, section 5, and Top floorplan record, sections 9 and 10). The ECO
+slice's figures come from `make eco-slice` on the same slice build (Slice
+rounding ECO record). Commits 11d1f18 and 7bf21e6 change the top's tree
+leaves, hold cells and power grid for the next top build, which has not
+run.
 
-The slice was shrunk to the specification's 52% utilization: die 202.662 x
-113.130 um (22,927 um2, goal 23,000 um2), core 201.582 x 112.050 um, 51.9%
-used on the final layout. Its whole `signoff run` passes 27 checks and
-fails one: seven loads of one net in `u_upsum` reach 326 ps of slew at FF
-against 320 ps (`runs/slice_outline.rst` section 3). Setup slack is +10.5 ps
-and hold slack +6.05 ps, which keeps the margin by which flat timing reads
-a block's hold worse. Spare gates (46, tied off) stand beside
-`kvp_quant_round`, whose stage has 123.1 ps of setup slack at SS.
+| Level | Die (um) | Core (um) | Area (um2) | Utilization |
+|---|---|---|---|---|
+| `kvp_slice` | 202.662 x 113.130 | (0.540, 0.540) to (202.122, 112.590) | 22,927 (goal 23,000) | 51.93% |
+| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.3% with the slices |
 
-The ECO revision's slice (half-to-even rounding) is built by
-`make eco-slice` on the slice's fourth build, whose repair on the global
-route keeps 30% of slew margin (Slice at 52% utilization record, section 5):
-196 cells added, 26 spare gates used in place, none moved, and the changed nets
-routed again on the whole slice. Its changed paths keep +39.5 ps of setup at
-SS (+126.4 ps before the ECO). Its whole `signoff run` passed 28 checks and
-failed only on the electrical pending row, which no longer covered a miss
-and is removed. Every slew and capacitance item passed, and the electrical
-check run alone after the removal passes (Slice rounding ECO record,
-section 7).
+The slice's repair on its global route now keeps 30% of slew margin, which
+split the 62-load `u_upsum` net that missed the slew limit by 6 ps. Its whole
+`signoff run` then passed 27 checks and failed only on its record, which
+held the wrong set of figures, and on the electrical pending row, which no
+longer covered a miss. Both were corrected, and the next whole run on the same build gave SIGNOFF PASS (29 checks). Setup slack is +8.9 ps
+and hold slack +5.98 ps at the worst mode and corner, the worst slew 288 ps
+against 320 ps, and IR drop 0.65%. The `kvp_quant_round` stage has 126.4 ps
+of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2 of
+free rows beside the latent banks.
 
-The top's register bands are gone: every top register stands in the spine,
-the port pins stand over the slices on M7, and the result pins over one
-south slice beside the reduction's output. The outline from the new slice
-is 851.472 x 281.340 um (239,553 um2, goal 245,000 um2). After the clock
-tree the top meets setup at SS (+16.5 ps) and hold at FF (+1.6 ps) on
-estimated wires, with its port registers within 36.5 ps of the register mean
-(bar 44.45 ps). Its global route did not converge in five runs. The cause is the global
-router's M7 capacity over a slice, about three nets a gcell once 15% of M7
-was kept back, so the weight lanes near their pins filled their columns and
-spilled sideways. With no M7 kept back, a short global route of the fifth
-run's tree database ends with no overflow (`runs/top_floorplan.rst`
-sections 2 to 6). The flow now keeps no M7 back, and its make run with that
-setting passed global route with no overflow (setup -45.7 ps at SS and hold
--31.9 ps at FF before any repair on routed wires, section 7 of that
-record). It was in detailed routing when this pass ended, so the top is not
-routed, repaired or signed off on this floorplan yet.
-The previous floorplan's routed top and its sign-off figures
-(`runs/top_signoff.rst` section 3) no longer describe the design.
+The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
+on the routed slice: 196 cells added, 26 spare gates used in place, none
+moved, and the changed nets routed again on the whole slice. Its changed
+paths keep +39.5 ps of setup at SS. Its whole `signoff run` failed only on
+its electrical pending row, now removed; the electrical check alone then
+passes.
+
+The top has every register in the spine and its port pins over the slices
+on M7. Its seventh run routed with no global-route overflow and no
+detailed-route violation. Its `signoff run` without DRC passed 22 checks,
+among them equivalence, the bench, mutants, gate-level simulation, LVS,
+routing and every constraint check. Its goal and record failures were
+stale rows and figures, corrected since. It misses these:
+
+- slack: -11.3 ps of setup at SS and -51.2 ps of hold at FF on the `wt_tdata`
+  inputs (685 hold endpoints at FF). The 5% derates on a register latency of
+  about 730 ps at SS take 115 ps from each input port at SS and leave about
+  45 ps of hold to add at FF. The routed top has no hold repair, because
+  each global route that followed one on it, incremental or in full, did not
+  end.
+- clocks: 3 of 775 port registers up to 50.0 ps off the register mean at SS
+  (bar 44.45 ps).
+- electrical: 5 pins over the slew limit at SS, worst 340 ps.
+- ir: 20.5% on VDD and 15.0% on VSS (bar 1.5%). The spine's outer VDD rails
+  had too few vias to the grid, fixed in 7bf21e6, and the slices' 0.71 A
+  reaches them through the M7 straps alone, which needs a mesh on M8 and M9.
+- flat timing: hold -99.5 ps at SS and -70.4 ps at FF on the same inputs, and
+  setup -14.3 ps at SS into `u_slice_7`, in all six modes and corners.
+
+The levels check passes against the slice's passing run, and DRC was not
+run on this top.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -76,52 +84,42 @@ gave it.
 | Up-projection rate | 1,024 cycles per vector | 1,024 | bench `workload` |
 | Shared up-projection rate | 256 cycles per vector | 256 | bench `workload` |
 | First result latency | 48 cycles | 44 | bench `latency` |
-| Line and branch coverage | 90% | 100% and 100% (slice run) | slice outline (3) |
-| Mutants caught | 85% and 70% | 86.7% and 80% (8 survive, `runs/bench_mutants.rst`) | signoff mutants |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (7 pins at FF); 27 checks pass | slice outline (3) |
-| Slice setup and hold, every mode and corner | 0 ps | +10.5 ps setup, +6.05 ps hold | slice outline (3) |
-| Slice slew at FF | 320 ps | 326.2 ps on 7 pins | slice outline (3) |
-| Slice clock tree slew, every pin, mode and corner | 60 ps | 57.8 ps (SS), 44.5 ps (TT) | clock slew check, slice outline (3) |
-| Slice utilization | 52%, within 2 points | 51.9% | final check |
-| Slice die area | 23,000 um2 | 22,927 um2 (202.662 x 113.130 um) | slice outline (1) |
-| Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (3) |
-| Slice DRC, LVS, routing | clean | pass | slice outline (3) |
-| ECO provisions | 100 ps on the rounding stage, free rows, spares | 123.1 ps, 354.6 um2 free, 46 spares | ECO provisions check |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, on its pending row alone, now removed; 28 checks pass | slice rounding ECO (7) |
+| Line and branch coverage | 90% | 100% and 100% | slice sign-off |
+| Mutants caught | 85% and 70% | 90% and 80% (slice run, survivors in `runs/bench_mutants.rst`) | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice outline (5) |
+| Slice setup and hold, every mode and corner | 0 ps | +8.9 ps setup, +5.98 ps hold | slice outline (5) |
+| Slice slew | 320 ps | 288 ps (FF) | slice outline (5) |
+| Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (5) |
+| Slice utilization | 52%, within 2 points | 51.93% | final check |
+| ECO provisions | 100 ps on the rounding stage, free rows, spares | 126.4 ps, 354.6 um2 free, 46 spares | ECO provisions check |
+| ECO slice sign-off | SIGNOFF PASS | FAIL on its stale electrical row alone, now removed; electrical passes | slice rounding ECO (7) |
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
-| Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 239,553 um2, 3.03:1 | top floorplan (1) |
-| Top setup and hold after the tree | 0 ps | +16.5 ps (SS), +1.6 ps (FF), estimated wires | top floorplan (5) |
-| Top port registers off the mean | 44.45 ps | 36.5 ps (SS), 15.7 ps (FF), estimated wires | top floorplan (5) |
-| Top clocks at the crossing, SS and FF | matched | ctrl_clk 8.3 and 11.1 ps after clk | top floorplan (3) |
-| Top global-route overflow | zero | 0 (sixth run, 320 s) | top floorplan (7) |
-| Top setup and hold after global route | 0 ps | -45.7 ps (SS), -31.9 ps (FF), no repair on routed wires yet | top floorplan (7) |
-| Top sign-off, IR, flat timing, levels | SIGNOFF PASS | not run on this floorplan | |
-| Scan shift through every chain | all bits | not run on this floorplan | |
+| Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
+| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (9) |
+| Top setup, every mode and corner | 0 ps | -11.3 ps (SS) | top floorplan (10) |
+| Top hold, every mode and corner | 0 ps | -57.1 ps (SS), -51.2 ps (FF) | top floorplan (10) |
+| Top port registers off the mean | 44.45 ps | 50.0 ps (SS) | top floorplan (10) |
+| Top slew | 320 ps | 340 ps on 5 pins | top floorplan (10) |
+| Top clock tree slew | 60 ps | 64.1 ps on 10 pins (SS) | clock slew check |
+| Top IR drop | 1.5% | 20.5% VDD, 15.0% VSS | top floorplan (10) |
+| Top DRC | clean | not run on this top | |
+| Flat timing, every mode and corner | 0 ps | -14.3 ps setup (SS), -99.5 ps hold (SS), -70.4 ps hold (FF) | top floorplan (10) |
+| Scan shift through every chain | all bits | 4 chains, 0 wrong bits | scan shift check |
+| IR sum of both levels | 3% | 21.19% VDD, 15.54% VSS | IR sum check |
 
 ## Open items
 
-- The top is not routed in detail on the revised floorplan. Its global
-  route passes with no overflow since the M7 adjustment was found
-  (`runs/top_floorplan.rst` sections 6 and 7); detailed route, the postroute
-  repair on extracted wires and the top's sign-off are still to come. The top's postroute repair stage
-  has not run yet.
-- The slice's electrical miss: one `BUFx24` net in `u_upsum` with 62 loads
-  whose routed wire holds 7.4 kOhm; the routed repair does not mend it.
-- Flat timing, the levels check, the top's IR drop, scan shift at the top
-  and the IR sum of both levels wait for the routed top.
-- `make signoff` has not run whole from a clean checkout, and `make
-  flat-timing` in its current form has not run whole.
-- The ECO revision: the patch (`eco/round_half_even.patch`, applied by
-  `make eco-rtl` to a copy of the RTL), the bench on either revision with
-  the model's expected data, the `rounding_ties` test with its fault target
-  (`make rounding-ties-fault`), the ECO sign-off configurations and the
-  ECO stage on the routed slice (`make eco-slice`) are in. On the slice's
-  fourth build the ECO slice's sign-off failed only on its electrical
-  pending row, which is removed; a whole run after the removal is still to
-  come (Slice rounding ECO record, section 7).
-  The ECO top, the hand-off views of both revisions and release 1.0 are
-  not done.
+- The top's input ports: hold at FF and setup at SS leave no common window
+  at the current register latency, and the routed top gets no hold repair.
+  The LVT-only delay cells of commit 11d1f18 halve the SS cost of the hold
+  delay; whether the window opens is to be seen on the next top build.
+- The top's power grid needs M8 and M9 over the slices, and feed points on
+  them.
+- The top's clock slew (a feed repeater 60 um from the one before it) and
+  port register skew, and its 5 slew pins.
+- DRC on the top, the ECO top, the hand-off views of both revisions, one
+  `make signoff` from a clean checkout and release 1.0 are not done.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
