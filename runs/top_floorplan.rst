@@ -484,3 +484,31 @@ with which the top's levels check passes (run alone, its only failing item
 was the pending row, now removed). The IR sum of both levels
 (``scripts/ir_sum.py`` on the two runs) is 21.19% on VDD and 15.54% on VSS,
 against 3%.
+
+11. Scratch run of the next tree
+================================
+
+A scratch copy took the seventh run's placement through the tree stage of
+commit 11d1f18 (leaves at most 20 um across the strip, LVT delay cells
+only) at 2 threads, and through global and detailed route and the routed
+repair at 4 threads. It is a trial, not a build of the committed flow, and
+its figures are the flow's own.
+
+=============================================  ==============  ==============
+Figure                                         Seventh run     Scratch run
+=============================================  ==============  ==============
+tree stage setup / hold                        +5.0 / +3.7     +17.6 / +2.0
+hold cells inserted after the tree             75              2,185
+worst clock pin slew after the tree            62.9 ps         49.7 ps
+global route setup / hold                      -48.5 / -26.9   -41.4 / -31.7
+worst clock pin slew on the global route       62.8 ps         59.1 ps
+extracted detailed route setup / hold          -76.1 / -40.6   -5.1 / -41.9
+=============================================  ==============  ==============
+
+The leaves cured the tree's slew, and setup on the routed top came out 71 ps
+better, but hold on the routed top is where it was, so the LVT delay cells
+alone do not open the input ports' window. The routed repair's detailed
+route of the changed nets stopped once on DRT-1231 (a pin of
+``u_reduce/stored[491]`` without an access point), rerouted that net as the
+stage provides, and then ended its iterations with 538 violations, so the
+stage failed and the run went no further.
