@@ -51,10 +51,10 @@ read_constraints $mode_sdc
 # Stand-alone copy
 # ------------------------------------------------------------------
 
-# The port delays count from the register that the sign-off helper
+# The port delays count from the register that sign-off's SDC library
 # finds nearest the clock's mean arrival. Each call is replaced by the
 # register's clock pin, ranked over all three corners, so that the
-# copy reads without the helper.
+# copy reads without that library.
 set text ""
 foreach file $mode_sdc {
   set handle [open $file]
@@ -62,11 +62,11 @@ foreach file $mode_sdc {
   close $handle
 }
 
-set helper {source /opt/signoff/sdc.tcl}
+set library_source {source /opt/signoff/sdc.tcl}
 set sourced 0
 set lines {}
 foreach line [split $text \n] {
-  if {[string trim $line] eq $helper} {
+  if {[string trim $line] eq $library_source} {
     lappend lines "# Port delays count from one register's clock pin, named below."
     incr sourced
   } else {
@@ -74,7 +74,7 @@ foreach line [split $text \n] {
   }
 }
 if {$sourced == 0} {
-  error "$mode_sdc: no line sources the clock arrival helper"
+  error "$mode_sdc: no line sources the clock arrival library"
 }
 set text [join $lines \n]
 
@@ -94,7 +94,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
 }
 
 if {[regexp -line {mean_arrival|clock_arrival|^\s*source } $text found]} {
-  error "$output would still need the helper: $found"
+  error "$output would still need the library: $found"
 }
 
 set handle [open $output w]

@@ -116,6 +116,9 @@ gave it.
   delay; whether the window opens is to be seen on the next top build.
 - The top's power grid needs M8 and M9 over the slices, and feed points on
   them.
+- In a scratch run of the next tree the routed repair's detailed route
+  ended with 538 violations after one DRT-1231 reroute (Top floorplan
+  record, section 11).
 - The top's clock slew (a feed repeater 60 um from the one before it) and
   port register skew, and its 5 slew pins.
 - DRC on the top, the ECO top, the hand-off views of both revisions, one
