@@ -112,8 +112,10 @@ gave it.
 
 - The top's input ports: hold at FF and setup at SS leave no common window
   at the current register latency, and the routed top gets no hold repair.
-  The LVT-only delay cells of commit 11d1f18 halve the SS cost of the hold
-  delay; whether the window opens is to be seen on the next top build.
+  With the LVT-only delay cells of commit 11d1f18 a scratch run read the
+  same routed hold (-41.9 ps at FF on the flow's extraction), so the window
+  needs a shorter register latency, or hold repair ahead of detailed
+  routing that the routed wires do not undo.
 - The top's power grid needs M8 and M9 over the slices, and feed points on
   them.
 - In a scratch run of the next tree the routed repair's detailed route
