@@ -213,6 +213,27 @@ if {$stage eq "postroute"} {
     set handle [open $build_dir/postroute_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
+
+    # After a DRT-1231 retry the incremental route of a scratch top run
+    # kept 538 shorts unchanged through its last 60 iterations. Every
+    # signal wire then goes, and the whole level is routed again on its
+    # guides.
+    if {$drc_count > 0} {
+      puts "$drc_count violations after the incremental route, routing every net again"
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::teeFileBegin $build_dir/postroute_droute_full.log
+      detailed_route -output_drc $build_dir/postroute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+      utl::teeFileEnd
+      set handle [open $build_dir/postroute_drc.rpt]
+      set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+      close $handle
+    }
   }
 
   # ----------------------------------------------------------------

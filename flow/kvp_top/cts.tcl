@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/repair.tcl
+source flow/layers.tcl
 load_stage place
 
 set block [ord::get_db_block]
@@ -279,7 +280,7 @@ proc best_feed {point {need {}}} {
     lassign $candidate time from net
     set route [clear_route $from $point]
     if {![llength $route]} continue
-    set steps [expr {int(ceil([distance $from $point] / $clock_chain_spacing)) + 1}]
+    set steps [expr {int(ceil([distance $from $point] / $clock_chain_spacing)) + 2}]
     set time [expr {$time + $steps * $stage_delay}]
     if {$need ne "" && $time <= $need && (![llength $best] || $time > [lindex $best 0])} {
       set best [list $time $route $net]
@@ -291,13 +292,17 @@ proc best_feed {point {need {}}} {
   expr {[llength $best] ? $best : $earliest}
 }
 
+# The chain's first repeater stands beside its feed point. A first
+# step of a full spacing loaded the feed buffer with that wire on top of
+# its own tree, which made its subtree late and drove the repeater at
+# 64.1 ps of slew at SS.
 proc hang {name iterm point {need {}}} {
   global clock_chain_spacing clock_buffer
   lassign [best_feed $point $need] time route net
   if {$need ne "" && $time > $need} {
     puts [format "%s needs %.1f ps at SS, the earliest feed point gives %.1f ps" $name $need $time]
   }
-  set points [lrange [path_points $route $clock_chain_spacing] 0 end-1]
+  set points [concat [lrange $route 0 0] [lrange [path_points $route $clock_chain_spacing] 0 end-1]]
   $iterm connect [clock_chain clk_feed_$name $net $points $clock_buffer]
 }
 
@@ -794,8 +799,27 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_repair_util
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_util
+pull_onto_rows
+detailed_placement -max_displacement $legal_displacement
+
+# ------------------------------------------------------------------
+# Hold at FF on a global route
+# ------------------------------------------------------------------
+
+# Placement estimates take every net at the kit's mean wire RC, while
+# the port nets run on M7 at 40% of its resistance, so they read input
+# hold 28 ps better than the routed top (median of the weight inputs,
+# seventh run) and the repair left it short. A global route of the
+# legal placement read the same median within 1 ps, so hold is repaired
+# on one here, and the routing stage routes again from scratch.
+set_route_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
 unset_dont_use $hold_cells
-repair_hold $hold_margin_ps
+repair_hold $routed_hold_margin_ps
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------

@@ -88,8 +88,9 @@ set clock_tap_buffer    BUFx24_ASAP7_75t_L
 set clock_pad_buffer    BUFx4_ASAP7_75t_L
 set clock_gate_master   ICGx5_ASAP7_75t_L
 
-# Repeater step and leaf size, in um and sinks
-set clock_chain_spacing 60.0
+# Repeater step and leaf size, in um and sinks. At 60 um the feed
+# repeaters of the seventh run read up to 64.1 ps of slew at SS.
+set clock_chain_spacing 50.0
 set clock_leaf_span     40.0
 set clock_leaf_size     20
 # A leaf of 15 sinks that spanned the spine's height (50 um) drove them
@@ -100,6 +101,11 @@ set clock_leaf_reach    20.0
 set clock_copy_span     150.0
 
 set hold_margin_ps      5
+# Hold is repaired on a global route after the tree. Over the weight
+# inputs that route read hold between 24 ps worse and 15 ps better
+# than the extracted routed top (5th and 95th percentiles, seventh
+# run), and the routed top gets no hold repair.
+set routed_hold_margin_ps 15
 set clock_slew_limit_ps 60
 
 # Hold repair after the tree may use the kit's LVT delay cells, which
