@@ -79,7 +79,11 @@ if {$stage eq "postroute"} {
   # but judges the existing nets on the extracted RC. The nets that it
   # creates are seen without wire, so the result is confirmed on the
   # extraction of the finished database.
-  repair_design -max_utilization $max_repair_util
+  set design_margins {}
+  if {[info exists postroute_slew_margin]} {
+    lappend design_margins -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+  }
+  repair_design -max_utilization $max_repair_util {*}$design_margins
 
   # What the repair leaves is reported and judged on the extraction of
   # the finished layout, since a net that it has split still carries

@@ -158,6 +158,10 @@ set max_repair_util    70
 set postroute_setup_margin_ps 5
 set postroute_max_passes      5
 set postroute_repair_util     $clock_repair_util
+# A net that the repair splits keeps its old extracted wire until the
+# final extraction, so five pins of the seventh run stayed over the
+# slew limit. Slew and load are repaired 20% inside their limits.
+set postroute_slew_margin     20
 # No hold repair on the routed top. Every global route of the top that
 # followed a hold repair on its routed database, incremental or in
 # full, ran for more than 20 minutes in the global router's maze
