@@ -1,5 +1,5 @@
 # ==================================================================
-# pdn.tcl    Projector top power grid on M1 to M7
+# pdn.tcl    Projector top power grid on M1 to M9
 # ==================================================================
 
 source flow/common.tcl
@@ -15,8 +15,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------
-# Standard cell grid in the spine and the west strip, with the
-# block's supply pins on M7
+# Standard cell grid in the spine and the west strip, and the mesh on
+# M8 and M9 over the whole core, slices included, with the block's
+# supply pins on M9
 # ------------------------------------------------------------------
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -25,10 +26,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch -offset 1.0
+# Straps wider than 1 um keep 1.0 um from their neighbours on M8 and M9,
+# so a VDD and VSS pair at 1.6 um needs 5.2 um of a pitch; 5.4 gives
+# 1.1 um between the rails and lays M9 on half the pitch of M7.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# V7 cuts keep 45 nm apart and V8 cuts 57 nm: pdngen's default arrays
+# stand closer on both
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------
 # Slices, their M6 supply pins fed from the M7 straps
