@@ -812,12 +812,20 @@ detailed_placement -max_displacement $legal_displacement
 # seventh run) and the repair left it short. A global route of the
 # legal placement read the same median within 1 ps, so hold is repaired
 # on one here, and the routing stage routes again from scratch.
+#
+# The route's parasitics are read back from a SPEF. On the route
+# itself the resizer reroutes each net that it changes, and a hold
+# repair of the top did not finish its first pass in 10 minutes.
 set_route_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build_dir/cts_groute.spef
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/cts_groute.spef
+}
 unset_dont_use $hold_cells
 repair_hold $routed_hold_margin_ps
 set_dont_use $hold_cells
