@@ -824,7 +824,7 @@ global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing -spef_file $build_dir/cts_groute.spef
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/cts_groute.spef
+  read_spef -corner $corner $build_dir/cts_groute_$corner.spef
 }
 unset_dont_use $hold_cells
 repair_hold $routed_hold_margin_ps
