@@ -101,7 +101,7 @@ build/%/place.odb: build/%/place.key
 # Clock tree and global route stages
 # ------------------------------------------------------------------
 
-build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
+build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/cts.odb: build/%/cts.key
 	$(call run_openroad,$*,cts,flow/$*/cts.tcl)
