@@ -135,8 +135,18 @@ build/%/postroute.odb: build/%/postroute.key
 	$(call run_openroad,$*,postroute_extract,flow/postroute.tcl)
 	$(call run_openroad,$*,postroute,flow/postroute.tcl)
 
+# The top's input ports keep some hold to make up after the routed
+# repair: the tree stage's repair reads them on a global route, where
+# its buffers still stand at the port pins before they are legalized
+# onto the spine. Delay cells on the extracted wires make it up.
+build/%/posthold.key: build/%/postroute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/posthold.odb: build/%/posthold.key
+	$(call run_openroad,$*,posthold_extract,flow/postroute.tcl)
+	$(call run_openroad,$*,posthold,flow/postroute.tcl)
+
 ROUTED_kvp_slice := postroute
-ROUTED_kvp_top   := postroute
+ROUTED_kvp_top   := posthold
 
 build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)

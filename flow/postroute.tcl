@@ -6,9 +6,13 @@ source flow/common.tcl
 source flow/layers.tcl
 source flow/repair.tcl
 
+# The routed repair works on the detailed route. The hold repair after
+# it (posthold) works on the repaired database, with delay cells only.
 set stage $::env(STAGE)
+set repair [lindex [split $stage _] 0]
+set routed [expr {$repair eq "posthold" ? "postroute" : "droute"}]
 set ::clock_tree_built 1
-load_stage droute
+load_stage $routed
 
 # Master and location of each instance
 proc cell_snapshot {} {
@@ -43,21 +47,21 @@ proc electrical_violations {} {
 
 # The routed database is extracted in a session of its own that saves
 # nothing, because extraction drops the detailed router's patches.
-if {$stage eq "postroute_extract"} {
+if {$stage eq "${repair}_extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/postroute_droute.spef
+  write_spef $build_dir/${repair}_$routed.spef
 }
 
 # ------------------------------------------------------------------
 # Repair on the extracted parasitics
 # ------------------------------------------------------------------
 
-if {$stage eq "postroute"} {
+if {$stage eq $repair} {
   foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/postroute_droute.spef
+    read_spef -corner $corner $build_dir/${repair}_$routed.spef
   }
-  report_timing_figures postroute_before
+  report_timing_figures ${repair}_before
   set violations_before [electrical_violations]
   puts "Slew and capacitance violations before repair: $violations_before"
 
@@ -75,33 +79,40 @@ if {$stage eq "postroute"} {
   set setup_before [sta::worst_slack -max -corner ss]
   set hold_before [sta::worst_slack -min -corner ff]
 
-  # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
-  # but judges the existing nets on the extracted RC. The nets that it
-  # creates are seen without wire, so the result is confirmed on the
-  # extraction of the finished database.
-  set design_margins {}
-  if {[info exists postroute_slew_margin]} {
-    lappend design_margins -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
-  }
-  repair_design -max_utilization $max_repair_util {*}$design_margins
+  if {$repair eq "posthold"} {
+    unset_dont_use $hold_cells
+    repair_hold $hold_margin_ps
+    set_dont_use $hold_cells
+    set violations_after [electrical_violations]
+  } else {
+    # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
+    # but judges the existing nets on the extracted RC. The nets that it
+    # creates are seen without wire, so the result is confirmed on the
+    # extraction of the finished database.
+    set design_margins {}
+    if {[info exists postroute_slew_margin]} {
+      lappend design_margins -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+    }
+    repair_design -max_utilization $max_repair_util {*}$design_margins
 
-  # What the repair leaves is reported and judged on the extraction of
-  # the finished layout, since a net that it has split still carries
-  # its old extracted wire here.
-  set violations_after [electrical_violations]
-  puts "Slew and capacitance violations after repair: $violations_after"
-  if {$violations_after > 0} {
-    report_check_types -max_slew -max_capacitance -violators > $build_dir/postroute_drv.rpt
-  }
+    # What the repair leaves is reported and judged on the extraction of
+    # the finished layout, since a net that it has split still carries
+    # its old extracted wire here.
+    set violations_after [electrical_violations]
+    puts "Slew and capacitance violations after repair: $violations_after"
+    if {$violations_after > 0} {
+      report_check_types -max_slew -max_capacitance -violators > $build_dir/${repair}_drv.rpt
+    }
 
-  # Setup at SS, then hold at FF with the margin that flat timing
-  # reads worse inside the top than in the block alone
-  repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
-    -max_passes $postroute_max_passes
-  if {![info exists postroute_repair_hold] || $postroute_repair_hold} {
-    repair_hold $postroute_hold_margin_ps
+    # Setup at SS, then hold at FF with the margin that flat timing
+    # reads worse inside the top than in the block alone
+    repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
+      -max_passes $postroute_max_passes
+    if {![info exists postroute_repair_hold] || $postroute_repair_hold} {
+      repair_hold $postroute_hold_margin_ps
+    }
   }
-  report_timing_figures postroute_after
+  report_timing_figures ${repair}_after
 
   set setup_after [sta::worst_slack -max -corner ss]
   set hold_after [sta::worst_slack -min -corner ff]
@@ -179,7 +190,7 @@ if {$stage eq "postroute"} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/postroute_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/${repair}_congestion.rpt
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
@@ -187,11 +198,11 @@ if {$stage eq "postroute"} {
     # The router's first pass in a session can stop on a pin of an
     # unchanged net without an access point (DRT-1231). That net loses
     # its wires too, and the route is run again.
-    set route_log $build_dir/postroute_droute.log
+    set route_log $build_dir/${repair}_droute.log
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
       set failed [catch {
-        detailed_route -output_drc $build_dir/postroute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+        detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
       } message]
       utl::teeFileEnd
       if {!$failed} {
@@ -214,7 +225,7 @@ if {$stage eq "postroute"} {
       }
     }
 
-    set handle [open $build_dir/postroute_drc.rpt]
+    set handle [open $build_dir/${repair}_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 
@@ -231,10 +242,10 @@ if {$stage eq "postroute"} {
           odb::dbWire_destroy $wire
         }
       }
-      utl::teeFileBegin $build_dir/postroute_droute_full.log
-      detailed_route -output_drc $build_dir/postroute_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+      utl::teeFileBegin $build_dir/${repair}_droute_full.log
+      detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
       utl::teeFileEnd
-      set handle [open $build_dir/postroute_drc.rpt]
+      set handle [open $build_dir/${repair}_drc.rpt]
       set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
       close $handle
     }
@@ -262,13 +273,13 @@ if {$stage eq "postroute"} {
   foreach name $changed_nets {
     lappend lines "  $name"
   }
-  set handle [open $build_dir/postroute_changes.txt w]
+  set handle [open $build_dir/${repair}_changes.txt w]
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
   if {$drc_count > 0} {
-    error "$drc_count routing violations, see $build_dir/postroute_drc.rpt"
+    error "$drc_count routing violations, see $build_dir/${repair}_drc.rpt"
   }
 
-  save_stage postroute
+  save_stage $repair
 }
