@@ -512,3 +512,102 @@ route of the changed nets stopped once on DRT-1231 (a pin of
 ``u_reduce/stored[491]`` without an access point), rerouted that net as the
 stage provides, and then ended its iterations with 538 violations, so the
 stage failed and the run went no further.
+
+12. Supply mesh on M8 and M9
+============================
+
+The top's grid of commit e30ed97 adds a mesh on M8 and M9 over the whole
+core, slices included, and moves the block's supply pins to M9; the feed
+points of commit 93d58b0 stand on 16 um pads on M9 (Specification, section
+11). pdngen built the grid from the seventh run's floorplan in a few
+seconds, with every shape of both nets connected. The table gives its
+shapes.
+
+=======  ===========================  ====================================
+Layer    Straps                       Vias onto the layer below
+=======  ===========================  ====================================
+M8       52 a rail, 1.6 um, pitch     V7: 4,151 arrays on VDD and 4,108 on
+         5.4 um, horizontal           VSS, 7 x 20 cuts at 0.08 um
+M9       157 on VDD and 158 on VSS,   V8: 8,164 arrays on VDD and 8,216 on
+         1.6 um, pitch 5.4 um         VSS, 14 x 14 cuts at 0.114 um
+=======  ===========================  ====================================
+
+No build of the flow has this grid yet. The figures below come from a trial
+database: the seventh run's routed top with its supply wiring and pins
+replaced by those of the new grid database. Its signal wiring was routed
+against the older grid, which ended the spine's outer M5 straps 0.54 um
+short of where the current grid ends them.
+
+Static drop
+-----------
+
+``signoff run`` of a scratch copy of ``signoff/kvp_top.toml`` with
+``--only ir`` on the trial database, with the slices counted at the 62.51 mW
+of their own sign-off run, read the figures in the table (1410 s). The run
+folder was ``build/signoff/ir_trial2``.
+
+======  ===================  ==============================================
+Rail    Drop                 Worst node
+======  ===================  ==============================================
+VDD     3.22%, 22.5 mV       ``u_slice_0`` (103.875, 223.107)
+VSS     3.63%, 25.4 mV       ``u_slice_4`` (103.875, 58.617)
+======  ===================  ==============================================
+
+Both rails are over the top's 1.5% (10.5 mV), against 20.5% and 15.0% on the
+M7 straps alone (section 10). The solver takes each slice as one node at its
+middle, and the worst node of each rail is a slice. The largest currents of
+VDD, 4.0 to 4.6 mA, run in the V6 arrays between the M7 straps and the
+slices' M6 pins next to the slices' spine edges and in the M8 straps over
+the slices. The spine's cells see at most 6.3 mV on VDD (``u_sched/_2308_``)
+and 4.4 mV on VSS (``rebuffer8999``). The
+figures show the drop at every node, white at none and dark red at the
+rail's worst, each slice as one pixel at its middle.
+
+.. figure:: kvp_top_mesh_drop_vdd.png
+
+   VDD drop, 0 to 22.5 mV, sign-off run ``build/signoff/ir_trial2`` on the
+   trial database (``scripts/drop_map.py``)
+
+.. figure:: kvp_top_mesh_drop_vss.png
+
+   VSS drop, 0 to 25.4 mV, the same run
+
+A first run on the same database counted the slices at 0 mW, since its build
+folder held no slice sign-off run, and read 0.87% on VDD and 0.61% on VSS
+from the top's own 14.6 mW. It shows only that the mesh carries the spine's
+own current, and its figures are not the top's.
+
+Layout rules
+------------
+
+The trial database was streamed as the flow streams its GDS
+(``def2stream.py`` with the slice's GDS), and three 40 x 40 um clips of it,
+flattened to M5 and above, ran through the kit's deck
+(``asap7.lydrc``). Markers within 0.6 um of a clip's edge, where the clip
+cuts shapes, are left out, as sign-off leaves them out of its windows. The
+table gives the markers inside the clips.
+
+=====================  ===============  ==============  ==============  ==========
+Rule                   Slice edge       Spine           Die corner      Judged
+=====================  ===============  ==============  ==============  ==========
+V7.M8.AUX.2            7,924            8,036           7,857           no
+V6.M7.AUX.2            324              336             315             no
+V5.M6.AUX.2            252              948             596             no
+M5.S.5                 0                10              0               no
+M5.S.1                 2                0               0               yes
+M5.AUX.3               2                0               0               yes
+=====================  ===============  ==============  ==============  ==========
+
+The clips are (190, 150) to (230, 190), with the corners of ``u_slice_0``
+and ``u_slice_1`` and the channel between them over the spine's north edge;
+(400, 120) to (440, 160) in the spine; and the die's north-east corner,
+(811.472, 241.34) to (851.472, 281.34), where the straps end. No rule on M8,
+M9 or V8 fires, and V7 breaks only V7.M8.AUX.2, which sign-off does not
+judge, as it does not judge the same rule of the lower grids' arrays.
+
+The two judged rules fire at (195.4, 167.15), where the spine's outer VDD
+M5 strap now ends at 167.153 and, in the trial database, overlaps a signal
+wire on M5 at x = 195.408 and stands 12 nm from another at x = 195.504. In
+the seventh run's GDS the same strap ends at 166.613 and the same window has
+no M5 marker. The markers come from the older routing under the newer lower
+grid, not from the mesh, and a build routes against the grid it has.
