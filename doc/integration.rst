@@ -176,32 +176,36 @@ register whose clock pin serves as that reference (section 9.3).
 7.1 Supply feed
 ---------------
 
-The block has one supply, VDD and VSS. The top's power grid ends on M7
-straps at a pitch of 10.8 um, which also feed the slices' M6 supply pins. The
-top is fed where the chip's supply reaches it. Its sign-off assumes that the
-block sits under the chip's flip-chip bump array, with the bumps of each rail
-on a 50 um square grid and the two rails offset by half a pitch in both
-directions. Each bump reaches the block through a via
-stack and is taken as one feed point on the nearest M7 strap of its rail. The
-drop in the chip's own grid above M7 belongs to the chip's budget
-(Specification, section 11).
+The block has one supply, VDD and VSS. The top's power grid ends on a mesh
+of M8 and M9 straps over the whole die, slices included: 1.6 um wide, one
+VDD and one VSS strap every 5.4 um on each layer, M8 horizontal and M9
+vertical. The mesh reaches the M7 straps, which feed the slices' M6 supply
+pins, through V7 arrays, and the block's supply pins are its M9 straps
+(Specification, section 11). The top is fed where the chip's supply reaches
+it. Its sign-off assumes that the block sits under the chip's flip-chip bump
+array, with the bumps of each rail on a 50 um square grid and the two rails
+offset by half a pitch in both directions. Each bump lands on a 16 um square
+pad on M9 that joins every M9 strap of its rail under it. The drop in the
+chip's own grid above the pads belongs to the chip's budget.
 
-The feed points are written by ``make feed-points`` from the top's power grid
-into ``signoff/kvp_top_power.toml``. The grid of VDD bumps starts 12.5 um from
-the die's south-west corner in both directions and that of VSS 37.5 um. The
-table gives the points that the top's sign-off configuration now holds.
+The feed points are written by ``make feed-points`` (``scripts/feed_points.tcl``)
+from the top's power grid into ``signoff/kvp_top_power.toml``: five points on
+each M9 strap of the pad's rail whose middle lies under the pad, spread
+evenly over the pad's height. The grid of VDD pads is centred from 12.5 um
+off the die's south-west corner in both directions and that of VSS from
+37.5 um. The table gives the pads and points that the top's sign-off
+configuration now holds.
 
-======  ===========  ==============  ========================
-Rail    Feed points  Rows x columns  Bump rows at y
-======  ===========  ==============  ========================
-VDD     102          6 x 17          12.5 to 262.5 um
-VSS     85           5 x 17          37.5 to 237.5 um
-======  ===========  ==============  ========================
+======  ======  ===========  ==============  ========================
+Rail    Pads    Feed points  Rows x columns  Pad rows at y
+======  ======  ===========  ==============  ========================
+VDD     102     1,530        6 x 17          12.5 to 262.5 um
+VSS     85      1,250        5 x 17          37.5 to 237.5 um
+======  ======  ===========  ==============  ========================
 
-Their columns end at x = 833.1 um, within the planned die. The Specification,
-section 11, counts 108 and 102 points on the earlier 884.7 x 288.6 um die.
-The chip must place its bumps, or its via stacks down to M7, on this grid,
-since every IR figure of the block rests on it.
+The pad columns end at x = 812.5 um for VDD and 837.5 um for VSS. The chip
+must place its bumps and 16 um pads on M9 on this grid, since every IR
+figure of the block rests on it.
 
 7.2 IR drop
 -----------
@@ -214,15 +218,29 @@ is sized for its macros' figures plus their Liberty clock energy, 44.24 mW per
 slice, which rests on the typical-only memory views and is an estimate.
 
 The measured drops of the current outlines are given in the table. The
-top's figure counts each slice with its own run's power, and it is over its
-share (Top floorplan record, section 10).
+top's figures count each slice with its own run's power, and both are over
+its share. The mesh's figure comes from sign-off's IR check on a trial
+database, the seventh run's routed top with the new grid, in the run
+``build/signoff/ir_trial2``; no build has the mesh yet (Top floorplan
+record, sections 10 and 12).
 
 =======================  ================  ================================================
 Level                    VDD / VSS         Run
 =======================  ================  ================================================
 slice                    0.65% / 0.57%     Slice outline record, section 5
 top                      20.5% / 15.0%     Top floorplan record, section 10
+top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (trial)
 =======================  ================  ================================================
+
+.. figure:: ../runs/kvp_top_mesh_drop_vdd.png
+
+   VDD drop with the mesh on M8 and M9, white at none and dark red at
+   22.5 mV, from sign-off run ``build/signoff/ir_trial2`` on the trial
+   database; each slice is one node at its middle
+
+.. figure:: ../runs/kvp_top_mesh_drop_vss.png
+
+   VSS drop, white at none and dark red at 25.4 mV, the same run
 
 8. Keep-out
 ===========

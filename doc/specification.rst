@@ -897,9 +897,29 @@ top      M1 to M7     port nets and weight lanes cross the slice rows on M7
 ==============
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add. The slice is allowed 1.5% and the top 1.5%. The top's M7
-straps feed the slices' M6 supply pins, and the slice grid has extra M5 straps
-over the accumulator column.
+their drops add. The slice is allowed 1.5% and the top 1.5%. The slice grid
+has extra M5 straps over the accumulator column, and the slice is fed over
+its M6 supply pins.
+
+The top's grid has M1 and M2 rails, M5 and M6 straps in the spine and the
+west strip, and M7 straps of 0.544 um at a pitch of 10.8 um over the whole
+core, which feed the slices' M6 supply pins through V6 arrays. Above them a
+mesh covers the whole core, slices included, since signal routing at the top
+ends at M7. The table gives the mesh; each layer has one VDD and one VSS strap
+a pitch.
+
+=======  ==========  ==========  ========  ===============================
+Layer    Direction   Width (um)  Pitch     Vias onto the layer below
+=======  ==========  ==========  ========  ===============================
+M8       horizontal  1.6         5.4 um    V7 arrays, cut pitch 0.08 um
+M9       vertical    1.6         5.4 um    V8 arrays, cut pitch 0.114 um
+=======  ==========  ==========  ========  ===============================
+
+Wires wider than 1 um keep 1.0 um from their neighbours on M8 and M9, so the
+two rails stand 1.1 um apart. V7 cuts keep 45 nm apart and V8 cuts 57 nm,
+which the cut pitches give: a V7 array holds 7 x 20 cuts where a 0.544 um
+M7 strap crosses M8, and a V8 array 14 x 14. The block's supply pins are
+its M9 straps.
 
 The macro power basis is the specification's figure for each macro plus its
 Liberty clock energy, 1.345 pJ on each clock edge or 3.03 mW for each clock
@@ -921,16 +941,21 @@ With free-running clocks the slice's macros count about 44 mW rather than the
 which is why its column has the extra straps. The grid is designed for these
 sums, and the clock gating only lowers the real figure.
 
-The slice is fed over its M6 supply pins, which is how the top reaches it. The
-top is fed where the chip's supply reaches it. The block is assumed to sit under
-the chip's flip-chip bump array, with the bumps of each rail on a 50 um square
-grid and the two rails offset by half a pitch in both directions. Each bump
-reaches the block through a via stack under it, so it is taken as one feed
-point on the nearest M7 strap of its rail. The drop in the chip's own grid
-above M7 belongs to the chip's budget and is not counted here. The feed points
-are listed in ``signoff/kvp_top_power.toml``, which ``make feed-points``
-writes from the top's power grid (108 for VDD and 102 for VSS on the 884.7 x
-288.6 um die).
+The top is fed where the chip's supply reaches it. The block is assumed to
+sit under the chip's flip-chip bump array, with the bumps of each rail on a
+50 um square grid and the two rails offset by half a pitch in both
+directions. Each bump lands on a 16 um square pad on M9, which joins every
+M9 strap of its rail under it, so sign-off feeds a rail at five points on
+each M9 strap of its net whose middle lies under a pad, spread evenly over
+the pad's height. The drop in the chip's own grid above the pads belongs to
+the chip's budget and is not counted here. The feed points are listed in
+``signoff/kvp_top_power.toml``, which ``make feed-points`` writes from the
+top's power grid with ``scripts/feed_points.tcl``: 102 VDD pads with 1,530
+points and 85 VSS pads with 1,250 on the 851.472 x 281.340 um die.
+
+On a trial database of the seventh run with this grid, sign-off's IR check
+read 3.22% on VDD and 3.63% on VSS, at slices, so the top is still over its
+1.5% (Top floorplan record, section 12).
 
 12. Sizes and margins
 =====================
