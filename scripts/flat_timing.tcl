@@ -6,6 +6,7 @@ source flow/platform.tcl
 
 set slice_out $::env(SLICE_OUT)
 set top_out   $::env(TOP_OUT)
+set top_signoff [expr {[info exists ::env(TOP_SIGNOFF)] ? $::env(TOP_SIGNOFF) : "build/signoff/kvp_top"}]
 set corner    $::env(CORNER)
 set mode      $::env(MODE)
 set sdc_files $::env(SDC)
@@ -205,17 +206,72 @@ if {[llength $misses]} {
 # Constraints
 # ------------------------------------------------------------------
 
-# Port delays count from the built tree.
+# The top's sign-off sees each slice as a macro, so its port delays
+# count from the top register nearest the mean arrival of the top's own
+# registers. Flat, the slices' registers, eight times as many, would
+# set that mean, although every port register stands in the top. A
+# run-time copy of each SDC therefore counts the ports from the
+# register that the top's sign-off chose in this mode and corner.
+proc signoff_reference {clock} {
+  global top_signoff mode corner
+  set file $top_signoff/timing/$mode/[string toupper $corner]/effective.sdc
+  if {![file readable $file]} {
+    miss "no constraints of the top's sign-off run at $file"
+    return ""
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] -m(?:in|ax) -add_delay -reference_pin \\\[get_pins \\{(\[^\\}\]+)\\}\\\]"
+  set pins [lsort -unique [lmap {found pin} [regexp -all -inline $pattern $text] {set pin}]]
+  if {[llength $pins] != 1} {
+    miss "the top's sign-off run at $file counts $clock from [llength $pins] reference pins"
+    return ""
+  }
+  # A flat netlist's instance names hold slashes, which the netlist
+  # reader escapes
+  set name [lindex $pins 0]
+  foreach candidate [list $name "[string map {/ \\/} [file dirname $name]]/[file tail $name]"] {
+    if {[llength [get_pins -quiet $candidate]] == 1} {
+      note "Port delays of $clock count from $name, as in the top's sign-off"
+      return $candidate
+    }
+  }
+  miss "the top's reference pin $name of $clock is not in the flat netlist"
+  return ""
+}
+
+proc session_sdc {file} {
+  global report mode corner
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach clock [lsort -unique [lmap {found clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {set clock}]] {
+    set pin [signoff_reference $clock]
+    if {$pin eq ""} {
+      return ""
+    }
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  set folder [file dirname $report]/constraints
+  file mkdir $folder
+  set copy $folder/${mode}_${corner}_[file tail $file]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach file $sdc_files {
-  checked_read "constraints $file" [list source $file]
+  set copy [session_sdc $file]
+  if {$copy eq ""} {
+    finish
+  }
+  checked_read "constraints $file" [list source $copy]
 }
 set_propagated_clock [all_clocks]
-foreach chosen [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $chosen ,] clock pin
-  note "Port delays of $clock count from $pin"
-}
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
