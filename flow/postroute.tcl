@@ -114,9 +114,13 @@ if {$stage eq $repair} {
   }
   report_timing_figures ${repair}_after
 
+  # A level whose routed repair leaves hold to the posthold stage may
+  # lose a little hold here to its setup repair.
   set setup_after [sta::worst_slack -max -corner ss]
   set hold_after [sta::worst_slack -min -corner ff]
-  if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+  set hold_repaired [expr {$repair eq "posthold" || ![info exists postroute_repair_hold] || $postroute_repair_hold}]
+  if {($setup_after < 0 && $setup_after < $setup_before) ||
+      ($hold_repaired && $hold_after < 0 && $hold_after < $hold_before)} {
     error "the repair leaves setup at $setup_after ps and hold at $hold_after ps"
   }
 
