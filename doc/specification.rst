@@ -472,26 +472,38 @@ on the clock pin (273 ps at SS and 173 ps at FF). And the ``ctrl_clk`` tree
 copies the ``clk`` path to the crossing registers cell for cell, so that both
 scale alike from SS to FF (section 7.2). With the register bands gone, every
 top register stands in the spine and the builder has one register branch.
-A trunk of ``BUFx12f`` every 60 um runs from the west clock pin along the
+A trunk of ``BUFx12f`` every 50 um runs from the west clock pin along the
 spine to a hub in the channel nearest the registers. Each branch has a
 ``BUFx24`` tap and a binary strip tree along the spine with leaves of 20
-registers over at most 40 um, and each clock gate drives a strip tree of its
-own. Delay buffers at the taps bring every branch to one arrival. Each slice
-pin is fed from the trunk point that reaches it early enough, and is aimed
-early at SS by the amount that leaves its SS and FF errors equal.
+registers over at most 40 um along it and 20 um across it, and each clock
+gate drives a strip tree of its own. Delay buffers at the taps bring every
+branch to one arrival. Each slice pin is fed from the trunk point that
+reaches it early enough, and is aimed early at SS by the amount that leaves
+its SS and FF errors equal. A chain hung on a trunk or tree buffer starts
+with a repeater beside that buffer, so that the buffer drives one more input
+and no wire. With a first step of a full 60 um, the seventh run's feed
+buffers drove that wire on top of their own trees, their subtrees came out
+late, and the first repeaters of the slice feeds read up to 64.1 ps of slew
+at SS against the limit of 60 ps.
 
-The table gives the arrivals at the end of the tree stage (after repair) of the top's run on the slice of
-section 10.1 (Top floorplan record, section 3), on estimated wires.
+The table gives the arrivals at the end of the tree stage (after repair) of
+the top's eighth run, on estimated wires (Top floorplan record, section 13).
 
 ==========================================  ============  ============
 Figure                                      SS (late)     FF (early)
 ==========================================  ============  ============
-register arrival, mean                      759.9 ps      402.5 ps
-port registers off the mean, worst          32.3 ps       13.6 ps
-``ctrl_clk`` after ``clk`` at the crossing  8.3 ps        11.1 ps
-slice pins, view latency added, against     -25.3 to      +21.2 to
-their top registers                         +0.2 ps       +37.7 ps
+register arrival, mean                      801.0 ps      425.0 ps
+port registers off the mean, worst          26.1 ps       19.5 ps
+``ctrl_clk`` after ``clk`` at the crossing  23.0 ps       17.7 ps
+slice pins, view latency added, against     -31.8 to      +15.8 to
+their top registers                         -5.9 ps       +30.6 ps
 ==========================================  ============  ============
+
+The register arrival is about 60 ps later at SS than in the seventh run
+(739 ps), because every hung chain has one more repeater and the step is
+shorter. The ``ctrl_clk`` copy comes out 23 ps late at SS, against 11.5 ps
+in the seventh run. Its delay buffers can only add delay, so the crossing
+paths take that offset in their setup and hold. Its cause was not traced.
 
 7.4 Port budgets
 ----------------

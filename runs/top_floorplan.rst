@@ -611,3 +611,114 @@ wire on M5 at x = 195.408 and stands 12 nm from another at x = 195.504. In
 the seventh run's GDS the same strap ends at 166.613 and the same window has
 no M5 marker. The markers come from the older routing under the newer lower
 grid, not from the mesh, and a build routes against the grid it has.
+
+Grid trials against the check's model
+-------------------------------------
+
+The current files of that run show how the check draws a slice's power. Of
+the 90 mA of VDD into ``u_slice_7``, 68 mA enters through the 21 V6 arrays
+of the one M7 strap column nearest the slice's middle (x = 747.4 um), and
+the rest through the columns beside it. The check takes each slice's
+62.51 mW at one node at its middle, so the drop it reads is that of the
+whole slice's current converging on one point of its M6 pins, which the
+slice's own run, with its cells' currents where the cells are, does not
+see. Two further trials tested how much of it the grid can take. Each
+replaced the supply wiring of the same routed database with that of a new
+grid database and ran the same check.
+
+=====================================================  ================  ================  ==========================
+Grid                                                   VDD               VSS               Run folder
+=====================================================  ================  ================  ==========================
+mesh, V6 arrays at a cut pitch of 0.34 x 0.08 um       3.22%, 22.5 mV    3.63%, 25.4 mV    ``ir_trial2``
+as above, V6 arrays at 0.078 x 0.08 um (A)             2.99%, 20.9 mV    3.42%, 23.9 mV    ``ir_trial_a``
+A, and M7 straps at 5.4 um over the slices (B)         2.41%, 16.9 mV    2.46%, 17.2 mV    ``ir_trial_b``
+=====================================================  ================  ================  ==========================
+
+Trial A puts 21 cuts in each full V6 array instead of 6; its largest array
+then carries 2.3 mA. Trial B doubles the M7 straps over the slices and
+takes about 333 more of the 3,167 M7 tracks over a slice (26% blocked
+instead of 13%), which the north and south port lanes would have to route
+around; its routability and its clearance to the slices' M7 pins were not
+checked. The kit's deck on a 40 um clip of each grid at the edge of
+``u_slice_4`` and ``u_slice_5`` fired no rule outside those that stock
+blocks break too, and fired V6.S.1-2-3 on a cut added 44 nm from another.
+Neither trial comes near 1.5%. Trial A is commit d10313f on the grid
+script, which no build has used yet.
+
+13. Eighth run
+==============
+
+Input ports at the seventh run
+------------------------------
+
+A per-port reading of the seventh run's extracted top (setup at SS, hold at
+FF, the flow's SDC, one corner a session) put numbers on the input ports'
+window. Of the 512 ``wt_tdata`` inputs, 310 missed hold at FF (worst
+-40.5 ps, median -4.8 ps) with a median setup slack of +126.6 ps at SS.
+With each picosecond of hold at FF costing about two at SS in a delay
+cell, every input but two had the room to meet both. The two were
+``wt_tdata[119]`` and ``[246]``, which held the tree stage's RVT delay cell
+(108 ps at SS) and met hold by 82 and 78 ps.
+
+The same reading on the tree stage's database, with its placement
+estimates, showed why the tree stage's repair fell short. It read the
+weight inputs' hold a median 27.9 ps better than the extracted top, and
+their setup 29.1 ps worse, because it takes each port net at the kit's mean
+wire RC while the net runs on M7 at 40% of its resistance. On the global
+route's parasitics the median error was 0.2 ps, between 24.0 ps pessimistic
+and 14.5 ps optimistic (5th and 95th percentiles).
+
+Changes
+-------
+
+The run is a make run of the flow of commit 7b76068 at 8 threads, with the
+mesh of section 12. Against the seventh run:
+
+- Each chain that hangs on a trunk or tree buffer starts with a repeater
+  beside that buffer, and repeaters stand every 50 um instead of 60 um.
+- The tree stage repairs setup on placement estimates, routes the legal
+  placement globally, and repairs hold on that route's parasitics with a
+  margin of 15 ps, read back from a SPEF. The routing stage then routes
+  again from scratch.
+- The routed repair keeps 20% of slew and load margin, and a new stage,
+  ``posthold``, repairs the hold that is left with delay cells on the
+  extracted wires of the routed repair.
+- When the routed repair's incremental detailed route leaves violations,
+  every signal wire is removed and the whole top is routed again on its
+  guides.
+
+The first form of the hold repair ran on the global route itself. The
+resizer then reroutes every net that it changes, and its first pass over
+4,671 endpoints had not ended after 10 minutes (scratch run of the tree
+stage from the seventh run's placement), so the stage now reads the route's
+parasitics from a SPEF. The routed repair of this run first failed on its
+own check that hold at FF got no worse (-23.2 to -24.4 ps), which its setup
+repair had cost; a level whose hold is repaired by the posthold stage is no
+longer failed for that.
+
+Stages
+------
+
+The table gives each stage's time and peak memory from the run's
+``*.time`` files, and the flow's own timing figures (setup at SS, hold at
+FF).
+
+==================  ==========  ==========  ==========  ==========
+Stage               Time (s)    Peak (GB)   Setup (ps)  Hold (ps)
+==================  ==========  ==========  ==========  ==========
+synthesis           32          0.3         n/a         n/a
+floorplan and pdn   47          0.9         n/a         n/a
+gplace              333         1.6         n/a         n/a
+resize and repair   300         0.9         n/a         n/a
+dplace              325         4.4         n/a         n/a
+cts                 737         6.6         -19.1       +5.1
+groute              593         6.8         -38.6       -21.9
+droute              1,793       9.2         -64.3       -23.2
+postroute           TIME_PR     MEM_PR      +6.3        -24.4
+==================  ==========  ==========  ==========  ==========
+
+The tree stage's hold repair inserted 4,556 cells (RSZ-0064 at the end),
+and the legalizer then moved 1,093 of them from the port pins over the
+slices onto the spine. The global route had no overflow on any layer, and
+the detailed route ended with no violation. The droute row gives the
+figures of the routed repair's extraction before its repair.
