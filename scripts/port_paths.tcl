@@ -57,7 +57,7 @@ dict for {bus ports} $buses {
     lappend lines [format "%-24s %6d %12s %12s" $bus [llength $ports] "untimed" "untimed"]
     continue
   }
-  if {$hold ne "" && $hold < 0} {
+  if {($hold ne "" && $hold < 0) || ($setup ne "" && $setup < 0)} {
     incr misses
   }
   lappend lines [format "%-24s %6d %12s %12s" $bus [llength $ports] \
@@ -67,4 +67,9 @@ set handle [open $report a]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
-puts "port_paths: $misses input buses miss hold at FF, see $report"
+# Placement has no tree yet, so only the extracted layout is judged
+if {[info exists ::env(SPEF)] && $misses > 0} {
+  puts "port_paths: FAIL, $misses input buses miss hold at FF or setup at SS, see $report"
+  exit 1
+}
+puts "port_paths: $misses input buses miss hold at FF or setup at SS, see $report"
