@@ -80,6 +80,19 @@ if {$stage eq $repair} {
   set hold_before [sta::worst_slack -min -corner ff]
 
   if {$repair eq "posthold"} {
+    # In incremental mode the resizer global-routes each net that it
+    # changes, which took minutes a delay cell at the top. The new nets
+    # are estimated from placement instead, over the extracted others.
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $build_dir/${repair}_$routed.spef
+    }
+
+    # Some inputs carry more of the tree stage's hold buffers than their
+    # setup at SS allows once routed. Setup comes first, which may take
+    # such buffers out, and delay cells then make up the hold.
+    repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
+      -max_passes $postroute_max_passes
     unset_dont_use $hold_cells
     repair_hold $hold_margin_ps
     set_dont_use $hold_cells
@@ -118,9 +131,15 @@ if {$stage eq $repair} {
   # lose a little hold here to its setup repair.
   set setup_after [sta::worst_slack -max -corner ss]
   set hold_after [sta::worst_slack -min -corner ff]
-  set hold_repaired [expr {$repair eq "posthold" || ![info exists postroute_repair_hold] || $postroute_repair_hold}]
-  if {($setup_after < 0 && $setup_after < $setup_before) ||
-      ($hold_repaired && $hold_after < 0 && $hold_after < $hold_before)} {
+  # The posthold stage trades the two, so it is judged on their sum.
+  set hold_repaired [expr {![info exists postroute_repair_hold] || $postroute_repair_hold}]
+  if {$repair eq "posthold"} {
+    set worse [expr {min($setup_after, 0) + min($hold_after, 0) < min($setup_before, 0) + min($hold_before, 0)}]
+  } else {
+    set worse [expr {($setup_after < 0 && $setup_after < $setup_before) ||
+                     ($hold_repaired && $hold_after < 0 && $hold_after < $hold_before)}]
+  }
+  if {$worse} {
     error "the repair leaves setup at $setup_after ps and hold at $hold_after ps"
   }
 
