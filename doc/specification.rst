@@ -888,10 +888,17 @@ clocks bar lets it lie off the mean.
 
 The top's tree therefore clocks the port registers at or before the register
 mean, and hold repair covers the rest. The rest includes the early derate on
-the whole clock latency, about 50 ps at FF (Top clock trees record,
-section 3), which leaves about 20 ps of hold delay to add at FF on a data
-input. The hold buffers for it cost about four times as much at SS, about
-80 ps, which the setup margins of section 10.3 cover.
+the whole clock latency, about 50 ps at FF, which leaves about 20 to 45 ps of
+hold delay to add at FF on a data input. A delay cell costs about twice as
+much at SS, which the setup margins of section 10.3 cover on every weight
+input but the few whose port wire is longest.
+
+Placement estimates take each port net at the kit's mean wire RC, while it
+runs on M7 at 40% of that resistance, and read input hold about 28 ps better
+than the routed top. The tree stage therefore repairs hold on the parasitics
+of a global route of its legal placement, with a margin of 15 ps, and the
+``posthold`` stage makes up what is left with delay cells on the extracted
+wires of the routed top (Top floorplan record, section 13).
 
 10.5 Routing layers
 -------------------

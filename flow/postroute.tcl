@@ -73,6 +73,10 @@ if {$stage eq $repair} {
   set cells_before [cell_snapshot]
   set nets_before [net_snapshot]
 
+  # The posthold stage's delay cells each made the incremental global
+  # router route their nets on insertion, for minutes each at the top.
+  # That stage ends the incremental route before its hold repair, starts
+  # it again after, and marks the changed nets.
   set_route_layers
   global_route -start_incremental
 
@@ -80,19 +84,25 @@ if {$stage eq $repair} {
   set hold_before [sta::worst_slack -min -corner ff]
 
   if {$repair eq "posthold"} {
-    # In incremental mode the resizer global-routes each net that it
-    # changes, which took minutes a delay cell at the top. The new nets
-    # are estimated from placement instead, over the extracted others.
+    # New nets are estimated from placement, over the extracted others
     estimate_parasitics -placement
     foreach corner {ss ff} {
       read_spef -corner $corner $build_dir/${repair}_$routed.spef
     }
 
     # Some inputs carry more of the tree stage's hold buffers than their
-    # setup at SS allows once routed. Setup comes first, which may take
-    # such buffers out, and delay cells then make up the hold.
-    repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
-      -max_passes $postroute_max_passes
+    # setup at SS allows once routed. Setup is repaired first, and delay
+    # cells then make up the hold. The resizer's buffer removal crashed
+    # here (UnbufferMove, in stitchTrees), and remove_buffers stopped on
+    # the incremental global route (GRT-0703), so buffers stay and are
+    # resized or swapped to a faster flavour.
+    repair_timing -setup -skip_buffer_removal -setup_margin $postroute_setup_margin_ps \
+      -max_utilization $max_repair_util -max_passes $postroute_max_passes
+    global_route -end_incremental
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $build_dir/${repair}_$routed.spef
+    }
     unset_dont_use $hold_cells
     repair_hold $hold_margin_ps
     set_dont_use $hold_cells
@@ -199,6 +209,19 @@ if {$stage eq $repair} {
   # ----------------------------------------------------------------
   # Incremental routing
   # ----------------------------------------------------------------
+
+  # A pin connected again marks its net for the incremental router
+  if {$repair eq "posthold"} {
+    global_route -start_incremental
+    foreach name $changed_nets {
+      set net [$block findNet $name]
+      set iterm [expr {$net eq "NULL" ? "" : [lindex [$net getITerms] 0]}]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
 
   # A repair that changes nothing leaves the routing as it is.
   set drc_count 0
