@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.08}
 # V7 cuts keep 45 nm apart and V8 cuts 57 nm: pdngen's default arrays
 # stand closer on both
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
@@ -44,13 +44,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Slices, their M6 supply pins fed from the M7 straps
 # ------------------------------------------------------------------
 
-# Vias between M6 and M7 keep 45 nm apart only at this cut pitch. The
-# core grid stops half a row short of the slices, because the spine's
-# outer rails lie on the row halo's edge: with the grid cut there they
-# kept 25 vias each, and the top row read 144 mV of drop at sign-off.
+# V6 cuts at a pitch of 0.078 um keep 46 nm apart, 21 to an array
+# under each M7 strap. The core grid stops half a row short of the
+# slices, because the spine's outer rails lie on the row halo's edge:
+# with the grid cut there they kept 25 vias each, and the top row read
+# 144 mV of drop at sign-off.
 define_pdn_grid -name slices -macro -voltage_domains CORE -cells $slice_master \
   -halo [lrepeat 4 [expr {$slice_row_halo / 2}]]
-add_pdn_connect -grid slices -layers [list $slice_supply_layer M7] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers [list $slice_supply_layer M7] -cut_pitch {0.078 0.08}
 
 pdngen
 check_supplies 1
