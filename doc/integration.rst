@@ -219,10 +219,11 @@ slice, which rests on the typical-only memory views and is an estimate.
 
 The measured drops of the current outlines are given in the table. The
 top's figures count each slice with its own run's power, and both are over
-its share. The mesh's figure comes from sign-off's IR check on a trial
-database, the seventh run's routed top with the new grid, in the run
-``build/signoff/ir_trial2``; no build has the mesh yet (Top floorplan
-record, sections 10 and 12).
+its share. The eighth run, the first build with the mesh, reads the same
+drop as the trial database of the seventh run's routed top with the new
+grid (``build/signoff/ir_trial2``). Sign-off draws each slice's power at one
+node at its middle, where the worst drop of each rail lies (Top floorplan
+record, sections 12 and 14).
 
 =======================  ================  ================================================
 Level                    VDD / VSS         Run
@@ -230,6 +231,7 @@ Level                    VDD / VSS         Run
 slice                    0.65% / 0.57%     Slice outline record, section 5
 top                      20.5% / 15.0%     Top floorplan record, section 10
 top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (trial)
+top, eighth run          3.22% / 3.63%     Top floorplan record, section 14
 =======================  ================  ================================================
 
 .. figure:: ../runs/kvp_top_mesh_drop_vdd.png
@@ -361,10 +363,9 @@ estimate. This covers the slice's paths into and out of its macros, the hold
 buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
-The slice's fourth build at the current outline passed every sign-off
-check but its record and a stale pending row, both corrected since (Slice
-outline record, section 5). The top has not passed sign-off. Its seventh
-routed build misses setup by 11.3 ps at SS and hold by 51.2 ps at FF on the
-``wt_tdata`` inputs, port register skew by 5.6 ps, the slew limit on 5 pins
-and the IR share, and DRC was not run on it (Top floorplan record, section
-10). Views built from that state carry those misses.
+The slice's fourth build at the current outline passes sign-off (Slice
+outline record, section 5). The top has not passed sign-off. Its eighth
+routed build misses setup by 20.2 ps at SS and hold by 31.7 ps at FF on the
+``wt_tdata`` inputs, the slew limit on one pin and the IR share (3.22% on
+VDD and 3.63% on VSS), and DRC was not run on it (Top floorplan record,
+section 14). Views built from that state carry those misses.

@@ -68,6 +68,10 @@ kvp_slice   eco        +7.1        0           +7.6        n/a        0         
 kvp_slice   signoff    +10.8       0           +6.08       n/a        0          6,634       slice rounding ECO (7)
 kvp_slice   eco        +5.1        0           +7.5        n/a        0          6,636       slice rounding ECO (5)
 kvp_slice   signoff    +9.0        0           +5.87       n/a        0          6,636       slice rounding ECO (7)
+kvp_top     cts        -19.1       -19.1       +5.1        n/a        n/a        n/a         top_floorplan (13)
+kvp_top     groute     -38.6       -2,686      -21.9       0          n/a        n/a         top_floorplan (13)
+kvp_top     postroute  +6.3        0           -24.4       n/a        0          n/a         top_floorplan (13)
+kvp_top     final      -32.2       -174.0      -23.4       0          0          n/a         top_floorplan (13)
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -83,14 +87,13 @@ kvp_slice   groute              500         2.9         slice_outline (5)
 kvp_slice   droute              720         9.2         slice_outline (5)
 kvp_slice   postroute           617         10.7        slice_outline (5)
 kvp_slice   final               215         3.1         slice_outline (5)
-kvp_top     synthesis           27          0.3         top_floorplan (9)
-kvp_top     floorplan, pdn      52          0.9         top_floorplan (9)
-kvp_top     gplace              308         1.6         top_floorplan (9)
-kvp_top     resize, repair      311         0.9         top_floorplan (9)
-kvp_top     dplace              218         3.0         top_floorplan (9)
-kvp_top     cts                 463         3.5         top_floorplan (9)
-kvp_top     groute              439         5.3         top_floorplan (9)
-kvp_top     droute              1,436       7.9         top_floorplan (9)
-kvp_top     postroute           1,160       12.7        top_floorplan (9)
-kvp_top     final               392         7.0         top_floorplan (9)
+kvp_top     synthesis           32          0.3         top_floorplan (13)
+kvp_top     floorplan and pdn   47          0.9         top_floorplan (13)
+kvp_top     gplace              333         1.6         top_floorplan (13)
+kvp_top     resize and repair   300         0.9         top_floorplan (13)
+kvp_top     dplace              325         4.4         top_floorplan (13)
+kvp_top     cts                 737         6.6         top_floorplan (13)
+kvp_top     groute              593         6.8         top_floorplan (13)
+kvp_top     droute              1,793       9.2         top_floorplan (13)
+kvp_top     postroute           1,564       14.2        top_floorplan (13)
 ==========  ==================  ==========  ==========  ==================

@@ -714,7 +714,7 @@ dplace              325         4.4         n/a         n/a
 cts                 737         6.6         -19.1       +5.1
 groute              593         6.8         -38.6       -21.9
 droute              1,793       9.2         -64.3       -23.2
-postroute           TIME_PR     MEM_PR      +6.3        -24.4
+postroute           1,564       14.2        +6.3        -24.4
 ==================  ==========  ==========  ==========  ==========
 
 The tree stage's hold repair inserted 4,556 cells (RSZ-0064 at the end),
@@ -722,3 +722,102 @@ and the legalizer then moved 1,093 of them from the port pins over the
 slices onto the spine. The global route had no overflow on any layer, and
 the detailed route ended with no violation. The droute row gives the
 figures of the routed repair's extraction before its repair.
+
+The routed repair inserted 162 buffers on 118 slew and load nets and
+resized 41 cells for setup, and its incremental detailed route ended with
+no violation. Its extraction of the finished database (the posthold stage's
+first step) read -32.2 ps of setup at SS on 13 weight inputs, which carry
+up to four of the tree stage's RVT hold buffers, and -23.4 ps of hold at FF
+on 201 endpoints, all weight inputs.
+
+Posthold stage
+--------------
+
+The posthold stage did not finish in this session. Three attempts on the
+routed repair's database showed three tool limits in turn:
+
+- Hold repair with the incremental global route open: the resizer routed
+  each delay cell's nets as it inserted it (``updateDirtyRoutes`` under
+  ``makeHoldDelay``), and had not ended its first pass after 10 minutes.
+- The resizer's own buffer removal in the setup repair crashed
+  (``UnbufferMove``, in ``stitchTrees``), and ``remove_buffers`` on the
+  surplus hold buffers stopped on the incremental route (GRT-0703).
+- Without the incremental route open, the resizer crashed in the router's
+  callback on its first flavour swap (``addDirtyNet``).
+
+The committed stage (commit 65eeef6) repairs setup with the incremental
+route open and buffer removal off, closes it, repairs hold on placement
+estimates over the extracted wires, and opens it again for the changed
+nets. Run by hand on this database, it took setup from -32.2 to +0.1 ps at
+SS by resizing 58 cells (26 of them flavour swaps) and hold from -23.4 to
++2.7 ps at FF, on the flow's extraction, and its global route of the
+changed nets ended. Its incremental detailed route went from 866 to 14
+violations, all shorts on M6, in four iterations over 40 minutes, and was
+stopped to leave time for sign-off. The routed repair's database went on
+to the final stage instead, by hand with ``ROUTED_STAGE=postroute``.
+
+14. Sign-off of the eighth run
+==============================
+
+``signoff run signoff/kvp_top.toml -j 12`` ran on the eighth run's final
+database with every check but ``drc``, ``bench``, ``coverage`` and
+``mutants``. The last three judge the RTL, which did not change since the
+seventh run's sign-off passed them, and ``make ci`` runs them on every
+commit. The table gives the results.
+
+===========  ======  ==============================================================
+Check        Result  Detail
+===========  ======  ==============================================================
+slack        open    setup -20.2 ps at SS (``wt_tdata[116]``, 6 endpoints); hold
+                     -25.9 ps at SS, -27.0 ps at TT, -31.7 ps at FF (265 endpoints
+                     at FF), every one a ``wt_tdata`` input
+electrical   open    1 pin over the slew limit at SS, ``max_cap16363/Y`` at
+                     379.8 ps, a buffer of the routed repair
+clocks       pass    port registers within 44.45 ps of the register mean at SS, TT
+                     and FF, clock pins within the slew limit
+ir           open    3.22% on VDD (22.5 mV) at ``u_slice_0``, 3.63% on VSS
+                     (25.4 mV) at ``u_slice_4``, both at the slice's middle
+===========  ======  ==============================================================
+
+Equivalence, RTL, structure, crossings, gate-level simulation, placement,
+macros, the grid, LVS (with the M8 and M9 mesh), power, corners,
+parasitics, sdc, constrained and exceptions passed. The routing, levels,
+goals and record checks had not ended when this record was written, 71
+minutes into the run.
+
+The project's own checks on the same database gave these results.
+
+==================  ======  ======================================================
+Check               Result  Detail
+==================  ======  ======================================================
+check-final         pass    keep-out clean, utilization 79.4%, SLVT share 0.7%
+scan-shift-top      pass    4 chains, 28,914 shift cycles, 0 wrong bits
+clock-slew-top      pass    6 mode and corner runs, worst 56.5 ps at SS
+                            (``u_sched/tile_base[2]``), none over 60 ps
+port-paths          fail    5 input buses miss hold at FF or setup at SS,
+                            ``wt_tdata`` worst at -23.4 ps hold and -32.2 ps
+                            setup on the flow's extraction
+==================  ======  ======================================================
+
+The port-paths script now fails when an input bus misses on the extracted
+layout; this run is the bad input on which it is seen to fail.
+
+The IR figures equal those of the trial database of section 12, as the check
+draws each slice at one node at its middle (section 12). The IR sum of both
+levels is 3.87% on VDD and 4.20% on VSS, from this run and the slice's 0.65%
+and 0.57%.
+
+Flat timing
+-----------
+
+Flat timing now counts the top's ports from the register that the top's own
+sign-off chose in each mode and corner (``u_reduce/stored[905]`` for
+``clk`` and ``u_csr/addr_q[1]`` for ``ctrl_clk`` at SS), through a run-time
+copy of each SDC. Before, the slices' registers set the flat mean and moved
+the reference 151 ps off the port registers at SS (section 10). In ``func``
+at SS it reads hold -25.9 ps on the ``wt_tdata`` inputs, as the top's own
+run does. It also reads setup -170.5 ps on a path inside ``u_slice_0``
+(``u_tile/column_sum[0]`` to ``u_upsum/psum_data[5]``), with a data path of
+1,001 ps that the slice's own sign-off does not show; its cause was not
+traced. The other five modes and corners were still running when this was
+written, so ``make flat-timing`` has not run whole on this build.

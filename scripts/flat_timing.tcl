@@ -222,8 +222,9 @@ proc signoff_reference {clock} {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] -m(?:in|ax) -add_delay -reference_pin \\\[get_pins \\{(\[^\\}\]+)\\}\\\]"
-  set pins [lsort -unique [lmap {found pin} [regexp -all -inline $pattern $text] {set pin}]]
+  set pattern {-clock \[get_clocks \{CLOCK\}\] -m(?:in|ax) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]}
+  set pattern [string map [list CLOCK $clock] $pattern]
+  set pins [lsort -unique [lmap {found pin} [regexp -all -inline -- $pattern $text] {set pin}]]
   if {[llength $pins] != 1} {
     miss "the top's sign-off run at $file counts $clock from [llength $pins] reference pins"
     return ""

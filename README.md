@@ -13,35 +13,33 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of its seventh run (851.472 x 281.340 um): the
+The picture is the routed top of its eighth run (851.472 x 281.340 um): the
 eight slices as outlines, the spine's wires on M3 to M7 and the sensor
 keep-out in red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the slice's
-fourth build and the top's seventh run, both made by `make` with the flow of
-commit e9d86f4, and from the sign-off runs on that build (Slice outline
-record, section 5, and Top floorplan record, sections 9 and 10). The ECO
-slice's figures come from `make eco-slice` on the same slice build (Slice
-rounding ECO record). Commits 11d1f18 and 7bf21e6 change the top's tree
-leaves, hold cells and power grid for the next top build, which has not
-run.
+The design is **not signed off**. The slice's figures come from its fourth
+build, made by `make` with the flow of commit e9d86f4, and from its whole
+sign-off run (Slice outline record, section 5). The top's figures come from
+its eighth run: `make` with the flow of commit 7b76068 through the routed
+repair, then the final stage by hand on the routed repair's database, since
+the new hold stage (`posthold`) did not finish (Top floorplan record,
+section 13). Its sign-off run left out DRC, and the bench, coverage and
+mutant checks of the unchanged RTL, which `make ci` runs on every commit.
+The ECO slice's figures come from `make eco-slice` on the slice build
+(Slice rounding ECO record).
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
 | `kvp_slice` | 202.662 x 113.130 | (0.540, 0.540) to (202.122, 112.590) | 22,927 (goal 23,000) | 51.93% |
-| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.3% with the slices |
+| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.4% with the slices |
 
-The slice's repair on its global route now keeps 30% of slew margin, which
-split the 62-load `u_upsum` net that missed the slew limit by 6 ps. Its whole
-`signoff run` then passed 27 checks and failed only on its record, which
-held the wrong set of figures, and on the electrical pending row, which no
-longer covered a miss. Both were corrected, and the next whole run on the same build gave SIGNOFF PASS (29 checks). Setup slack is +8.9 ps
-and hold slack +5.98 ps at the worst mode and corner, the worst slew 288 ps
+The slice passes sign-off: SIGNOFF PASS with 29 checks, setup slack +8.9 ps
+and hold slack +5.98 ps at the worst mode and corner, worst slew 288 ps
 against 320 ps, and IR drop 0.65%. The `kvp_quant_round` stage has 126.4 ps
-of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2 of
-free rows beside the latent banks.
+of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2
+of free rows beside the latent banks.
 
 The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
 on the routed slice: 196 cells added, 26 spare gates used in place, none
@@ -50,30 +48,33 @@ paths keep +39.5 ps of setup at SS. Its whole `signoff run` failed only on
 its electrical pending row, now removed; the electrical check alone then
 passes.
 
-The top has every register in the spine and its port pins over the slices
-on M7. Its seventh run routed with no global-route overflow and no
-detailed-route violation. Its `signoff run` without DRC passed 22 checks,
-among them equivalence, the bench, mutants, gate-level simulation, LVS,
-routing and every constraint check. Its goal and record failures were
-stale rows and figures, corrected since. It misses these:
+The top's eighth run adds a supply mesh on M8 and M9 with feed points on
+16 um pads, starts each hung clock chain beside its feed buffer with a 50 um
+repeater step, repairs hold after the tree on the parasitics of a global
+route, and keeps 20% of slew margin in the routed repair. It routed with no
+global-route overflow and no detailed-route violation. Against the seventh
+run, hold at FF went from -51.2 ps on 685 endpoints to -31.7 ps on 265, all
+on the `wt_tdata` inputs, and the clock tree slew, the top's own scripts and
+LVS pass. Its sign-off run gave these results:
 
-- slack: -11.3 ps of setup at SS and -51.2 ps of hold at FF on the `wt_tdata`
-  inputs (685 hold endpoints at FF). The 5% derates on a register latency of
-  about 730 ps at SS take 115 ps from each input port at SS and leave about
-  45 ps of hold to add at FF. The routed top has no hold repair, because
-  each global route that followed one on it, incremental or in full, did not
-  end.
-- clocks: 3 of 775 port registers up to 50.0 ps off the register mean at SS
-  (bar 44.45 ps).
-- electrical: 5 pins over the slew limit at SS, worst 340 ps.
-- ir: 20.5% on VDD and 15.0% on VSS (bar 1.5%). The spine's outer VDD rails
-  had too few vias to the grid, fixed in 7bf21e6, and the slices' 0.71 A
-  reaches them through the M7 straps alone, which needs a mesh on M8 and M9.
-- flat timing: hold -99.5 ps at SS and -70.4 ps at FF on the same inputs, and
-  setup -14.3 ps at SS into `u_slice_7`, in all six modes and corners.
+- slack: setup -20.2 ps at SS on 6 endpoints and hold -25.9 ps at SS,
+  -27.0 ps at TT and -31.7 ps at FF on 265 endpoints, every one a
+  `wt_tdata` input.
+- electrical: 1 pin over the slew limit at SS, `max_cap16363/Y` at 379.8 ps.
+- ir: 3.22% on VDD and 3.63% on VSS (bar 1.5%), at the middle of a slice,
+  where the check draws each slice's whole current.
+- clocks, sdc, constrained, exceptions, equivalence, RTL, structure,
+  crossings, gate-level simulation, placement, macros, grid, LVS, power,
+  corners and parasitics pass. The port registers now stand within the
+  44.45 ps bar of the register mean. The routing, levels, goals and record
+  checks were still running when this was written.
 
-The levels check passes against the slice's passing run, and DRC was not
-run on this top.
+Flat timing now counts the top's ports from the reference register of the
+top's own run. In `func` at SS it reads hold -25.9 ps on the same inputs,
+as the top's run does, and setup -170.5 ps inside `u_slice_0`, which the
+slice's own run does not show and whose cause was not traced. The other
+five modes and corners had not ended when this was written. The IR sum is
+3.87% on VDD and 4.20% on VSS against 3%.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -96,33 +97,35 @@ gave it.
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
-| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (9) |
-| Top setup, every mode and corner | 0 ps | -11.3 ps (SS) | top floorplan (10) |
-| Top hold, every mode and corner | 0 ps | -57.1 ps (SS), -51.2 ps (FF) | top floorplan (10) |
-| Top port registers off the mean | 44.45 ps | 50.0 ps (SS) | top floorplan (10) |
-| Top slew | 320 ps | 340 ps on 5 pins | top floorplan (10) |
-| Top clock tree slew | 60 ps | 64.1 ps on 10 pins (SS) | clock slew check |
-| Top IR drop | 1.5% | 20.5% VDD, 15.0% VSS | top floorplan (10) |
+| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (13) |
+| Top setup, every mode and corner | 0 ps | -20.2 ps (SS, 6 endpoints) | top floorplan (14) |
+| Top hold, every mode and corner | 0 ps | -25.9 ps (SS), -27.0 ps (TT), -31.7 ps (FF, 265 endpoints) | top floorplan (14) |
+| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (14) |
+| Top slew | 320 ps | 379.8 ps on 1 pin (SS) | top floorplan (14) |
+| Top clock tree slew | 60 ps | 56.5 ps (SS), no pin over | clock slew check |
+| Top IR drop | 1.5% | 3.22% VDD, 3.63% VSS | top floorplan (14) |
 | Top DRC | clean | not run on this top | |
-| Flat timing, every mode and corner | 0 ps | -14.3 ps setup (SS), -99.5 ps hold (SS), -70.4 ps hold (FF) | top floorplan (10) |
-| Scan shift through every chain | all bits | 4 chains, 0 wrong bits | scan shift check |
-| IR sum of both levels | 3% | 21.19% VDD, 15.54% VSS | IR sum check |
+| Flat timing, every mode and corner | 0 ps | func at SS: -170.5 ps setup inside `u_slice_0`, -25.9 ps hold; other five not ended | top floorplan (14) |
+| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
+| IR sum of both levels | 3% | 3.87% VDD, 4.20% VSS | IR sum (top 8th run, slice 4th build) |
 
 ## Open items
 
-- The top's input ports: hold at FF and setup at SS leave no common window
-  at the current register latency, and the routed top gets no hold repair.
-  With the LVT-only delay cells of commit 11d1f18 a scratch run read the
-  same routed hold (-41.9 ps at FF on the flow's extraction), so the window
-  needs a shorter register latency, or hold repair ahead of detailed
-  routing that the routed wires do not undo.
-- The top's power grid needs M8 and M9 over the slices, and feed points on
-  them.
-- In a scratch run of the next tree the routed repair's detailed route
-  ended with 538 violations after one DRT-1231 reroute (Top floorplan
-  record, section 11).
-- The top's clock slew (a feed repeater 60 um from the one before it) and
-  port register skew, and its 5 slew pins.
+- The top's `wt_tdata` inputs: hold at FF and setup at SS on the routed top.
+  The tree stage's hold repair on a global route left them short, and over-
+  repaired a few (up to four RVT buffers on one input, -20.2 ps of setup at
+  SS). The posthold stage that repairs both on the extracted wires (commit
+  65eeef6) met both on the flow's extraction, but its incremental detailed
+  route kept 14 shorts on M6 after 40 minutes and was stopped.
+- IR at the top: sign-off draws each slice's 62.51 mW at one node at its
+  middle, so nearly all of a slice's current enters through the M7 strap
+  column over that point. The mesh took the drop from 20.5% to 3.22% on VDD, and
+  two further grid trials on the same model read 2.99% and 2.41%. The V6
+  cut pitch of the first trial is commit d10313f, not built.
+- The slew pin `max_cap16363/Y` (379.8 ps at SS), a buffer of the routed
+  repair.
+- The `ctrl_clk` copy of the tree stands 23 ps after `clk` at the crossing
+  registers at SS; the cause was not traced.
 - DRC on the top, the ECO top, the hand-off views of both revisions, one
   `make signoff` from a clean checkout and release 1.0 are not done.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
