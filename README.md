@@ -54,8 +54,9 @@ repeater step, repairs hold after the tree on the parasitics of a global
 route, and keeps 20% of slew margin in the routed repair. It routed with no
 global-route overflow and no detailed-route violation. Against the seventh
 run, hold at FF went from -51.2 ps on 685 endpoints to -31.7 ps on 265, all
-on the `wt_tdata` inputs, and the clock tree slew, the top's own scripts and
-LVS pass. Its sign-off run gave these results:
+on the `wt_tdata` inputs. The clock tree slew, final floorplan and scan
+shift checks and LVS pass, and the port-paths check fails on the same
+inputs. Its sign-off run gave these results:
 
 - slack: setup -20.2 ps at SS on 6 endpoints and hold -25.9 ps at SS,
   -27.0 ps at TT and -31.7 ps at FF on 265 endpoints, every one a
