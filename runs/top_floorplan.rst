@@ -781,9 +781,18 @@ ir           open    3.22% on VDD (22.5 mV) at ``u_slice_0``, 3.63% on VSS
 
 Equivalence, RTL, structure, crossings, gate-level simulation, placement,
 macros, the grid, LVS (with the M8 and M9 mesh), power, corners,
-parasitics, sdc, constrained and exceptions passed. The routing, levels,
-goals and record checks had not ended when this record was written, 71
-minutes into the run.
+parasitics, sdc, constrained, exceptions, routing and levels passed. The
+run ended::
+
+    SIGNOFF FAIL kvp_top (not signed off): 20 passed; failed: clocks, goals,
+    record; open: ir, slack, electrical; not applicable: frozen, antenna,
+    rebuilt, faults; not run: bench, coverage, mutants, drc
+
+Clocks failed only on its pending row, which no longer covered a miss and is
+removed. Goals found no bench figures, since the bench was left out, and
+record compared the run with the seventh run's figures in
+``runs/signoff.csv`` (cell area 5,734.5 against 5,377.7 um2, hold -31.7
+against -57.1 ps), which a whole run with ``--record`` replaces.
 
 The project's own checks on the same database gave these results.
 

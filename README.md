@@ -67,8 +67,10 @@ inputs. Its sign-off run gave these results:
 - clocks, sdc, constrained, exceptions, equivalence, RTL, structure,
   crossings, gate-level simulation, placement, macros, grid, LVS, power,
   corners and parasitics pass. The port registers now stand within the
-  44.45 ps bar of the register mean. The routing, levels, goals and record
-  checks were still running when this was written.
+  44.45 ps bar of the register mean. Routing and levels pass too. The run
+  ended SIGNOFF FAIL: clocks failed only on its pending row, removed since;
+  goals on the bench figures of the checks that were left out; and record
+  on the seventh run's cell area and hold in `runs/signoff.csv`.
 
 Flat timing now counts the top's ports from the reference register of the
 top's own run. In `func` at SS it reads hold -25.9 ps on the same inputs,
