@@ -90,6 +90,12 @@ if {$stage eq $repair} {
       read_spef -corner $corner $build_dir/${repair}_$routed.spef
     }
 
+    # A buffer that the routed repair put on a split net was judged
+    # without the wire it drives, and one such pin of the eighth run
+    # ended at 380 ps of slew. Here every old net carries its extracted wire.
+    repair_design -max_utilization $max_repair_util \
+      -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+
     # Some inputs carry more of the tree stage's hold buffers than their
     # setup at SS allows once routed. Setup is repaired first, and delay
     # cells then make up the hold. The resizer's buffer removal crashed
@@ -99,13 +105,12 @@ if {$stage eq $repair} {
     repair_timing -setup -skip_buffer_removal -setup_margin $postroute_setup_margin_ps \
       -max_utilization $max_repair_util -max_passes $postroute_max_passes
     global_route -end_incremental
+
     estimate_parasitics -placement
     foreach corner {ss ff} {
       read_spef -corner $corner $build_dir/${repair}_$routed.spef
     }
-    unset_dont_use $hold_cells
-    repair_hold $hold_margin_ps
-    set_dont_use $hold_cells
+    repair_hold_inside_ports $routed_hold_margin_ps $hold_cells
     set violations_after [electrical_violations]
   } else {
     # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
@@ -210,7 +215,11 @@ if {$stage eq $repair} {
   # Incremental routing
   # ----------------------------------------------------------------
 
-  # A pin connected again marks its net for the incremental router
+  # A pin connected again marks its net for the incremental router.
+  # The posthold stage then routes every net again: its incremental
+  # detailed route on the eighth run stalled at 14 shorts on M6 after
+  # 40 minutes, while a whole route of the top takes 30 minutes.
+  set full_route [expr {$repair eq "posthold"}]
   if {$repair eq "posthold"} {
     global_route -start_incremental
     foreach name $changed_nets {
@@ -240,6 +249,15 @@ if {$stage eq $repair} {
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+    if {$full_route} {
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
 
     # The router's first pass in a session can stop on a pin of an
     # unchanged net without an access point (DRT-1231). That net loses
@@ -279,7 +297,7 @@ if {$stage eq $repair} {
     # kept 538 shorts unchanged through its last 60 iterations. Every
     # signal wire then goes, and the whole level is routed again on its
     # guides.
-    if {$drc_count > 0} {
+    if {$drc_count > 0 && !$full_route} {
       puts "$drc_count violations after the incremental route, routing every net again"
       foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -308,6 +326,7 @@ if {$stage eq $repair} {
   lappend lines [format "%-40s %10d" "cells removed" $removed_cells]
   set changed_nets [lsort -unique $changed_nets]
   lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
+  lappend lines [format "%-40s %10s" "every signal net routed again" [expr {$full_route ? "yes" : "no"}]]
   lappend lines [format "%-40s %10d" "routing violations" $drc_count]
   set dbu [$block getDbUnitsPerMicron]
   foreach name $changed_cells {

@@ -826,9 +826,7 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/cts_groute_$corner.spef
 }
-unset_dont_use $hold_cells
-repair_hold $routed_hold_margin_ps
-set_dont_use $hold_cells
+repair_hold_inside_ports $routed_hold_margin_ps $hold_cells
 
 # ------------------------------------------------------------------
 # Legalization

@@ -106,10 +106,10 @@ set clock_leaf_reach    20.0
 set clock_copy_span     150.0
 
 set hold_margin_ps      5
-# Hold is repaired on a global route after the tree. Over the weight
+# Hold is repaired on a global route after the tree, and what is left
+# on the extracted routed top in the posthold stage. Over the weight
 # inputs that route read hold between 24 ps worse and 15 ps better
-# than the extracted routed top (5th and 95th percentiles, seventh
-# run), and the routed top gets no hold repair.
+# than the extracted routed top (5th and 95th percentiles, seventh run).
 set routed_hold_margin_ps 15
 set clock_slew_limit_ps 60
 
@@ -118,6 +118,23 @@ set clock_slew_limit_ps 60
 # make up at FF and little setup to spare at SS, and the RVT delay cell
 # that an earlier run placed on wt_tdata[119] took 108 ps at SS.
 set hold_cells          {HB*xp67_ASAP7_75t_L}
+
+# The resizer puts an input's delay cell at the port's pin, which lies
+# over a slice, and the legalizer then moved it as far as 100 um onto
+# the spine after the repair had judged it at the pin. With the port
+# nets untouchable the delay cells go in after the input buffers on the
+# spine, and the port nets keep their routed parasitics.
+proc repair_hold_inside_ports {margin cells} {
+  set block [ord::get_db_block]
+  set nets [get_nets [lmap port [all_inputs -no_clocks] {
+    [[$block findBTerm [get_full_name $port]] getNet] getName
+  }]]
+  set_dont_touch $nets
+  unset_dont_use $cells
+  repair_hold $margin
+  set_dont_use $cells
+  unset_dont_touch $nets
+}
 
 # The resizer counts the slices in its utilization, about 80% of the
 # core, so repair after the tree needs a cap above that.
@@ -167,11 +184,8 @@ set postroute_repair_util     $clock_repair_util
 # final extraction, so five pins of the seventh run stayed over the
 # slew limit. Slew and load are repaired 20% inside their limits.
 set postroute_slew_margin     20
-# No hold repair on the routed top. Every global route of the top that
-# followed a hold repair on its routed database, incremental or in
-# full, ran for more than 20 minutes in the global router's maze
-# routing without ending, with buffers or delay cells. Hold is repaired
-# after the tree instead.
+# The routed repair leaves hold to the posthold stage, whose delay
+# cells are routed with the incremental route closed (flow/postroute.tcl).
 set postroute_repair_hold     0
 
 # ------------------------------------------------------------------
