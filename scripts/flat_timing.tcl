@@ -195,9 +195,6 @@ if {[llength $misses]} {
 }
 
 read_parasitics $top_spef
-foreach instance $expected {
-  read_parasitics $slice_spef $instance
-}
 if {[llength $misses]} {
   finish
 }
@@ -287,9 +284,12 @@ set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # An arrival asked for by the SDC fixes each net's reduced model, so
-# the parasitics are read again over the SDC's port loads. The slices
-# follow the top each time, because the top's read replaces the nets
-# that were joined to the slices' port nets.
+# the top's parasitics are read again over the SDC's port loads. The
+# slices are read only here, after the top, because the top's read
+# replaces the nets that were joined to the slices' port nets. A read
+# into an instance adds to a net's existing network instead of
+# replacing it, so a second read of a slice doubled every slice net's
+# capacitance.
 read_parasitics $top_spef
 foreach instance $expected {
   read_parasitics $slice_spef $instance
