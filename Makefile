@@ -33,7 +33,7 @@ endef
 
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
-        scan-shift-fault port-paths signoff signoff-slice signoff-top flat-timing flat-timing-fault ir-sum ir-sum-fault \
+        scan-shift-fault port-paths signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
         clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures \
         eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
@@ -362,13 +362,14 @@ ECO_FAULT := { mkdir -p build/cases && python3 tests/cases/eco_spares_far.py bui
 eco-provisions-fault:
 	$(ECO_FAULT)
 
-# Both levels are built to GDS, signed off, and then checked by the
-# project's own scripts. Every step runs, and the summary counts them.
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
+# Both revisions of both levels are built to GDS, signed off, and then
+# checked by the project's own scripts. Every step runs, and the summary
+# counts them.
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
                  clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-sum ir-sum-fault
 
-signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds
+signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds eco-slice eco-top
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(CHECK_LOGS)/$$step.log 2>&1; then \
@@ -388,6 +389,16 @@ signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/kvp_top.toml --out $(SIGNOFF_OUT)/kvp_top | tee $(SIGNOFF_OUT)/kvp_top.log
 	tail -1 $(SIGNOFF_OUT)/kvp_top.log | grep -q "^SIGNOFF PASS"
+
+# The ECO revision of each level
+signoff-slice-eco:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/kvp_slice_eco.toml --out $(SIGNOFF_OUT)/kvp_slice_eco | tee $(SIGNOFF_OUT)/kvp_slice_eco.log
+	tail -1 $(SIGNOFF_OUT)/kvp_slice_eco.log | grep -q "^SIGNOFF PASS"
+signoff-top-eco:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/kvp_top_eco.toml --out $(SIGNOFF_OUT)/kvp_top_eco | tee $(SIGNOFF_OUT)/kvp_top_eco.log
+	tail -1 $(SIGNOFF_OUT)/kvp_top_eco.log | grep -q "^SIGNOFF PASS"
 
 # ------------------------------------------------------------------
 # Hand-off views of both revisions

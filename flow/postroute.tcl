@@ -90,6 +90,12 @@ if {$stage eq $repair} {
       read_spef -corner $corner $build_dir/${repair}_$routed.spef
     }
 
+    # The slice's timing view gives its inputs no slew limit, and flat
+    # timing of the eighth run found 283 slice inputs over the kit's
+    # 320 ps (default_max_transition) on 56 broadcast nets of the spine,
+    # up to 1.1 ns, which cost 170 ps of setup inside the slice.
+    set_max_transition 320 [current_design]
+
     # A buffer that the routed repair put on a split net was judged
     # without the wire it drives, and one such pin of the eighth run
     # ended at 380 ps of slew. Here every old net carries its extracted wire.
