@@ -826,7 +826,15 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/cts_groute_$corner.spef
 }
-repair_hold_inside_ports $routed_hold_margin_ps $hold_cells
+# The port nets stay open to the repair here. A run that kept them
+# whole put 5,941 delay cells beside the input buffers at the spine's
+# edges, and its global route went 22 gcells over on M6 and took weight
+# inputs down the channels (wt_tdata[153] over 420 um, -358.9 ps of
+# setup at SS), where the eighth run's routed straight across on M7.
+# The posthold stage keeps them whole for the few cells it adds.
+unset_dont_use $hold_cells
+repair_hold $routed_hold_margin_ps
+set_dont_use $hold_cells
 
 # ------------------------------------------------------------------
 # Legalization
