@@ -314,6 +314,14 @@ alone, so each corner keeps its own clock to output. It is written from a copy
 of the slice's ``func`` constraints without their driving cell, so no arc
 carries the delay of a driver on the clock port.
 
+The slice's Liberty views give its input pins no slew limit, and their setup
+and hold checks do not depend on the input slew. A top that uses them must
+hold every slice input within the kit's 320 ps itself, for example with
+``set_max_transition 320`` on the design during repair. The eighth top routed
+without that limit reached 1.1 ns on the spine's broadcast nets to the slices,
+which the top's own analysis did not see and which cost 170 ps of setup inside
+``u_slice_0`` in flat timing (Top floorplan record, section 15).
+
 Each SDC holds the level's constraint files of its mode, in order. The
 sign-off finds the register nearest each clock's mean arrival on the routed
 tree, and the hand-off SDC names that register's clock pin in its place,

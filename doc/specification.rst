@@ -900,6 +900,14 @@ of a global route of its legal placement, with a margin of 15 ps, and the
 ``posthold`` stage makes up what is left with delay cells on the extracted
 wires of the routed top (Top floorplan record, section 13).
 
+The resizer places an input's delay cell at the port's pin, which lies over a
+slice, and the legalizer then moves it onto the spine. The ``posthold`` stage
+keeps the port nets whole during its hold repair, so that its delay cells go
+in after the input buffers on the spine and are judged where they stay. The
+tree stage does not, because its thousands of delay cells beside the input
+buffers congested the spine's edges and turned weight inputs off M7 into the
+channels (Top floorplan record, section 15).
+
 10.5 Routing layers
 -------------------
 

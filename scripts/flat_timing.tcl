@@ -363,6 +363,21 @@ if {$hold_wns < 0} {
 puts [format "FIGURES %-6s %-6s %10.1f %12.1f %10.1f %12.1f %11d" $mode $corner \
   $setup_wns $setup_tns $hold_wns $hold_tns [llength $unannotated]]
 
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# The slice's timing view has no slew limit on its inputs, so only a
+# flat run sees the slew that a top net brings to a slice's cells.
+set slew_violations [sta::max_slew_violation_count]
+note [format "%-10s %10d pins over their slew limit" "slew" $slew_violations]
+if {$slew_violations > 0} {
+  miss "$slew_violations pins over their slew limit"
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  lappend lines [sta::redirect_string_end]
+}
+
 sta::redirect_string_begin
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1
