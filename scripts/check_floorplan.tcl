@@ -252,8 +252,13 @@ set handle [open signoff/$level.limits.toml]
 regexp {top_layer\s*=\s*"(M[0-9])"} [read $handle] -> top_layer
 close $handle
 set top_number [[$tech findLayer $top_layer] getRoutingLevel]
+# The limit binds signal and clock nets, so the supply pins of the
+# top's mesh on M9 do not count.
 set highest 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
