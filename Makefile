@@ -19,6 +19,7 @@ TOP        := build/kvp_top
 STAGE_BOUND           := 3600
 STAGE_BOUND_droute    := 5400
 STAGE_BOUND_postroute := 5400
+STAGE_BOUND_posthold_route := 5400
 stage_bound = $(or $(STAGE_BOUND_$(1)),$(STAGE_BOUND))
 run_openroad = LEVEL=$(1) STAGE=$(2) /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/$(2).time \
   timeout $(call stage_bound,$(2)) openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
@@ -144,6 +145,7 @@ build/%/posthold.key: build/%/postroute.odb flow/postroute.tcl flow/layers.tcl f
 build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_extract,flow/postroute.tcl)
 	$(call run_openroad,$*,posthold,flow/postroute.tcl)
+	$(call run_openroad,$*,posthold_route,flow/postroute.tcl)
 
 ROUTED_kvp_slice := postroute
 ROUTED_kvp_top   := posthold

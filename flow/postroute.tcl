@@ -12,7 +12,9 @@ set stage $::env(STAGE)
 set repair [lindex [split $stage _] 0]
 set routed [expr {$repair eq "posthold" ? "postroute" : "droute"}]
 set ::clock_tree_built 1
-load_stage $routed
+if {$stage ne "${repair}_route"} {
+  load_stage $routed
+}
 
 # Master and location of each instance
 proc cell_snapshot {} {
@@ -221,26 +223,20 @@ if {$stage eq $repair} {
   # Incremental routing
   # ----------------------------------------------------------------
 
-  # A pin connected again marks its net for the incremental router.
-  # The posthold stage then routes every net again: its incremental
-  # detailed route on the eighth run stalled at 14 shorts on M6 after
-  # 40 minutes, while a whole route of the top takes 30 minutes.
+  # The posthold stage routes the whole level again, globally and in
+  # detail, in a session of its own (stage posthold_route). Its delay
+  # cells go in with the incremental route closed, and a pin connected
+  # again did not mark their nets for it: the ninth run's posthold left
+  # 986 nets without guides and so without wires. Its incremental
+  # detailed route on the eighth run had also stalled at 14 shorts on
+  # M6 after 40 minutes, while a whole route of the top takes 30 minutes.
   set full_route [expr {$repair eq "posthold"}]
-  if {$repair eq "posthold"} {
-    global_route -start_incremental
-    foreach name $changed_nets {
-      set net [$block findNet $name]
-      set iterm [expr {$net eq "NULL" ? "" : [lindex [$net getITerms] 0]}]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-  }
 
   # A repair that changes nothing leaves the routing as it is.
   set drc_count 0
-  if {![llength $changed_nets]} {
+  if {$full_route} {
+    # routed whole in the posthold_route stage
+  } elseif {![llength $changed_nets]} {
     global_route -end_incremental
   } else {
     # The changed nets lose their wires, so that the detailed router
@@ -255,15 +251,6 @@ if {$stage eq $repair} {
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-    if {$full_route} {
-      foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
 
     # The router's first pass in a session can stop on a pin of an
     # unchanged net without an access point (DRT-1231). That net loses
@@ -303,7 +290,7 @@ if {$stage eq $repair} {
     # kept 538 shorts unchanged through its last 60 iterations. Every
     # signal wire then goes, and the whole level is routed again on its
     # guides.
-    if {$drc_count > 0 && !$full_route} {
+    if {$drc_count > 0} {
       puts "$drc_count violations after the incremental route, routing every net again"
       foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -333,7 +320,9 @@ if {$stage eq $repair} {
   set changed_nets [lsort -unique $changed_nets]
   lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
   lappend lines [format "%-40s %10s" "every signal net routed again" [expr {$full_route ? "yes" : "no"}]]
-  lappend lines [format "%-40s %10d" "routing violations" $drc_count]
+  if {!$full_route} {
+    lappend lines [format "%-40s %10d" "routing violations" $drc_count]
+  }
   set dbu [$block getDbUnitsPerMicron]
   foreach name $changed_cells {
     set inst [$block findInst $name]
@@ -350,6 +339,52 @@ if {$stage eq $repair} {
   puts [join $lines \n]
   if {$drc_count > 0} {
     error "$drc_count routing violations, see $build_dir/${repair}_drc.rpt"
+  }
+
+  save_stage [expr {$full_route ? "${repair}_repaired" : $repair}]
+}
+
+# ------------------------------------------------------------------
+# Whole route of the repaired level
+# ------------------------------------------------------------------
+
+if {$stage eq "${repair}_route"} {
+  load_stage ${repair}_repaired
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  set_route_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/${repair}_congestion.rpt
+
+  set_detail_layers
+  set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+  utl::teeFileBegin $build_dir/${repair}_droute.log
+  detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  utl::teeFileEnd
+
+  set handle [open $build_dir/${repair}_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  set unrouted [lmap net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ||
+        [$net getWire] ne "NULL"} continue
+    $net getName
+  }]
+  puts [format "%-40s %10d" "routing violations" $drc_count]
+  puts [format "%-40s %10d" "nets without wires" [llength $unrouted]]
+  if {$drc_count > 0 || [llength $unrouted]} {
+    error "$drc_count routing violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
   }
 
   save_stage $repair

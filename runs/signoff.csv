@@ -14,23 +14,7 @@ kvp_slice,power_mw,62.51
 kvp_slice,setup_slack_ns,0.008947
 kvp_slice,synth_cells,51510
 kvp_slice,timed_endpoints,20094
-kvp_slice,wire_length_um,2.3928e+05
-kvp_top,bench_down_cycles_per_token,8192
-kvp_top,bench_first_result_cycles,44
-kvp_top,bench_up_cycles_per_vector,1024
-kvp_top,bench_up_shared_cycles_per_vector,256
-kvp_top,cell_area_um2,5377.7
-kvp_top,core_area_um2,2.3833e+05
-kvp_top,die_area_um2,2.3955e+05
-kvp_top,excepted_endpoints,0
-kvp_top,exceptions,2
-kvp_top,hold_slack_ns,-0.057116
-kvp_top,period_ns,0.889
-kvp_top,power_mw,514.71
-kvp_top,setup_slack_ns,-0.011306
-kvp_top,synth_cells,29502
-kvp_top,timed_endpoints,28412
-kvp_top,wire_length_um,6.4317e+05
+kvp_slice,wire_length_um,239280
 kvp_slice_eco,bench_down_cycles_per_token,8192
 kvp_slice_eco,bench_first_result_cycles,44
 kvp_slice_eco,bench_up_cycles_per_vector,1024
@@ -48,3 +32,19 @@ kvp_slice_eco,setup_slack_ns,0.008996
 kvp_slice_eco,synth_cells,52027
 kvp_slice_eco,timed_endpoints,20094
 kvp_slice_eco,wire_length_um,242415
+kvp_top,bench_down_cycles_per_token,8192
+kvp_top,bench_first_result_cycles,44
+kvp_top,bench_up_cycles_per_vector,1024
+kvp_top,bench_up_shared_cycles_per_vector,256
+kvp_top,cell_area_um2,5377.7
+kvp_top,core_area_um2,238330
+kvp_top,die_area_um2,239550
+kvp_top,excepted_endpoints,0
+kvp_top,exceptions,2
+kvp_top,hold_slack_ns,-0.057116
+kvp_top,period_ns,0.889
+kvp_top,power_mw,514.71
+kvp_top,setup_slack_ns,-0.011306
+kvp_top,synth_cells,29502
+kvp_top,timed_endpoints,28412
+kvp_top,wire_length_um,643170
