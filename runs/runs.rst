@@ -74,8 +74,9 @@ kvp_top     postroute  +6.3        0           -24.4       n/a        0         
 kvp_top     final      -32.2       -174.0      -23.4       0          0          n/a         top_floorplan (13)
 kvp_top     cts        -29.0       -1,206.9    +5.1        n/a        n/a        n/a         top_floorplan (15)
 kvp_top     groute     -358.9      -9,192.8    -13.8       22         n/a        n/a         top_floorplan (15), stopped
-kvp_top     posthold   -12.1       -16.7       +0.2        n/a        0          n/a         top_floorplan (15)
-kvp_top     final      -47.1       -263.5      -7.3        0          0          n/a         top_floorplan (15)
+kvp_top     posthold   -12.1       -16.7       +0.2        n/a        n/a        n/a         top_floorplan (15)
+kvp_top     final      -47.1       -263.5      -7.3        0          0          n/a         top_floorplan (15), 986 nets open
+kvp_top     final      -465.2      -7,767.1    -11.8       10         0          n/a         top_floorplan (15), whole route
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -100,5 +101,7 @@ kvp_top     cts                 737         6.6         top_floorplan (13)
 kvp_top     groute              593         6.8         top_floorplan (13)
 kvp_top     droute              1,793       9.2         top_floorplan (13)
 kvp_top     postroute           1,564       14.2        top_floorplan (13)
-kvp_top     posthold            2,685       11.3        top_floorplan (15)
+kvp_top     posthold            486         3.7         top_floorplan (15)
+kvp_top     posthold_route      2,952       10.9        top_floorplan (15)
+kvp_top     final               630         7.7         top_floorplan (15)
 ==========  ==================  ==========  ==========  ==================

@@ -317,5 +317,16 @@ cone to see it fail. The flow's own full-slice DRC was not run on the ECO
 database, and the sign-off deck ran on a sample of 51 windows only. The ECO
 provisions check (``make eco-provisions``) still measures the free strips
 beside the latent banks, which the ECO no longer uses, and was run neither
-on the fourth build nor on the ECO slice. No whole sign-off run has yet
-followed the removal of the electrical pending row.
+on the fourth build nor on the ECO slice.
+
+A second whole run, ``signoff run signoff/kvp_slice_eco.toml -j 4 --record``
+at commit 8610045 on the ECO slice made again by ``make eco-slice`` from the
+same base, followed the removal of the row and ended in 64 minutes::
+
+    SIGNOFF PASS kvp_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It read setup +9.0 ps and hold +5.87 ps at the worst mode and corner, 196
+cells added or moved, and 62.516 mW. The ECO top was built by hand on the
+ninth top's first posthold layout (``flow/kvp_top/eco.tcl``) and its run
+stopped when that layout was found to have open nets, so the ECO top has
+still not been signed off.

@@ -21,14 +21,15 @@ keep-out in red. The routed slice is in `runs/kvp_slice_final.png`.
 
 The design is **not signed off**. The slice's figures come from its fourth
 build, made by `make` with the flow of commit e9d86f4, and from its whole
-sign-off run (Slice outline record, section 5). The top's figures come from
-its eighth run: `make` with the flow of commit 7b76068 through the routed
-repair, then the final stage by hand on the routed repair's database, since
-the new hold stage (`posthold`) did not finish (Top floorplan record,
-section 13). Its sign-off run left out DRC, and the bench, coverage and
-mutant checks of the unchanged RTL, which `make ci` runs on every commit.
-The ECO slice's figures come from `make eco-slice` on the slice build
-(Slice rounding ECO record).
+sign-off run (Slice outline record, section 5). The top's sign-off figures
+come from its eighth run: `make` with the flow of commit 7b76068 through the
+routed repair, then the final stage by hand on the routed repair's database
+(Top floorplan record, sections 13 and 14). Its sign-off run left out DRC,
+and the bench, coverage and mutant checks of the unchanged RTL, which
+`make ci` runs on every commit. The ninth run (section 15) did not improve
+on it and was not signed off. The ECO slice's figures come from
+`make eco-slice` on the slice build (Slice rounding ECO record) and its
+whole sign-off run at commit 8610045.
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
@@ -44,9 +45,9 @@ of free rows beside the latent banks.
 The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
 on the routed slice: 196 cells added, 26 spare gates used in place, none
 moved, and the changed nets routed again on the whole slice. Its changed
-paths keep +39.5 ps of setup at SS. Its whole `signoff run` failed only on
-its electrical pending row, now removed; the electrical check alone then
-passes.
+paths keep +39.5 ps of setup at SS. Its whole sign-off run ends SIGNOFF PASS
+with 29 checks (setup +9.0 ps, hold +5.87 ps). The ECO top, the base top's
+layout over that slice, was not signed off.
 
 The top's eighth run adds a supply mesh on M8 and M9 with feed points on
 16 um pads, starts each hung clock chain beside its feed buffer with a 50 um
@@ -72,12 +73,25 @@ inputs. Its sign-off run gave these results:
   goals on the bench figures of the checks that were left out; and record
   on the seventh run's cell area and hold in `runs/signoff.csv`.
 
-Flat timing now counts the top's ports from the reference register of the
-top's own run. In `func` at SS it reads hold -25.9 ps on the same inputs,
-as the top's run does, and setup -170.5 ps inside `u_slice_0`, which the
-slice's own run does not show and whose cause was not traced. The other
-five modes and corners had not ended when this was written. The IR sum is
-3.87% on VDD and 4.20% on VSS against 3%.
+Flat timing counts the top's ports from the reference register of the
+top's own run. Its setup miss of -170.5 ps inside `u_slice_0` was a fault of
+the script, which read each slice's parasitics twice, and is fixed. On the
+eighth top in `func` it now reads setup -58.2 ps at SS on the slice input
+`cmd_tile_row[2]`, whose edge arrives at 1.1 ns over an 867 um broadcast net
+that the slice's Liberty view does not limit, 284 pins over their slew limit
+on such nets, and hold -25.9 ps at SS and -31.7 ps at FF on the `wt_tdata`
+inputs. Shift mode and TT were not run with the corrected script. The IR sum
+is 3.87% on VDD and 4.20% on VSS against 3%.
+
+The ninth run brought three flow changes on the eighth run's routed
+repair: the kit's 320 ps slew limit on the slices' inputs, hold repair with
+the port nets kept whole so that delay cells stay on the spine, and a whole
+route of the repaired top. On the flow's extraction it met setup (-12.1 ps
+after its hold repair) and hold (+0.2 ps) before routing, but every whole
+global route after a repair that adds cells at the spine's edges took weight
+inputs off M7 into the channels, for -465.2 ps of setup at SS. The next run
+should route the port nets first and keep them (Top floorplan record,
+section 15).
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -96,7 +110,7 @@ gave it.
 | Slice IR drop | 1.5% | 0.65% VDD, 0.57% VSS | slice outline (5) |
 | Slice utilization | 52%, within 2 points | 51.93% | final check |
 | ECO provisions | 100 ps on the rounding stage, free rows, spares | 126.4 ps, 354.6 um2 free, 46 spares | ECO provisions check |
-| ECO slice sign-off | SIGNOFF PASS | FAIL on its stale electrical row alone, now removed; electrical passes | slice rounding ECO (7) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | ECO slice sign-off run |
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
@@ -108,29 +122,36 @@ gave it.
 | Top clock tree slew | 60 ps | 56.5 ps (SS), no pin over | clock slew check |
 | Top IR drop | 1.5% | 3.22% VDD, 3.63% VSS | top floorplan (14) |
 | Top DRC | clean | not run on this top | |
-| Flat timing, every mode and corner | 0 ps | func at SS: -170.5 ps setup inside `u_slice_0`, -25.9 ps hold; other five not ended | top floorplan (14) |
+| Flat timing, every mode and corner | 0 ps | func: -58.2 ps setup (SS), -31.7 ps hold (FF), 284 slew pins; shift and TT not run | top floorplan (15) |
 | Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
 | IR sum of both levels | 3% | 3.87% VDD, 4.20% VSS | IR sum (top 8th run, slice 4th build) |
 
 ## Open items
 
-- The top's `wt_tdata` inputs: hold at FF and setup at SS on the routed top.
-  The tree stage's hold repair on a global route left them short, and over-
-  repaired a few (up to four RVT buffers on one input, -20.2 ps of setup at
-  SS). The posthold stage that repairs both on the extracted wires (commit
-  65eeef6) met both on the flow's extraction, but its incremental detailed
-  route kept 14 shorts on M6 after 40 minutes and was stopped.
+- The top's `wt_tdata` inputs: hold at FF and setup at SS on the routed top
+  (eighth run: -31.7 ps and -20.2 ps). The ninth run's posthold met both on
+  the flow's extraction before routing, but its whole global route took 40
+  port nets off M7. The port nets must be routed first and kept. The flow
+  also reads FF hold about 25 ps better than the sign-off, since its sessions
+  choose one reference register for SS and FF together.
+- Broadcast nets from the spine to the slices' inputs: the slice's Liberty
+  view gives its inputs no slew limit, and the eighth top brought up to
+  1.1 ns to them. The posthold stage now repairs them to the kit's 320 ps,
+  which a routed top has not kept yet.
 - IR at the top: sign-off draws each slice's 62.51 mW at one node at its
   middle, so nearly all of a slice's current enters through the M7 strap
   column over that point. The mesh took the drop from 20.5% to 3.22% on VDD, and
   two further grid trials on the same model read 2.99% and 2.41%. The V6
-  cut pitch of the first trial is commit d10313f, not built.
+  cut pitch of the first trial is commit d10313f, which no routed top has.
 - The slew pin `max_cap16363/Y` (379.8 ps at SS), a buffer of the routed
-  repair.
+  repair, which the posthold stage now repairs on the extracted wires.
 - The `ctrl_clk` copy of the tree stands 23 ps after `clk` at the crossing
   registers at SS; the cause was not traced.
-- DRC on the top, the ECO top, the hand-off views of both revisions, one
-  `make signoff` from a clean checkout and release 1.0 are not done.
+- DRC on the top, the ECO top's sign-off, the hand-off views of both
+  revisions, one `make signoff` from a clean checkout (which now runs the
+  sign-off of both revisions of both levels) and release 1.0 are not done.
+- The build keys of the top do not match its cached layout, whose posthold
+  and final stages were run by hand.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
@@ -153,7 +174,7 @@ steps; logs are in `build/ci/`.
 | `make slice-final` | slice routed to GDS, with its LEF and one Liberty view a corner |
 | `make top` | top synthesized and placed from the slice's views |
 | `make build/kvp_top/final.gds` | top through its clock trees and routing to GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions and the IR sum, each with its bad input |
+| `make signoff` | both revisions of both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions and the IR sum, each with its bad input |
 | `make clock-slew` | the slew at every pin of both levels' clock trees in every mode and at SS, TT and FF, against the 60 ps clock slew limit |
 | `make eco-provisions` | the routed slice's ECO provisions: free site area in the strips beside the latent banks, setup slack at SS through `u_quant_round`, and the count and distance of the spare gates |
 | `make pictures` | `runs/<level>_final.png` (wires of M3 to M7 over the placed cells, macros and, at the top, the keep-out) and `runs/<level>_final_placement.png` (the same without wires) of both levels from `build/<level>/final.def` |
