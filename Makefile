@@ -19,7 +19,7 @@ TOP        := build/kvp_top
 STAGE_BOUND           := 3600
 STAGE_BOUND_droute    := 5400
 STAGE_BOUND_postroute := 5400
-STAGE_BOUND_posthold_route := 5400
+STAGE_BOUND_posthold := 5400
 stage_bound = $(or $(STAGE_BOUND_$(1)),$(STAGE_BOUND))
 run_openroad = LEVEL=$(1) STAGE=$(2) /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/$(2).time \
   timeout $(call stage_bound,$(2)) openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
@@ -137,15 +137,16 @@ build/%/postroute.odb: build/%/postroute.key
 	$(call run_openroad,$*,postroute,flow/postroute.tcl)
 
 # The top's input ports keep some hold to make up after the routed
-# repair: the tree stage's repair reads them on a global route, where
-# its buffers still stand at the port pins before they are legalized
-# onto the spine. Delay cells on the extracted wires make it up.
-build/%/posthold.key: build/%/postroute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
+# repair, and the tree stage's hold buffers leave some of them short of
+# setup. A scripted ECO on the extracted routed repair mends both, one
+# corner a session, and routes only the nets that it changes
+# (flow/posthold.tcl).
+build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/posthold.odb: build/%/posthold.key
-	$(call run_openroad,$*,posthold_extract,flow/postroute.tcl)
-	$(call run_openroad,$*,posthold,flow/postroute.tcl)
-	$(call run_openroad,$*,posthold_route,flow/postroute.tcl)
+	$(call run_openroad,$*,posthold_extract,flow/posthold.tcl)
+	$(call run_openroad,$*,posthold_hold,flow/posthold.tcl)
+	$(call run_openroad,$*,posthold,flow/posthold.tcl)
 
 ROUTED_kvp_slice := postroute
 ROUTED_kvp_top   := posthold
@@ -228,8 +229,10 @@ top: $(TOP)/place_report.txt
 # The enables of the port registers (res_ready, wt_tvalid, act_valid)
 # at setup and every input bus at hold, placed and routed
 port-paths: $(TOP)/place.odb $(TOP)/final.odb
-	LEVEL=kvp_top STAGE_NAME=place openroad -no_init -exit scripts/port_paths.tcl
-	LEVEL=kvp_top STAGE_NAME=final SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl
+	for corner in ss ff; do \
+	  LEVEL=kvp_top STAGE_NAME=place CORNER=$$corner openroad -no_init -exit scripts/port_paths.tcl || exit 1; \
+	  LEVEL=kvp_top STAGE_NAME=final CORNER=$$corner SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels

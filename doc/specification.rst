@@ -896,17 +896,33 @@ input but the few whose port wire is longest.
 Placement estimates take each port net at the kit's mean wire RC, while it
 runs on M7 at 40% of that resistance, and read input hold about 28 ps better
 than the routed top. The tree stage therefore repairs hold on the parasitics
-of a global route of its legal placement, with a margin of 15 ps, and the
-``posthold`` stage makes up what is left with delay cells on the extracted
-wires of the routed top (Top floorplan record, section 13).
+of a global route of its legal placement, with a margin of 15 ps.
 
-The resizer places an input's delay cell at the port's pin, which lies over a
-slice, and the legalizer then moves it onto the spine. The ``posthold`` stage
-keeps the port nets whole during its hold repair, so that its delay cells go
-in after the input buffers on the spine and are judged where they stay. The
-tree stage does not, because its thousands of delay cells beside the input
-buffers congested the spine's edges and turned weight inputs off M7 into the
-channels (Top floorplan record, section 15).
+The ``posthold`` stage then mends what the routed top leaves, as a scripted
+ECO on the extracted routed repair (``flow/posthold.tcl``):
+
+- It reads hold at FF in a session with FF alone and setup at SS in a
+  session with SS alone. The SDC counts the ports from the register nearest
+  each corner's own mean arrival, as the sign-off does, and a session with
+  both corners loaded chooses one register for both: on the ninth run it
+  read FF hold about 25 ps better than the sign-off (Top floorplan record,
+  section 15).
+- At SS it repairs slew and load within the level's 320 ps, the slice inputs
+  included, whose timing view sets no limit of its own.
+- On an input path short of its 5 ps setup margin it takes out the tree
+  stage's hold buffers that the path's FF hold can spare, the slowest first.
+- In front of each input register short of 15 ps of FF hold, and of any
+  other endpoint under zero, it puts a chain of the kit's hold buffers beside
+  the register, after the input buffer on the spine, and shrinks the chain
+  until the endpoint keeps its setup margin at SS.
+- Only the new and resized cells are legalized, and only the changed nets
+  are routed again globally. The port nets keep their guides and so their
+  straight M7 runs: a whole global route after such a repair took 40 weight
+  inputs off M7 into the channels on the ninth run (Top floorplan record,
+  section 15). The detailed route then routes the whole level on the guides.
+
+The whole detailed route moves some long input nets within their guides, so
+a few inputs can lose setup to it (Top floorplan record, section 16).
 
 10.5 Routing layers
 -------------------

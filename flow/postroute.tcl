@@ -6,15 +6,13 @@ source flow/common.tcl
 source flow/layers.tcl
 source flow/repair.tcl
 
-# The routed repair works on the detailed route. The hold repair after
-# it (posthold) works on the repaired database, with delay cells only.
+# The routed repair works on the detailed route. The top's ECO after
+# it is flow/posthold.tcl.
 set stage $::env(STAGE)
-set repair [lindex [split $stage _] 0]
-set routed [expr {$repair eq "posthold" ? "postroute" : "droute"}]
+set repair postroute
+set routed droute
 set ::clock_tree_built 1
-if {$stage ne "${repair}_route"} {
-  load_stage $routed
-}
+load_stage $routed
 
 # Master and location of each instance
 proc cell_snapshot {} {
@@ -75,93 +73,47 @@ if {$stage eq $repair} {
   set cells_before [cell_snapshot]
   set nets_before [net_snapshot]
 
-  # The posthold stage's delay cells each made the incremental global
-  # router route their nets on insertion, for minutes each at the top.
-  # That stage ends the incremental route before its hold repair, starts
-  # it again after, and marks the changed nets.
   set_route_layers
   global_route -start_incremental
 
   set setup_before [sta::worst_slack -max -corner ss]
   set hold_before [sta::worst_slack -min -corner ff]
 
-  if {$repair eq "posthold"} {
-    # New nets are estimated from placement, over the extracted others
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-      read_spef -corner $corner $build_dir/${repair}_$routed.spef
-    }
+  # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
+  # but judges the existing nets on the extracted RC. The nets that it
+  # creates are seen without wire, so the result is confirmed on the
+  # extraction of the finished database.
+  set design_margins {}
+  if {[info exists postroute_slew_margin]} {
+    lappend design_margins -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+  }
+  repair_design -max_utilization $max_repair_util {*}$design_margins
 
-    # The slice's timing view gives its inputs no slew limit, and flat
-    # timing of the eighth run found 283 slice inputs over the kit's
-    # 320 ps (default_max_transition) on 56 broadcast nets of the spine,
-    # up to 1.1 ns, which cost 170 ps of setup inside the slice.
-    set_max_transition 320 [current_design]
+  # What the repair leaves is reported and judged on the extraction of
+  # the finished layout, since a net that it has split still carries
+  # its old extracted wire here.
+  set violations_after [electrical_violations]
+  puts "Slew and capacitance violations after repair: $violations_after"
+  if {$violations_after > 0} {
+    report_check_types -max_slew -max_capacitance -violators > $build_dir/${repair}_drv.rpt
+  }
 
-    # A buffer that the routed repair put on a split net was judged
-    # without the wire it drives, and one such pin of the eighth run
-    # ended at 380 ps of slew. Here every old net carries its extracted wire.
-    repair_design -max_utilization $max_repair_util \
-      -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
-
-    # Some inputs carry more of the tree stage's hold buffers than their
-    # setup at SS allows once routed. Setup is repaired first, and delay
-    # cells then make up the hold. The resizer's buffer removal crashed
-    # here (UnbufferMove, in stitchTrees), and remove_buffers stopped on
-    # the incremental global route (GRT-0703), so buffers stay and are
-    # resized or swapped to a faster flavour.
-    repair_timing -setup -skip_buffer_removal -setup_margin $postroute_setup_margin_ps \
-      -max_utilization $max_repair_util -max_passes $postroute_max_passes
-    global_route -end_incremental
-
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-      read_spef -corner $corner $build_dir/${repair}_$routed.spef
-    }
-    repair_hold_inside_ports $routed_hold_margin_ps $hold_cells
-    set violations_after [electrical_violations]
-  } else {
-    # Slew and load first. The resizer warns that it has no estimated parasitics (EST-0027)
-    # but judges the existing nets on the extracted RC. The nets that it
-    # creates are seen without wire, so the result is confirmed on the
-    # extraction of the finished database.
-    set design_margins {}
-    if {[info exists postroute_slew_margin]} {
-      lappend design_margins -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
-    }
-    repair_design -max_utilization $max_repair_util {*}$design_margins
-
-    # What the repair leaves is reported and judged on the extraction of
-    # the finished layout, since a net that it has split still carries
-    # its old extracted wire here.
-    set violations_after [electrical_violations]
-    puts "Slew and capacitance violations after repair: $violations_after"
-    if {$violations_after > 0} {
-      report_check_types -max_slew -max_capacitance -violators > $build_dir/${repair}_drv.rpt
-    }
-
-    # Setup at SS, then hold at FF with the margin that flat timing
-    # reads worse inside the top than in the block alone
-    repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
-      -max_passes $postroute_max_passes
-    if {![info exists postroute_repair_hold] || $postroute_repair_hold} {
-      repair_hold $postroute_hold_margin_ps
-    }
+  # Setup at SS, then hold at FF with the margin that flat timing
+  # reads worse inside the top than in the block alone
+  repair_timing -setup -setup_margin $postroute_setup_margin_ps -max_utilization $max_repair_util \
+    -max_passes $postroute_max_passes
+  if {![info exists postroute_repair_hold] || $postroute_repair_hold} {
+    repair_hold $postroute_hold_margin_ps
   }
   report_timing_figures ${repair}_after
 
-  # A level whose routed repair leaves hold to the posthold stage may
-  # lose a little hold here to its setup repair.
+  # A level whose routed repair leaves hold to its ECO (the top's
+  # posthold stage) may lose a little hold here to its setup repair.
   set setup_after [sta::worst_slack -max -corner ss]
   set hold_after [sta::worst_slack -min -corner ff]
-  # The posthold stage trades the two, so it is judged on their sum.
   set hold_repaired [expr {![info exists postroute_repair_hold] || $postroute_repair_hold}]
-  if {$repair eq "posthold"} {
-    set worse [expr {min($setup_after, 0) + min($hold_after, 0) < min($setup_before, 0) + min($hold_before, 0)}]
-  } else {
-    set worse [expr {($setup_after < 0 && $setup_after < $setup_before) ||
-                     ($hold_repaired && $hold_after < 0 && $hold_after < $hold_before)}]
-  }
+  set worse [expr {($setup_after < 0 && $setup_after < $setup_before) ||
+                   ($hold_repaired && $hold_after < 0 && $hold_after < $hold_before)}]
   if {$worse} {
     error "the repair leaves setup at $setup_after ps and hold at $hold_after ps"
   }
@@ -223,20 +175,9 @@ if {$stage eq $repair} {
   # Incremental routing
   # ----------------------------------------------------------------
 
-  # The posthold stage routes the whole level again, globally and in
-  # detail, in a session of its own (stage posthold_route). Its delay
-  # cells go in with the incremental route closed, and a pin connected
-  # again did not mark their nets for it: the ninth run's posthold left
-  # 986 nets without guides and so without wires. Its incremental
-  # detailed route on the eighth run had also stalled at 14 shorts on
-  # M6 after 40 minutes, while a whole route of the top takes 30 minutes.
-  set full_route [expr {$repair eq "posthold"}]
-
   # A repair that changes nothing leaves the routing as it is.
   set drc_count 0
-  if {$full_route} {
-    # routed whole in the posthold_route stage
-  } elseif {![llength $changed_nets]} {
+  if {![llength $changed_nets]} {
     global_route -end_incremental
   } else {
     # The changed nets lose their wires, so that the detailed router
@@ -319,10 +260,7 @@ if {$stage eq $repair} {
   lappend lines [format "%-40s %10d" "cells removed" $removed_cells]
   set changed_nets [lsort -unique $changed_nets]
   lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
-  lappend lines [format "%-40s %10s" "every signal net routed again" [expr {$full_route ? "yes" : "no"}]]
-  if {!$full_route} {
-    lappend lines [format "%-40s %10d" "routing violations" $drc_count]
-  }
+  lappend lines [format "%-40s %10d" "routing violations" $drc_count]
   set dbu [$block getDbUnitsPerMicron]
   foreach name $changed_cells {
     set inst [$block findInst $name]
@@ -339,52 +277,6 @@ if {$stage eq $repair} {
   puts [join $lines \n]
   if {$drc_count > 0} {
     error "$drc_count routing violations, see $build_dir/${repair}_drc.rpt"
-  }
-
-  save_stage [expr {$full_route ? "${repair}_repaired" : $repair}]
-}
-
-# ------------------------------------------------------------------
-# Whole route of the repaired level
-# ------------------------------------------------------------------
-
-if {$stage eq "${repair}_route"} {
-  load_stage ${repair}_repaired
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-
-  set_route_layers
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $build_dir/${repair}_congestion.rpt
-
-  set_detail_layers
-  set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-  utl::teeFileBegin $build_dir/${repair}_droute.log
-  detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-  utl::teeFileEnd
-
-  set handle [open $build_dir/${repair}_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-  set unrouted [lmap net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ||
-        [$net getWire] ne "NULL"} continue
-    $net getName
-  }]
-  puts [format "%-40s %10d" "routing violations" $drc_count]
-  puts [format "%-40s %10d" "nets without wires" [llength $unrouted]]
-  if {$drc_count > 0 || [llength $unrouted]} {
-    error "$drc_count routing violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
   }
 
   save_stage $repair

@@ -1,40 +1,58 @@
 # ==================================================================
 # port_paths.tcl    Port enable paths and input hold of the top
 # ==================================================================
+#
+# One corner a session (CORNER ss or ff), as the sign-off times them:
+# the SDC counts the port delays from the register nearest the mean
+# clock arrival of the corners loaded, and a session with SS and FF
+# together chose one register for both, which read FF hold about 25 ps
+# better than the sign-off on the ninth run. At SS the session reports
+# the enables of the port registers and setup of every input bus, at FF
+# hold of every input bus.
 
 source flow/common.tcl
 
 set stage $::env(STAGE_NAME)
+set corner $::env(CORNER)
+if {$corner ni {ss ff}} {
+  error "CORNER must be ss or ff, not $corner"
+}
 set ::clock_tree_built [expr {$stage ne "place"}]
-load_stage $stage
+read_views [list $corner]
+read_db $build_dir/$stage.odb
+set_layer_parasitics
+set_cell_choices
+read_constraints $level_sdc
 if {[info exists ::env(SPEF)]} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(SPEF)
-  }
+  read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
-set report $build_dir/${stage}_port_paths.rpt
+set report $build_dir/${stage}_port_paths_$corner.rpt
+set handle [open $report w]
+puts $handle "Port paths of $level at $stage, $corner alone"
+close $handle
 
 # ------------------------------------------------------------------
 # Enables of the port registers, setup at SS
 # ------------------------------------------------------------------
 
-set handle [open $report w]
-puts $handle "Port paths of $level at $stage"
-close $handle
-foreach port {res_ready wt_tvalid act_valid} {
-  if {![llength [get_ports -quiet $port]]} {
-    error "no port $port"
+if {$corner eq "ss"} {
+  foreach port {res_ready wt_tvalid act_valid} {
+    if {![llength [get_ports -quiet $port]]} {
+      error "no port $port"
+    }
+    report_checks -path_delay max -from [get_ports $port] -group_path_count 1 \
+      -fields {slew capacitance fanout} -digits 1 >> $report
   }
-  report_checks -path_delay max -corner ss -from [get_ports $port] -group_path_count 1 \
-    -fields {slew capacitance fanout} -digits 1 >> $report
 }
 
 # ------------------------------------------------------------------
-# Input hold at FF, the worst path of every input bus
+# Every input bus: setup at SS or hold at FF
 # ------------------------------------------------------------------
 
+set side [expr {$corner eq "ss" ? "max" : "min"}]
+set check [expr {$corner eq "ss" ? "setup SS (ps)" : "hold FF (ps)"}]
 set buses {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -42,34 +60,30 @@ foreach port [all_inputs -no_clocks] {
   dict lappend buses $bus $port
 }
 set lines {}
-lappend lines [format "%-24s %6s %12s %12s" "input" "bits" "hold FF (ps)" "setup SS (ps)"]
+lappend lines [format "%-24s %6s %14s" "input" "bits" $check]
 set misses 0
 dict for {bus ports} $buses {
-  set hold {}
-  set setup {}
-  foreach path [find_timing_paths -from $ports -path_delay min -corner ff -group_path_count 1] {
-    set hold [get_property $path slack]
+  set slack {}
+  foreach path [find_timing_paths -from $ports -path_delay $side -group_path_count 1] {
+    set slack [get_property $path slack]
   }
-  foreach path [find_timing_paths -from $ports -path_delay max -corner ss -group_path_count 1] {
-    set setup [get_property $path slack]
-  }
-  if {$hold eq "" && $setup eq ""} {
-    lappend lines [format "%-24s %6d %12s %12s" $bus [llength $ports] "untimed" "untimed"]
+  if {$slack eq ""} {
+    lappend lines [format "%-24s %6d %14s" $bus [llength $ports] "untimed"]
     continue
   }
-  if {($hold ne "" && $hold < 0) || ($setup ne "" && $setup < 0)} {
+  if {$slack < 0} {
     incr misses
   }
-  lappend lines [format "%-24s %6d %12s %12s" $bus [llength $ports] \
-    [expr {$hold eq "" ? "-" : [format %.1f $hold]}] [expr {$setup eq "" ? "-" : [format %.1f $setup]}]]
+  lappend lines [format "%-24s %6d %14.1f" $bus [llength $ports] $slack]
 }
 set handle [open $report a]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 # Placement has no tree yet, so only the extracted layout is judged
+set verdict "$misses input buses miss [expr {$corner eq "ss" ? "setup at SS" : "hold at FF"}], see $report"
 if {[info exists ::env(SPEF)] && $misses > 0} {
-  puts "port_paths: FAIL, $misses input buses miss hold at FF or setup at SS, see $report"
+  puts "port_paths: FAIL, $verdict"
   exit 1
 }
-puts "port_paths: $misses input buses miss hold at FF or setup at SS, see $report"
+puts "port_paths: $verdict"

@@ -1,0 +1,511 @@
+# ==================================================================
+# posthold.tcl    Scripted setup and hold ECO of the routed top
+# ==================================================================
+#
+# The top's sign-off times each corner in a session of its own, and
+# the SDC counts the port delays from the register nearest the mean
+# clock arrival of that corner. A session with SS and FF loaded picks
+# one register for both, which read FF hold about 25 ps better than the
+# sign-off on the ninth run. So this stage works one corner a session:
+#
+#   posthold_extract  extracts the routed repair (postroute)
+#   posthold_hold     FF alone: hold slack of every endpoint under the
+#                     margin, and of every input-port path
+#   posthold          SS alone: slew and load, setup on the input paths,
+#                     delay cells from the FF figures under a setup
+#                     guard read live at SS, legalization of the new
+#                     cells only, an incremental global route of the
+#                     changed nets, and a detailed route on the guides
+#
+# A whole global route after such a repair took 40 weight inputs off
+# M7 on the ninth run (-465.2 ps), so only the changed nets are routed
+# again globally; the detailed route follows every net's guides.
+
+source flow/common.tcl
+source flow/layers.tcl
+
+set stage $::env(STAGE)
+set ::clock_tree_built 1
+
+# Slew limit of the whole level, the kit's default_max_transition. The
+# slice's timing view gives its inputs no limit of their own, and flat
+# timing of the eighth run found 283 slice inputs over 320 ps on the
+# spine's broadcast nets, up to 1.1 ns, which cost 58 ps of setup
+# inside u_slice_0.
+set posthold_max_transition_ps 320
+set spef $build_dir/posthold_postroute.spef
+set hold_table $build_dir/posthold_hold.tsv
+
+proc load_corner {corner} {
+  global build_dir level_sdc spef
+  read_views [list $corner]
+  read_db $build_dir/postroute.odb
+  set_layer_parasitics
+  set_cell_choices
+  read_constraints $level_sdc
+  if {[file exists $spef]} {
+    read_spef $spef
+  }
+}
+
+# Register that the SDC counts the ports of clk from in this session
+proc reference_pin {} {
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    return [get_full_name $::clock_arrival::chosen($key)]
+  }
+  error "the SDC chose no reference register for clk"
+}
+
+# Endpoint pin, slack and the instances of the data path, launch to
+# capture, of the worst path to each endpoint
+proc path_rows {paths} {
+  set rows {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [$pin is_driver]} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    lappend rows [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] $cells]
+  }
+  return $rows
+}
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+
+# In a session that saves nothing, since extraction drops the detailed
+# router's patches
+if {$stage eq "posthold_extract"} {
+  read_views {ss}
+  read_db $build_dir/postroute.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# ------------------------------------------------------------------
+# Hold at FF
+# ------------------------------------------------------------------
+
+if {$stage eq "posthold_hold"} {
+  load_corner ff
+  set margin $routed_hold_margin_ps
+  set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
+  set ports [path_rows [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+  set handle [open $hold_table w]
+  puts $handle "# FF hold of the routed repair, reference [reference_pin] (flow/posthold.tcl)"
+  set seen {}
+  foreach row $ports {
+    lassign $row endpoint slack
+    dict set seen $endpoint 1
+    puts $handle [format "%s\t%.2f\tinput" $endpoint $slack]
+  }
+  foreach row $rows {
+    lassign $row endpoint slack
+    if {[dict exists $seen $endpoint]} continue
+    puts $handle [format "%s\t%.2f\tregister" $endpoint $slack]
+  }
+  close $handle
+  puts [format "FF hold: %d endpoints under %.0f ps, worst %.1f ps, reference %s" \
+    [llength $rows] $margin [sta::worst_slack -min] [reference_pin]]
+}
+
+# ------------------------------------------------------------------
+# ECO at SS
+# ------------------------------------------------------------------
+
+# The kit's hold buffers and their delay at FF (early, the faster edge)
+# at 20 ps of input slew and 0.72 fF of load, from the kit's Liberty
+# tables with the SDC's 5% derate. At SS (late, the slower edge) they
+# take 28, 43, 60 and 80 ps, so a ps of hold at FF costs 2.1 to 2.5 ps
+# of setup at SS. A chain takes the
+# fewest and then the smallest cells that reach the need; the setup
+# that it leaves is then read at SS, and its largest cell is made
+# smaller, or its last HB1 taken out, until it keeps the setup margin.
+set delay_cells {
+  HB1xp67_ASAP7_75t_L  13.0
+  HB2xp67_ASAP7_75t_L  19.5
+  HB3xp67_ASAP7_75t_L  25.5
+  HB4xp67_ASAP7_75t_L  32.0
+}
+set smaller {
+  HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+}
+
+proc delay_chain {need} {
+  global delay_cells
+  set chain {}
+  set reach 0.0
+  lassign [lrange $delay_cells end-1 end] big big_ff
+  while {$need - $reach > $big_ff} {
+    lappend chain $big
+    set reach [expr {$reach + $big_ff}]
+  }
+  foreach {master ff} $delay_cells {
+    if {$reach + $ff >= $need} {
+      lappend chain $master
+      return $chain
+    }
+  }
+  lappend chain $big
+  return $chain
+}
+
+proc compare_delay {a b} {
+  global delay_cells
+  expr {[lsearch -exact $delay_cells [[$a getMaster] getName]] - [lsearch -exact $delay_cells [[$b getMaster] getName]]}
+}
+
+proc chain_delay {chain column} {
+  global delay_cells
+  set total 0.0
+  foreach master $chain {
+    set index [lsearch -exact $delay_cells $master]
+    set total [expr {$total + [lindex $delay_cells [expr {$index + $column}]]}]
+  }
+  return $total
+}
+
+# Master and location of each instance, and the pins of each signal net
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {$iterm getName}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc endpoint_slack {pin side} {
+  set worst {}
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
+# Removes a buffer and hands its loads to its input net
+proc remove_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out getITerms] {expr {$iterm eq [$inst findITerm Y] ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  foreach iterm $loads {
+    $iterm connect $in
+  }
+  return [$in getName]
+}
+
+# Setup at SS and the electrical checks of this session's corner
+proc report_ss_figures {name} {
+  global build_dir
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 > $build_dir/${name}_setup.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${name}_drv.rpt
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS, %d slew and %d capacitance violations" $name \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+if {$stage eq "posthold"} {
+  load_corner ss
+  set block [ord::get_db_block]
+  set setup_margin $postroute_setup_margin_ps
+  set hold_margin $routed_hold_margin_ps
+  puts "SS reference [reference_pin]"
+
+  set handle [open $hold_table]
+  set hold {}
+  set origin {}
+  set ff_reference ""
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[regexp {^# .* reference (\S+)} $line -> ff_reference]} continue
+    lassign [split $line \t] endpoint slack from
+    dict set hold $endpoint $slack
+    dict set origin $endpoint $from
+  }
+  close $handle
+
+  report_ss_figures posthold_before
+  set setup_before [sta::worst_slack -max]
+  set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set cells_before [cell_snapshot]
+  set nets_before [net_snapshot]
+
+  # Every change is made with the incremental global route open, so
+  # that it routes the changed nets at its end. New nets are estimated
+  # from placement over the extracted others, so that the resizer does
+  # not route each net that it changes on the way.
+  set_route_layers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef $spef
+  # Later reads of the extraction name the nets and pins that the ECO
+  # changed; those nets keep their placement estimates.
+  suppress_message STA 1648
+  suppress_message STA 1650
+  suppress_message STA 1651
+
+  # Slew and load, inside the level's limit
+  set_max_transition $posthold_max_transition_ps [current_design]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -max_utilization $postroute_repair_util \
+    -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Setup on the input paths: the tree stage's hold buffers that the
+  # input's FF hold can spare come out, the slowest first.
+  set removed {}
+  set input_paths [path_rows [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_margin]]
+  foreach row $input_paths {
+    lassign $row endpoint slack start cells
+    if {![dict exists $hold $endpoint]} {
+      puts "posthold: $endpoint misses setup at SS and has no FF figure"
+      continue
+    }
+    set spare [expr {[dict get $hold $endpoint] - $hold_margin}]
+    set buffers {}
+    if {[llength [get_ports -quiet $endpoint]]} continue
+    foreach name $cells {
+      # The resizer names its hold buffers hold<N>. One that the port
+      # net drives stays, so that the port net keeps its route.
+      set inst [$block findInst $name]
+      if {[string match hold* $name] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2 &&
+          ![llength [[[$inst findITerm A] getNet] getBTerms]]} {
+        lappend buffers [list [expr {[get_property [get_pins $name/Y] arrival_max_rise] -
+                                     [get_property [get_pins $name/A] arrival_max_rise]}] $name]
+      }
+    }
+    foreach buffer [lsort -real -decreasing -index 0 $buffers] {
+      if {$slack >= $setup_margin} break
+      lassign $buffer arc_ss name
+      # A buffer's FF early delay is 0.51 to 0.57 of its SS late delay
+      # in the kit's tables with the SDC's derates; 0.6 is counted.
+      set arc_ff [expr {$arc_ss * 0.6}]
+      if {$spare - $arc_ff < 0} continue
+      remove_buffer [$block findInst $name]
+      lappend removed $name
+      set spare [expr {$spare - $arc_ff}]
+      dict set hold $endpoint [expr {[dict get $hold $endpoint] - $arc_ff}]
+      set slack [endpoint_slack $endpoint max]
+    }
+  }
+  puts "posthold: [llength $removed] hold buffers removed for setup"
+
+  # Setup elsewhere, with the input paths left to the delay cells
+  set kept {}
+  foreach row $input_paths {
+    foreach name [lindex $row 3] {
+      if {[$block findInst $name] ne "NULL"} {
+        lappend kept $name
+      }
+    }
+  }
+  if {[llength $kept]} {
+    set_dont_touch [get_cells $kept]
+  }
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin \
+    -max_utilization $postroute_repair_util -max_passes $postroute_max_passes
+  if {[llength $kept]} {
+    unset_dont_touch [get_cells $kept]
+  }
+
+  # Hold at FF: a chain of delay cells in front of each input path
+  # under the margin, and of each other endpoint under zero, beside the
+  # endpoint, as long as its SS cost leaves the setup margin. The
+  # sign-off's extraction read the eighth run's input hold at FF up to
+  # 8 ps worse than the flow's; its register-to-register hold passed.
+  set index 0
+  set inserted 0
+  set delayed 0
+  set short {}
+  dict for {endpoint slack} $hold {
+    if {$slack >= ([dict get $origin $endpoint] eq "input" ? $hold_margin : 0)} continue
+    if {[llength [get_ports -quiet $endpoint]]} {
+      lappend short [format "%s is an output port, %.1f ps at FF" $endpoint $slack]
+      continue
+    }
+    set need [expr {$hold_margin - $slack}]
+    set chain [delay_chain $need]
+    set setup [endpoint_slack $endpoint max]
+    if {$setup eq ""} {
+      lappend short [format "%s has no setup path at SS" $endpoint]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+    set net [$iterm getNet]
+    set location [lrange [$iterm getAvgXY] 1 2]
+    $iterm disconnect
+    set cells {}
+    foreach master $chain {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] posthold_$index]
+      $cell setLocation {*}$location
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $block posthold_${index}_net]
+      [$cell findITerm Y] connect $net
+      lappend cells $cell
+      incr index
+    }
+    $iterm connect $net
+
+    # Shrink the chain on the setup that it leaves at SS
+    set setup [endpoint_slack $endpoint max]
+    while {[llength $cells] && $setup < $setup_margin} {
+      set largest [lindex [lsort -command compare_delay $cells] end]
+      set master [[$largest getMaster] getName]
+      if {[dict exists $smaller $master]} {
+        $largest swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+      } else {
+        set cells [lsearch -all -inline -not -exact $cells $largest]
+        remove_buffer $largest
+      }
+      set setup [endpoint_slack $endpoint max]
+    }
+    set chain [lmap cell $cells {[$cell getMaster] getName}]
+    incr inserted [llength $cells]
+    if {[llength $cells]} {
+      incr delayed
+    }
+    if {[chain_delay $chain 1] < $need} {
+      lappend short [format "%s needs %.1f ps at FF, %.1f ps fit in its setup at SS (%.1f ps left)" \
+        $endpoint $need [chain_delay $chain 1] $setup]
+    }
+  }
+  puts "posthold: $inserted delay cells in front of $delayed endpoints"
+  foreach line $short {
+    puts "posthold: $line"
+  }
+
+  # Only new and resized cells move while the placement is legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+  estimate_parasitics -placement
+  read_spef $spef
+  report_ss_figures posthold_after
+  set setup_after [sta::worst_slack -max]
+
+  # Changed cells and nets
+  set changed_cells {}
+  dict for {name placement} [cell_snapshot] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $placement} {
+      lappend changed_cells $name
+    }
+  }
+  set changed_nets {}
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      lappend changed_nets $name
+    }
+  }
+  foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+
+  # The changed nets get new guides from the incremental global route,
+  # and every other net keeps its own. The detailed route then routes the
+  # whole level again on those guides: an incremental detailed route of
+  # the eighth run's ECO took 20 minutes for its first pass at four
+  # threads and then stopped on an unchanged pin without an access point
+  # (DRT-1231), while the whole level routes in about 30 minutes.
+  global_route -end_incremental -congestion_report_file $build_dir/posthold_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_detail_layers
+  utl::teeFileBegin $build_dir/posthold_droute.log
+  detailed_route -output_drc $build_dir/posthold_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::teeFileEnd
+  set handle [open $build_dir/posthold_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  set unrouted [lmap net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ||
+        [$net getWire] ne "NULL"} continue
+    $net getName
+  }]
+
+  # Record
+  set lines {}
+  lappend lines "FF reference: $ff_reference"
+  lappend lines "SS reference: [reference_pin]"
+  lappend lines [format "%-44s %12.1f" "setup at SS before (ps)" $setup_before]
+  lappend lines [format "%-44s %12.1f" "setup at SS after, new nets estimated (ps)" $setup_after]
+  lappend lines [format "%-44s %12d" "slew and capacitance violations before" $electrical_before]
+  lappend lines [format "%-44s %12d" "hold buffers removed for setup" [llength $removed]]
+  lappend lines [format "%-44s %12d" "delay cells inserted" $inserted]
+  lappend lines [format "%-44s %12d" "endpoints delayed" $delayed]
+  lappend lines [format "%-44s %12d" "endpoints short of the hold margin" [llength $short]]
+  lappend lines [format "%-44s %12d" "cells added, resized or moved" [llength $changed_cells]]
+  lappend lines [format "%-44s %12d" "nets routed again globally" [llength $changed_nets]]
+  lappend lines [format "%-44s %12d" "routing violations" $drc_count]
+  lappend lines [format "%-44s %12d" "nets without wires" [llength $unrouted]]
+  foreach line $short {
+    lappend lines "  $line"
+  }
+  foreach name $removed {
+    lappend lines "  removed $name"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $changed_cells {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend lines [format "  %-40s %-22s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set handle [open $build_dir/posthold_changes.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join [lrange $lines 0 10] \n]
+  if {$drc_count > 0 || [llength $unrouted]} {
+    error "$drc_count routing violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
+  }
+  save_stage posthold
+}
