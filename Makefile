@@ -148,8 +148,17 @@ build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_hold,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold,flow/posthold.tcl)
 
+# Flavour swaps for the last misses, which leave every wire as it is
+# (flow/postswap.tcl)
+build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/postswap.odb: build/%/postswap.key
+	$(call run_openroad,$*,postswap_extract,flow/postswap.tcl)
+	$(call run_openroad,$*,postswap_hold,flow/postswap.tcl)
+	$(call run_openroad,$*,postswap,flow/postswap.tcl)
+
 ROUTED_kvp_slice := postroute
-ROUTED_kvp_top   := posthold
+ROUTED_kvp_top   := postswap
 
 build/%/final.key: build/%/$$(ROUTED_$$*).odb flow/finish.tcl $(STAGE_INPUTS) FORCE
 	$(content_key)
@@ -229,10 +238,10 @@ top: $(TOP)/place_report.txt
 # The enables of the port registers (res_ready, wt_tvalid, act_valid)
 # at setup and every input bus at hold, placed and routed
 port-paths: $(TOP)/place.odb $(TOP)/final.odb
-	for corner in ss ff; do \
-	  LEVEL=kvp_top STAGE_NAME=place CORNER=$$corner openroad -no_init -exit scripts/port_paths.tcl || exit 1; \
-	  LEVEL=kvp_top STAGE_NAME=final CORNER=$$corner SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl || exit 1; \
-	done
+	status=0; for corner in ss ff; do \
+	  LEVEL=kvp_top STAGE_NAME=place CORNER=$$corner openroad -no_init -exit scripts/port_paths.tcl || status=1; \
+	  LEVEL=kvp_top STAGE_NAME=final CORNER=$$corner SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl || status=1; \
+	done; exit $$status
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels

@@ -922,7 +922,12 @@ ECO on the extracted routed repair (``flow/posthold.tcl``):
   section 15). The detailed route then routes the whole level on the guides.
 
 The whole detailed route moves some long input nets within their guides, so
-a few inputs can lose setup to it (Top floorplan record, section 16).
+a few inputs can lose setup to it. The ``postswap`` stage then swaps cells of
+the paths still short of their margins for another threshold flavour of the
+same cell, which keeps every footprint, pin and wire: slower on the paths
+under 3 ps of FF hold, read with FF alone, and faster on those under 5 ps of
+setup, read with SS alone, where the endpoint's FF hold can spare it
+(``flow/postswap.tcl``; Top floorplan record, section 16).
 
 10.5 Routing layers
 -------------------

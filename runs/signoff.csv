@@ -36,15 +36,15 @@ kvp_top,bench_down_cycles_per_token,8192
 kvp_top,bench_first_result_cycles,44
 kvp_top,bench_up_cycles_per_vector,1024
 kvp_top,bench_up_shared_cycles_per_vector,256
-kvp_top,cell_area_um2,5377.7
-kvp_top,core_area_um2,238330
-kvp_top,die_area_um2,239550
+kvp_top,cell_area_um2,5832.45
+kvp_top,core_area_um2,238331
+kvp_top,die_area_um2,239553
 kvp_top,excepted_endpoints,0
 kvp_top,exceptions,2
-kvp_top,hold_slack_ns,-0.057116
+kvp_top,hold_slack_ns,-0.001183
 kvp_top,period_ns,0.889
-kvp_top,power_mw,514.71
-kvp_top,setup_slack_ns,-0.011306
+kvp_top,power_mw,515.432
+kvp_top,setup_slack_ns,-0.026081
 kvp_top,synth_cells,29502
 kvp_top,timed_endpoints,28412
-kvp_top,wire_length_um,643170
+kvp_top,wire_length_um,648342

@@ -1,0 +1,252 @@
+# ==================================================================
+# postswap.tcl    Flavour swaps for the last misses of the routed top
+# ==================================================================
+#
+# The posthold stage's whole detailed route lays some long input nets
+# again within their guides, and a few inputs lose setup to it; a few
+# register paths end just under zero hold. A cell of the kit swapped for
+# another threshold flavour of the same function keeps its footprint and
+# pins, so these swaps leave every wire as it is. One corner a session,
+# as in flow/posthold.tcl:
+#
+#   postswap_extract  extracts the posthold database
+#   postswap_hold     FF alone: slower flavours on the paths under the
+#                     hold margin, the slower cells first; FF hold of
+#                     every endpoint under the spare bound is written
+#   postswap          SS alone: faster flavours on the paths under the
+#                     setup margin, the slower cells first, each swap
+#                     kept only where its endpoint's FF hold can spare
+#                     it, and the setup of every hold swap read again
+
+source flow/common.tcl
+
+set stage $::env(STAGE)
+set ::clock_tree_built 1
+set spef $build_dir/postswap_posthold.spef
+set hold_table $build_dir/postswap_hold.tsv
+set swap_table $build_dir/postswap_swaps.tsv
+
+# The kit's flavours from the slowest to the fastest, by name suffix
+set flavours {R L SL}
+# A swap to the next faster flavour takes about a quarter of a cell's
+# FF delay off its hold (SLVT against LVT, LVT against RVT, kit tables)
+set swap_hold_share 0.3
+# FF hold kept on a path whose cells are made faster for setup
+set spare_bound 40.0
+# Margins on the flow's extraction. The sign-off read the tenth run's
+# register paths as the flow does and its input paths 8 ps worse at FF
+# and 17 ps better at SS; every input keeps 11.7 ps or more of FF hold
+# after the posthold stage.
+set postswap_hold_margin_ps  3.0
+set postswap_setup_margin_ps 5.0
+
+proc load_corner {corner database} {
+  global build_dir level_sdc spef
+  read_views [list $corner]
+  read_db $build_dir/$database.odb
+  set_layer_parasitics
+  set_cell_choices
+  read_constraints $level_sdc
+  read_spef $spef
+}
+
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+# The same cell in the next flavour, slower (-1) or faster (+1); empty
+# at the end of the list or where the kit has no such cell
+proc next_flavour {master step} {
+  global flavours
+  set flavour [flavour_of $master]
+  if {$flavour eq ""} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  regsub {_(R|L|SL)$} $master _[lindex $flavours $index] other
+  if {[[ord::get_db] findMaster $other] eq "NULL"} {
+    return ""
+  }
+  return $other
+}
+
+# Data-path cells of the worst path to a pin, each with its arc delay;
+# registers, which launch other paths too, and blocks are left out
+proc path_cells {pin side} {
+  set cells {}
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set p [get_property $point pin]
+      if {![$p is_top_level_port] && [$p is_driver] && $previous ne "" &&
+          ![regexp {^(SDF|DFF|ICG|DHL|DLL|fake|kvp_)} [get_property [$p instance] ref_name]]} {
+        lappend cells [list [get_full_name [$p instance]] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+  }
+  return $cells
+}
+
+proc endpoint_slack {pin side} {
+  set worst {}
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
+proc endpoints {side bound} {
+  lmap path [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
+               -unique_paths_to_endpoint -slack_max $bound] {
+    get_full_name [get_property $path endpoint]
+  }
+}
+
+proc swap {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set from [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  return $from
+}
+
+# ------------------------------------------------------------------
+# Extraction, in a session that saves nothing
+# ------------------------------------------------------------------
+
+if {$stage eq "postswap_extract"} {
+  read_views {ss}
+  read_db $build_dir/posthold.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# ------------------------------------------------------------------
+# Hold at FF
+# ------------------------------------------------------------------
+
+if {$stage eq "postswap_hold"} {
+  load_corner ff posthold
+  set swaps {}
+  set misses {}
+  # Path objects do not outlive a change of the netlist, so the
+  # endpoints are listed first
+  foreach endpoint [endpoints min $postswap_hold_margin_ps] {
+    set slack [endpoint_slack $endpoint min]
+    # The slowest cells first, which gain the most from a slower flavour
+    foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint min]] {
+      if {$slack >= $postswap_hold_margin_ps} break
+      set name [lindex $cell 0]
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set slower [next_flavour $master -1]
+      if {$slower eq ""} continue
+      swap $name $slower
+      lappend swaps [list $name $master $slower $endpoint]
+      set slack [endpoint_slack $endpoint min]
+    }
+    if {$slack < $postswap_hold_margin_ps} {
+      lappend misses [format "%s %.1f ps" $endpoint $slack]
+    }
+  }
+  set handle [open $hold_table w]
+  puts $handle "# FF hold after the hold swaps (flow/postswap.tcl)"
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max $spare_bound] {
+    puts $handle [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
+  set handle [open $swap_table w]
+  foreach row $swaps {
+    puts $handle [join $row \t]
+  }
+  close $handle
+  puts [format "postswap_hold: %d cells swapped to a slower flavour, %d endpoints left under %.0f ps, worst FF hold %.1f ps" \
+    [llength $swaps] [llength $misses] $postswap_hold_margin_ps [sta::worst_slack -min]]
+  foreach miss $misses {
+    puts "postswap_hold: short $miss"
+  }
+}
+
+# ------------------------------------------------------------------
+# Setup at SS
+# ------------------------------------------------------------------
+
+if {$stage eq "postswap"} {
+  load_corner ss posthold
+  set block [ord::get_db_block]
+  set before [sta::worst_slack -max]
+
+  # The hold swaps, and the setup that they leave
+  set handle [open $swap_table]
+  set hold_swaps [split [string trim [read $handle]] \n]
+  close $handle
+  foreach row $hold_swaps {
+    if {$row eq ""} continue
+    lassign [split $row \t] name master slower endpoint
+    swap $name $slower
+  }
+  set handle [open $hold_table]
+  set hold {}
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] endpoint slack
+    dict set hold $endpoint $slack
+  }
+  close $handle
+
+  # Faster flavours on the setup misses, the slowest cells first, as long
+  # as the endpoint's FF hold keeps its margin
+  set swaps {}
+  set misses {}
+  foreach endpoint [endpoints max $postswap_setup_margin_ps] {
+    set slack [endpoint_slack $endpoint max]
+    set spare [expr {([dict exists $hold $endpoint] ? [dict get $hold $endpoint] : $spare_bound) -
+                     $postswap_hold_margin_ps}]
+    foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint max]] {
+      if {$slack >= $postswap_setup_margin_ps} break
+      lassign $cell name delay
+      set master [[[$block findInst $name] getMaster] getName]
+      set faster [next_flavour $master 1]
+      if {$faster eq ""} continue
+      # The FF delay of a cell is about half its SS delay
+      set cost [expr {$delay * 0.5 * $swap_hold_share}]
+      if {$spare - $cost < 0} continue
+      swap $name $faster
+      set spare [expr {$spare - $cost}]
+      lappend swaps [list $name $master $faster $endpoint]
+      set slack [endpoint_slack $endpoint max]
+    }
+    if {$slack < $postswap_setup_margin_ps} {
+      lappend misses [format "%s %.1f ps" $endpoint $slack]
+    }
+  }
+  set after [sta::worst_slack -max]
+
+  set lines {}
+  lappend lines [format "%-44s %12.1f" "setup at SS before (ps)" $before]
+  lappend lines [format "%-44s %12.1f" "setup at SS after (ps)" $after]
+  lappend lines [format "%-44s %12d" "cells swapped slower for hold" [llength $hold_swaps]]
+  lappend lines [format "%-44s %12d" "cells swapped faster for setup" [llength $swaps]]
+  lappend lines [format "%-44s %12d" "endpoints left under the setup margin" [llength $misses]]
+  foreach miss $misses {
+    lappend lines "  short $miss"
+  }
+  foreach row [concat $hold_swaps $swaps] {
+    if {$row eq ""} continue
+    lassign [split [join $row \t] \t] name master other endpoint
+    lappend lines [format "  %-40s %-24s %-24s %s" $name $master $other $endpoint]
+  }
+  set handle [open $build_dir/postswap_changes.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join [lrange $lines 0 4] \n]
+  save_stage postswap
+}
