@@ -232,6 +232,7 @@ slice                    0.65% / 0.57%     Slice outline record, section 5
 top                      20.5% / 15.0%     Top floorplan record, section 10
 top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (trial)
 top, eighth run          3.22% / 3.63%     Top floorplan record, section 14
+top, tenth run           2.99% / 3.42%     Top floorplan record, section 16
 =======================  ================  ================================================
 
 .. figure:: ../runs/kvp_top_mesh_drop_vdd.png
@@ -319,8 +320,10 @@ and hold checks do not depend on the input slew. A top that uses them must
 hold every slice input within the kit's 320 ps itself, for example with
 ``set_max_transition 320`` on the design during repair. The eighth top routed
 without that limit reached 1.1 ns on the spine's broadcast nets to the slices,
-which the top's own analysis did not see and which cost 170 ps of setup inside
-``u_slice_0`` in flat timing (Top floorplan record, section 15).
+which the top's own analysis did not see and which cost 58.2 ps of setup
+inside ``u_slice_0`` in flat timing (Top floorplan record, section 15). The
+tenth top, repaired with that limit, has no pin over it in flat timing (Top
+floorplan record, section 16).
 
 Each SDC holds the level's constraint files of its mode, in order. The
 sign-off finds the register nearest each clock's mean arrival on the routed
@@ -372,8 +375,11 @@ buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
 The slice's fourth build at the current outline passes sign-off (Slice
-outline record, section 5). The top has not passed sign-off. Its eighth
-routed build misses setup by 20.2 ps at SS and hold by 31.7 ps at FF on the
-``wt_tdata`` inputs, the slew limit on one pin and the IR share (3.22% on
-VDD and 3.63% on VSS), and DRC was not run on it (Top floorplan record,
-section 14). Views built from that state carry those misses.
+outline record, section 5). The top has not passed sign-off. Its tenth
+routed build meets setup (+8.0 ps at SS) and hold (+0.4 ps at FF) in both
+modes at every corner and the electrical limits, and misses the IR share
+(2.99% on VDD and 3.42% on VSS); DRC passed on the layout before its last
+flavour swaps, and no whole sign-off run was made on the final layout (Top
+floorplan record, section 16). Flat timing of both levels reads -5.5 ps of
+setup at SS into ``u_slice_7`` and -4.7 ps of hold at FF from ``u_slice_5``
+into ``u_reduce``. Views built from that state carry those misses.

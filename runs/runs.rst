@@ -77,6 +77,14 @@ kvp_top     groute     -358.9      -9,192.8    -13.8       22         n/a       
 kvp_top     posthold   -12.1       -16.7       +0.2        n/a        n/a        n/a         top_floorplan (15)
 kvp_top     final      -47.1       -263.5      -7.3        0          0          n/a         top_floorplan (15), 986 nets open
 kvp_top     final      -465.2      -7,767.1    -11.8       10         0          n/a         top_floorplan (15), whole route
+kvp_top     cts        -19.1       -19.1       +5.1        n/a        n/a        n/a         top_floorplan (16)
+kvp_top     groute     -38.6       -2,686      -21.9       0          n/a        n/a         top_floorplan (16)
+kvp_top     postroute  +6.3        0           -24.4       n/a        0          n/a         top_floorplan (16)
+kvp_top     final      -43.1       -108.2      -1.2        0          0          n/a         top_floorplan (16), posthold
+kvp_top     signoff    -26.1       -40.4       -1.2        0          0          5,832       top_floorplan (16), posthold
+kvp_top     postmend   +4.6        0           n/a         n/a        685        n/a         top_floorplan (16), stopped
+kvp_top     final      -0.3        -0.3        +3.6        0          0          n/a         top_floorplan (16), postswap
+kvp_top     signoff    +8.0        0           +0.4        0          n/a        5,832       top_floorplan (16), postswap, no DRC
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -93,15 +101,15 @@ kvp_slice   droute              720         9.2         slice_outline (5)
 kvp_slice   postroute           617         10.7        slice_outline (5)
 kvp_slice   final               215         3.1         slice_outline (5)
 kvp_top     synthesis           32          0.3         top_floorplan (13)
-kvp_top     floorplan and pdn   47          0.9         top_floorplan (13)
-kvp_top     gplace              333         1.6         top_floorplan (13)
-kvp_top     resize and repair   300         0.9         top_floorplan (13)
-kvp_top     dplace              325         4.4         top_floorplan (13)
-kvp_top     cts                 737         6.6         top_floorplan (13)
-kvp_top     groute              593         6.8         top_floorplan (13)
-kvp_top     droute              1,793       9.2         top_floorplan (13)
-kvp_top     postroute           1,564       14.2        top_floorplan (13)
-kvp_top     posthold            486         3.7         top_floorplan (15)
-kvp_top     posthold_route      2,952       10.9        top_floorplan (15)
-kvp_top     final               630         7.7         top_floorplan (15)
+kvp_top     floorplan and pdn   54          0.9         top_floorplan (16)
+kvp_top     gplace and scan     429         1.6         top_floorplan (16)
+kvp_top     resize and repair   382         0.9         top_floorplan (16)
+kvp_top     dplace              375         4.4         top_floorplan (16)
+kvp_top     cts                 765         6.6         top_floorplan (16)
+kvp_top     groute              553         6.8         top_floorplan (16)
+kvp_top     droute              1,871       9.0         top_floorplan (16)
+kvp_top     postroute           1,780       14.3        top_floorplan (16)
+kvp_top     posthold            2,175       11.2        top_floorplan (16)
+kvp_top     postswap            168         1.0         top_floorplan (16)
+kvp_top     final               787         8.1         top_floorplan (16)
 ==========  ==================  ==========  ==========  ==================

@@ -13,28 +13,29 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of its eighth run (851.472 x 281.340 um): the
-eight slices as outlines, the spine's wires on M3 to M7 and the sensor
-keep-out in red. The routed slice is in `runs/kvp_slice_final.png`.
+The picture is the routed top of its tenth run (851.472 x 281.340 um): the
+eight slices as outlines, the spine's wires on M3 to M7, the weight and
+activation inputs crossing the slice rows on M7, and the sensor keep-out in
+red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The slice's figures come from its fourth
-build, made by `make` with the flow of commit e9d86f4, and from its whole
-sign-off run (Slice outline record, section 5). The top's sign-off figures
-come from its eighth run: `make` with the flow of commit 7b76068 through the
-routed repair, then the final stage by hand on the routed repair's database
-(Top floorplan record, sections 13 and 14). Its sign-off run left out DRC,
-and the bench, coverage and mutant checks of the unchanged RTL, which
-`make ci` runs on every commit. The ninth run (section 15) did not improve
-on it and was not signed off. The ECO slice's figures come from
-`make eco-slice` on the slice build (Slice rounding ECO record) and its
-whole sign-off run at commit 8610045.
+The design is **not signed off**. The figures come from the flow of commit
+3cff881 and the records named here:
+
+- the slice's fourth build, made by `make` with the flow of commit e9d86f4,
+  and its whole sign-off run (Slice outline record, section 5);
+- the top's tenth run, made by `make` from the tree stage on: its whole
+  sign-off run with `--record` on the posthold layout, and a run of every
+  check but DRC, bench, coverage, mutants, goals and record on the final
+  layout after the flavour swaps (Top floorplan record, section 16);
+- the ECO slice, made by `make eco-slice`, and its whole sign-off run at
+  commit 8610045 (Slice rounding ECO record).
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
 | `kvp_slice` | 202.662 x 113.130 | (0.540, 0.540) to (202.122, 112.590) | 22,927 (goal 23,000) | 51.93% |
-| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.4% with the slices |
+| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.5% with the slices |
 
 The slice passes sign-off: SIGNOFF PASS with 29 checks, setup slack +8.9 ps
 and hold slack +5.98 ps at the worst mode and corner, worst slew 288 ps
@@ -47,51 +48,57 @@ on the routed slice: 196 cells added, 26 spare gates used in place, none
 moved, and the changed nets routed again on the whole slice. Its changed
 paths keep +39.5 ps of setup at SS. Its whole sign-off run ends SIGNOFF PASS
 with 29 checks (setup +9.0 ps, hold +5.87 ps). The ECO top, the base top's
-layout over that slice, was not signed off.
+final layout over that slice, meets slack in a run of its layout and timing
+checks; it has no whole sign-off run.
 
-The top's eighth run adds a supply mesh on M8 and M9 with feed points on
-16 um pads, starts each hung clock chain beside its feed buffer with a 50 um
-repeater step, repairs hold after the tree on the parasitics of a global
-route, and keeps 20% of slew margin in the routed repair. It routed with no
-global-route overflow and no detailed-route violation. Against the seventh
-run, hold at FF went from -51.2 ps on 685 endpoints to -31.7 ps on 265, all
-on the `wt_tdata` inputs. The clock tree slew, final floorplan and scan
-shift checks and LVS pass, and the port-paths check fails on the same
-inputs. Its sign-off run gave these results:
+The top's tenth run adds two scripted ECO stages on the routed top. The
+posthold stage (`flow/posthold.tcl`) reads hold at FF in a session with FF
+alone and works in a session with SS alone, since the SDC's port budgets
+count from the register nearest each corner's own mean arrival, as the
+sign-off does. It repairs slew and load within 320 ps, the slices' inputs
+included; takes surplus hold buffers out of inputs short of setup; puts the
+kit's hold buffers in front of the input registers short of 15 ps of FF
+hold, beside the registers, within each input's setup at SS; and routes only
+the changed nets again globally, so that the port nets keep their M7 runs.
+On the flow's extraction it took the inputs' FF hold from -23.4 ps (81
+endpoints under zero) to +11.7 ps (none), with 416 delay cells and 229 slew
+buffers. Its whole detailed route moved a few long input nets, and the
+postswap stage (`flow/postswap.tcl`) mends what was left with 36 threshold
+flavour swaps, which change no wire.
 
-- slack: setup -20.2 ps at SS on 6 endpoints and hold -25.9 ps at SS,
-  -27.0 ps at TT and -31.7 ps at FF on 265 endpoints, every one a
-  `wt_tdata` input.
-- electrical: 1 pin over the slew limit at SS, `max_cap16363/Y` at 379.8 ps.
-- ir: 3.22% on VDD and 3.63% on VSS (bar 1.5%), at the middle of a slice,
+The whole sign-off run (`--record`) on the posthold layout gave:
+
+- slack: setup -26.1 ps at SS on 3 weight inputs (`wt_tdata[308]`,
+  `[246]` and `[214]`), whose long nets the whole detailed route had moved,
+  and hold -1.2 ps at FF in both modes on 2 register paths inside `u_csr`.
+  Every input met hold at SS, TT and FF (the eighth run: 265 endpoints
+  under zero at FF, -31.7 ps).
+- ir: 2.99% on VDD and 3.42% on VSS (bar 1.5%), at the middle of a slice,
   where the check draws each slice's whole current.
-- clocks, sdc, constrained, exceptions, equivalence, RTL, structure,
-  crossings, gate-level simulation, placement, macros, grid, LVS, power,
-  corners and parasitics pass. The port registers now stand within the
-  44.45 ps bar of the register mean. Routing and levels pass too. The run
-  ended SIGNOFF FAIL: clocks failed only on its pending row, removed since;
-  goals on the bench figures of the checks that were left out; and record
-  on the seventh run's cell area and hold in `runs/signoff.csv`.
+- electrical: no pin over a limit; the check failed only on its pending
+  row, which no longer covered a miss and is removed.
+- DRC passes on the 499 windows that the run drew of the die's 2,494, and
+  LVS, routing, clocks (port registers within 44.45 ps of the mean), sdc,
+  constrained, exceptions, lock, design, size, equivalence, RTL,
+  structure, crossings, gate-level simulation, bench, coverage, mutants,
+  placement, macros, grid, power, corners, parasitics, levels and goals
+  pass: 26 checks. The run ended SIGNOFF FAIL (electrical, on its row)
+  with ir and slack open, and wrote its figures to `runs/signoff.csv`.
 
-Flat timing counts the top's ports from the reference register of the
-top's own run. Its setup miss of -170.5 ps inside `u_slice_0` was a fault of
-the script, which read each slice's parasitics twice, and is fixed. On the
-eighth top in `func` it now reads setup -58.2 ps at SS on the slice input
-`cmd_tile_row[2]`, whose edge arrives at 1.1 ns over an 867 um broadcast net
-that the slice's Liberty view does not limit, 284 pins over their slew limit
-on such nets, and hold -25.9 ps at SS and -31.7 ps at FF on the `wt_tdata`
-inputs. Shift mode and TT were not run with the corrected script. The IR sum
-is 3.87% on VDD and 4.20% on VSS against 3%.
+The run of every layout and timing check but DRC on the final layout, after
+the flavour swaps (bench, coverage and mutants judge the unchanged RTL and
+passed in the whole run), gave:
 
-The ninth run brought three flow changes on the eighth run's routed
-repair: the kit's 320 ps slew limit on the slices' inputs, hold repair with
-the port nets kept whole so that delay cells stay on the spine, and a whole
-route of the repaired top. On the flow's extraction it met setup (-12.1 ps
-after its hold repair) and hold (+0.2 ps) before routing, but every whole
-global route after a repair that adds cells at the spine's edges took weight
-inputs off M7 into the channels, for -465.2 ps of setup at SS. The next run
-should route the port nets first and keep them (Top floorplan record,
-section 15).
+- slack: met in both modes at SS, TT and FF. Worst setup +8.0 ps (`func`,
+  SS), worst hold +0.4 ps (`func`, FF, `act_token[6]` into
+  `u_act_bcast/in_token[6]`). The check failed only on its pending row,
+  which no longer covered a miss and is removed.
+- electrical: no pin over a limit.
+- ir: 2.99% on VDD and 3.42% on VSS, as in the whole run.
+- lock, design, size, equivalence, RTL, structure, crossings, gate-level
+  simulation, placement, macros, grid, LVS, power, corners, parasitics,
+  exceptions, clocks, constrained, sdc, routing and levels pass (22). The run
+  ended SIGNOFF FAIL on slack's pending row, with ir open.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -114,44 +121,51 @@ gave it.
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
-| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (13) |
-| Top setup, every mode and corner | 0 ps | -20.2 ps (SS, 6 endpoints) | top floorplan (14) |
-| Top hold, every mode and corner | 0 ps | -25.9 ps (SS), -27.0 ps (TT), -31.7 ps (FF, 265 endpoints) | top floorplan (14) |
-| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (14) |
-| Top slew | 320 ps | 379.8 ps on 1 pin (SS) | top floorplan (14) |
-| Top clock tree slew | 60 ps | 56.5 ps (SS), no pin over | clock slew check |
-| Top IR drop | 1.5% | 3.22% VDD, 3.63% VSS | top floorplan (14) |
-| Top DRC | clean | not run on this top | |
-| Flat timing, every mode and corner | 0 ps | func: -58.2 ps setup (SS), -31.7 ps hold (FF), 284 slew pins; shift and TT not run | top floorplan (15) |
-| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
-| IR sum of both levels | 3% | 3.87% VDD, 4.20% VSS | IR sum (top 8th run, slice 4th build) |
+| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (16) |
+| Top setup, every mode and corner | 0 ps | +8.0 ps (func, SS) | top floorplan (16), sign-off run after the swaps |
+| Top hold, every mode and corner | 0 ps | +0.4 ps (func and shift, FF) | top floorplan (16), sign-off run after the swaps |
+| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (16) |
+| Top slew | 320 ps | no pin over (electrical passes) | top floorplan (16) |
+| Top clock tree slew | 60 ps | 56.1 ps (SS), no pin over | clock slew check, tenth run |
+| Top IR drop | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (16), whole run |
+| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (16), whole run on the posthold layout |
+| Top LVS | clean | passes | top floorplan (16) |
+| ECO top setup and hold | 0 ps | +8.0 ps and +0.4 ps | top floorplan (16), ECO top run after the swaps |
+| Flat timing, every mode and corner | 0 ps | func SS -5.5 ps setup; FF -4.7 ps hold in both modes; no slew pin | top floorplan (16) |
+| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check, tenth run |
+| IR sum of both levels | 3% | 3.64% VDD, 3.99% VSS | IR sum (top tenth run, slice fourth build) |
 
 ## Open items
 
-- The top's `wt_tdata` inputs: hold at FF and setup at SS on the routed top
-  (eighth run: -31.7 ps and -20.2 ps). The ninth run's posthold met both on
-  the flow's extraction before routing, but its whole global route took 40
-  port nets off M7. The port nets must be routed first and kept. The flow
-  also reads FF hold about 25 ps better than the sign-off, since its sessions
-  choose one reference register for SS and FF together.
-- Broadcast nets from the spine to the slices' inputs: the slice's Liberty
-  view gives its inputs no slew limit, and the eighth top brought up to
-  1.1 ns to them. The posthold stage now repairs them to the kit's 320 ps,
-  which a routed top has not kept yet.
 - IR at the top: sign-off draws each slice's 62.51 mW at one node at its
   middle, so nearly all of a slice's current enters through the M7 strap
-  column over that point. The mesh took the drop from 20.5% to 3.22% on VDD, and
-  two further grid trials on the same model read 2.99% and 2.41%. The V6
-  cut pitch of the first trial is commit d10313f, which no routed top has.
-- The slew pin `max_cap16363/Y` (379.8 ps at SS), a buffer of the routed
-  repair, which the posthold stage now repairs on the extracted wires.
+  column over that point. The mesh and the denser V6 cuts took the drop from
+  20.5% to 2.99% on VDD and 3.42% on VSS (bar 1.5%); a grid trial with M7
+  straps at 5.4 um over the slices read 2.41% but takes M7 tracks that the
+  port nets cross on. The IR sum of both levels is 3.64% and 3.99% (bar 3%).
+- Top slack is met on the sign-off's extraction, but the project's
+  port-paths check, on the flow's extraction, still reads `wt_tdata[214]`
+  at -0.3 ps at SS and fails; the worst sign-off hold, +0.4 ps on
+  `act_token[6]`, keeps no margin. No whole sign-off run (with DRC) has been
+  made on the final layout after the flavour swaps.
+- A repair after the top's whole detailed route that adds or moves cells
+  needs an incremental detailed route; both tries on the top stopped on pins
+  without access points (DRT-1231) or stalled, so the flow's last repair is
+  flavour swaps only.
+- Flat timing on the tenth top fails in 3 of 6 runs: setup -5.5 ps at SS
+  on a broadcast into `u_slice_7`, and hold -4.7 ps at FF on slice outputs
+  into `u_reduce`, which the top reads through the slice's views as met.
+  The slice's port budgets and the top's paths to its pins do not yet agree
+  there.
 - The `ctrl_clk` copy of the tree stands 23 ps after `clk` at the crossing
   registers at SS; the cause was not traced.
-- DRC on the top, the ECO top's sign-off, the hand-off views of both
-  revisions, one `make signoff` from a clean checkout (which now runs the
-  sign-off of both revisions of both levels) and release 1.0 are not done.
-- The build keys of the top do not match its cached layout, whose posthold
-  and final stages were run by hand.
+- The ECO top has no whole sign-off run: its run of the layout and timing
+  checks but DRC, power and IR meets slack. The hand-off views of both
+  revisions, one `make signoff` from a clean checkout and release 1.0 are
+  not done.
+- `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
+  called, since the posthold stage inserts its own delay cells; it is to be
+  removed with the next change of that file.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
