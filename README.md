@@ -166,6 +166,10 @@ gave it.
 - `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
   called, since the posthold stage inserts its own delay cells; it is to be
   removed with the next change of that file.
+- `flow/posthold.tcl` repeats the cell and net snapshots and the locked
+  legalization of `flow/postroute.tcl`, and `flow/postswap.tcl` its
+  extraction and one-corner loading (found by the `duplicates` command);
+  they are to move to one shared file with the next change of those stages.
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
