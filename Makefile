@@ -34,7 +34,7 @@ endef
 
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
-        scan-shift-fault port-paths signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-sum ir-sum-fault \
+        scan-shift-fault port-paths signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-spread ir-spread-base ir-spread-eco ir-spread-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
         clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures \
         eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
@@ -319,7 +319,27 @@ flat-timing-fault:
 	scripts/expect_fail.sh "parasitics u_slice_0 .* not found" env SLICE_OUT=$(FLAT_FAULT)/slice \
 	  TOP_OUT=$(FLAT_OUT)/kvp_top CORNERS=SS REPORT_DIR=$(FLAT_FAULT)/report scripts/flat_timing.sh
 ir-sum:
-	scripts/ir_sum.py $(SIGNOFF_OUT)/kvp_slice/report.json $(SIGNOFF_OUT)/kvp_top/report.json
+	scripts/ir_sum.py $(SIGNOFF_OUT)/kvp_slice/report.json $(SIGNOFF_OUT)/kvp_top/report.json \
+	  --top-spread $(IR_SPREAD)/base
+
+# The top's drop with each slice's current entering its straps where
+# the slice draws it, on the inputs of the top's sign-off run. It stands
+# in for the sign-off's ir check at the top, whose solver draws each
+# slice's current at the middle of each supply strap (README).
+IR_SPREAD := build/ir_spread
+ir-spread: ir-spread-base ir-spread-eco
+ir-spread-base:
+	SLICE_DB=$(SLICE)/final.odb SLICE_POWER=$(SIGNOFF_OUT)/kvp_slice/power/instances.tsv TOP_DB=$(TOP)/final.odb \
+	  RUN=$(SIGNOFF_OUT)/kvp_top REPORT_DIR=$(IR_SPREAD)/base THREADS=$(THREADS) scripts/ir_spread.sh
+ir-spread-eco:
+	SLICE_DB=$(ECO_SLICE)/final.odb SLICE_POWER=$(SIGNOFF_OUT)/kvp_slice_eco/power/instances.tsv \
+	  TOP_DB=$(ECO_TOP)/final.odb RUN=$(SIGNOFF_OUT)/kvp_top_eco REPORT_DIR=$(IR_SPREAD)/eco THREADS=$(THREADS) \
+	  scripts/ir_spread.sh
+# Each rail's whole slice power on one segment at the slice's middle
+ir-spread-fault:
+	scripts/expect_fail.sh "^ir_spread: FAIL$$" env MAP=tests/cases/ir_spread_point_map.tsv \
+	  TOP_DB=$(TOP)/final.odb RUN=$(SIGNOFF_OUT)/kvp_top REPORT_DIR=$(IR_SPREAD)/fault THREADS=$(THREADS) \
+	  scripts/ir_spread.sh
 IR_SUM_FAULT := scripts/expect_fail.sh "ir_sum_no_figure.json has no ir_drop_mv figure" \
   scripts/ir_sum.py tests/cases/ir_sum_no_figure.json tests/cases/ir_sum_no_figure.json
 ir-sum-fault:
@@ -381,7 +401,8 @@ eco-provisions-fault:
 # counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-sum ir-sum-fault
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-spread-base \
+                 ir-spread-eco ir-spread-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds eco-slice eco-top
 	@rm -rf $(CHECK_LOGS) && mkdir -p $(CHECK_LOGS)

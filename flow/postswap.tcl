@@ -39,6 +39,13 @@ set spare_bound 40.0
 # after the posthold stage.
 set postswap_hold_margin_ps  3.0
 set postswap_setup_margin_ps 5.0
+# Margins at the slice boundary. The slice's timing view carries its
+# setup and clock-to-output arcs without the 5% derate of the slice's
+# own tree and paths. Flat timing of the tenth run read the worst slice
+# input (u_slice_7/opd_data[6]) 22.9 ps worse at SS than this stage
+# did, and the worst path from a slice into u_reduce 8.4 ps worse at FF.
+set postswap_slice_setup_margin_ps 30.0
+set postswap_slice_hold_margin_ps  12.0
 
 proc load_corner {corner database} {
   global build_dir level_sdc spef
@@ -95,6 +102,27 @@ proc path_cells {pin side} {
   return $cells
 }
 
+# Margin of an endpoint: slice inputs for setup, paths launched inside
+# a slice for hold
+proc endpoint_margin {pin side} {
+  global postswap_setup_margin_ps postswap_hold_margin_ps
+  global postswap_slice_setup_margin_ps postswap_slice_hold_margin_ps
+  if {$side eq "max"} {
+    set cells [get_cells -quiet -of_objects [get_pins $pin]]
+    if {[get_property $cells ref_name] eq "kvp_slice"} {
+      return $postswap_slice_setup_margin_ps
+    }
+    return $postswap_setup_margin_ps
+  }
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] {
+    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"} {
+      return $postswap_slice_hold_margin_ps
+    }
+  }
+  return $postswap_hold_margin_ps
+}
+
 proc endpoint_slack {pin side} {
   set worst {}
   foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
@@ -139,11 +167,12 @@ if {$stage eq "postswap_hold"} {
   set misses {}
   # Path objects do not outlive a change of the netlist, so the
   # endpoints are listed first
-  foreach endpoint [endpoints min $postswap_hold_margin_ps] {
+  foreach endpoint [endpoints min $postswap_slice_hold_margin_ps] {
     set slack [endpoint_slack $endpoint min]
+    set margin [endpoint_margin $endpoint min]
     # The slowest cells first, which gain the most from a slower flavour
     foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint min]] {
-      if {$slack >= $postswap_hold_margin_ps} break
+      if {$slack >= $margin} break
       set name [lindex $cell 0]
       set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
       set slower [next_flavour $master -1]
@@ -152,7 +181,7 @@ if {$stage eq "postswap_hold"} {
       lappend swaps [list $name $master $slower $endpoint]
       set slack [endpoint_slack $endpoint min]
     }
-    if {$slack < $postswap_hold_margin_ps} {
+    if {$slack < $margin} {
       lappend misses [format "%s %.1f ps" $endpoint $slack]
     }
   }
@@ -168,8 +197,8 @@ if {$stage eq "postswap_hold"} {
     puts $handle [join $row \t]
   }
   close $handle
-  puts [format "postswap_hold: %d cells swapped to a slower flavour, %d endpoints left under %.0f ps, worst FF hold %.1f ps" \
-    [llength $swaps] [llength $misses] $postswap_hold_margin_ps [sta::worst_slack -min]]
+  puts [format "postswap_hold: %d cells swapped to a slower flavour, %d endpoints left under their margin, worst FF hold %.1f ps" \
+    [llength $swaps] [llength $misses] [sta::worst_slack -min]]
   foreach miss $misses {
     puts "postswap_hold: short $miss"
   }
@@ -206,12 +235,17 @@ if {$stage eq "postswap"} {
   # as the endpoint's FF hold keeps its margin
   set swaps {}
   set misses {}
-  foreach endpoint [endpoints max $postswap_setup_margin_ps] {
+  foreach endpoint [endpoints max $postswap_slice_setup_margin_ps] {
     set slack [endpoint_slack $endpoint max]
-    set spare [expr {([dict exists $hold $endpoint] ? [dict get $hold $endpoint] : $spare_bound) -
-                     $postswap_hold_margin_ps}]
+    set margin [endpoint_margin $endpoint max]
+    if {$slack >= $margin} continue
+    # A slice input keeps the slice margin of FF hold, which flat timing
+    # reads worse than the view by the derate of the slice's own tree
+    set hold_margin [expr {$margin == $postswap_slice_setup_margin_ps ?
+                           $postswap_slice_hold_margin_ps : $postswap_hold_margin_ps}]
+    set spare [expr {([dict exists $hold $endpoint] ? [dict get $hold $endpoint] : $spare_bound) - $hold_margin}]
     foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint max]] {
-      if {$slack >= $postswap_setup_margin_ps} break
+      if {$slack >= $margin} break
       lassign $cell name delay
       set master [[[$block findInst $name] getMaster] getName]
       set faster [next_flavour $master 1]
@@ -224,7 +258,7 @@ if {$stage eq "postswap"} {
       lappend swaps [list $name $master $faster $endpoint]
       set slack [endpoint_slack $endpoint max]
     }
-    if {$slack < $postswap_setup_margin_ps} {
+    if {$slack < $margin} {
       lappend misses [format "%s %.1f ps" $endpoint $slack]
     }
   }

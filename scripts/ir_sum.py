@@ -39,14 +39,40 @@ def level_figures(path):
     return report.get("top", "?"), worst, rails
 
 
+def spread_figures(folder):
+    """The top's rails from scripts/ir_spread.sh, which stands in for the
+    sign-off's figure where that draws each slice at its pins' middles."""
+    rails = {}
+    for rail in ("VDD", "VSS"):
+        path = f"{folder}/{rail}_spread.txt"
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise LookupError(f"{path}: {error}")
+        found = re.match(r"\S+\s+spread\s+([\d.]+) mV\s+([\d.]+) %", text)
+        if not found:
+            raise LookupError(f"{path} holds no drop line")
+        rails[rail] = (float(found[1]), float(found[2]))
+    worst_rail = max(rails, key=lambda rail: rails[rail][1])
+    worst = {"ir_drop_mv": rails[worst_rail][0], "ir_drop_pct": rails[worst_rail][1]}
+    return "kvp_top, slices spread", worst, rails
+
+
 def supply_mv(drop_mv, drop_pct):
     return 100.0 * drop_mv / drop_pct if drop_pct > 0 else None
 
 
 def main():
-    paths = sys.argv[1:] or ["build/signoff/kvp_slice/report.json", "build/signoff/kvp_top/report.json"]
-    if len(paths) != 2:
-        print("usage: ir_sum.py SLICE_REPORT TOP_REPORT")
+    arguments = sys.argv[1:]
+    spread = None
+    if "--top-spread" in arguments:
+        at = arguments.index("--top-spread")
+        spread = arguments[at + 1] if at + 1 < len(arguments) else ""
+        del arguments[at:at + 2]
+    paths = arguments or ["build/signoff/kvp_slice/report.json", "build/signoff/kvp_top/report.json"]
+    if len(paths) != 2 or spread == "":
+        print("usage: ir_sum.py SLICE_REPORT TOP_REPORT [--top-spread IR_SPREAD_FOLDER]")
         return 2
 
     levels = []
@@ -56,17 +82,23 @@ def main():
             levels.append(level_figures(path))
         except LookupError as error:
             errors.append(str(error))
+    # The stand-in's top figures replace the sign-off's in the sum
+    if spread is not None and not errors:
+        try:
+            levels[1] = spread_figures(spread)
+        except LookupError as error:
+            errors.append(str(error))
     if errors:
         for error in errors:
             print(f"ir_sum: FAIL, {error}")
         return 1
 
     # Per-level rows
-    print(f"{'level':<10} {'rail':<6} {'drop mV':>8} {'drop %':>7}")
+    print(f"{'level':<22} {'rail':<6} {'drop mV':>8} {'drop %':>7}")
     for name, worst, rails in levels:
         for rail, (drop_mv, drop_pct) in sorted(rails.items()):
-            print(f"{name:<10} {rail:<6} {drop_mv:8.2f} {drop_pct:7.3f}")
-        print(f"{name:<10} {'worst':<6} {worst['ir_drop_mv']:8.2f} {worst['ir_drop_pct']:7.3f}")
+            print(f"{name:<22} {rail:<6} {drop_mv:8.2f} {drop_pct:7.3f}")
+        print(f"{name:<22} {'worst':<6} {worst['ir_drop_mv']:8.2f} {worst['ir_drop_pct']:7.3f}")
 
     supplies = [supply_mv(worst["ir_drop_mv"], worst["ir_drop_pct"]) for _, worst, _ in levels]
     if None not in supplies and abs(supplies[0] - supplies[1]) > SUPPLY_TOLERANCE * max(supplies):
@@ -85,7 +117,7 @@ def main():
     for rail, (drop_mv, drop_pct) in sorted(sums.items()):
         verdict = "pass" if drop_pct <= LIMIT_PCT else "FAIL"
         misses += verdict == "FAIL"
-        print(f"{'sum':<10} {rail:<6} {drop_mv:8.2f} {drop_pct:7.3f}   at most {LIMIT_PCT:.1f} %   {verdict}")
+        print(f"{'sum':<22} {rail:<6} {drop_mv:8.2f} {drop_pct:7.3f}   at most {LIMIT_PCT:.1f} %   {verdict}")
 
     supply = next((value for value in supplies if value), None)
     basis = f" of {supply:.0f} mV" if supply else ""
