@@ -106,31 +106,59 @@ def tie_block(scale, sign, step, limits, lead=None, extra_first=False):
     return values + [0] * (model.BLOCK_COLUMNS - len(values))
 
 
+def quarter_block(scale, limits, lead=None):
+    """Sums that lie a quarter unit above a tie, of both signs and at
+    the even levels among the tie fractions, then zeros. Both roundings
+    take them up. Only the bit just below the round bit keeps them off
+    a tie, so they reach the top of the sticky mask at each scale."""
+    half = 1 << (scale - 1)
+    low, high = limits
+    levels = [level for level in PRIMARY_FRACTIONS + EXTRA_FRACTIONS if level % 2 == 0]
+    values = [side * ((2 * level + 1) * half + half // 2) for level in sorted(levels) for side in (1, -1)]
+    values = [value for value in values if low <= value <= high and abs(value) < 1 << (scale + 7)]
+    if lead is not None:
+        values = [lead] + values
+    if model.block_scale(values) != scale:
+        raise ValueError("quarter cases do not set scale %d" % scale)
+    return values + [0] * (model.BLOCK_COLUMNS - len(values))
+
+
 def exact_block():
     return [127, -127, 1, -1, 64, -64, 63, -63, 2, -2] + [3 * i - 40 for i in range(22)]
 
 
 def tie_sums():
-    """Sums of tokens 0 to 4, 512 each."""
+    """Sums of tokens 0 to 4, 512 each, token by token."""
     zero = [0] * model.BLOCK_COLUMNS
-    blocks = [exact_block(), zero]
-    for scale in range(1, 17):
-        blocks.append(tie_block(scale, 1, 1, FINE_LIMITS))
-        blocks.append(tie_block(scale, -1, 1, FINE_LIMITS))
-    for scale in range(1, 17):
-        blocks.append(tie_block(scale, 1, 1, FINE_LIMITS, extra_first=True))
-    blocks += [zero] * (4 * model.BLOCKS - len(blocks))
+    ties = [tie_block(scale, sign, 1, FINE_LIMITS) for scale in range(1, 17) for sign in (1, -1)]
+    extra = [tie_block(scale, 1, 1, FINE_LIMITS, extra_first=True) for scale in range(1, 17)]
+    quarters = [quarter_block(scale, FINE_LIMITS) for scale in range(3, 17)]
 
     # The only sum of bit length 27 is 2^26, so it alone sets scale 20.
+    wide_ties = []
     for scale in range(17, 20):
-        blocks.append(tie_block(scale, 1, 128, WIDE_LIMITS))
-        blocks.append(tie_block(scale, -1, 128, WIDE_LIMITS))
-    blocks.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26))
-    blocks.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26, extra_first=True))
-    blocks += [zero] * (5 * model.BLOCKS - len(blocks))
+        wide_ties.append(tie_block(scale, 1, 128, WIDE_LIMITS))
+        wide_ties.append(tie_block(scale, -1, 128, WIDE_LIMITS))
+    wide_ties.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26))
+    wide_ties.append(tie_block(20, 1, 128, WIDE_LIMITS, lead=1 << 26, extra_first=True))
+    wide_quarters = [quarter_block(scale, WIDE_LIMITS) for scale in range(17, 20)]
+    wide_quarters.append(quarter_block(20, WIDE_LIMITS, lead=1 << 26))
 
-    columns = [value for block in blocks for value in block]
-    return [columns[token * model.LATENT:(token + 1) * model.LATENT] for token in range(TIE_TOKENS)]
+    # Each slice rounds its own columns, so the blocks are laid out to
+    # give every slice ties at odd and even scales, quarter cases at an
+    # odd and an even scale, and a scale of 16 or more. Token 4 skips
+    # slices 0 and 6, which see scale 16 in tokens 2 and 3.
+    rows = [
+        [exact_block(), zero] + ties[:14],      # slice k at scale k
+        ties[15:30] + ties[14:15],              # scales 8+k and 9+k
+        ties[30:] + extra[:14],                 # 16, then 2k-1 and 2k
+        quarters + extra[14:],                  # quarters at 2k+3 and 2k+4
+        [zero] * 2 + wide_ties + wide_quarters[:2] + [zero] * 2 + wide_quarters[2:],
+    ]
+    for row in rows:
+        if len(row) != model.BLOCKS:
+            raise RuntimeError("a tie token holds %d blocks" % len(row))
+    return [[value for block in row for value in block] for row in rows]
 
 
 def spread(total, rows):
