@@ -221,9 +221,12 @@ The measured drops of the current outlines are given in the table. The
 top's figures count each slice with its own run's power, and both are over
 its share. The eighth run, the first build with the mesh, reads the same
 drop as the trial database of the seventh run's routed top with the new
-grid (``build/signoff/ir_trial2``). Sign-off draws each slice's power at one
-node at its middle, where the worst drop of each rail lies (Top floorplan
-record, sections 12 and 14).
+grid (``build/signoff/ir_trial2``). Sign-off draws each slice's power at the
+middle of its M6 straps, where the worst drop of each rail lies (Top
+floorplan record, sections 12 and 14). ``make ir-spread`` solves the same
+grid with each slice's power drawn on its straps where its cells and macros
+are, which is the top's share that adds to the slice's own figure
+(Specification, section 11; Top floorplan record, section 18).
 
 =======================  ================  ================================================
 Level                    VDD / VSS         Run
@@ -232,7 +235,9 @@ slice                    0.65% / 0.57%     Slice outline record, section 5
 top                      20.5% / 15.0%     Top floorplan record, section 10
 top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (trial)
 top, eighth run          3.22% / 3.63%     Top floorplan record, section 14
-top, tenth run           2.99% / 3.42%     Top floorplan record, section 16
+top, tenth run           2.99% / 3.42%     Top floorplan record, section 17
+top, tenth run, spread   1.43% / 1.84%     Top floorplan record, section 18
+both levels, spread      2.08% / 2.41%     ``make ir-sum``, against 3%
 =======================  ================  ================================================
 
 .. figure:: ../runs/kvp_top_mesh_drop_vdd.png

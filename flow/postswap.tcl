@@ -39,11 +39,11 @@ set spare_bound 40.0
 # after the posthold stage.
 set postswap_hold_margin_ps  3.0
 set postswap_setup_margin_ps 5.0
-# Margins at the slice boundary. The slice's timing view carries its
-# setup and clock-to-output arcs without the 5% derate of the slice's
-# own tree and paths. Flat timing of the tenth run read the worst slice
-# input (u_slice_7/opd_data[6]) 22.9 ps worse at SS than this stage
-# did, and the worst path from a slice into u_reduce 8.4 ps worse at FF.
+# Margins at the slice boundary. Flat timing of the tenth run read the
+# worst slice input (u_slice_7/opd_data[6]) 22.9 ps worse at SS than
+# this stage did through the slice's timing view, and the worst path from
+# a slice into u_reduce 8.4 ps worse at FF, where the view's clock to
+# output (211.4 ps) was 8.8 ps longer than the path through the slice.
 set postswap_slice_setup_margin_ps 30.0
 set postswap_slice_hold_margin_ps  12.0
 

@@ -85,6 +85,9 @@ kvp_top     signoff    -26.1       -40.4       -1.2        0          0         
 kvp_top     postmend   +4.6        0           n/a         n/a        685        n/a         top_floorplan (16), stopped
 kvp_top     final      -0.3        -0.3        +3.6        0          0          n/a         top_floorplan (16), postswap
 kvp_top     signoff    +8.0        0           +0.4        0          n/a        5,832       top_floorplan (16), postswap, no DRC
+kvp_top     postswap   -1.9        n/a         -4.0        n/a        0          n/a         top_floorplan (17), eleventh, set aside
+kvp_top     final      -0.3        -0.3        +3.6        0          0          n/a         top_floorplan (17), boundary swaps
+kvp_top     signoff    +8.0        0           +0.4        0          0          5,832       top_floorplan (17), boundary swaps
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -110,6 +113,6 @@ kvp_top     groute              553         6.8         top_floorplan (16)
 kvp_top     droute              1,871       9.0         top_floorplan (16)
 kvp_top     postroute           1,780       14.3        top_floorplan (16)
 kvp_top     posthold            2,175       11.2        top_floorplan (16)
-kvp_top     postswap            168         1.0         top_floorplan (16)
-kvp_top     final               787         8.1         top_floorplan (16)
+kvp_top     postswap            76          1.0         top_floorplan (17)
+kvp_top     final               419         8.1         top_floorplan (17)
 ==========  ==================  ==========  ==========  ==================

@@ -41,10 +41,10 @@ kvp_top,core_area_um2,238331
 kvp_top,die_area_um2,239553
 kvp_top,excepted_endpoints,0
 kvp_top,exceptions,2
-kvp_top,hold_slack_ns,-0.001183
+kvp_top,hold_slack_ns,0.000384
 kvp_top,period_ns,0.889
-kvp_top,power_mw,515.432
-kvp_top,setup_slack_ns,-0.026081
+kvp_top,power_mw,515.435
+kvp_top,setup_slack_ns,0.007963
 kvp_top,synth_cells,29502
 kvp_top,timed_endpoints,28412
 kvp_top,wire_length_um,648342
