@@ -88,6 +88,7 @@ kvp_top     signoff    +8.0        0           +0.4        0          n/a       
 kvp_top     postswap   -1.9        n/a         -4.0        n/a        0          n/a         top_floorplan (17), eleventh, set aside
 kvp_top     final      -0.3        -0.3        +3.6        0          0          n/a         top_floorplan (17), boundary swaps
 kvp_top     signoff    +8.0        0           +0.4        0          0          5,832       top_floorplan (17), boundary swaps
+kvp_top     signoff    +8.0        0           +0.4        0          0          5,832       top_floorplan (17), ECO top
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the

@@ -20,17 +20,22 @@ red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The figures come from the flow of commit
-3cff881 and the records named here:
+The design is **not signed off**. The slice signs off; the top's sign-off
+run ends SIGNOFF OPEN with only IR open, which stands in
+`signoff/pending` under a `tool:` reason (below). The figures come from the
+flow and tests of commit 54b759e and these builds and runs:
 
 - the slice's fourth build, made by `make` with the flow of commit e9d86f4,
-  and its whole sign-off run (Slice outline record, section 5);
-- the top's tenth run, made by `make` from the tree stage on: its whole
-  sign-off run with `--record` on the posthold layout, and a run of every
-  check but DRC, bench, coverage, mutants, goals and record on the final
-  layout after the flavour swaps (Top floorplan record, section 16);
+  and its whole sign-off run (Slice outline record, section 5), with bench,
+  coverage and mutants run again on the tests of commit 5128c02;
+- the top's tenth run, made by `make` from the tree stage on, with the
+  postswap stage of commit 7b25a43 run again on its posthold layout, its
+  whole sign-off run with `--record`, and `make flat-timing` on it (Top
+  floorplan record, section 17);
 - the ECO slice, made by `make eco-slice`, and its whole sign-off run at
-  commit 8610045 (Slice rounding ECO record).
+  commit 8610045 (Slice rounding ECO record), and the ECO top over the
+  tenth run's final layout, made by `make eco-top`, and its whole sign-off
+  run with `--record` (Top floorplan record, section 17).
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
@@ -43,62 +48,42 @@ against 320 ps, and IR drop 0.65%. The `kvp_quant_round` stage has 126.4 ps
 of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2
 of free rows beside the latent banks.
 
+The top's whole sign-off run passes 28 checks, among them slack in both
+modes at SS, TT and FF (worst setup +8.0 ps on `wt_tdata[214]`, worst hold
++0.4 ps on `act_token[6]`), electrical (no pin over a limit), clocks (port
+registers within 44.45 ps of the register mean), DRC (no violation in the
+499 windows that it drew of 2,494), LVS, routing, levels and goals. Only ir
+is open: 2.99% on VDD and 3.42% on VSS against 1.5%. Flat timing of both
+levels' netlists and SPEFs passes in every mode and corner (setup +8.0 ps,
+hold +0.2 ps), after the postswap stage kept wider margins at the slice
+boundary, where the tenth run's flat timing had read the slices' views
+22.9 ps optimistic for setup and 8.4 ps for hold.
+
+IR is the one open class at the top, and the sign-off's model does not fit
+the slice. The check draws a hardened block's current at the middle
+of each of its supply pin shapes, and the slice's pins are M6 straps across
+its whole width, so each slice's 62.51 mW enters the top's grid at one
+column over its middle. `make ir-spread` (`scripts/ir_spread.sh`) stands in
+for the check at the top: it solves the same grid with the same resistances,
+instance powers, supply and feed points, reproduces the sign-off's figure
+when it draws the slices at their pins' middles, and draws each slice's
+current on its straps where its cells and macros are. It reads 1.43% on VDD
+and 1.84% on VSS, so VSS still misses, over each slice's two 64x64 banks.
+The IR sum of both levels with that figure is 2.08% and 2.41%, within 3%.
+A grid trial with an M7 pair over each slice's bank column read 1.02% and
+1.39% (Top floorplan record, section 18).
+
 The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
 on the routed slice: 196 cells added, 26 spare gates used in place, none
 moved, and the changed nets routed again on the whole slice. Its changed
 paths keep +39.5 ps of setup at SS. Its whole sign-off run ends SIGNOFF PASS
 with 29 checks (setup +9.0 ps, hold +5.87 ps). The ECO top, the base top's
-final layout over that slice, meets slack in a run of its layout and timing
-checks; it has no whole sign-off run.
-
-The top's tenth run adds two scripted ECO stages on the routed top. The
-posthold stage (`flow/posthold.tcl`) reads hold at FF in a session with FF
-alone and works in a session with SS alone, since the SDC's port budgets
-count from the register nearest each corner's own mean arrival, as the
-sign-off does. It repairs slew and load within 320 ps, the slices' inputs
-included; takes surplus hold buffers out of inputs short of setup; puts the
-kit's hold buffers in front of the input registers short of 15 ps of FF
-hold, beside the registers, within each input's setup at SS; and routes only
-the changed nets again globally, so that the port nets keep their M7 runs.
-On the flow's extraction it took the inputs' FF hold from -23.4 ps (81
-endpoints under zero) to +11.7 ps (none), with 416 delay cells and 229 slew
-buffers. Its whole detailed route moved a few long input nets, and the
-postswap stage (`flow/postswap.tcl`) mends what was left with 36 threshold
-flavour swaps, which change no wire.
-
-The whole sign-off run (`--record`) on the posthold layout gave:
-
-- slack: setup -26.1 ps at SS on 3 weight inputs (`wt_tdata[308]`,
-  `[246]` and `[214]`), whose long nets the whole detailed route had moved,
-  and hold -1.2 ps at FF in both modes on 2 register paths inside `u_csr`.
-  Every input met hold at SS, TT and FF (the eighth run: 265 endpoints
-  under zero at FF, -31.7 ps).
-- ir: 2.99% on VDD and 3.42% on VSS (bar 1.5%), at the middle of a slice,
-  where the check draws each slice's whole current.
-- electrical: no pin over a limit; the check failed only on its pending
-  row, which no longer covered a miss and is removed.
-- DRC passes on the 499 windows that the run drew of the die's 2,494, and
-  LVS, routing, clocks (port registers within 44.45 ps of the mean), sdc,
-  constrained, exceptions, lock, design, size, equivalence, RTL,
-  structure, crossings, gate-level simulation, bench, coverage, mutants,
-  placement, macros, grid, power, corners, parasitics, levels and goals
-  pass: 26 checks. The run ended SIGNOFF FAIL (electrical, on its row)
-  with ir and slack open, and wrote its figures to `runs/signoff.csv`.
-
-The run of every layout and timing check but DRC on the final layout, after
-the flavour swaps (bench, coverage and mutants judge the unchanged RTL and
-passed in the whole run), gave:
-
-- slack: met in both modes at SS, TT and FF. Worst setup +8.0 ps (`func`,
-  SS), worst hold +0.4 ps (`func`, FF, `act_token[6]` into
-  `u_act_bcast/in_token[6]`). The check failed only on its pending row,
-  which no longer covered a miss and is removed.
-- electrical: no pin over a limit.
-- ir: 2.99% on VDD and 3.42% on VSS, as in the whole run.
-- lock, design, size, equivalence, RTL, structure, crossings, gate-level
-  simulation, placement, macros, grid, LVS, power, corners, parasitics,
-  exceptions, clocks, constrained, sdc, routing and levels pass (22). The run
-  ended SIGNOFF FAIL on slack's pending row, with ir open.
+final layout over that slice (`make eco-top`), ends its whole sign-off run
+SIGNOFF OPEN with 29 checks passed and only ir open, as the base top, with
+the base top's slack (+8.0 ps and +0.4 ps). Its mutants check first missed
+by one mutant in the ECO's rounding, which the rounding tie cases now catch
+in every slice (Bench mutants record, section 6). `make handoff` builds the
+hand-off views of both revisions.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -121,51 +106,54 @@ gave it.
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | top floorplan (17), whole run |
 | Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (16) |
-| Top setup, every mode and corner | 0 ps | +8.0 ps (func, SS) | top floorplan (16), sign-off run after the swaps |
-| Top hold, every mode and corner | 0 ps | +0.4 ps (func and shift, FF) | top floorplan (16), sign-off run after the swaps |
-| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (16) |
-| Top slew | 320 ps | no pin over (electrical passes) | top floorplan (16) |
-| Top clock tree slew | 60 ps | 56.1 ps (SS), no pin over | clock slew check, tenth run |
-| Top IR drop | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (16), whole run |
-| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (16), whole run on the posthold layout |
-| Top LVS | clean | passes | top floorplan (16) |
-| ECO top setup and hold | 0 ps | +8.0 ps and +0.4 ps | top floorplan (16), ECO top run after the swaps |
-| Flat timing, every mode and corner | 0 ps | func SS -5.5 ps setup; FF -4.7 ps hold in both modes; no slew pin | top floorplan (16) |
-| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check, tenth run |
-| IR sum of both levels | 3% | 3.64% VDD, 3.99% VSS | IR sum (top tenth run, slice fourth build) |
+| Top setup, every mode and corner | 0 ps | +8.0 ps (func, SS) | top floorplan (17), whole run |
+| Top hold, every mode and corner | 0 ps | +0.4 ps (func and shift, FF) | top floorplan (17), whole run |
+| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (17), whole run |
+| Top slew | 320 ps | no pin over (electrical passes) | top floorplan (17), whole run |
+| Top clock tree slew | 60 ps | 56.1 ps (SS), no pin over | clock slew check |
+| Top IR drop, sign-off's model | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (17), whole run |
+| Top IR drop, slices spread | 1.5% | 1.43% VDD, 1.84% VSS | `make ir-spread` (top floorplan, 18) |
+| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (17), whole run |
+| Top LVS | clean | passes | top floorplan (17), whole run |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, ir open (stand-in 1.43% and 1.84%) | top floorplan (17), whole run |
+| Flat timing, every mode and corner | 0 ps | +8.0 ps setup (func, SS), +0.2 ps hold (FF) | `make flat-timing` (top floorplan, 17) |
+| Port paths, flow's extraction | 0 ps | -0.3 ps on `wt_tdata[214]` at SS; hold met at FF | port-paths check |
+| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
+| IR sum of both levels | 3% | 2.08% VDD, 2.41% VSS (top spread) | `make ir-sum` |
 
 ## Open items
 
-- IR at the top: sign-off draws each slice's 62.51 mW at one node at its
-  middle, so nearly all of a slice's current enters through the M7 strap
-  column over that point. The mesh and the denser V6 cuts took the drop from
-  20.5% to 2.99% on VDD and 3.42% on VSS (bar 1.5%); a grid trial with M7
-  straps at 5.4 um over the slices read 2.41% but takes M7 tracks that the
-  port nets cross on. The IR sum of both levels is 3.64% and 3.99% (bar 3%).
-- Top slack is met on the sign-off's extraction, but the project's
-  port-paths check, on the flow's extraction, still reads `wt_tdata[214]`
-  at -0.3 ps at SS and fails; the worst sign-off hold, +0.4 ps on
-  `act_token[6]`, keeps no margin. No whole sign-off run (with DRC) has been
-  made on the final layout after the flavour swaps.
-- A repair after the top's whole detailed route that adds or moves cells
-  needs an incremental detailed route; both tries on the top stopped on pins
-  without access points (DRT-1231) or stalled, so the flow's last repair is
-  flavour swaps only.
-- Flat timing on the tenth top fails in 3 of 6 runs: setup -5.5 ps at SS
-  on a broadcast into `u_slice_7`, and hold -4.7 ps at FF on slice outputs
-  into `u_reduce`, which the top reads through the slice's views as met.
-  The slice's port budgets and the top's paths to its pins do not yet agree
-  there.
+- IR at the top: the sign-off's model reads 2.99% and 3.42%, and the
+  stand-in 1.43% on VDD and 1.84% on VSS against 1.5%. A grid trial with an
+  M7 pair over each slice's 64x64 bank column reads 1.02% and 1.39%. The
+  twelfth run built it with a second pair over the weight buffers' column,
+  whose straps took M7 tracks among the weight pins, and its routed repair
+  failed on two shorts of `wt_tdata[2]` with `u_slice_0`; a thirteenth run
+  with the bank pair alone was not finished, so the grid is not in the
+  committed flow. The row stays open under `tool:` while the check draws a
+  slice at its pins' middles.
+- The top's hold margin is thin: +0.4 ps in sign-off on `act_token[6]` and
+  +0.2 ps in flat timing on `u_slice_5/psum_data[94]` into `u_reduce`,
+  whose gate was already at the slowest flavour. A repair that adds cells
+  after the top's whole detailed route needs an incremental detailed route,
+  which stopped on pins without access points (DRT-1231) or stalled on both
+  tries, so the flow's last repair is flavour swaps only.
+- The project's port-paths check fails at SS on `wt_tdata[214]` (-0.3 ps on
+  the flow's extraction, +8.0 ps on the sign-off's).
+- The slices' timing views read the boundary optimistic against flat timing
+  (22.9 ps of setup at a slice input, 8.8 ps on a clock-to-output arc at
+  FF), and the top covers that with margins; the cause inside the views was
+  not traced.
 - The `ctrl_clk` copy of the tree stands 23 ps after `clk` at the crossing
   registers at SS; the cause was not traced.
-- The ECO top has no whole sign-off run: its run of the layout and timing
-  checks but DRC, power and IR meets slack. The hand-off views of both
-  revisions, one `make signoff` from a clean checkout and release 1.0 are
-  not done.
+- One `make signoff` from a clean checkout was not run (it rebuilds both
+  revisions of both levels and runs every sign-off, several hours at this
+  size), and release 1.0 is not declared, since ir stays open at the top.
 - `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
-  called, since the posthold stage inserts its own delay cells; it is to be
-  removed with the next change of that file.
+  called; removing it rebuilds the top from synthesis, so it waits for the
+  next change of that file.
 - `flow/posthold.tcl` repeats the cell and net snapshots and the locked
   legalization of `flow/postroute.tcl`, and `flow/postswap.tcl` its
   extraction and one-corner loading (found by the `duplicates` command);
@@ -192,7 +180,8 @@ steps; logs are in `build/ci/`.
 | `make slice-final` | slice routed to GDS, with its LEF and one Liberty view a corner |
 | `make top` | top synthesized and placed from the slice's views |
 | `make build/kvp_top/final.gds` | top through its clock trees and routing to GDS |
-| `make signoff` | both revisions of both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions and the IR sum, each with its bad input |
+| `make signoff` | both revisions of both levels to GDS, `signoff run` at each, then flat timing (on runs of the parasitics check alone, since a whole run removes its SPEFs), scan shift, four-state, final floorplan checks, clock tree slew, ECO provisions, port paths, the top's IR with the slices spread and the IR sum, each with its bad input |
+| `make ir-spread` | the top's static drop on both rails of each revision with each slice's current drawn on its straps where its cells and macros are, on the inputs of the top's sign-off run (`build/ir_spread/<revision>/`) |
 | `make clock-slew` | the slew at every pin of both levels' clock trees in every mode and at SS, TT and FF, against the 60 ps clock slew limit |
 | `make eco-provisions` | the routed slice's ECO provisions: free site area in the strips beside the latent banks, setup slack at SS through `u_quant_round`, and the count and distance of the spare gates |
 | `make pictures` | `runs/<level>_final.png` (wires of M3 to M7 over the placed cells, macros and, at the top, the keep-out) and `runs/<level>_final_placement.png` (the same without wires) of both levels from `build/<level>/final.def` |
@@ -212,7 +201,12 @@ the content of its inputs changes.
 ## Tools
 
 The project needs the installed `signoff` command, which is its
-sign-off: only SIGNOFF PASS at both levels signs the design off. It also
+sign-off: only SIGNOFF PASS at both levels signs the design off. Where the
+command cannot judge the design as built, the item stays open in
+`signoff/pending` with a reason that starts with `tool:`, and a check of
+the project's own stands in: today the top's IR drop, whose solver draws
+each slice's current at the middle of its supply straps, with
+`scripts/ir_spread.sh` in its place. It also
 uses Yosys (with its built-in slang reader), OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, and reads the
 ASAP7 platform of OpenROAD-flow-scripts where it is installed
@@ -230,6 +224,6 @@ ASAP7 platform of OpenROAD-flow-scripts where it is installed
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and per-level stage scripts |
-| `scripts/` | the project's own checks: floorplan and final targets, scan shift, four-state reset, flat timing, IR sum, feed points |
+| `scripts/` | the project's own checks: floorplan and final targets, scan shift, four-state reset, flat timing, port paths, clock slew, the top's IR with the slices spread, IR sum, feed points |
 | `designs/`, `signoff/` | sign-off descriptions, configurations, locked limits and open items |
 | `runs/` | run table, run records, layout pictures and report excerpts |
