@@ -89,6 +89,11 @@ kvp_top     postswap   -1.9        n/a         -4.0        n/a        0         
 kvp_top     final      -0.3        -0.3        +3.6        0          0          n/a         top_floorplan (17), boundary swaps
 kvp_top     signoff    +8.0        0           +0.4        0          0          5,832       top_floorplan (17), boundary swaps
 kvp_top     signoff    +8.0        0           +0.4        0          0          5,832       top_floorplan (17), ECO top
+kvp_top     cts        +10.8       0           +2.2        n/a        n/a        n/a         top_floorplan (18), twelfth
+kvp_top     groute     -74.2       -12,044     -6.0        0          n/a        n/a         top_floorplan (18), twelfth
+kvp_top     postroute  +5.4        0           -7.6        n/a        2          n/a         top_floorplan (18), twelfth, failed
+kvp_top     cts        -19.2       -19.2       +6.0        n/a        n/a        n/a         top_floorplan (18), thirteenth
+kvp_top     groute     -394.5      -6,442      -15.9       19         n/a        n/a         top_floorplan (18), thirteenth, stopped
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the

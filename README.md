@@ -130,9 +130,10 @@ gave it.
   M7 pair over each slice's 64x64 bank column reads 1.02% and 1.39%. The
   twelfth run built it with a second pair over the weight buffers' column,
   whose straps took M7 tracks among the weight pins, and its routed repair
-  failed on two shorts of `wt_tdata[2]` with `u_slice_0`; a thirteenth run
-  with the bank pair alone was not finished, so the grid is not in the
-  committed flow. The row stays open under `tool:` while the check draws a
+  failed on two shorts of `wt_tdata[2]` with `u_slice_0`. A thirteenth run
+  with the bank pair alone placed the design again, and its global route
+  took weight port nets off M7 into a channel (19 overflows, -394.5 ps), so
+  it was stopped and the grid is not in the committed flow. The row stays open under `tool:` while the check draws a
   slice at its pins' middles.
 - The top's hold margin is thin: +0.4 ps in sign-off on `act_token[6]` and
   +0.2 ps in flat timing on `u_slice_5/psum_data[94]` into `u_reduce`,
