@@ -102,7 +102,11 @@ build/%/place.odb: build/%/place.key
 # Clock tree and global route stages
 # ------------------------------------------------------------------
 
-build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
+# The top closes its edge strips to routing from the tree's global
+# route to its last routed stage (flow/kvp_top/strips.tcl).
+STRIPS_kvp_top := flow/kvp_top/strips.tcl
+
+build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl flow/layers.tcl $$(STRIPS_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/cts.odb: build/%/cts.key
 	$(call run_openroad,$*,cts,flow/$*/cts.tcl)
@@ -150,7 +154,7 @@ build/%/posthold.odb: build/%/posthold.key
 
 # Flavour swaps for the last misses, which leave every wire as it is
 # (flow/postswap.tcl)
-build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $(STAGE_INPUTS) FORCE
+build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $$(STRIPS_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postswap.odb: build/%/postswap.key
 	$(call run_openroad,$*,postswap_extract,flow/postswap.tcl)

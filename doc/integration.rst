@@ -59,7 +59,8 @@ column beneath it, as the top's placement sets them.
 Edge   Layer  Ports                                              Position
 =====  =====  =================================================  ================================================
 north  M7     ``wt_tdata`` lanes k and k + 4 (k = 0 to 3)        4 to 196 um over ``u_slice_k``, each pin at least
-                                                                 0.6 um clear of an M7 strap
+                                                                 0.6 um clear of an M7 strap and 0.576 um from
+                                                                 the next north pin
 north  M7     ``wt_tvalid``, ``wt_tready``, ``wt_tlast``,        along the north edge
               ``wt_tuser``
 south  M7     ``act_``                                           4 to 196 um over ``u_slice_5``
@@ -237,7 +238,9 @@ top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (tri
 top, eighth run          3.22% / 3.63%     Top floorplan record, section 14
 top, tenth run           2.99% / 3.42%     Top floorplan record, section 17
 top, tenth run, spread   1.43% / 1.84%     Top floorplan record, section 18
-both levels, spread      2.08% / 2.41%     ``make ir-sum``, against 3%
+top, fourteenth run      2.99% / 3.42%     Top floorplan record, section 19
+fourteenth run, spread   1.14% / 1.45%     Top floorplan record, section 19
+both levels, spread      1.79% / 2.02%     ``make ir-sum``, against 3%
 =======================  ================  ================================================
 
 .. figure:: ../runs/kvp_top_mesh_drop_vdd.png
@@ -380,11 +383,12 @@ buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
 The slice's fourth build at the current outline passes sign-off (Slice
-outline record, section 5). The top has not passed sign-off. Its tenth
-routed build meets setup (+8.0 ps at SS) and hold (+0.4 ps at FF) in both
-modes at every corner and the electrical limits, and misses the IR share
-(2.99% on VDD and 3.42% on VSS); DRC passed on the layout before its last
-flavour swaps, and no whole sign-off run was made on the final layout (Top
-floorplan record, section 16). Flat timing of both levels reads -5.5 ps of
-setup at SS into ``u_slice_7`` and -4.7 ps of hold at FF from ``u_slice_5``
-into ``u_reduce``. Views built from that state carry those misses.
+outline record, section 5). The top has not passed sign-off. Its fourteenth
+routed build passes every check of its whole sign-off run but ir: setup
++5.4 ps at SS and hold +2.5 ps at FF in both modes at every corner, the
+electrical limits, DRC and LVS. The sign-off's IR model reads 2.99% on VDD and 3.42% on VSS, and
+the project's stand-in with each slice's current where it draws it reads
+1.14% and 1.45% (Top floorplan record, section 19). Flat timing of both levels
+meets setup in every mode and corner and misses hold at FF by 3.7 ps on a
+path from ``u_slice_5`` into ``u_reduce`` and by 1.1 ps on one into
+``u_slice_7``, so views built from this state carry those misses.

@@ -759,7 +759,7 @@ The table gives the pin edges.
 ========  ====================================================================
 Edge      Ports
 ========  ====================================================================
-north     ``wt_``, lanes k and k + 4 over ``u_slice_k``, five M7 tracks apart
+north     ``wt_``, lanes k and k + 4 over ``u_slice_k``, nine M7 tracks apart
 south     ``act_`` and ``req_`` over the south slices, ``res_`` data, valid
           and ready within about 200 um over one south slice, beside the
           output of ``kvp_reduce``
@@ -767,7 +767,12 @@ west      ``s_axil_``, ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, scan
 ========  ====================================================================
 
 Each port net crosses one slice row straight on M7, which the slices leave
-free, to the spine's edge, where its port buffer and register stand. No
+free, to the spine's edge, where its port buffer and register stand. North
+and south pins stand nine M7 tracks (0.576 um) apart, more than a global
+routing cell (0.57 um), so that each port net has a gcell column of its own
+over the slice, and the strips between the core's north and south edges and
+the die's are closed to routing below M7 until the last routed stage, so
+that no port net leaves its column along the die's edge. No
 repeater stands over a slice. The weight pins of a lane stand over the
 slices' ``wgt_`` pins, so the lane runs straight down to its registers and
 from them to both slices of its column. The clock and reset pins enter the
@@ -927,12 +932,22 @@ the paths still short of their margins for another threshold flavour of the
 same cell, which keeps every footprint, pin and wire: slower on the paths
 under 3 ps of FF hold, read with FF alone, and faster on those under 5 ps of
 setup, read with SS alone, where the endpoint's FF hold can spare it
-(``flow/postswap.tcl``; Top floorplan record, section 16).
+(``flow/postswap.tcl``; Top floorplan record, section 16). Input paths keep
+13 ps of FF hold there, since the sign-off read the fourteenth run's weight
+inputs up to 10.2 ps worse at FF than the flow. The same stage mends slew:
+at FF every load of a net with a pin over the limit takes the slowest
+flavour, whose input capacitance is the least, and at SS the driver of such
+a net takes a faster one where the FF hold of its endpoints can spare it
+(Top floorplan record, section 19).
 
-At the slice boundary the margins are wider, because flat timing of the
-tenth run read the slice's timing views optimistic there: a slice input
-22.9 ps worse at SS than the top read it through the view, and a path from
-a slice into ``u_reduce`` 8.4 ps worse at FF. The ``postswap`` stage
+At the slice boundary the margins are wider, because the slice's timing
+views are optimistic there. ``write_timing_model`` builds each arc from late
+arrivals without derate and at zero port slew, so a clock-to-output arc
+holds the late arrival that hold analysis takes as early, and a setup arc
+of a slice input gets neither the top's derates nor its slews. Flat timing
+of the tenth run read a slice input 22.9 ps worse at SS than the top read
+it through the view, and a path from a slice into ``u_reduce`` 8.4 ps worse
+at FF (Top floorplan record, section 17). The ``postswap`` stage
 therefore keeps 30 ps of SS setup on every slice input, with 12 ps of FF
 hold kept behind it, and 12 ps of FF hold on every path from a slice. Flat
 timing of both levels then passed in every mode and corner (setup +8.0 ps,
@@ -962,7 +977,10 @@ its M6 supply pins.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps in the spine and the
 west strip, and M7 straps of 0.544 um at a pitch of 10.8 um over the whole
-core, which feed the slices' M6 supply pins through V6 arrays. Above them a
+core, which feed the slices' M6 supply pins through V6 arrays. One more VDD
+and VSS pair of M7 straps stands over each slice column's two 64x64 banks,
+from slice x = 134.728 um, since the 10.8 um pitch does not repeat with the
+slices' pitch of 214.56 um and leaves some bank columns without a strap. Above them a
 mesh covers the whole core, slices included, since signal routing at the top
 ends at M7. The table gives the mesh; each layer has one VDD and one VSS strap
 a pitch.
@@ -1027,12 +1045,13 @@ slice's own run judges. With the slices drawn at their pins' middles the
 script gives the sign-off's figure. The sum of both levels
 (``scripts/ir_sum.py``) takes the top's figure from this script.
 
-On the tenth run the check reads 2.99% on VDD and 3.42% on VSS, and the
-script 1.43% and 1.84%. The worst nodes lie over each slice's two 64x64
-banks, which draw 15 mW in 8.36 x 56 um: with the M7 straps at 10.8 um and
-the slices at a pitch of 214.56 um, the banks of some slices have no strap
-over them, and their current runs up to 5 um along the slices' M6 straps to
-the nearest V6 array (Top floorplan record, section 18).
+The check reads 2.99% on VDD and 3.42% on VSS on the tenth and the
+fourteenth runs alike. The script read 1.43% and 1.84% on the tenth run,
+whose worst nodes lay over each slice's two 64x64 banks (15 mW in
+8.36 x 56 um), where some slices had no strap and the banks' current ran
+up to 5 um along the slices' M6 straps to the nearest V6 array. With the M7
+pair over each bank column it reads 1.14% and 1.45% on the fourteenth run
+(Top floorplan record, sections 18 and 19).
 
 12. Sizes and margins
 =====================

@@ -46,6 +46,10 @@ set postswap_setup_margin_ps 5.0
 # output (211.4 ps) was 8.8 ps longer than the path through the slice.
 set postswap_slice_setup_margin_ps 30.0
 set postswap_slice_hold_margin_ps  12.0
+# FF hold kept on input paths. The sign-off read the fourteenth run's
+# weight inputs up to 10.2 ps worse at FF than this stage
+# (wt_tdata[75]: +7.4 ps here, -2.8 ps there).
+set postswap_input_hold_margin_ps  13.0
 
 proc load_corner {corner database} {
   global build_dir level_sdc spef
@@ -115,12 +119,41 @@ proc endpoint_margin {pin side} {
     return $postswap_setup_margin_ps
   }
   foreach path [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] {
-    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} {
+      return $::postswap_input_hold_margin_ps
+    }
+    set cells [get_cells -quiet -of_objects $start]
     if {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"} {
       return $postswap_slice_hold_margin_ps
     }
   }
   return $postswap_hold_margin_ps
+}
+
+proc starts_at_port {pin side} {
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
+    return [[get_property $path startpoint] is_top_level_port]
+  }
+  return 0
+}
+
+# Pins over their slew limit, from the report of the loaded corner
+proc slew_violators {report} {
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[string match {*(VIOLATED)} $line]} {
+      # Brackets in a name would read as a pattern
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin ne "" && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $handle
+  return $pins
 }
 
 proc endpoint_slack {pin side} {
@@ -167,7 +200,7 @@ if {$stage eq "postswap_hold"} {
   set misses {}
   # Path objects do not outlive a change of the netlist, so the
   # endpoints are listed first
-  foreach endpoint [endpoints min $postswap_slice_hold_margin_ps] {
+  foreach endpoint [endpoints min [expr {max($postswap_slice_hold_margin_ps, $postswap_input_hold_margin_ps)}]] {
     set slack [endpoint_slack $endpoint min]
     set margin [endpoint_margin $endpoint min]
     # The slowest cells first, which gain the most from a slower flavour
@@ -185,6 +218,38 @@ if {$stage eq "postswap_hold"} {
       lappend misses [format "%s %.1f ps" $endpoint $slack]
     }
   }
+  # Slew at FF. Every load of a net with a pin over the limit takes the
+  # slower flavour, whose input capacitance is the least (SDFHx1 SE:
+  # 1.15 fF at RVT, 1.20 fF at LVT). The fourteenth run's scan enable net
+  # of 60 page map registers read 324.0 ps at FF on its far pins with
+  # 20.9 ps at its driver, so a faster driver would not serve.
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set nets {}
+    foreach pin [slew_violators $build_dir/postswap_hold_slew.rpt] {
+      set net [get_nets -of_objects $pin]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+    set swapped 0
+    foreach net $nets {
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set slower [next_flavour $master -1]
+        if {$slower eq ""} continue
+        swap $name $slower
+        lappend swaps [list $name $master $slower [get_full_name $load]]
+        incr swapped
+      }
+    }
+    if {!$swapped} break
+  }
+  set slew_left [llength [slew_violators $build_dir/postswap_hold_slew.rpt]]
+  puts "postswap_hold: $slew_left pins left over the slew limit at FF"
+
   set handle [open $hold_table w]
   puts $handle "# FF hold after the hold swaps (flow/postswap.tcl)"
   foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
@@ -243,6 +308,9 @@ if {$stage eq "postswap"} {
     # reads worse than the view by the derate of the slice's own tree
     set hold_margin [expr {$margin == $postswap_slice_setup_margin_ps ?
                            $postswap_slice_hold_margin_ps : $postswap_hold_margin_ps}]
+    if {[starts_at_port $endpoint max]} {
+      set hold_margin $postswap_input_hold_margin_ps
+    }
     set spare [expr {([dict exists $hold $endpoint] ? [dict get $hold $endpoint] : $spare_bound) - $hold_margin}]
     foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint max]] {
       if {$slack >= $margin} break
@@ -262,6 +330,56 @@ if {$stage eq "postswap"} {
       lappend misses [format "%s %.1f ps" $endpoint $slack]
     }
   }
+
+  # Slew at SS. The driver of each pin over its limit gets faster
+  # flavours while the FF hold of every endpoint that it reaches can
+  # spare them. The fourteenth run's final layout read 324.8 ps on the
+  # two loads of an AND3x1 at the end of a 72 um net (limit 320 ps).
+  set slew_report $build_dir/postswap_slew.rpt
+  set slew_swaps {}
+  for {set pass 0} {$pass < [llength $flavours]} {incr pass} {
+    set drivers {}
+    foreach pin [slew_violators $slew_report] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] == 1 && $driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+    set swapped 0
+    foreach driver $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set faster [next_flavour $master 1]
+      if {$faster eq "" || [regexp {^(SDF|DFF|ICG|DHL|DLL|fake|kvp_)} $master]} continue
+      set delay 0.0
+      foreach path [find_timing_paths -through $driver -path_delay max -group_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+          set arrival [get_property $point arrival]
+          if {[get_full_name [get_property $point pin]] eq [get_full_name $driver] && $previous ne ""} {
+            set delay [expr {$arrival - $previous}]
+          }
+          set previous $arrival
+        }
+      }
+      set cost [expr {$delay * 0.5 * $swap_hold_share}]
+      set spare $spare_bound
+      foreach path [find_timing_paths -through $driver -path_delay min -group_path_count 10000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set key [get_full_name [get_property $path endpoint]]
+        if {[dict exists $hold $key]} {
+          set spare [expr {min($spare, [dict get $hold $key])}]
+        }
+      }
+      if {$spare - $postswap_slice_hold_margin_ps - $cost < 0} continue
+      swap $name $faster
+      lappend slew_swaps [list $name $master $faster [get_full_name $driver]]
+      incr swapped
+    }
+    if {!$swapped} break
+  }
+  set slew_misses [llength [slew_violators $slew_report]]
   set after [sta::worst_slack -max]
 
   set lines {}
@@ -270,10 +388,12 @@ if {$stage eq "postswap"} {
   lappend lines [format "%-44s %12d" "cells swapped slower for hold" [llength $hold_swaps]]
   lappend lines [format "%-44s %12d" "cells swapped faster for setup" [llength $swaps]]
   lappend lines [format "%-44s %12d" "endpoints left under the setup margin" [llength $misses]]
+  lappend lines [format "%-44s %12d" "cells swapped faster for slew" [llength $slew_swaps]]
+  lappend lines [format "%-44s %12d" "pins left over the slew limit at SS" $slew_misses]
   foreach miss $misses {
     lappend lines "  short $miss"
   }
-  foreach row [concat $hold_swaps $swaps] {
+  foreach row [concat $hold_swaps $swaps $slew_swaps] {
     if {$row eq ""} continue
     lassign [split [join $row \t] \t] name master other endpoint
     lappend lines [format "  %-40s %-24s %-24s %s" $name $master $other $endpoint]
@@ -281,6 +401,12 @@ if {$stage eq "postswap"} {
   set handle [open $build_dir/postswap_changes.txt w]
   puts $handle [join $lines \n]
   close $handle
-  puts [join [lrange $lines 0 4] \n]
+  puts [join [lrange $lines 0 6] \n]
+  # The last routed stage of the top: the routing obstructions over its
+  # edge strips go, so that the final layout carries none
+  if {[file exists flow/$level/strips.tcl]} {
+    source flow/$level/strips.tcl
+    open_edge_strips
+  }
   save_stage postswap
 }

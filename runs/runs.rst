@@ -94,6 +94,12 @@ kvp_top     groute     -74.2       -12,044     -6.0        0          n/a       
 kvp_top     postroute  +5.4        0           -7.6        n/a        2          n/a         top_floorplan (18), twelfth, failed
 kvp_top     cts        -19.2       -19.2       +6.0        n/a        n/a        n/a         top_floorplan (18), thirteenth
 kvp_top     groute     -394.5      -6,442      -15.9       19         n/a        n/a         top_floorplan (18), thirteenth, stopped
+kvp_top     cts        -43.5       -43.5       +2.9        n/a        n/a        n/a         top_floorplan (19), fourteenth
+kvp_top     groute     -68.0       -188.7      -11.7       0          n/a        n/a         top_floorplan (19), fourteenth
+kvp_top     droute     n/a         n/a         n/a         n/a        0          n/a         top_floorplan (19), fourteenth
+kvp_top     postroute  +5.6        0           -27.9       n/a        0          n/a         top_floorplan (19), fourteenth
+kvp_top     posthold   +2.0        0           n/a         n/a        0          n/a         top_floorplan (19), fourteenth
+kvp_top     final      -1.9        -1.9        +4.4        0          0          n/a         top_floorplan (19), fourteenth
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -109,16 +115,16 @@ kvp_slice   groute              500         2.9         slice_outline (5)
 kvp_slice   droute              720         9.2         slice_outline (5)
 kvp_slice   postroute           617         10.7        slice_outline (5)
 kvp_slice   final               215         3.1         slice_outline (5)
-kvp_top     synthesis           32          0.3         top_floorplan (13)
-kvp_top     floorplan and pdn   54          0.9         top_floorplan (16)
-kvp_top     gplace and scan     429         1.6         top_floorplan (16)
-kvp_top     resize and repair   382         0.9         top_floorplan (16)
-kvp_top     dplace              375         4.4         top_floorplan (16)
-kvp_top     cts                 765         6.6         top_floorplan (16)
-kvp_top     groute              553         6.8         top_floorplan (16)
-kvp_top     droute              1,871       9.0         top_floorplan (16)
-kvp_top     postroute           1,780       14.3        top_floorplan (16)
-kvp_top     posthold            2,175       11.2        top_floorplan (16)
-kvp_top     postswap            76          1.0         top_floorplan (17)
-kvp_top     final               419         8.1         top_floorplan (17)
+kvp_top     synthesis           21          0.3         top_floorplan (19)
+kvp_top     floorplan and pdn   27          0.9         top_floorplan (19)
+kvp_top     gplace and scan     189         1.6         top_floorplan (19)
+kvp_top     resize and repair   194         0.9         top_floorplan (19)
+kvp_top     dplace              230         4.4         top_floorplan (19)
+kvp_top     cts                 646         6.7         top_floorplan (19)
+kvp_top     groute              510         6.8         top_floorplan (19)
+kvp_top     droute              1,588       9.5         top_floorplan (19)
+kvp_top     postroute           1,352       13.7        top_floorplan (19)
+kvp_top     posthold            1,467       11.6        top_floorplan (19)
+kvp_top     postswap            102         1.0         top_floorplan (19)
+kvp_top     final               528         8.1         top_floorplan (19)
 ==========  ==================  ==========  ==========  ==================

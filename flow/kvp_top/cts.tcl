@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/repair.tcl
 source flow/layers.tcl
+source flow/kvp_top/strips.tcl
 load_stage place
 
 set block [ord::get_db_block]
@@ -820,6 +821,9 @@ set_route_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The edge strips stay closed to both routers from here to the postswap
+# stage (flow/kvp_top/strips.tcl).
+close_edge_strips
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing -spef_file $build_dir/cts_groute.spef
 estimate_parasitics -placement

@@ -14,6 +14,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Slice coordinate of the extra M7 pair's left edge, over the 64x64
+# banks' column
+set slice_extra_strap_columns {134.728}
+
 # ------------------------------------------------------------------
 # Standard cell grid in the spine and the west strip, and the mesh on
 # M8 and M9 over the whole core, slices included, with the block's
@@ -31,6 +35,19 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_stra
 # 1.1 um between the rails and lays M9 on half the pitch of M7.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+# An extra M7 pair over each slice column's 64x64 banks. The two banks
+# draw 15 mW in 8.36 x 56 um, and with the straps at 10.8 um up to 5 um
+# of the slices' M6 straps lie between a bank and the nearest V6 array.
+set block [ord::get_db_block]
+set core_left [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master || [$inst getOrient] ne "R0"} continue
+  foreach column $slice_extra_strap_columns {
+    set offset [expr {double([lindex [$inst getLocation] 0] - $core_left) / [$block getDbUnitsPerMicron] + $column}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch \
+      -offset $offset -number_of_straps 1
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

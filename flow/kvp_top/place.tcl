@@ -34,6 +34,15 @@ if {$stage eq "gplace"} {
 
   global_placement -skip_io -density $place_density
 
+  # North and south constraints are kept, to be given again for the
+  # second pass of pin placement below
+  set edge_constraints {}
+  proc constrain_edge_pins {names region} {
+    upvar 1 edge_constraints constraints
+    lappend constraints $names $region
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+
   # Weight lanes k and k + 4 above column k, which holds both slices
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -49,7 +58,7 @@ if {$stage eq "gplace"} {
     }
     lassign $lane_pin_window from to
     set x [expr {[$box xMin] / double($dbu)}]
-    set_io_pin_constraint -pin_names $bits -region top:[expr {$x + $from}]-[expr {$x + $to}]
+    constrain_edge_pins $bits top:[expr {$x + $from}]-[expr {$x + $to}]
     lappend lanes {*}$bits
   }
   set north {}
@@ -60,7 +69,7 @@ if {$stage eq "gplace"} {
       }
     }
   }
-  set_io_pin_constraint -pin_names $north -region top:*
+  constrain_edge_pins $north top:*
 
   # West pins enter at the west end of the spine, so that no net runs
   # over the slices or through the west strip, and the clock trees start
@@ -97,7 +106,7 @@ if {$stage eq "gplace"} {
     set names [all_pin_names $pattern]
     lassign $window from to
     set x [lindex $south_row $column]
-    set_io_pin_constraint -pin_names $names -region bottom:[expr {$x + $from}]-[expr {$x + $to}]
+    constrain_edge_pins $names bottom:[expr {$x + $from}]-[expr {$x + $to}]
     lappend windowed {*}$names
   }
 
@@ -110,7 +119,7 @@ if {$stage eq "gplace"} {
     }
   }
   if {[llength $south]} {
-    set_io_pin_constraint -pin_names $south -region bottom:*
+    constrain_edge_pins $south bottom:*
   }
 
   # North and south pins keep clear of the M7 straps, so that each port
@@ -138,6 +147,46 @@ if {$stage eq "gplace"} {
   }
   place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$excludes \
     -min_distance $pin_min_tracks -min_distance_in_tracks
+
+  # The west pins stay where they are, and the north and south pins are
+  # placed again a gcell column apart (port_column_tracks). The west
+  # constraint goes, since its count of slots at that distance takes in
+  # the fixed pins too.
+  foreach name $west {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  clear_io_pin_constraints
+  foreach {names region} $edge_constraints {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] {*}$excludes \
+    -min_distance $port_column_tracks -min_distance_in_tracks
+  set vertical_layer [[ord::get_db_tech] findLayer [lindex $pin_layers 1]]
+  set spacing [expr {$port_column_tracks * [$vertical_layer getPitchX]}]
+  set crowded 0
+  foreach edge {north south} patterns [list $north_pins $south_pins] {
+    set columns {}
+    foreach pattern $patterns {
+      foreach name [all_pin_names $pattern] {
+        foreach bpin [[$block findBTerm $name] getBPins] {
+          set box [$bpin getBBox]
+          lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    set columns [lsort -integer $columns]
+    for {set i 1} {$i < [llength $columns]} {incr i} {
+      if {[lindex $columns $i] - [lindex $columns [expr {$i - 1}]] < $spacing} {
+        incr crowded
+      }
+    }
+    puts "$edge pins: [llength $columns], each at least $port_column_tracks tracks from the next"
+  }
+  if {$crowded} {
+    error "$crowded north or south pins stand closer than $port_column_tracks tracks of [$vertical_layer getName]"
+  }
 
   # Wirelength only. The slices leave just M7 above them, so the
   # congestion estimate reads them as overflowed and routability mode

@@ -65,8 +65,17 @@ set pin_layers         {M4 M7}
 set strap_pin_clearance 0.6
 # At the placer's default the lane pins stood every other M7 track, up
 # to five in one gcell column, and their nets stepped sideways over the
-# slice to find room. Five tracks apart leaves two at most.
+# slice to find room. Five tracks apart leaves two at most, which the
+# west pins keep (119 of them in the spine's 44 um).
 set pin_min_tracks     5
+# North and south pins nine M7 tracks (0.576 um) apart, more than a
+# gcell (0.57 um), so that no gcell column over a slice holds two port
+# nets. At five tracks the lane pins stood in runs of two a gcell, where
+# the router gave a column over a slice one or two nets, and the rest
+# stepped sideways; with the edge strips closed (flow/kvp_top/strips.tcl)
+# they could step only over the slices, 529 gcells over on M6 in a
+# trial global route of the thirteenth run's tree.
+set port_column_tracks 9
 set tie_separation     5
 
 # ------------------------------------------------------------------
