@@ -13,29 +13,28 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of its tenth run (851.472 x 281.340 um): the
-eight slices as outlines, the spine's wires on M3 to M7, the weight and
+The picture is the routed top of its fourteenth run (851.472 x 281.340 um):
+the eight slices as outlines, the spine's wires on M3 to M7, the weight and
 activation inputs crossing the slice rows on M7, and the sensor keep-out in
 red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
 The design is **not signed off**. The slice signs off; the top's sign-off
-run ends SIGNOFF OPEN with only IR open, which stands in
-`signoff/pending` under a `tool:` reason (below). The figures come from the
-flow and tests of commit 54b759e and these builds and runs:
+run ends SIGNOFF OPEN with only IR open, and its IR row stands in `signoff/pending` under a
+`tool:` reason (below). The figures come from the flow and tests of commit
+ad166e3 and these builds and runs:
 
 - the slice's fourth build, made by `make` with the flow of commit e9d86f4,
   and its whole sign-off run (Slice outline record, section 5), with bench,
   coverage and mutants run again on the tests of commit 5128c02;
-- the top's tenth run, made by `make` from the tree stage on, with the
-  postswap stage of commit 7b25a43 run again on its posthold layout, its
-  whole sign-off run with `--record`, and `make flat-timing` on it (Top
-  floorplan record, section 17);
+- the top's fourteenth run, made by `make` from its floorplan stage on the
+  slice's views, its whole sign-off run with `--record`, and
+  `make flat-timing` on it (Top floorplan record, section 19);
 - the ECO slice, made by `make eco-slice`, and its whole sign-off run at
   commit 8610045 (Slice rounding ECO record), and the ECO top over the
-  tenth run's final layout, made by `make eco-top`, and its whole sign-off
-  run with `--record` (Top floorplan record, section 17).
+  fourteenth run's final layout, made by `make eco-top`, and its whole
+  sign-off run with `--record`.
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
@@ -49,41 +48,50 @@ of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2
 of free rows beside the latent banks.
 
 The top's whole sign-off run passes 28 checks, among them slack in both
-modes at SS, TT and FF (worst setup +8.0 ps on `wt_tdata[214]`, worst hold
-+0.4 ps on `act_token[6]`), electrical (no pin over a limit), clocks (port
-registers within 44.45 ps of the register mean), DRC (no violation in the
-499 windows that it drew of 2,494), LVS, routing, levels and goals. Only ir
-is open: 2.99% on VDD and 3.42% on VSS against 1.5%. Flat timing of both
-levels' netlists and SPEFs passes in every mode and corner (setup +8.0 ps,
-hold +0.2 ps), after the postswap stage kept wider margins at the slice
-boundary, where the tenth run's flat timing had read the slices' views
-22.9 ps optimistic for setup and 8.4 ps for hold.
+modes at SS, TT and FF (worst setup +5.4 ps at SS from `u_sched/queue_read[0]`
+into `u_page_map`, worst hold +2.5 ps at FF on `act_data[27]`), electrical
+(worst slew 314.2 ps against 320 ps), clocks (port registers within 44.45 ps
+of the register mean), DRC, LVS, routing, levels and goals. Only ir is open:
+2.99% on VDD and 3.42% on VSS against 1.5%. Flat timing of both levels'
+netlists and SPEFs passes setup in every mode and corner (+5.4 ps at SS)
+and misses hold at FF by 3.7 ps on one path from `u_slice_5` into
+`u_reduce`, whose gate is already at the slowest flavour, and by 1.1 ps on
+one path into `u_slice_7`. Both are boundary paths, where the slices' views
+read hold about 8.5 ps better than flat timing, and the postswap stage
+left the first 4.7 ps short of its 12 ps margin.
+
+The fourteenth run changed three things against the tenth (Top floorplan
+record, section 19). The north and south pins stand nine M7 tracks apart,
+one to a global-routing column, and the strips between the core's edges and
+the die's are closed to routing below M7 until the last routed stage, since
+the router had used them to step weight nets out of their columns and down
+the channels. The power grid has one more M7 pair over each slice column's
+64x64 banks. The postswap stage now also mends slew at SS and FF by
+threshold-flavour swaps, and keeps 13 ps of FF hold on input paths, which
+the sign-off read up to 10.2 ps worse than the flow.
 
 IR is the one open class at the top, and the sign-off's model does not fit
-the slice. The check draws a hardened block's current at the middle
-of each of its supply pin shapes, and the slice's pins are M6 straps across
-its whole width, so each slice's 62.51 mW enters the top's grid at one
-column over its middle. `make ir-spread` (`scripts/ir_spread.sh`) stands in
-for the check at the top: it solves the same grid with the same resistances,
-instance powers, supply and feed points, reproduces the sign-off's figure
-when it draws the slices at their pins' middles, and draws each slice's
-current on its straps where its cells and macros are. It reads 1.43% on VDD
-and 1.84% on VSS, so VSS still misses, over each slice's two 64x64 banks.
-The IR sum of both levels with that figure is 2.08% and 2.41%, within 3%.
-A grid trial with an M7 pair over each slice's bank column read 1.02% and
-1.39% (Top floorplan record, section 18).
+the slice. The check draws a hardened block's current at the middle of each
+of its supply pin shapes, and the slice's pins are M6 straps across its
+whole width, so each slice's 62.51 mW enters the top's grid at one column
+over its middle (2.99% on VDD and 3.42% on VSS against 1.5%, tried again with signoff 1.6d in
+`runs/excerpts/kvp_top_ir_retry.txt`). `make ir-spread`
+(`scripts/ir_spread.sh`) stands in for the check at the top: it solves the
+same grid with the same resistances, instance powers, supply and feed points,
+reproduces the sign-off's figure when it draws the slices at their pins'
+middles, and draws each slice's current on its straps where its cells and
+macros are. On the fourteenth run it reads 1.14% on VDD and 1.45% on VSS, within 1.5%, with the M7 pair over each bank column that the tenth run lacked (1.43% and 1.84% there). The IR sum of both
+levels with that figure is 1.79% on VDD and 2.02% on VSS, within 3%.
 
 The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
 on the routed slice: 196 cells added, 26 spare gates used in place, none
 moved, and the changed nets routed again on the whole slice. Its changed
 paths keep +39.5 ps of setup at SS. Its whole sign-off run ends SIGNOFF PASS
 with 29 checks (setup +9.0 ps, hold +5.87 ps). The ECO top, the base top's
-final layout over that slice (`make eco-top`), ends its whole sign-off run
-SIGNOFF OPEN with 29 checks passed and only ir open, as the base top, with
-the base top's slack (+8.0 ps and +0.4 ps). Its mutants check first missed
-by one mutant in the ECO's rounding, which the rounding tie cases now catch
-in every slice (Bench mutants record, section 6). `make handoff` builds the
-hand-off views of both revisions.
+final layout over that slice (`make eco-top`), ends its whole sign-off run SIGNOFF OPEN with 29 checks
+passed and only ir open, as the base top, with the base top's slack
+(+5.4 ps and +2.5 ps) and the stand-in's 1.14% and 1.45%. `make handoff` builds
+the hand-off views of both revisions.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -106,59 +114,65 @@ gave it.
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | top floorplan (17), whole run |
-| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (16) |
-| Top setup, every mode and corner | 0 ps | +8.0 ps (func, SS) | top floorplan (17), whole run |
-| Top hold, every mode and corner | 0 ps | +0.4 ps (func and shift, FF) | top floorplan (17), whole run |
-| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (17), whole run |
-| Top slew | 320 ps | no pin over (electrical passes) | top floorplan (17), whole run |
-| Top clock tree slew | 60 ps | 56.1 ps (SS), no pin over | clock slew check |
-| Top IR drop, sign-off's model | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (17), whole run |
-| Top IR drop, slices spread | 1.5% | 1.43% VDD, 1.84% VSS | `make ir-spread` (top floorplan, 18) |
-| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (17), whole run |
-| Top LVS | clean | passes | top floorplan (17), whole run |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, ir open (stand-in 1.43% and 1.84%) | top floorplan (17), whole run |
-| Flat timing, every mode and corner | 0 ps | +8.0 ps setup (func, SS), +0.2 ps hold (FF) | `make flat-timing` (top floorplan, 17) |
-| Port paths, flow's extraction | 0 ps | -0.3 ps on `wt_tdata[214]` at SS; hold met at FF | port-paths check |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | top floorplan (19), whole run |
+| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (19) |
+| Top setup, every mode and corner | 0 ps | +5.4 ps (func, SS) | top floorplan (19), whole run |
+| Top hold, every mode and corner | 0 ps | +2.5 ps (func and shift, FF) | top floorplan (19), whole run |
+| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (19), whole run |
+| Top slew | 320 ps | 314.2 ps (FF) | top floorplan (19), whole run |
+| Top clock tree slew | 60 ps | 57.2 ps (SS), no pin over | clock slew check |
+| Top IR drop, sign-off's model | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (19), whole run |
+| Top IR drop, slices spread | 1.5% | 1.14% VDD, 1.45% VSS | `make ir-spread` (top floorplan, 19) |
+| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (19), whole run |
+| Top LVS | clean | passes | top floorplan (19), whole run |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, ir open (stand-in 1.14% and 1.45%) | top floorplan (19), whole run |
+| Flat timing, every mode and corner | 0 ps | +5.4 ps setup (func, SS); hold -3.7 ps at FF on `u_slice_5/psum_data[60]` into `u_reduce`, and -1.1 ps into `u_slice_7` | `make flat-timing` (top floorplan, 19) |
+| Port paths, flow's extraction | 0 ps | -1.9 ps on `wt_tdata` at SS; hold met at FF | port-paths check |
 | Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
-| IR sum of both levels | 3% | 2.08% VDD, 2.41% VSS (top spread) | `make ir-sum` |
+| IR sum of both levels | 3% | 1.79% VDD, 2.02% VSS (top spread) | `make ir-sum` |
 
 ## Open items
 
-- IR at the top: the sign-off's model reads 2.99% and 3.42%, and the
-  stand-in 1.43% on VDD and 1.84% on VSS against 1.5%. A grid trial with an
-  M7 pair over each slice's 64x64 bank column reads 1.02% and 1.39%. The
-  twelfth run built it with a second pair over the weight buffers' column,
-  whose straps took M7 tracks among the weight pins, and its routed repair
-  failed on two shorts of `wt_tdata[2]` with `u_slice_0`. A thirteenth run
-  with the bank pair alone placed the design again, and its global route
-  took weight port nets off M7 into a channel (19 overflows, -394.5 ps), so
-  it was stopped and the grid is not in the committed flow. The row stays open under `tool:` while the check draws a
-  slice at its pins' middles.
-- The top's hold margin is thin: +0.4 ps in sign-off on `act_token[6]` and
-  +0.2 ps in flat timing on `u_slice_5/psum_data[94]` into `u_reduce`,
-  whose gate was already at the slowest flavour. A repair that adds cells
-  after the top's whole detailed route needs an incremental detailed route,
-  which stopped on pins without access points (DRT-1231) or stalled on both
-  tries, so the flow's last repair is flavour swaps only.
-- The project's port-paths check fails at SS on `wt_tdata[214]` (-0.3 ps on
-  the flow's extraction, +8.0 ps on the sign-off's).
+- IR at the top: the sign-off's model reads 2.99% on VDD and 3.42% on VSS,
+  since it draws each slice at its straps' middle, and the stand-in 1.14%
+  and 1.45% against 1.5%. The row stays open under `tool:` while the check
+  draws a slice at its pins' middles; tried again with signoff 1.6d, it read
+  the same.
+- Flat timing misses hold at FF in both modes: -3.7 ps from
+  `u_slice_5/u_upsum/psum_data[60]` into `u_reduce`, whose `XOR2x2` is
+  already at the slowest flavour, and -1.1 ps into `u_slice_7/wgt_data_q[63]`.
+  The tenth run passed flat timing (+0.2 ps) with the IR stand-in failing.
+  A delay cell in front of each endpoint needs an incremental route after
+  the postswap stage, which was not tried.
+- The project's port-paths check fails at SS on the weight inputs (-1.9 ps
+  on `wt_tdata[132]` on the flow's extraction), where the sign-off reads
+  every input path with more than its worst +5.4 ps. The flow and the
+  sign-off read input paths apart by up to 10.2 ps at FF and 17 ps at SS,
+  and the postswap stage's 13 ps margin on input hold rests on that gap. Its
+  cause was not traced; the flow's and the sign-off's constraints count the
+  port delays from different reference registers
+  (`u_act_bcast/in_token[4]` and `u_wt_dist/pipe_data[885]` at FF).
 - The slices' timing views read the boundary optimistic against flat timing
-  (22.9 ps of setup at a slice input, 8.8 ps on a clock-to-output arc at
-  FF), and the top covers that with margins; the cause inside the views was
-  not traced.
-- The `ctrl_clk` copy of the tree stands 23 ps after `clk` at the crossing
-  registers at SS; the cause was not traced.
+  (22.9 ps of setup at a slice input, 8.5 ps of hold from a slice output):
+  `write_timing_model` builds every arc from late arrivals without derate
+  and at zero port slew (Top floorplan record, section 17). The postswap
+  stage's boundary margins of 30 ps and 12 ps cover both; the installed
+  command has no option to do otherwise.
+- Before the slew swaps, the flow's final report (SS and FF in one
+  session) read the scan-enable net of `u_page_map` at 324 ps at SS, where
+  sessions with SS alone read it under the limit and the sign-off read it at
+  FF; the cause was not traced.
+- At the fourteenth run's tree stage `ctrl_clk` stands 5.4 ps after `clk` at
+  the crossing registers at SS and FF (23.0 ps and 17.7 ps on the tenth run);
+  the routed figure was not measured by the project's scripts.
 - One `make signoff` from a clean checkout was not run (it rebuilds both
   revisions of both levels and runs every sign-off, several hours at this
   size), and release 1.0 is not declared, since ir stays open at the top.
 - `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
-  called; removing it rebuilds the top from synthesis, so it waits for the
-  next change of that file.
+  called; removing it rebuilds the top from synthesis.
 - `flow/posthold.tcl` repeats the cell and net snapshots and the locked
   legalization of `flow/postroute.tcl`, and `flow/postswap.tcl` its
-  extraction and one-corner loading (found by the `duplicates` command);
-  they are to move to one shared file with the next change of those stages.
+  extraction and one-corner loading (found by the `duplicates` command).
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
