@@ -34,9 +34,9 @@ endef
 
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
-        scan-shift-fault port-paths signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-spread ir-spread-base ir-spread-eco ir-spread-fault ir-sum ir-sum-fault \
+        scan-shift-fault port-paths port-paths-fault signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-spread ir-spread-base ir-spread-eco ir-spread-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
-        clock-slew clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault pictures \
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault crossing-arrivals eco-provisions eco-provisions-fault pictures \
         eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
 .SECONDEXPANSION:
 .SECONDARY:
@@ -105,6 +105,7 @@ build/%/place.odb: build/%/place.key
 # The top closes its edge strips to routing from the tree's global
 # route to its last routed stage (flow/kvp_top/strips.tcl).
 STRIPS_kvp_top := flow/kvp_top/strips.tcl
+BOUNDARY_kvp_top := flow/kvp_top/boundary.tcl
 
 build/%/cts.key: build/%/place.odb flow/%/cts.tcl flow/repair.tcl flow/layers.tcl $$(STRIPS_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
@@ -145,7 +146,7 @@ build/%/postroute.odb: build/%/postroute.key
 # setup. A scripted ECO on the extracted routed repair mends both, one
 # corner a session, and routes only the nets that it changes
 # (flow/posthold.tcl).
-build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
+build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/layers.tcl $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_extract,flow/posthold.tcl)
@@ -154,7 +155,7 @@ build/%/posthold.odb: build/%/posthold.key
 
 # Flavour swaps for the last misses, which leave every wire as it is
 # (flow/postswap.tcl)
-build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $$(STRIPS_$$*) $(STAGE_INPUTS) FORCE
+build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $$(STRIPS_$$*) $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postswap.odb: build/%/postswap.key
 	$(call run_openroad,$*,postswap_extract,flow/postswap.tcl)
@@ -246,6 +247,13 @@ port-paths: $(TOP)/place.odb $(TOP)/final.odb
 	  LEVEL=kvp_top STAGE_NAME=place CORNER=$$corner openroad -no_init -exit scripts/port_paths.tcl || status=1; \
 	  LEVEL=kvp_top STAGE_NAME=final CORNER=$$corner SPEF=$(TOP)/final.spef openroad -no_init -exit scripts/port_paths.tcl || status=1; \
 	done; exit $$status
+
+# The check fails on weight inputs 100 ps later than their budget
+port-paths-fault: $(TOP)/final.odb
+	mkdir -p build/port_paths_fault
+	scripts/expect_fail.sh "port_paths: FAIL, 1 input buses miss setup at SS" env LEVEL=kvp_top STAGE_NAME=final \
+	  CORNER=ss SPEF=$(TOP)/final.spef EXTRA_SDC=tests/cases/port_paths_late.sdc \
+	  REPORT=build/port_paths_fault/final_port_paths_ss.rpt openroad -no_init -exit scripts/port_paths.tcl
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
@@ -381,6 +389,13 @@ check-utilization-fault:
 clock-slew: clock-slew-slice clock-slew-top
 clock-slew-slice: $(SLICE)/final.odb $(SLICE)/final.spef
 	LEVEL=kvp_slice scripts/clock_slew.sh
+
+# Arrivals of both clocks at the crossing registers of the routed top,
+# one corner a session (a report, with no bar)
+crossing-arrivals: $(TOP)/final.odb $(TOP)/final.spef
+	for corner in ss ff; do LEVEL=kvp_top CORNER=$$corner SPEF=$(TOP)/final.spef openroad -no_init -exit \
+	  -threads $(THREADS) scripts/crossing_arrivals.tcl | grep -v '^\[INFO' | tee $(TOP)/crossing_$$corner.txt; done
+
 clock-slew-top: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)
 	LEVEL=kvp_top scripts/clock_slew.sh
 CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps" env LEVEL=kvp_slice \
@@ -405,7 +420,7 @@ eco-provisions-fault:
 # counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths ir-spread-base \
+                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths port-paths-fault ir-spread-base \
                  ir-spread-eco ir-spread-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds eco-slice eco-top

@@ -240,6 +240,8 @@ top, tenth run           2.99% / 3.42%     Top floorplan record, section 17
 top, tenth run, spread   1.43% / 1.84%     Top floorplan record, section 18
 top, fourteenth run      2.99% / 3.42%     Top floorplan record, section 19
 fourteenth run, spread   1.14% / 1.45%     Top floorplan record, section 19
+top, fifteenth run       2.99% / 3.42%     Top floorplan record, section 20
+fifteenth run, spread    1.14% / 1.45%     Top floorplan record, section 20
 both levels, spread      1.79% / 2.02%     ``make ir-sum``, against 3%
 =======================  ================  ================================================
 
@@ -383,12 +385,12 @@ buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
 The slice's fourth build at the current outline passes sign-off (Slice
-outline record, section 5). The top has not passed sign-off. Its fourteenth
+outline record, section 5). The top has not passed sign-off. Its fifteenth
 routed build passes every check of its whole sign-off run but ir: setup
-+5.4 ps at SS and hold +2.5 ps at FF in both modes at every corner, the
-electrical limits, DRC and LVS. The sign-off's IR model reads 2.99% on VDD and 3.42% on VSS, and
-the project's stand-in with each slice's current where it draws it reads
-1.14% and 1.45% (Top floorplan record, section 19). Flat timing of both levels
-meets setup in every mode and corner and misses hold at FF by 3.7 ps on a
-path from ``u_slice_5`` into ``u_reduce`` and by 1.1 ps on one into
-``u_slice_7``, so views built from this state carry those misses.
++6.1 ps at SS and hold +3.2 ps at FF in both modes at every corner, the
+electrical limits, DRC and LVS. The sign-off's IR model reads 2.99% on VDD
+and 3.42% on VSS, and the project's stand-in with each slice's current where
+it draws it reads 1.14% and 1.45% (Top floorplan record, section 20). Flat
+timing of both levels passes in every mode and corner (setup +6.1 ps,
+hold +3.2 ps), so the slices' port budgets and the top's paths to the slice
+pins agree.

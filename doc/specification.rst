@@ -504,6 +504,9 @@ The register arrival is about 60 ps later at SS than in the seventh run
 shorter. The ``ctrl_clk`` copy comes out 23 ps late at SS, against 11.5 ps
 in the seventh run. Its delay buffers can only add delay, so the crossing
 paths take that offset in their setup and hold. Its cause was not traced.
+On the fifteenth run's routed top, with its extraction, ``ctrl_clk`` arrives
+11.5 ps after ``clk`` at the crossing registers at SS and 5.2 ps after it at
+FF (``make crossing-arrivals``; Top floorplan record, section 20).
 
 7.4 Port budgets
 ----------------
@@ -911,15 +914,24 @@ ECO on the extracted routed repair (``flow/posthold.tcl``):
   each corner's own mean arrival, as the sign-off does, and a session with
   both corners loaded chooses one register for both: on the ninth run it
   read FF hold about 25 ps better than the sign-off (Top floorplan record,
-  section 15).
+  section 15). The register is chosen on the parasitics loaded when the SDC
+  is read, so each session reads the extraction first, then the SDC, then
+  the extraction again. Read the other way round, the SDC chose
+  ``u_act_bcast/in_token[4]`` on the fourteenth run's final layout at both
+  corners, where the sign-off chose ``u_page_map/entry_ppage[5]`` at SS and
+  ``u_act_bcast/pipe_data[99]`` at FF, 13.1 ps earlier: input hold read
+  10.5 ps better than the sign-off at FF and input setup 15.7 ps worse at SS
+  (Top floorplan record, section 20).
 - At SS it repairs slew and load within the level's 320 ps, the slice inputs
   included, whose timing view sets no limit of its own.
 - On an input path short of its 5 ps setup margin it takes out the tree
   stage's hold buffers that the path's FF hold can spare, the slowest first.
-- In front of each input register short of 15 ps of FF hold, and of any
-  other endpoint under zero, it puts a chain of the kit's hold buffers beside
-  the register, after the input buffer on the spine, and shrinks the chain
-  until the endpoint keeps its setup margin at SS.
+- In front of each input register short of 8 ps of FF hold (the postswap
+  stage's 3 ps and 5 ps for the whole detailed route that follows), of each
+  endpoint of a path across a slice's edge short of 12 ps (below), and of
+  any other endpoint under zero, it puts a chain of the kit's hold buffers
+  beside the endpoint and shrinks the chain until the endpoint keeps its
+  setup margin at SS, 30 ps on a slice input.
 - Only the new and resized cells are legalized, and only the changed nets
   are routed again globally. The port nets keep their guides and so their
   straight M7 runs: a whole global route after such a repair took 40 weight
@@ -932,9 +944,10 @@ the paths still short of their margins for another threshold flavour of the
 same cell, which keeps every footprint, pin and wire: slower on the paths
 under 3 ps of FF hold, read with FF alone, and faster on those under 5 ps of
 setup, read with SS alone, where the endpoint's FF hold can spare it
-(``flow/postswap.tcl``; Top floorplan record, section 16). Input paths keep
-13 ps of FF hold there, since the sign-off read the fourteenth run's weight
-inputs up to 10.2 ps worse at FF than the flow. The same stage mends slew:
+(``flow/postswap.tcl``; Top floorplan record, section 16). It reads the
+extraction before the SDC, as the posthold stage does, so input paths keep
+the same 3 ps as the others; the fourteenth run read the SDC first and kept
+13 ps on input paths for the difference. The same stage mends slew:
 at FF every load of a net with a pin over the limit takes the slowest
 flavour, whose input capacitance is the least, and at SS the driver of such
 a net takes a faster one where the FF hold of its endpoints can spare it
@@ -947,13 +960,16 @@ holds the late arrival that hold analysis takes as early, and a setup arc
 of a slice input gets neither the top's derates nor its slews. Flat timing
 of the tenth run read a slice input 22.9 ps worse at SS than the top read
 it through the view, and a path from a slice into ``u_reduce`` 8.4 ps worse
-at FF (Top floorplan record, section 17). The ``postswap`` stage
-therefore keeps 30 ps of SS setup on every slice input, with 12 ps of FF
-hold kept behind it, and 12 ps of FF hold on every path from a slice. Flat
-timing of both levels then passed in every mode and corner (setup +8.0 ps,
-hold +0.2 ps; Top floorplan record, section 17). The same margin in the
-``posthold`` stage did not hold, since its whole detailed route lays the
-clock nets again and moved the capture clock of those paths by up to 11.5 ps.
+at FF (Top floorplan record, section 17). Flat timing of the fourteenth run
+read the 230 paths from a slice into ``u_reduce`` under 25 ps 6.7 to 9.0 ps
+worse at FF than the flow, and the weight inputs of ``u_slice_7`` 9.5 to
+9.7 ps worse (Top floorplan record, section 20). Both stages therefore keep
+30 ps of SS setup on every slice input and 12 ps of FF hold on every path
+launched or captured inside a slice (``flow/kvp_top/boundary.tcl``). The
+``posthold`` stage puts delay cells on those paths; its whole detailed route
+lays the clock nets again and moved the capture clock of such paths by up
+to 11.5 ps on the tenth run, so the ``postswap`` stage keeps the same margin
+by flavour swaps.
 
 10.5 Routing layers
 -------------------
@@ -1050,8 +1066,8 @@ fourteenth runs alike. The script read 1.43% and 1.84% on the tenth run,
 whose worst nodes lay over each slice's two 64x64 banks (15 mW in
 8.36 x 56 um), where some slices had no strap and the banks' current ran
 up to 5 um along the slices' M6 straps to the nearest V6 array. With the M7
-pair over each bank column it reads 1.14% and 1.45% on the fourteenth run
-(Top floorplan record, sections 18 and 19).
+pair over each bank column it reads 1.14% and 1.45% on the fourteenth and
+fifteenth runs (Top floorplan record, sections 18 to 20).
 
 12. Sizes and margins
 =====================

@@ -35,13 +35,30 @@ set ::clock_tree_built 1
 set posthold_max_transition_ps 320
 set spef $build_dir/posthold_postroute.spef
 set hold_table $build_dir/posthold_hold.tsv
+# FF hold kept on input paths: the postswap stage's 3 ps, and 5 ps
+# for the whole detailed route that follows this stage's changes
+set posthold_input_hold_margin_ps 8.0
+# FF hold kept on paths launched or captured inside a slice
+source flow/$level/boundary.tcl
 
+# The SDC counts the port delays from the register nearest the mean
+# clock arrival of the parasitics loaded when it is read, so the
+# extraction comes first, as in the sign-off, and again after the SDC.
+# Read before the extraction, the SDC chose u_act_bcast/in_token[4] on
+# the fourteenth run's final layout at SS and FF, where the sign-off
+# chose u_page_map/entry_ppage[5] and u_act_bcast/pipe_data[99]: FF
+# input hold read 10.5 ps better than the sign-off (act_data[27]) and
+# SS input setup 15.7 ps worse (wt_tdata[132]). With the extraction
+# first, both equal the sign-off's.
 proc load_corner {corner} {
   global build_dir level_sdc spef
   read_views [list $corner]
   read_db $build_dir/postroute.odb
   set_layer_parasitics
   set_cell_choices
+  if {[file exists $spef]} {
+    read_spef $spef
+  }
   read_constraints $level_sdc
   if {[file exists $spef]} {
     read_spef $spef
@@ -54,6 +71,12 @@ proc reference_pin {} {
     return [get_full_name $::clock_arrival::chosen($key)]
   }
   error "the SDC chose no reference register for clk"
+}
+
+# Whether a pin belongs to a slice
+proc at_slice {name} {
+  set cells [get_cells -quiet -of_objects [get_pins -quiet $name]]
+  expr {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"}
 }
 
 # Endpoint pin, slack and the instances of the data path, launch to
@@ -94,7 +117,7 @@ if {$stage eq "posthold_extract"} {
 
 if {$stage eq "posthold_hold"} {
   load_corner ff
-  set margin $routed_hold_margin_ps
+  set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
   set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
   set ports [path_rows [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
@@ -108,9 +131,10 @@ if {$stage eq "posthold_hold"} {
     puts $handle [format "%s\t%.2f\tinput" $endpoint $slack]
   }
   foreach row $rows {
-    lassign $row endpoint slack
+    lassign $row endpoint slack start
     if {[dict exists $seen $endpoint]} continue
-    puts $handle [format "%s\t%.2f\tregister" $endpoint $slack]
+    set origin [expr {[at_slice $endpoint] || [at_slice $start] ? "slice" : "register"}]
+    puts $handle [format "%s\t%.2f\t%s" $endpoint $slack $origin]
   }
   close $handle
   puts [format "FF hold: %d endpoints under %.0f ps, worst %.1f ps, reference %s" \
@@ -234,7 +258,7 @@ if {$stage eq "posthold"} {
   load_corner ss
   set block [ord::get_db_block]
   set setup_margin $postroute_setup_margin_ps
-  set hold_margin $routed_hold_margin_ps
+  set hold_margin $posthold_input_hold_margin_ps
   puts "SS reference [reference_pin]"
 
   set handle [open $hold_table]
@@ -335,21 +359,23 @@ if {$stage eq "posthold"} {
   }
 
   # Hold at FF: a chain of delay cells in front of each input path
-  # under the margin, and of each other endpoint under zero, beside the
-  # endpoint, as long as its SS cost leaves the setup margin. The
-  # sign-off's extraction read the eighth run's input hold at FF up to
-  # 8 ps worse than the flow's; its register-to-register hold passed.
+  # under the margin, each path across a slice's edge under the slice
+  # margin, and each other endpoint under zero, beside the endpoint, as
+  # long as its SS cost leaves the setup margin. The sign-off's
+  # extraction read the eighth run's input hold at FF up to 8 ps worse
+  # than the flow's; its register-to-register hold passed.
+  set threshold [dict create input $hold_margin slice $slice_hold_margin_ps register 0.0]
   set index 0
   set inserted 0
   set delayed 0
   set short {}
   dict for {endpoint slack} $hold {
-    if {$slack >= ([dict get $origin $endpoint] eq "input" ? $hold_margin : 0)} continue
+    if {$slack >= [dict get $threshold [dict get $origin $endpoint]]} continue
     if {[llength [get_ports -quiet $endpoint]]} {
       lappend short [format "%s is an output port, %.1f ps at FF" $endpoint $slack]
       continue
     }
-    set need [expr {$hold_margin - $slack}]
+    set need [expr {max($hold_margin, [dict get $threshold [dict get $origin $endpoint]]) - $slack}]
     set chain [delay_chain $need]
     set setup [endpoint_slack $endpoint max]
     if {$setup eq ""} {
@@ -373,9 +399,11 @@ if {$stage eq "posthold"} {
     }
     $iterm connect $net
 
-    # Shrink the chain on the setup that it leaves at SS
+    # Shrink the chain on the setup that it leaves at SS; a slice input
+    # keeps the slice's setup margin
+    set guard [expr {[at_slice $endpoint] ? $slice_setup_margin_ps : $setup_margin}]
     set setup [endpoint_slack $endpoint max]
-    while {[llength $cells] && $setup < $setup_margin} {
+    while {[llength $cells] && $setup < $guard} {
       set largest [lindex [lsort -command compare_delay $cells] end]
       set master [[$largest getMaster] getName]
       if {[dict exists $smaller $master]} {

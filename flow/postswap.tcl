@@ -33,30 +33,27 @@ set flavours {R L SL}
 set swap_hold_share 0.3
 # FF hold kept on a path whose cells are made faster for setup
 set spare_bound 40.0
-# Margins on the flow's extraction. The sign-off read the tenth run's
-# register paths as the flow does and its input paths 8 ps worse at FF
-# and 17 ps better at SS; every input keeps 11.7 ps or more of FF hold
-# after the posthold stage.
+# Margins on the flow's extraction, which the sign-off reads alike at
+# every endpoint, inputs too, now that the SDC is read after it (load_corner)
 set postswap_hold_margin_ps  3.0
 set postswap_setup_margin_ps 5.0
-# Margins at the slice boundary. Flat timing of the tenth run read the
-# worst slice input (u_slice_7/opd_data[6]) 22.9 ps worse at SS than
-# this stage did through the slice's timing view, and the worst path from
-# a slice into u_reduce 8.4 ps worse at FF, where the view's clock to
-# output (211.4 ps) was 8.8 ps longer than the path through the slice.
-set postswap_slice_setup_margin_ps 30.0
-set postswap_slice_hold_margin_ps  12.0
-# FF hold kept on input paths. The sign-off read the fourteenth run's
-# weight inputs up to 10.2 ps worse at FF than this stage
-# (wt_tdata[75]: +7.4 ps here, -2.8 ps there).
-set postswap_input_hold_margin_ps  13.0
+# Margins at the slice boundary (flow/kvp_top/boundary.tcl)
+source flow/$level/boundary.tcl
+set postswap_slice_setup_margin_ps $slice_setup_margin_ps
+set postswap_slice_hold_margin_ps  $slice_hold_margin_ps
 
+# The extraction comes before the SDC, which counts the port delays
+# from the register nearest the mean clock arrival of the parasitics
+# loaded, as the sign-off does (flow/posthold.tcl). The fourteenth run
+# read the SDC first, chose another register, and kept 13 ps of FF hold
+# on input paths for the difference.
 proc load_corner {corner database} {
   global build_dir level_sdc spef
   read_views [list $corner]
   read_db $build_dir/$database.odb
   set_layer_parasitics
   set_cell_choices
+  read_spef $spef
   read_constraints $level_sdc
   read_spef $spef
 }
@@ -106,36 +103,27 @@ proc path_cells {pin side} {
   return $cells
 }
 
-# Margin of an endpoint: slice inputs for setup, paths launched inside
-# a slice for hold
+# Margin of an endpoint: slice inputs for setup; for hold, paths
+# launched or captured inside a slice
 proc endpoint_margin {pin side} {
   global postswap_setup_margin_ps postswap_hold_margin_ps
   global postswap_slice_setup_margin_ps postswap_slice_hold_margin_ps
+  set cells [get_cells -quiet -of_objects [get_pins $pin]]
+  set at_slice [expr {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"}]
   if {$side eq "max"} {
-    set cells [get_cells -quiet -of_objects [get_pins $pin]]
-    if {[get_property $cells ref_name] eq "kvp_slice"} {
-      return $postswap_slice_setup_margin_ps
-    }
-    return $postswap_setup_margin_ps
+    return [expr {$at_slice ? $postswap_slice_setup_margin_ps : $postswap_setup_margin_ps}]
+  }
+  if {$at_slice} {
+    return $postswap_slice_hold_margin_ps
   }
   foreach path [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] {
     set start [get_property $path startpoint]
-    if {[$start is_top_level_port]} {
-      return $::postswap_input_hold_margin_ps
-    }
     set cells [get_cells -quiet -of_objects $start]
     if {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"} {
       return $postswap_slice_hold_margin_ps
     }
   }
   return $postswap_hold_margin_ps
-}
-
-proc starts_at_port {pin side} {
-  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
-    return [[get_property $path startpoint] is_top_level_port]
-  }
-  return 0
 }
 
 # Pins over their slew limit, from the report of the loaded corner
@@ -200,7 +188,7 @@ if {$stage eq "postswap_hold"} {
   set misses {}
   # Path objects do not outlive a change of the netlist, so the
   # endpoints are listed first
-  foreach endpoint [endpoints min [expr {max($postswap_slice_hold_margin_ps, $postswap_input_hold_margin_ps)}]] {
+  foreach endpoint [endpoints min $postswap_slice_hold_margin_ps] {
     set slack [endpoint_slack $endpoint min]
     set margin [endpoint_margin $endpoint min]
     # The slowest cells first, which gain the most from a slower flavour
@@ -308,9 +296,6 @@ if {$stage eq "postswap"} {
     # reads worse than the view by the derate of the slice's own tree
     set hold_margin [expr {$margin == $postswap_slice_setup_margin_ps ?
                            $postswap_slice_hold_margin_ps : $postswap_hold_margin_ps}]
-    if {[starts_at_port $endpoint max]} {
-      set hold_margin $postswap_input_hold_margin_ps
-    }
     set spare [expr {([dict exists $hold $endpoint] ? [dict get $hold $endpoint] : $spare_bound) - $hold_margin}]
     foreach cell [lsort -real -decreasing -index 1 [path_cells $endpoint max]] {
       if {$slack >= $margin} break

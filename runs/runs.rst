@@ -100,6 +100,10 @@ kvp_top     droute     n/a         n/a         n/a         n/a        0         
 kvp_top     postroute  +5.6        0           -27.9       n/a        0          n/a         top_floorplan (19), fourteenth
 kvp_top     posthold   +2.0        0           n/a         n/a        0          n/a         top_floorplan (19), fourteenth
 kvp_top     final      -1.9        -1.9        +4.4        0          0          n/a         top_floorplan (19), fourteenth
+kvp_top     posthold   +5.5        0           n/a         n/a        0          n/a         top_floorplan (20), fifteenth
+kvp_top     postswap   +6.1        0           +3.2        n/a        0          n/a         top_floorplan (20), fifteenth
+kvp_top     final      -8.5        -56.9       +4.8        0          0          n/a         top_floorplan (20), fifteenth, SDC before SPEF
+kvp_top     signoff    +6.1        0           +3.2        0          0          n/a         top_floorplan (20), fifteenth
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -124,7 +128,7 @@ kvp_top     cts                 646         6.7         top_floorplan (19)
 kvp_top     groute              510         6.8         top_floorplan (19)
 kvp_top     droute              1,588       9.5         top_floorplan (19)
 kvp_top     postroute           1,352       13.7        top_floorplan (19)
-kvp_top     posthold            1,467       11.6        top_floorplan (19)
-kvp_top     postswap            102         1.0         top_floorplan (19)
-kvp_top     final               528         8.1         top_floorplan (19)
+kvp_top     posthold            1,919       11.6        top_floorplan (20)
+kvp_top     postswap            118         1.0         top_floorplan (20)
+kvp_top     final               545         8.1         top_floorplan (20)
 ==========  ==================  ==========  ==========  ==================

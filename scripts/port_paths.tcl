@@ -22,13 +22,26 @@ read_views [list $corner]
 read_db $build_dir/$stage.odb
 set_layer_parasitics
 set_cell_choices
-read_constraints $level_sdc
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
+# The SDC counts the port delays from the register nearest the mean
+# clock arrival of the parasitics loaded when it is read, so they come
+# first, as in the sign-off, and the extraction again after the SDC.
+# Read the other way, the fourteenth run's final layout read setup at SS
+# 15.7 ps worse than the sign-off on wt_tdata[132].
+proc load_parasitics {} {
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
-set report $build_dir/${stage}_port_paths_$corner.rpt
+load_parasitics
+read_constraints $level_sdc
+# A further SDC, read last, for the check's fault case
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_constraints $::env(EXTRA_SDC)
+}
+load_parasitics
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/${stage}_port_paths_$corner.rpt"}]
 set handle [open $report w]
 puts $handle "Port paths of $level at $stage, $corner alone"
 close $handle
@@ -53,13 +66,26 @@ if {$corner eq "ss"} {
 
 set side [expr {$corner eq "ss" ? "max" : "min"}]
 set check [expr {$corner eq "ss" ? "setup SS (ps)" : "hold FF (ps)"}]
+# Inputs that the SDC holds by case analysis are left out and listed
+set held {}
+foreach file $level_sdc {
+  set handle [open $file]
+  foreach {found name} [regexp -all -inline {set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} [read $handle]] {
+    lappend held {*}$name
+  }
+  close $handle
+}
 set buses {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
+  if {$name in $held} {
+    continue
+  }
   regsub {\[[0-9]+\]$} $name {} bus
   dict lappend buses $bus $port
 }
 set lines {}
+lappend lines "Held by case analysis, not timed: [join $held {, }]"
 lappend lines [format "%-24s %6s %14s" "input" "bits" $check]
 set misses 0
 dict for {bus ports} $buses {
@@ -68,6 +94,7 @@ dict for {bus ports} $buses {
     set slack [get_property $path slack]
   }
   if {$slack eq ""} {
+    incr misses
     lappend lines [format "%-24s %6d %14s" $bus [llength $ports] "untimed"]
     continue
   }
