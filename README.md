@@ -55,7 +55,9 @@ hold +3.2 ps at FF on `wt_tdata[203]`), electrical (worst slew 314.8 ps
 against 320 ps), clocks (port registers within 44.45 ps of the register
 mean), DRC, LVS, routing, levels and goals. Only ir is open: 2.99% on VDD
 and 3.42% on VSS against 1.5%. Flat timing of both levels' netlists and
-SPEFs passes in every mode and corner: setup +6.1 ps at SS and hold +3.2 ps at FF, on the same input paths as the top's sign-off, since the paths across a slice's edge now keep their margin.
+SPEFs passes in every mode and corner, with setup +6.1 ps at SS and hold
++3.2 ps at FF on the same input paths as the top's sign-off, since the
+paths across a slice's edge now keep their margin.
 
 The fifteenth run made the fourteenth's routed ECO stages again with two
 changes (Top floorplan record, section 20). The posthold and postswap stages
@@ -67,8 +69,8 @@ delays from the register nearest the mean clock arrival of the parasitics
 loaded when it is read, and read first it had chosen a register 13.1 ps
 later at FF than the sign-off's, so the flow read input hold 10.5 ps better
 and input setup 15.7 ps worse than the sign-off. With the order mended the
-flow and the sign-off read the same slack, and the input margins of 13 ps
-and 15 ps that covered the difference are gone.
+flow and the sign-off read the same slack, and the input hold margins that
+covered the difference fall from 15 ps and 13 ps to 8 ps and 3 ps.
 
 IR is the one open class at the top, and the sign-off's model does not fit
 the slice. The check draws a hardened block's current at the middle of each
@@ -162,9 +164,16 @@ gave it.
 - `ctrl_clk` arrives 11.5 ps after `clk` at the crossing registers at SS and
   5.2 ps at FF on the routed top; the copy of the `clk` path has only delay
   buffers and cannot make the offset smaller.
-- One `make signoff` from a clean checkout was not run (it rebuilds both
-  revisions of both levels and runs every sign-off, several hours at this
-  size), and release 1.0 is not declared, since ir stays open at the top.
+- One whole `make signoff` from a clean checkout has not been run to its
+  end (it rebuilds both revisions of both levels and runs every sign-off,
+  about six hours at this size), and release 1.0 is not declared, since ir
+  stays open at the top. A clean clone of commit 7470e7d ran
+  `make THREADS=8 signoff` for 80 minutes and was then stopped in the top's
+  placement. The slice's final netlist and SS view it built were byte for
+  byte equal to the fourth build's (final setup +5.1 ps, hold +8.4 ps). The
+  ECO slice was also rebuilt. The top's synthesis netlist came out equal,
+  and its floorplan, placement, scan, resize and repair stages reported the
+  same figures.
 - `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
   called; removing it rebuilds the top from synthesis.
 - `flow/posthold.tcl` repeats the cell and net snapshots and the locked
