@@ -36,7 +36,7 @@ endef
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault port-paths port-paths-fault signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-spread ir-spread-base ir-spread-eco ir-spread-fault ir-sum ir-sum-fault \
         check-final check-final-fault check-utilization-fault feed-points \
-        clock-slew clock-slew-slice clock-slew-top clock-slew-fault crossing-arrivals eco-provisions eco-provisions-fault pictures \
+        clock-slew clock-slew-slice clock-slew-top clock-slew-fault clock-slew-view-fault crossing-arrivals eco-provisions eco-provisions-fault pictures \
         eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
 .SECONDEXPANSION:
 .SECONDARY:
@@ -146,7 +146,7 @@ build/%/postroute.odb: build/%/postroute.key
 # setup. A scripted ECO on the extracted routed repair mends both, one
 # corner a session, and routes only the nets that it changes
 # (flow/posthold.tcl).
-build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/layers.tcl $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
+build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/routed_eco.tcl flow/layers.tcl $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_extract,flow/posthold.tcl)
@@ -155,7 +155,7 @@ build/%/posthold.odb: build/%/posthold.key
 
 # Flavour swaps for the last misses, which leave every wire as it is
 # (flow/postswap.tcl)
-build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl $$(STRIPS_$$*) $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
+build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl flow/routed_eco.tcl $$(STRIPS_$$*) $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postswap.odb: build/%/postswap.key
 	$(call run_openroad,$*,postswap_extract,flow/postswap.tcl)
@@ -216,10 +216,12 @@ PICTURE_LEFS_kvp_top := $(SLICE)/views/kvp_slice.lef
 $(SLICE)/views.key: $(SLICE)/final.odb $(SLICE)/final.spef flow/kvp_slice/abstract.tcl $(FLOW_BASE) flow/kvp_slice/setup.tcl \
                     $(call SDC,kvp_slice) FORCE
 	$(content_key)
+# One corner a session, the three side by side: each measures its check
+# arcs again at six data slews, about 5 minutes (flow/kvp_slice/abstract.tcl)
 $(SLICE_VIEWS) &: $(SLICE)/views.key
-	CORNER=ss $(call run_openroad,kvp_slice,abstract_ss,flow/kvp_slice/abstract.tcl)
-	CORNER=tt $(call run_openroad,kvp_slice,abstract_tt,flow/kvp_slice/abstract.tcl)
-	CORNER=ff $(call run_openroad,kvp_slice,abstract_ff,flow/kvp_slice/abstract.tcl)
+	pids=; for corner in ss tt ff; do \
+	  CORNER=$$corner $(call run_openroad,kvp_slice,abstract_$$corner,flow/kvp_slice/abstract.tcl) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # ------------------------------------------------------------------
 # Levels
@@ -403,6 +405,11 @@ CLOCK_SLEW_FAULT := scripts/expect_fail.sh "u_register/CLK [0-9.]+ ps over 60 ps
   CONFIG=tests/cases/clock_slew_long_wire.toml REPORT_DIR=build/clock_slew/fault scripts/clock_slew.sh
 clock-slew-fault:
 	$(CLOCK_SLEW_FAULT)
+# The slice clock pins of the routed top against the clock pin slew that
+# the slice's views are characterised at, with views assumed at 30 ps
+clock-slew-view-fault: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)
+	scripts/expect_fail.sh "u_slice_[0-9]/clk [0-9.]+ ps, the views assume 30.0 ps" env LEVEL=kvp_top CORNERS=ff \
+	  VIEW_SLEW_SOURCE=tests/cases/view_clock_slew_far.tcl REPORT_DIR=build/clock_slew/view_fault scripts/clock_slew.sh
 
 # ECO provisions of the routed slice: the free strips beside the
 # latent banks, the rounding stage's setup slack at SS and its spares
@@ -420,7 +427,7 @@ eco-provisions-fault:
 # counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault scan-shift-slice scan-shift-top \
                  scan-shift-fault four-state four-state-fault check-final check-final-fault check-utilization-fault \
-                 clock-slew-slice clock-slew-top clock-slew-fault eco-provisions eco-provisions-fault port-paths port-paths-fault ir-spread-base \
+                 clock-slew-slice clock-slew-top clock-slew-fault clock-slew-view-fault eco-provisions eco-provisions-fault port-paths port-paths-fault ir-spread-base \
                  ir-spread-eco ir-spread-fault ir-sum ir-sum-fault
 
 signoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds eco-slice eco-top
@@ -603,10 +610,13 @@ $(ECO_SLICE)/final.odb: $(ECO_SLICE)/final.key
 $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef: $(ECO_SLICE)/final.odb ;
 
 ECO_SLICE_VIEWS := $(ECO_SLICE)/views/kvp_slice.lef $(foreach corner,ss tt ff,$(ECO_SLICE)/views/kvp_slice_$(corner).lib)
-$(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef flow/kvp_slice/abstract.tcl
-	CORNER=ss $(call eco_openroad,abstract_ss,flow/kvp_slice/abstract.tcl)
-	CORNER=tt $(call eco_openroad,abstract_tt,flow/kvp_slice/abstract.tcl)
-	CORNER=ff $(call eco_openroad,abstract_ff,flow/kvp_slice/abstract.tcl)
+$(ECO_SLICE)/views.key: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef flow/kvp_slice/abstract.tcl $(FLOW_BASE) \
+                        flow/kvp_slice/setup.tcl $(call SDC,kvp_slice) FORCE
+	$(content_key)
+$(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/views.key
+	pids=; for corner in ss tt ff; do \
+	  CORNER=$$corner $(call eco_openroad,abstract_$$corner,flow/kvp_slice/abstract.tcl) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -23,6 +23,7 @@
 
 source flow/common.tcl
 source flow/layers.tcl
+source flow/routed_eco.tcl
 
 set stage $::env(STAGE)
 set ::clock_tree_built 1
@@ -38,32 +39,14 @@ set hold_table $build_dir/posthold_hold.tsv
 # FF hold kept on input paths: the postswap stage's 3 ps, and 5 ps
 # for the whole detailed route that follows this stage's changes
 set posthold_input_hold_margin_ps 8.0
+# FF hold under which any other endpoint takes delay cells: the 5 ps
+# that the whole detailed route may take, so that the postswap stage
+# starts at zero or above. The sixteenth run fixed only endpoints under
+# zero, and its detailed route took u_reduce/g_elem[3].half_1[5]/SI from
+# +1.0 ps to -1.3 ps, where no flavour swap could mend it.
+set posthold_register_hold_threshold_ps 5.0
 # FF hold kept on paths launched or captured inside a slice
 source flow/$level/boundary.tcl
-
-# The SDC counts the port delays from the register nearest the mean
-# clock arrival of the parasitics loaded when it is read, so the
-# extraction comes first, as in the sign-off, and again after the SDC.
-# Read before the extraction, the SDC chose u_act_bcast/in_token[4] on
-# the fourteenth run's final layout at SS and FF, where the sign-off
-# chose u_page_map/entry_ppage[5] and u_act_bcast/pipe_data[99]: FF
-# input hold read 10.5 ps better than the sign-off (act_data[27]) and
-# SS input setup 15.7 ps worse (wt_tdata[132]). With the extraction
-# first, both equal the sign-off's.
-proc load_corner {corner} {
-  global build_dir level_sdc spef
-  read_views [list $corner]
-  read_db $build_dir/postroute.odb
-  set_layer_parasitics
-  set_cell_choices
-  if {[file exists $spef]} {
-    read_spef $spef
-  }
-  read_constraints $level_sdc
-  if {[file exists $spef]} {
-    read_spef $spef
-  }
-}
 
 # Register that the SDC counts the ports of clk from in this session
 proc reference_pin {} {
@@ -71,12 +54,6 @@ proc reference_pin {} {
     return [get_full_name $::clock_arrival::chosen($key)]
   }
   error "the SDC chose no reference register for clk"
-}
-
-# Whether a pin belongs to a slice
-proc at_slice {name} {
-  set cells [get_cells -quiet -of_objects [get_pins -quiet $name]]
-  expr {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"}
 }
 
 # Endpoint pin, slack and the instances of the data path, launch to
@@ -104,11 +81,7 @@ proc path_rows {paths} {
 # In a session that saves nothing, since extraction drops the detailed
 # router's patches
 if {$stage eq "posthold_extract"} {
-  read_views {ss}
-  read_db $build_dir/postroute.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  extract_routed postroute
 }
 
 # ------------------------------------------------------------------
@@ -116,7 +89,7 @@ if {$stage eq "posthold_extract"} {
 # ------------------------------------------------------------------
 
 if {$stage eq "posthold_hold"} {
-  load_corner ff
+  load_corner ff postroute
   set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
   set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
@@ -124,10 +97,22 @@ if {$stage eq "posthold_hold"} {
     -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
   set handle [open $hold_table w]
   puts $handle "# FF hold of the routed repair, reference [reference_pin] (flow/posthold.tcl)"
+  # An input register keeps the worse of its input path and its worst
+  # path overall: on the sixteenth run the input path to
+  # u_csr/state[0] read +20.5 ps and stood in for the endpoint, while
+  # its path from u_csr/core_rst_n ended at -3.3 ps after this stage.
+  set worst {}
+  foreach row $rows {
+    lassign $row endpoint slack
+    dict set worst $endpoint $slack
+  }
   set seen {}
   foreach row $ports {
     lassign $row endpoint slack
     dict set seen $endpoint 1
+    if {[dict exists $worst $endpoint]} {
+      set slack [expr {min($slack, [dict get $worst $endpoint])}]
+    }
     puts $handle [format "%s\t%.2f\tinput" $endpoint $slack]
   }
   foreach row $rows {
@@ -219,14 +204,6 @@ proc net_snapshot {} {
   return $nets
 }
 
-proc endpoint_slack {pin side} {
-  set worst {}
-  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
-    set worst [get_property $path slack]
-  }
-  return $worst
-}
-
 # Removes a buffer and hands its loads to its input net
 proc remove_buffer {inst} {
   set in [[$inst findITerm A] getNet]
@@ -255,7 +232,7 @@ proc report_ss_figures {name} {
 }
 
 if {$stage eq "posthold"} {
-  load_corner ss
+  load_corner ss postroute
   set block [ord::get_db_block]
   set setup_margin $postroute_setup_margin_ps
   set hold_margin $posthold_input_hold_margin_ps
@@ -360,11 +337,11 @@ if {$stage eq "posthold"} {
 
   # Hold at FF: a chain of delay cells in front of each input path
   # under the margin, each path across a slice's edge under the slice
-  # margin, and each other endpoint under zero, beside the endpoint, as
+  # margin, and each other endpoint under 5 ps, beside the endpoint, as
   # long as its SS cost leaves the setup margin. The sign-off's
   # extraction read the eighth run's input hold at FF up to 8 ps worse
   # than the flow's; its register-to-register hold passed.
-  set threshold [dict create input $hold_margin slice $slice_hold_margin_ps register 0.0]
+  set threshold [dict create input $hold_margin slice $slice_hold_margin_ps register $posthold_register_hold_threshold_ps]
   set index 0
   set inserted 0
   set delayed 0

@@ -19,6 +19,7 @@
 #                     it, and the setup of every hold swap read again
 
 source flow/common.tcl
+source flow/routed_eco.tcl
 
 set stage $::env(STAGE)
 set ::clock_tree_built 1
@@ -34,29 +35,13 @@ set swap_hold_share 0.3
 # FF hold kept on a path whose cells are made faster for setup
 set spare_bound 40.0
 # Margins on the flow's extraction, which the sign-off reads alike at
-# every endpoint, inputs too, now that the SDC is read after it (load_corner)
+# every endpoint, inputs too, now that the SDC is read after it (flow/routed_eco.tcl)
 set postswap_hold_margin_ps  3.0
 set postswap_setup_margin_ps 5.0
 # Margins at the slice boundary (flow/kvp_top/boundary.tcl)
 source flow/$level/boundary.tcl
 set postswap_slice_setup_margin_ps $slice_setup_margin_ps
 set postswap_slice_hold_margin_ps  $slice_hold_margin_ps
-
-# The extraction comes before the SDC, which counts the port delays
-# from the register nearest the mean clock arrival of the parasitics
-# loaded, as the sign-off does (flow/posthold.tcl). The fourteenth run
-# read the SDC first, chose another register, and kept 13 ps of FF hold
-# on input paths for the difference.
-proc load_corner {corner database} {
-  global build_dir level_sdc spef
-  read_views [list $corner]
-  read_db $build_dir/$database.odb
-  set_layer_parasitics
-  set_cell_choices
-  read_spef $spef
-  read_constraints $level_sdc
-  read_spef $spef
-}
 
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
@@ -108,18 +93,15 @@ proc path_cells {pin side} {
 proc endpoint_margin {pin side} {
   global postswap_setup_margin_ps postswap_hold_margin_ps
   global postswap_slice_setup_margin_ps postswap_slice_hold_margin_ps
-  set cells [get_cells -quiet -of_objects [get_pins $pin]]
-  set at_slice [expr {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"}]
+  set slice [at_slice $pin]
   if {$side eq "max"} {
-    return [expr {$at_slice ? $postswap_slice_setup_margin_ps : $postswap_setup_margin_ps}]
+    return [expr {$slice ? $postswap_slice_setup_margin_ps : $postswap_setup_margin_ps}]
   }
-  if {$at_slice} {
+  if {$slice} {
     return $postswap_slice_hold_margin_ps
   }
   foreach path [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] {
-    set start [get_property $path startpoint]
-    set cells [get_cells -quiet -of_objects $start]
-    if {[llength $cells] == 1 && [get_property $cells ref_name] eq "kvp_slice"} {
+    if {[at_slice [get_full_name [get_property $path startpoint]]]} {
       return $postswap_slice_hold_margin_ps
     }
   }
@@ -144,14 +126,6 @@ proc slew_violators {report} {
   return $pins
 }
 
-proc endpoint_slack {pin side} {
-  set worst {}
-  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1] {
-    set worst [get_property $path slack]
-  }
-  return $worst
-}
-
 proc endpoints {side bound} {
   lmap path [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
                -unique_paths_to_endpoint -slack_max $bound] {
@@ -171,11 +145,7 @@ proc swap {name master} {
 # ------------------------------------------------------------------
 
 if {$stage eq "postswap_extract"} {
-  read_views {ss}
-  read_db $build_dir/posthold.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  extract_routed posthold
 }
 
 # ------------------------------------------------------------------

@@ -229,4 +229,45 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
   miss [format "%s %.1f ps over %s ps" {*}$entry $limit]
 }
 
-finish [format "%d pins, worst %.1f ps at %s, %d over %s ps" [llength $pins] $overall $overall_pin [llength $over] $limit]
+# ------------------------------------------------------------------
+# Slice clock pins against the slice's views
+# ------------------------------------------------------------------
+
+# The slice's views are characterised at one clock pin slew a corner
+# (clock_pin_slews in flow/kvp_slice/abstract.tcl). A slice clock pin
+# further from it than the tolerance leaves the views' clock and check
+# arcs measured at a slew that the top does not deliver.
+set view_slew_tolerance_ps 3.0
+set view_summary ""
+if {$level eq "kvp_top"} {
+  set source [expr {[info exists ::env(VIEW_SLEW_SOURCE)] ? $::env(VIEW_SLEW_SOURCE) : "flow/kvp_slice/abstract.tcl"}]
+  set view_slews ""
+  if {[file readable $source]} {
+    set handle [open $source]
+    regexp -line {^set clock_pin_slews \{([^\}]*)\}} [read $handle] -> view_slews
+    close $handle
+  }
+  set slice_pins [lmap entry $pins {
+    expr {[lindex $entry 1] eq "macro clock pin" ? [lindex $entry 0] : [continue]}
+  }]
+  if {[catch {dict get $view_slews $corner} assumed]} {
+    miss "no clock pin slew for corner $corner in $source"
+  } elseif {![llength $slice_pins]} {
+    miss "no slice clock pin on the clock network"
+  } else {
+    note [format "Slice clock pins: %d, the views assume %.1f ps (%s), tolerance %.1f ps" \
+      [llength $slice_pins] $assumed $source $view_slew_tolerance_ps]
+    set far 0
+    foreach pin $slice_pins {
+      set slew [get_property $pin slew_max]
+      if {abs($slew - $assumed) > $view_slew_tolerance_ps} {
+        miss [format "%s %.1f ps, the views assume %.1f ps" [get_full_name $pin] $slew $assumed]
+        incr far
+      }
+    }
+    set view_summary [format ", %d of %d slice clock pins off the views' %.1f ps" $far [llength $slice_pins] $assumed]
+  }
+}
+
+finish [format "%d pins, worst %.1f ps at %s, %d over %s ps%s" [llength $pins] $overall $overall_pin [llength $over] $limit \
+  $view_summary]

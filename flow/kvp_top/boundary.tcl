@@ -2,19 +2,22 @@
 # boundary.tcl    Margins of the top's routed ECO stages at the slices
 # ==================================================================
 #
-# The top times each slice through the slice's Liberty view, which
-# reads paths across the slice's edge better than flat timing of both
-# levels' final netlists and SPEFs does (Top floorplan record, section
-# 17). flow/posthold.tcl and flow/postswap.tcl keep these margins on
-# such paths, on the flow's extraction.
+# The top times each slice through the slice's Liberty view. Since the
+# sixteenth run the view's check arcs are tables over the data pin's
+# slew, measured with the derates, and its FF and TT clock to output
+# arcs are early ones (flow/kvp_slice/abstract.tcl). On the fourteenth
+# run's layout such views read every path across a slice's edge within
+# 1.0 ps of flat timing at FF hold and 0.7 ps at SS setup, against up to
+# 10.6 ps and 72.7 ps with the views that write_timing_model writes
+# alone (Top floorplan record, section 20). flow/posthold.tcl and
+# flow/postswap.tcl keep these margins on such paths, on the flow's
+# extraction. They cover that residue, the views' fixed clock pin slew
+# and the flow's extraction against the sign-off's.
 
-# Setup at SS on a slice input. Flat timing of the tenth run read the
-# worst one (u_slice_7/opd_data[6]) 22.9 ps worse than the view.
-set slice_setup_margin_ps 30.0
+# Setup at SS on a slice input
+set slice_setup_margin_ps 10.0
 
-# Hold at FF on a path launched inside a slice or captured inside one.
-# Flat timing of the fourteenth run read the 230 paths from a slice into
-# u_reduce under 25 ps 6.7 to 9.0 ps worse than postswap did through the
-# view, and the weight inputs of u_slice_7 9.5 to 9.7 ps worse
-# (wgt_data[63]: +8.5 ps in the flow, -1.1 ps flat).
-set slice_hold_margin_ps 12.0
+# Hold at FF on a path launched inside a slice or captured inside one,
+# within the 4 to 6 ps that the kit's closing notes give for flat timing
+# against a block alone
+set slice_hold_margin_ps 6.0

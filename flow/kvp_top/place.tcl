@@ -43,6 +43,19 @@ if {$stage eq "gplace"} {
     set_io_pin_constraint -pin_names $names -region $region
   }
 
+  # Pin names of the patterns, in their order, less those already placed
+  proc pin_names_except {patterns placed} {
+    set names {}
+    foreach pattern $patterns {
+      foreach name [all_pin_names $pattern] {
+        if {$name ni $placed} {
+          lappend names $name
+        }
+      }
+    }
+    return $names
+  }
+
   # Weight lanes k and k + 4 above column k, which holds both slices
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,15 +74,7 @@ if {$stage eq "gplace"} {
     constrain_edge_pins $bits top:[expr {$x + $from}]-[expr {$x + $to}]
     lappend lanes {*}$bits
   }
-  set north {}
-  foreach pattern $north_pins {
-    foreach name [all_pin_names $pattern] {
-      if {$name ni $lanes} {
-        lappend north $name
-      }
-    }
-  }
-  constrain_edge_pins $north top:*
+  constrain_edge_pins [pin_names_except $north_pins $lanes] top:*
 
   # West pins enter at the west end of the spine, so that no net runs
   # over the slices or through the west strip, and the clock trees start
@@ -110,14 +115,7 @@ if {$stage eq "gplace"} {
     lappend windowed {*}$names
   }
 
-  set south {}
-  foreach pattern $south_pins {
-    foreach name [all_pin_names $pattern] {
-      if {$name ni $windowed} {
-        lappend south $name
-      }
-    }
-  }
+  set south [pin_names_except $south_pins $windowed]
   if {[llength $south]} {
     constrain_edge_pins $south bottom:*
   }

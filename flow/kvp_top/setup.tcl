@@ -114,7 +114,6 @@ set clock_leaf_reach    20.0
 # Length of spine that the ctrl_clk copy of the clk path may fold into
 set clock_copy_span     150.0
 
-set hold_margin_ps      5
 # Hold is repaired on a global route after the tree, and what is left
 # on the extracted routed top in the posthold stage. Over the weight
 # inputs that route read hold between 24 ps worse and 15 ps better
@@ -127,23 +126,6 @@ set clock_slew_limit_ps 60
 # make up at FF and little setup to spare at SS, and the RVT delay cell
 # that an earlier run placed on wt_tdata[119] took 108 ps at SS.
 set hold_cells          {HB*xp67_ASAP7_75t_L}
-
-# The resizer puts an input's delay cell at the port's pin, which lies
-# over a slice, and the legalizer then moved it as far as 100 um onto
-# the spine after the repair had judged it at the pin. With the port
-# nets untouchable the delay cells go in after the input buffers on the
-# spine, and the port nets keep their routed parasitics.
-proc repair_hold_inside_ports {margin cells} {
-  set block [ord::get_db_block]
-  set nets [get_nets [lmap port [all_inputs -no_clocks] {
-    [[$block findBTerm [get_full_name $port]] getNet] getName
-  }]]
-  set_dont_touch $nets
-  unset_dont_use $cells
-  repair_hold $margin
-  set_dont_use $cells
-  unset_dont_touch $nets
-}
 
 # The resizer counts the slices in its utilization, about 80% of the
 # core, so repair after the tree needs a cap above that.
