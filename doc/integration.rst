@@ -325,9 +325,19 @@ alone, so each corner keeps its own clock to output. It is written from a copy
 of the slice's ``func`` constraints without their driving cell, so no arc
 carries the delay of a driver on the clock port.
 
-The slice's Liberty views give its input pins no slew limit, and their setup
-and hold checks do not depend on the input slew. A top that uses them must
-hold every slice input within the kit's 320 ps itself, for example with
+Each setup and hold arc of a slice input is a table over the data pin's
+slew from 0 to 320 ps, measured with the slice SDC's derates, and each view
+is characterised with the slice's clock pin at one slew: 13.9 ps at SS,
+9.4 ps at TT and 7.8 ps at FF, what the top's tree delivers. The FF and TT
+views carry early clock-to-output arcs and the SS view late ones, so a top
+reads setup at SS and hold at FF through them as flat timing does, within
+about 1 ps on the fourteenth run's layout, and reads hold at SS and setup at
+FF and TT out of a slice optimistic (Specification, section 10.6). A top that
+uses the views must bring each slice's clock pin within a few ps of those
+slews and judge the optimistic checks by flat timing.
+
+The slice's Liberty views give its input pins no slew limit. A top that uses
+them must hold every slice input within the kit's 320 ps itself, for example with
 ``set_max_transition 320`` on the design during repair. The eighth top routed
 without that limit reached 1.1 ns on the spine's broadcast nets to the slices,
 which the top's own analysis did not see and which cost 58.2 ps of setup

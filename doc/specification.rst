@@ -928,10 +928,10 @@ ECO on the extracted routed repair (``flow/posthold.tcl``):
   stage's hold buffers that the path's FF hold can spare, the slowest first.
 - In front of each input register short of 8 ps of FF hold (the postswap
   stage's 3 ps and 5 ps for the whole detailed route that follows), of each
-  endpoint of a path across a slice's edge short of 12 ps (below), and of
-  any other endpoint under zero, it puts a chain of the kit's hold buffers
+  endpoint of a path across a slice's edge short of 6 ps (below), and of
+  any other endpoint under 5 ps, it puts a chain of the kit's hold buffers
   beside the endpoint and shrinks the chain until the endpoint keeps its
-  setup margin at SS, 30 ps on a slice input.
+  setup margin at SS, 10 ps on a slice input.
 - Only the new and resized cells are legalized, and only the changed nets
   are routed again globally. The port nets keep their guides and so their
   straight M7 runs: a whole global route after such a repair took 40 weight
@@ -953,23 +953,28 @@ flavour, whose input capacitance is the least, and at SS the driver of such
 a net takes a faster one where the FF hold of its endpoints can spare it
 (Top floorplan record, section 19).
 
-At the slice boundary the margins are wider, because the slice's timing
-views are optimistic there. ``write_timing_model`` builds each arc from late
-arrivals without derate and at zero port slew, so a clock-to-output arc
-holds the late arrival that hold analysis takes as early, and a setup arc
-of a slice input gets neither the top's derates nor its slews. Flat timing
-of the tenth run read a slice input 22.9 ps worse at SS than the top read
-it through the view, and a path from a slice into ``u_reduce`` 8.4 ps worse
-at FF (Top floorplan record, section 17). Flat timing of the fourteenth run
-read the 230 paths from a slice into ``u_reduce`` under 25 ps 6.7 to 9.0 ps
-worse at FF than the flow, and the weight inputs of ``u_slice_7`` 9.5 to
-9.7 ps worse (Top floorplan record, section 20). Both stages therefore keep
-30 ps of SS setup on every slice input and 12 ps of FF hold on every path
-launched or captured inside a slice (``flow/kvp_top/boundary.tcl``). The
-``posthold`` stage puts delay cells on those paths; its whole detailed route
-lays the clock nets again and moved the capture clock of such paths by up
-to 11.5 ps on the tenth run, so the ``postswap`` stage keeps the same margin
-by flavour swaps.
+At the slice boundary both stages keep their own margins
+(``flow/kvp_top/boundary.tcl``): 10 ps of SS setup on every slice input and
+6 ps of FF hold on every path launched or captured inside a slice. Up to the
+fifteenth run they were 30 ps and 12 ps, because ``write_timing_model``
+alone writes views that read the boundary optimistic: it measures each check
+arc of an input as one value at zero data slew and without the SDC's
+derates, and gives each output one clock-to-output arc from the late
+arrival, which hold analysis at the top takes as early. Through such views
+the top read paths into a slice up to 72.7 ps better at SS setup and up to
+10.6 ps better at FF hold than flat timing of both levels did, and paths out
+of a slice 6.7 to 9.0 ps better at FF hold (Top floorplan record, section
+20). Since the sixteenth run the slice's views carry derated check tables
+over the data slew and early clock-to-output arcs at FF and TT (section
+10.6), which read every boundary path of the fourteenth run's layout within
+1.0 ps of flat timing at FF hold and 0.7 ps at SS setup. The margins cover
+that residue, the views' fixed clock pin slew and the flow's extraction
+against the sign-off's. The 6 ps lie within the 4 to 6 ps that the kit's
+closing notes give for flat timing against a block alone. The ``posthold``
+stage puts delay cells on those paths; its whole detailed route lays the
+clock nets again and moved the capture clock of such paths by up to 11.5 ps
+on the tenth run, so the ``postswap`` stage keeps the same margin by flavour
+swaps.
 
 10.5 Routing layers
 -------------------
@@ -982,6 +987,34 @@ Level    Layers       Notes
 slice    M1 to M6     supply pins on M6, M7 left free for the top
 top      M1 to M7     port nets and weight lanes cross the slice rows on M7
 =======  ===========  ===============================================================
+
+10.6 Slice views
+----------------
+
+The top times each slice through one Liberty view a corner, written by
+``flow/kvp_slice/abstract.tcl`` from the slice's final layout and SPEF in a
+session with that corner alone, from the slice's ``func`` constraints without
+their driving cell. ``write_timing_model`` writes the arcs, and the script
+then rewrites two kinds of them in the file:
+
+- Each setup and hold arc of a data input becomes a table over the data
+  pin's slew (0, 20, 40, 80, 160 and 320 ps), measured again with the SDC's
+  derates, with the input at the clock edge and the clock port at the slew
+  that the top's tree brings to the slices' clock pins: 13.9 ps at SS,
+  9.4 ps at TT and 7.8 ps at FF. The tool's own arcs are single values at
+  zero data slew without derate, and the top's slews at the slice pins run
+  from 9 to 270 ps.
+- In the FF and TT views each clock-to-output arc is shifted to the early
+  arrival without derate, to which the top applies its own early derate.
+  The SS view keeps the late arrival.
+
+A view has one clock-to-output arc a pin for setup and hold alike, so the
+SS view reads hold out of a slice optimistic (by 17 to 22 ps on the
+fourteenth run, where flat timing leaves 28.8 ps), and the FF and TT views
+read setup out of a slice optimistic (by 10 to 18 ps, where flat timing
+leaves 290 ps and more). Flat timing of both levels' final netlists and
+SPEFs judges both. ``make clock-slew-top`` fails where a slice's routed clock
+pin lies more than 3 ps from the slew its corner's view assumes.
 
 11. Power grid
 ==============

@@ -13,28 +13,37 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of its fifteenth run (851.472 x 281.340 um):
+The picture is the routed top of its sixteenth run (851.472 x 281.340 um):
 the eight slices as outlines, the spine's wires on M3 to M7, the weight and
 activation inputs crossing the slice rows on M7, and the sensor keep-out in
 red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The slice signs off. The top's sign-off
-run ends SIGNOFF OPEN with only IR open, and its IR row stands in
-`signoff/pending` under a `tool:` reason (below). The figures come from the
-flow and tests of commit 75268a2 and these builds and runs:
+The design is **not signed off**. The slice signs off. Main now holds the
+sixteenth top run's flow (commit 0fda758): slice views whose check arcs are
+derated tables over the data slew, with a clock port slew a corner and early
+clock-to-output arcs at FF and TT (Specification, section 10.6), boundary
+margins of 10 ps and 6 ps in the routed ECO stages, and a posthold stage that
+records an input register's worst path and gives delay cells to any endpoint
+under 5 ps. Its results, from `make` on that commit (top from synthesis,
+slice views and ECO slice views rebuilt):
 
-- the slice's fourth build, made by `make` with the flow of commit e9d86f4,
-  and its whole sign-off run (Slice outline record, section 5), with bench,
-  coverage and mutants run again on the tests of commit 5128c02;
-- the top's fifteenth run, made by `make` from its posthold stage on the
-  fourteenth run's routed repair, its whole sign-off run with `--record`,
-  and `make flat-timing` on it (Top floorplan record, section 20);
-- the ECO slice, made by `make eco-slice`, and its whole sign-off run at
-  commit 8610045 (Slice rounding ECO record), and the ECO top over the
-  fifteenth run's final layout, made by `make eco-top`, and its whole
-  sign-off run with `--record`.
+- Whole sign-off of the base top with `--record`: SIGNOFF OPEN, 28 checks
+  pass, only ir open; setup +5.1 ps, hold +2.8 ps. ECO top: SIGNOFF OPEN,
+  29 pass, only ir open, same slack.
+- Open in the project's own checks on this run: `make clock-slew-top` fails
+  at SS in both modes, 4 register clock pins over 60 ps (worst 62.4 ps at
+  `u_wt_dist/pipe_data[422]`; the fifteenth run read 57.6 ps). Every slice
+  clock pin is within 3 ps of the views' slew at every corner.
+- `make flat-timing` failed in its first run because the top's sign-off run
+  was writing its folder at the same time (no `effective.sdc` for func SS);
+  it was started again and its result is not in these figures.
+- Passed on this run: port-paths, port-paths-fault, check-final,
+  clock-slew-view-fault, scan-shift-top, crossing-arrivals, handoff.
+
+The figures below the outline table are still those of the fifteenth run
+(commit 75268a2), unless a line above replaces them.
 
 The table gives the outlines.
 
