@@ -143,13 +143,15 @@ build/%/postroute.odb: build/%/postroute.key
 
 # The top's input ports keep some hold to make up after the routed
 # repair, and the tree stage's hold buffers leave some of them short of
-# setup. A scripted ECO on the extracted routed repair mends both, one
-# corner a session, and routes only the nets that it changes
+# setup. A scripted ECO on the extracted routed repair mends both, and
+# sizes or splits the clock buffers whose loads read too much slew, one
+# corner a session, and routes only the nets that it changes globally
 # (flow/posthold.tcl).
 build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/routed_eco.tcl flow/layers.tcl $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_extract,flow/posthold.tcl)
+	$(call run_openroad,$*,posthold_clock,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold_hold,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold,flow/posthold.tcl)
 

@@ -9,6 +9,10 @@
 # sign-off on the ninth run. So this stage works one corner a session:
 #
 #   posthold_extract  extracts the routed repair (postroute)
+#   posthold_clock    SS alone: clock buffers whose loads see more than
+#                     the target slew take the next larger size, parents
+#                     first; the sizes are written to a table that the
+#                     two sessions below apply before they time
 #   posthold_hold     FF alone: hold slack of every endpoint under the
 #                     margin, and of every input-port path
 #   posthold          SS alone: slew and load, setup on the input paths,
@@ -48,6 +52,24 @@ set posthold_register_hold_threshold_ps 5.0
 # FF hold kept on paths launched or captured inside a slice
 source flow/$level/boundary.tcl
 
+# Clock slew at SS that every clock buffer's loads are held to on the
+# routed repair's extraction, against the SDC's 60 ps limit. The
+# routed tree of the sixteenth run read 70.7 ps at the loads of
+# clk_tree_spine_registers_leaf_18_1_0 (a BUFx8 driving 20 registers
+# over 24 by 23 um, fed at 36.6 ps by a branch buffer with 15 leaves)
+# and ended at 62.4 ps on its final layout; the whole detailed route
+# of this stage and the postswap stage moved a buffer's load slew by
+# -8.3 to +7.8 ps between the two extractions, so 10 ps is kept.
+set posthold_clock_slew_target_ps 50.0
+set clock_changes $build_dir/posthold_clock.tsv
+# Sizes a clock buffer may step through: the tree's leaf, branch and
+# tap buffers (flow/kvp_top/setup.tcl) and the size between them. A
+# leaf steps up to the branch size; one still over the target there
+# has more wire than a larger driver mends (that leaf read 52.0 ps as
+# a BUFx24), so it is split into two leaves of the leaf size.
+set clock_buffer_steps {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_leaf_largest BUFx12f_ASAP7_75t_L
+
 # Register that the SDC counts the ports of clk from in this session
 proc reference_pin {} {
   foreach key [array names ::clock_arrival::chosen clk,*] {
@@ -85,11 +107,260 @@ if {$stage eq "posthold_extract"} {
 }
 
 # ------------------------------------------------------------------
+# Clock buffer sizes and leaf splits at SS
+# ------------------------------------------------------------------
+
+# Buffers of the clock trees: a buffer whose output net is a clock net
+proc clock_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Loads of a buffer's output net
+proc buffer_loads {inst} {
+  set output [$inst findITerm Y]
+  lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}
+}
+
+# Worst slew, in ps, at the loads of a buffer's output net
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [buffer_loads $inst] {
+    set pin [sta::find_pin [$iterm getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Whether a clock buffer drives no other buffer
+proc is_leaf {inst} {
+  foreach iterm [buffer_loads $inst] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Buffers between a clock buffer and its clock's root
+proc clock_depth {inst} {
+  set depth 0
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    incr depth
+    set inst $driver
+  }
+  return $depth
+}
+
+# Replaces a leaf by two leaves of the leaf size, each driving the half
+# of its loads on one side of the median along the longer side of their
+# box, at the centre of that half. Both nets are new, so that no part
+# of the old leaf's extracted wire stays on either; the new buffers and
+# nets are posthold_clock_<index>_<half>.
+proc split_leaf {inst index} {
+  global clock_buffer_steps
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [buffer_loads $inst] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $loads]]
+  set half [expr {([llength $loads] + 1) / 2}]
+  foreach load $loads {
+    [lindex $load 2] disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set master [[ord::get_db] findMaster [lindex $clock_buffer_steps 0]]
+  set leaves {}
+  foreach part {0 1} group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set leaf [odb::dbInst_create $block $master posthold_clock_${index}_$part]
+    $leaf setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $input
+    set net [odb::dbNet_create $block posthold_clock_${index}_${part}_net]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach load $group {
+      [lindex $load 2] connect $net
+    }
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+# Replays the changes of the posthold_clock session in their order and
+# returns their count. New nets take placement estimates and every
+# other net its extraction.
+proc apply_clock_changes {} {
+  global clock_changes spef
+  set block [ord::get_db_block]
+  set handle [open $clock_changes]
+  set count 0
+  set splits 0
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    lassign $fields change name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock change table: no buffer $name"
+    }
+    if {$change eq "size"} {
+      lassign $fields change name from to
+      if {[[$inst getMaster] getName] ne $from} {
+        error "clock change table: $name is not a $from"
+      }
+      $inst swapMaster [[ord::get_db] findMaster $to]
+    } elseif {$change eq "split"} {
+      split_leaf $inst [lindex $fields 2]
+      incr splits
+    } else {
+      error "clock change table: unknown change $change"
+    }
+    incr count
+  }
+  close $handle
+  if {$splits} {
+    suppress_message STA 1648
+    suppress_message STA 1650
+    suppress_message STA 1651
+    read_extraction [split_nets]
+  }
+  return $count
+}
+
+# Nets of the split leaves
+proc split_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match posthold_clock_* [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+if {$stage eq "posthold_clock"} {
+  load_corner ss postroute
+  set target $posthold_clock_slew_target_ps
+  set start {}
+  foreach inst [clock_buffers] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [load_slew $inst]]
+  }
+  # A pass steps each buffer over the target once, parents first, and
+  # reads the slew of each live, since a parent's step changes its
+  # children's input slew and a child's its parent's load.
+  set changes {}
+  set splits 0
+  set short {}
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set over {}
+    foreach inst [clock_buffers] {
+      if {[load_slew $inst] > $target} {
+        lappend over [list [clock_depth $inst] [$inst getName]]
+      }
+    }
+    set stepped 0
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $over]] {
+      set name [lindex $entry 1]
+      set inst [[ord::get_db_block] findInst $name]
+      set slew [load_slew $inst]
+      if {$slew <= $target} continue
+      puts [format "posthold_clock: %s %s at %.1f ps" $name [[$inst getMaster] getName] $slew]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $clock_buffer_steps $master]
+      set leaf [is_leaf $inst]
+      if {$index < 0 || (!$leaf && $index == [llength $clock_buffer_steps] - 1) ||
+          ($leaf && [llength [buffer_loads $inst]] < 2)} {
+        dict set short $name 1
+      } elseif {$leaf && $index >= [lsearch -exact $clock_buffer_steps $clock_leaf_largest]} {
+        split_leaf $inst $splits
+        lappend changes [format "split\t%s\t%d" $name $splits]
+        # New nets on placement estimates, every other on its extraction
+        suppress_message STA 1648
+        suppress_message STA 1650
+        suppress_message STA 1651
+        read_extraction [split_nets]
+        incr splits
+        incr stepped
+      } else {
+        set to [lindex $clock_buffer_steps [expr {$index + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        lappend changes [format "size\t%s\t%s\t%s" $name $master $to]
+        incr stepped
+      }
+    }
+    puts [format "posthold_clock: pass %d, %d buffers over %.0f ps, %d changed" $pass [llength $over] $target $stepped]
+    if {!$stepped} break
+  }
+  set handle [open $clock_changes w]
+  puts $handle "# Clock buffer sizes and leaf splits at SS, loads held to $target ps (flow/posthold.tcl)"
+  puts $handle "# change\tbuffer\tfrom and to, or split index"
+  foreach change $changes {
+    puts $handle $change
+  }
+  puts $handle "# buffer\tmaster at the start\tmaster\tload slew at the start ps\tnow ps"
+  set worst 0.0
+  foreach inst [clock_buffers] {
+    set name [$inst getName]
+    set now [load_slew $inst]
+    set worst [expr {max($worst, $now)}]
+    if {[dict exists $start $name]} {
+      lassign [dict get $start $name] from before
+      if {[[$inst getMaster] getName] eq $from} continue
+    } else {
+      lassign {new {}} from before
+    }
+    puts $handle [format "# %s\t%s\t%s\t%s\t%.1f" $name $from [[$inst getMaster] getName] \
+      [expr {$before eq "" ? "-" : [format %.1f $before]}] $now]
+  }
+  foreach name [dict keys $start] {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      lassign [dict get $start $name] from before
+      puts $handle [format "# %s\t%s\tsplit\t%.1f\t-" $name $from $before]
+    }
+  }
+  close $handle
+  puts [format "posthold_clock: %d changes (%d leaves split), worst load slew %.1f ps at SS" \
+    [llength $changes] $splits $worst]
+  if {[dict size $short]} {
+    error "clock buffers over $target ps with no larger size or split: [dict keys $short]"
+  }
+}
+
+# ------------------------------------------------------------------
 # Hold at FF
 # ------------------------------------------------------------------
 
 if {$stage eq "posthold_hold"} {
   load_corner ff postroute
+  puts "posthold_hold: [apply_clock_changes] clock buffer changes"
   set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
   set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
@@ -262,8 +533,12 @@ if {$stage eq "posthold"} {
   # not route each net that it changes on the way.
   set_route_layers
   global_route -start_incremental
+  # The clock buffer changes, after the snapshot, so that the resized
+  # and new buffers are legalized below with the other changed cells
+  set clock_changed [apply_clock_changes]
+  puts "posthold: $clock_changed clock buffer changes"
   estimate_parasitics -placement
-  read_spef $spef
+  read_extraction [split_nets]
   # Later reads of the extraction name the nets and pins that the ECO
   # changed; those nets keep their placement estimates.
   suppress_message STA 1648
@@ -422,8 +697,14 @@ if {$stage eq "posthold"} {
   }
   global_connect
   check_placement -verbose
-  estimate_parasitics -placement
-  read_spef $spef
+  # The delay cells' and split leaves' nets at their placement estimate
+  set new_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $nets_before [$net getName]]} {
+      lappend new_nets [$net getName]
+    }
+  }
+  read_extraction $new_nets
   report_ss_figures posthold_after
   set setup_after [sta::worst_slack -max]
 
@@ -484,6 +765,7 @@ if {$stage eq "posthold"} {
   lappend lines [format "%-44s %12.1f" "setup at SS before (ps)" $setup_before]
   lappend lines [format "%-44s %12.1f" "setup at SS after, new nets estimated (ps)" $setup_after]
   lappend lines [format "%-44s %12d" "slew and capacitance violations before" $electrical_before]
+  lappend lines [format "%-44s %12d" "clock buffers resized or split" $clock_changed]
   lappend lines [format "%-44s %12d" "hold buffers removed for setup" [llength $removed]]
   lappend lines [format "%-44s %12d" "delay cells inserted" $inserted]
   lappend lines [format "%-44s %12d" "endpoints delayed" $delayed]
@@ -508,7 +790,7 @@ if {$stage eq "posthold"} {
   set handle [open $build_dir/posthold_changes.txt w]
   puts $handle [join $lines \n]
   close $handle
-  puts [join [lrange $lines 0 10] \n]
+  puts [join [lrange $lines 0 11] \n]
   if {$drc_count > 0 || [llength $unrouted]} {
     error "$drc_count routing violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
   }

@@ -51,3 +51,45 @@ proc endpoint_slack {pin side} {
   }
   return $worst
 }
+
+# Wire capacitance, in fF, that the loaded parasitics give a net
+proc net_wire_cap {name} {
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> cap]} {
+    error "no wire capacitance for net $name"
+  }
+  return $cap
+}
+
+# The extraction, with the nets made after it at their placement
+# estimate. read_spef drops every estimate, so a net made in the
+# session would time with no wire; each new net keeps its estimated
+# wire capacitance as a load on the net instead.
+proc read_extraction {new_nets} {
+  global spef
+  set caps {}
+  if {[llength $new_nets]} {
+    estimate_parasitics -placement
+    foreach name $new_nets {
+      dict set caps $name [net_wire_cap $name]
+    }
+  }
+  read_spef $spef
+  dict for {name cap} $caps {
+    set_load $cap [get_nets $name]
+  }
+  # Each new net is read back, and the slew at its pins is asked for
+  # first: on the sixteenth run's routed repair, a split leaf's loads
+  # read 25.0 ps when asked for here and 52.5 ps when the other clock
+  # pins were asked for first, with the same loads.
+  dict for {name cap} $caps {
+    if {abs([net_wire_cap $name] - $cap) > 0.001} {
+      error "net $name reads [net_wire_cap $name] fF of wire, not its estimate of $cap fF"
+    }
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      get_property $pin slew_max_rise
+    }
+  }
+}
