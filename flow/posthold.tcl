@@ -11,8 +11,12 @@
 #   posthold_extract  extracts the routed repair (postroute)
 #   posthold_clock    SS alone: clock buffers whose loads see more than
 #                     the target slew take the next larger size, parents
-#                     first; the sizes are written to a table that the
-#                     two sessions below apply before they time
+#                     first, and a leaf still over at the branch size is
+#                     split in two; delay buffers at the ctrl_clk port
+#                     come out while ctrl_clk arrives late against clk at
+#                     the crossing registers. The changes are written to
+#                     a table that the two sessions below replay before
+#                     they time.
 #   posthold_hold     FF alone: hold slack of every endpoint under the
 #                     margin, and of every input-port path
 #   posthold          SS alone: slew and load, setup on the input paths,
@@ -214,6 +218,22 @@ proc split_leaf {inst index} {
   return $leaves
 }
 
+# Removes a buffer and hands its loads to its input net
+proc remove_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$out getITerms] {expr {$iterm eq [$inst findITerm Y] ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  foreach iterm $loads {
+    $iterm connect $in
+  }
+  return [$in getName]
+}
+
 # Replays the changes of the posthold_clock session in their order and
 # returns their count. New nets take placement estimates and every
 # other net its extraction.
@@ -240,6 +260,8 @@ proc apply_clock_changes {} {
     } elseif {$change eq "split"} {
       split_leaf $inst [lindex $fields 2]
       incr splits
+    } elseif {$change eq "remove"} {
+      remove_buffer $inst
     } else {
       error "clock change table: unknown change $change"
     }
@@ -264,6 +286,42 @@ proc split_nets {} {
     }
   }
   return $nets
+}
+
+# Clock pins of the registers that launch or capture a path from one
+# clock to the other, by clock
+proc crossing_clock_pins {} {
+  set ends {clk {} ctrl_clk {}}
+  foreach {from to} {clk ctrl_clk ctrl_clk clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set launch [get_property $path startpoint]
+      set capture [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]
+      foreach {clock pin} [list $from $launch $to $capture] {
+        if {[llength $pin] && [get_property $pin name] eq "CLK"} {
+          dict set ends $clock [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  foreach clock {clk ctrl_clk} {
+    if {![dict size [dict get $ends $clock]]} {
+      error "no crossing register of $clock"
+    }
+  }
+  return $ends
+}
+
+# Mean late arrival, in ps, at the named clock pins
+proc mean_late_arrival {names} {
+  set arrivals [lmap name $names {get_property [get_pins $name] arrival_max_rise}]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# ctrl_clk's offset from clk at the crossing registers, late at SS
+proc crossing_offset {ends} {
+  expr {[mean_late_arrival [dict keys [dict get $ends ctrl_clk]]] -
+        [mean_late_arrival [dict keys [dict get $ends clk]]]}
 }
 
 if {$stage eq "posthold_clock"} {
@@ -319,6 +377,37 @@ if {$stage eq "posthold_clock"} {
     puts [format "posthold_clock: pass %d, %d buffers over %.0f ps, %d changed" $pass [llength $over] $target $stepped]
     if {!$stepped} break
   }
+  # ctrl_clk against clk at the crossing registers (review finding
+  # R10). The tree stage matched them on placement estimates with delay
+  # buffers at the ctrl_clk port (ctrl_clk 7.2 ps after clk at SS on the
+  # sixteenth run), and its routed ctrl_clk copy, one buffer driving the
+  # next along the spine, read 44.2 ps after clk on the final layout. A
+  # delay buffer comes out while the offset exceeds half its delay.
+  set ends [crossing_clock_pins]
+  set offset_before [crossing_offset $ends]
+  set removed_pads 0
+  while {1} {
+    set offset [crossing_offset $ends]
+    set pad ""
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ctrl_clk_pad* [$inst getName]] &&
+          [[$inst getMaster] getName] eq $clock_pad_buffer} {
+        set pad $inst
+        break
+      }
+    }
+    if {$pad eq ""} break
+    set delay [expr {[get_property [get_pins [$pad getName]/Y] arrival_max_rise] -
+                     [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+    if {$offset <= $delay / 2.0} break
+    lappend changes [format "remove\t%s" [$pad getName]]
+    remove_buffer $pad
+    incr removed_pads
+  }
+  set offset_after [crossing_offset $ends]
+  puts [format "posthold_clock: ctrl_clk %.1f ps after clk at the crossing registers at SS, %.1f ps after %d delay buffers out" \
+    $offset_before $offset_after $removed_pads]
+
   set handle [open $clock_changes w]
   puts $handle "# Clock buffer sizes and leaf splits at SS, loads held to $target ps (flow/posthold.tcl)"
   puts $handle "# change\tbuffer\tfrom and to, or split index"
@@ -346,6 +435,8 @@ if {$stage eq "posthold_clock"} {
       puts $handle [format "# %s\t%s\tsplit\t%.1f\t-" $name $from $before]
     }
   }
+  puts $handle [format "# ctrl_clk after clk at the crossing registers at SS: %.1f ps at the start, %.1f ps now, %d delay buffers out" \
+    $offset_before $offset_after $removed_pads]
   close $handle
   puts [format "posthold_clock: %d changes (%d leaves split), worst load slew %.1f ps at SS" \
     [llength $changes] $splits $worst]
@@ -361,6 +452,14 @@ if {$stage eq "posthold_clock"} {
 if {$stage eq "posthold_hold"} {
   load_corner ff postroute
   puts "posthold_hold: [apply_clock_changes] clock buffer changes"
+  set ends [crossing_clock_pins]
+  set early {}
+  foreach clock {clk ctrl_clk} {
+    set arrivals [lmap name [dict keys [dict get $ends $clock]] {get_property [get_pins $name] arrival_min_rise}]
+    dict set early $clock [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  puts [format "posthold_hold: ctrl_clk %.1f ps after clk at the crossing registers at FF" \
+    [expr {[dict get $early ctrl_clk] - [dict get $early clk]}]]
   set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
   set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
@@ -473,22 +572,6 @@ proc net_snapshot {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
-}
-
-# Removes a buffer and hands its loads to its input net
-proc remove_buffer {inst} {
-  set in [[$inst findITerm A] getNet]
-  set out [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$out getITerms] {expr {$iterm eq [$inst findITerm Y] ? [continue] : $iterm}}]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
-  foreach iterm $loads {
-    $iterm connect $in
-  }
-  return [$in getName]
 }
 
 # Setup at SS and the electrical checks of this session's corner
