@@ -242,6 +242,8 @@ top, fourteenth run      2.99% / 3.42%     Top floorplan record, section 19
 fourteenth run, spread   1.14% / 1.45%     Top floorplan record, section 19
 top, fifteenth run       2.99% / 3.42%     Top floorplan record, section 20
 fifteenth run, spread    1.14% / 1.45%     Top floorplan record, section 20
+top, seventeenth run     2.99% / 3.42%     Top floorplan record, section 22
+seventeenth run, spread  1.14% / 1.45%     Top floorplan record, section 22
 both levels, spread      1.79% / 2.02%     ``make ir-sum``, against 3%
 =======================  ================  ================================================
 
@@ -395,12 +397,13 @@ buffers at their inputs (Specification, section 12.3) and the macro power
 behind the IR basis.
 
 The slice's fourth build at the current outline passes sign-off (Slice
-outline record, section 5). The top has not passed sign-off. Its fifteenth
+outline record, section 5). The top has not passed sign-off. Its seventeenth
 routed build passes every check of its whole sign-off run but ir: setup
-+6.1 ps at SS and hold +3.2 ps at FF in both modes at every corner, the
-electrical limits, DRC and LVS. The sign-off's IR model reads 2.99% on VDD
-and 3.42% on VSS, and the project's stand-in with each slice's current where
-it draws it reads 1.14% and 1.45% (Top floorplan record, section 20). Flat
-timing of both levels passes in every mode and corner (setup +6.1 ps,
-hold +3.2 ps), so the slices' port budgets and the top's paths to the slice
-pins agree.
++5.7 ps at SS and hold +3.0 ps at FF in both modes at every corner, the
+electrical limits, clocks, DRC and LVS. The sign-off's IR model reads 2.99%
+on VDD and 3.42% on VSS, and the project's stand-in with each slice's current
+where it draws it reads 1.14% and 1.45% (Top floorplan record, section 22).
+Flat timing of both levels passes in every mode and corner (setup +5.7 ps,
+hold +3.0 ps), so the slices' port budgets and the top's paths to the slice
+pins agree. The top's clock tree slew is at most 50.9 ps at SS against
+60 ps.

@@ -508,6 +508,31 @@ On the fifteenth run's routed top, with its extraction, ``ctrl_clk`` arrives
 11.5 ps after ``clk`` at the crossing registers at SS and 5.2 ps after it at
 FF (``make crossing-arrivals``; Top floorplan record, section 20).
 
+The builder works on placement estimates at M6's RC, and the routed tree
+reads otherwise. On the sixteenth run's final layout one leaf, a BUFx8
+driving 20 registers over 24 by 23 um, drove them at 62.4 ps at SS, over the
+60 ps limit, and ``ctrl_clk`` arrived 44.2 ps after ``clk`` at the crossing
+registers (Top floorplan record, section 22). The tree is therefore
+finished on the routed repair's extraction, in the ``posthold_clock``
+session of the posthold stage (``flow/posthold.tcl``), before that stage
+times hold and setup:
+
+- A clock buffer whose loads read more than 50 ps at SS steps up one size
+  among BUFx8, BUFx12f, BUFx16f and BUFx24, parents first. The 10 ps below
+  the limit is what the stage's whole detailed route and the postswap stage
+  moved a buffer's load slew on the sixteenth run (-8.3 to +7.8 ps).
+- A leaf still over 50 ps at BUFx12f is split into two BUFx8 leaves, one for
+  the loads on each side of the median along the longer side of their box.
+- Delay buffers at the ``ctrl_clk`` port come out while ``ctrl_clk`` arrives
+  more than half a buffer's delay after ``clk`` at the crossing registers at
+  SS. The builder's delay buffers can only add delay, so the routed stage
+  only takes them out.
+
+On the seventeenth run the session made nine changes, and the final layout
+read at most 50.9 ps of clock slew at SS (62.4 ps on the sixteenth run) and
+``ctrl_clk`` 11.6 ps before ``clk`` at the crossing registers at SS and
+6.6 ps after it at FF (44.2 ps and 36.7 ps after on the sixteenth run).
+
 7.4 Port budgets
 ----------------
 

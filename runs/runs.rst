@@ -104,6 +104,16 @@ kvp_top     posthold   +5.5        0           n/a         n/a        0         
 kvp_top     postswap   +6.1        0           +3.2        n/a        0          n/a         top_floorplan (20), fifteenth
 kvp_top     final      -8.5        -56.9       +4.8        0          0          n/a         top_floorplan (20), fifteenth, SDC before SPEF
 kvp_top     signoff    +6.1        0           +3.2        0          0          n/a         top_floorplan (20), fifteenth
+kvp_top     cts        -166.1      -354.0      +4.6        n/a        n/a        n/a         top_floorplan (21), sixteenth
+kvp_top     groute     -111.5      -3,679.2    -14.1       0          n/a        n/a         top_floorplan (21), sixteenth
+kvp_top     postroute  +7.4        0           -36.0       n/a        0          n/a         top_floorplan (21), sixteenth
+kvp_top     final      +3.1        0           -3.3        0          0          n/a         top_floorplan (21), sixteenth, first pass
+kvp_top     postswap   +5.1        0           +2.8        n/a        0          n/a         top_floorplan (21), sixteenth
+kvp_top     final      +0.7        0           +2.8        0          0          n/a         top_floorplan (21), sixteenth, SDC before SPEF
+kvp_top     signoff    +5.1        0           +2.8        0          0          n/a         top_floorplan (21), sixteenth
+kvp_top     postswap   +5.7        0           +3.0        n/a        0          n/a         top_floorplan (22), seventeenth
+kvp_top     final      +3.2        0           +4.2        0          0          n/a         top_floorplan (22), seventeenth, SDC before SPEF
+kvp_top     signoff    +5.7        0           +3.0        0          0          n/a         top_floorplan (22), seventeenth
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the last build of each level are given in the
@@ -119,16 +129,16 @@ kvp_slice   groute              500         2.9         slice_outline (5)
 kvp_slice   droute              720         9.2         slice_outline (5)
 kvp_slice   postroute           617         10.7        slice_outline (5)
 kvp_slice   final               215         3.1         slice_outline (5)
-kvp_top     synthesis           21          0.3         top_floorplan (19)
-kvp_top     floorplan and pdn   27          0.9         top_floorplan (19)
-kvp_top     gplace and scan     189         1.6         top_floorplan (19)
-kvp_top     resize and repair   194         0.9         top_floorplan (19)
-kvp_top     dplace              230         4.4         top_floorplan (19)
-kvp_top     cts                 646         6.7         top_floorplan (19)
-kvp_top     groute              510         6.8         top_floorplan (19)
-kvp_top     droute              1,588       9.5         top_floorplan (19)
-kvp_top     postroute           1,352       13.7        top_floorplan (19)
-kvp_top     posthold            1,919       11.6        top_floorplan (20)
-kvp_top     postswap            118         1.0         top_floorplan (20)
-kvp_top     final               545         8.1         top_floorplan (20)
+kvp_top     synthesis           30          0.3         top_floorplan (21)
+kvp_top     floorplan and pdn   38          0.9         top_floorplan (21)
+kvp_top     gplace and scan     252         1.6         top_floorplan (21)
+kvp_top     resize and repair   383         0.9         top_floorplan (21)
+kvp_top     dplace              278         4.4         top_floorplan (21)
+kvp_top     cts                 684         6.7         top_floorplan (21)
+kvp_top     groute              639         6.8         top_floorplan (21)
+kvp_top     droute              1,950       9.4         top_floorplan (21)
+kvp_top     postroute           2,058       14.1        top_floorplan (21)
+kvp_top     posthold            1,897       11.6        top_floorplan (22)
+kvp_top     postswap            39          1.0         top_floorplan (22)
+kvp_top     final               475         8.1         top_floorplan (22)
 ==========  ==================  ==========  ==========  ==================

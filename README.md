@@ -13,37 +13,41 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of its sixteenth run (851.472 x 281.340 um):
+The picture is the routed top of its seventeenth run (851.472 x 281.340 um):
 the eight slices as outlines, the spine's wires on M3 to M7, the weight and
 activation inputs crossing the slice rows on M7, and the sensor keep-out in
 red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The slice signs off. Main now holds the
-sixteenth top run's flow (commit 0fda758): slice views whose check arcs are
-derated tables over the data slew, with a clock port slew a corner and early
-clock-to-output arcs at FF and TT (Specification, section 10.6), boundary
-margins of 10 ps and 6 ps in the routed ECO stages, and a posthold stage that
-records an input register's worst path and gives delay cells to any endpoint
-under 5 ps. Its results, from `make` on that commit (top from synthesis,
-slice views and ECO slice views rebuilt):
+The design is **not signed off**. The slice signs off. The top's one open
+check is the sign-off's IR drop, held open under a `tool:` row, with the
+project's stand-in within the bar. The figures in this file come from the
+seventeenth top run, made by `make` from the posthold stage with the flow of
+commit cfefead, and from the runs named in the tables. The last slice build is
+the fourth (slice outline record, section 5).
+
+The seventeenth run finishes the top's clock tree on the routed repair's
+extraction (Specification, section 7.3; Top floorplan record, section 22).
+Clock buffers whose loads read over 50 ps at SS step up a size, and a leaf
+that stays over at the branch size is split in two. Delay buffers at the
+`ctrl_clk` port come out while `ctrl_clk` arrives late at the crossing
+registers. Its results:
 
 - Whole sign-off of the base top with `--record`: SIGNOFF OPEN, 28 checks
-  pass, only ir open; setup +5.1 ps, hold +2.8 ps. ECO top: SIGNOFF OPEN,
+  pass, only ir open; setup +5.7 ps, hold +3.0 ps. ECO top: SIGNOFF OPEN,
   29 pass, only ir open, same slack.
-- Open in the project's own checks on this run: `make clock-slew-top` fails
-  at SS in both modes, 4 register clock pins over 60 ps (worst 62.4 ps at
-  `u_wt_dist/pipe_data[422]`; the fifteenth run read 57.6 ps). Every slice
-  clock pin is within 3 ps of the views' slew at every corner.
-- `make flat-timing` failed in its first run because the top's sign-off run
-  was writing its folder at the same time (no `effective.sdc` for func SS);
-  it was started again and its result is not in these figures.
+- `make clock-slew-top` passes in every mode and corner: worst 50.9 ps at SS
+  (62.4 ps at a register clock pin on the sixteenth run, over the 60 ps
+  limit). `ctrl_clk` arrives 11.6 ps before `clk` at the crossing registers
+  at SS and 6.6 ps after it at FF (44.2 ps and 36.7 ps after on the sixteenth
+  run).
+- `make flat-timing` passes in all six mode and corner runs: setup +5.7 ps
+  at SS and hold +3.0 ps at FF, the sign-off's own worst paths.
 - Passed on this run: port-paths, port-paths-fault, check-final,
-  clock-slew-view-fault, scan-shift-top, crossing-arrivals, handoff.
-
-The figures below the outline table are still those of the fifteenth run
-(commit 75268a2), unless a line above replaces them.
+  clock-slew-top, clock-slew-view-fault, scan-shift-top, handoff,
+  crossing-arrivals (a report), ir-spread-base and ir-spread-eco (1.14% and
+  1.45%), ir-sum (1.79% and 2.02%).
 
 The table gives the outlines.
 
@@ -59,27 +63,23 @@ of setup slack at SS, with 46 tied-off spare gates beside it and 354.6 um2
 of free rows beside the latent banks.
 
 The top's whole sign-off run passes 28 checks, among them slack in both
-modes at SS, TT and FF (worst setup +6.1 ps at SS on `wt_tdata[324]`, worst
-hold +3.2 ps at FF on `wt_tdata[203]`), electrical (worst slew 314.8 ps
-against 320 ps), clocks (port registers within 44.45 ps of the register
-mean), DRC, LVS, routing, levels and goals. Only ir is open: 2.99% on VDD
-and 3.42% on VSS against 1.5%. Flat timing of both levels' netlists and
-SPEFs passes in every mode and corner, with setup +6.1 ps at SS and hold
-+3.2 ps at FF on the same input paths as the top's sign-off, since the
-paths across a slice's edge now keep their margin.
+modes at SS, TT and FF (worst setup +5.7 ps at SS on `wt_tdata[161]`, worst
+hold +3.0 ps at FF on `wt_tdata[252]`), electrical (worst slew 287 ps
+against 320 ps), clocks (port registers within 40.9 ps of the register
+mean at SS, bar 44.45 ps), DRC, LVS, routing, levels and goals. Only ir is
+open: 2.99% on VDD and 3.42% on VSS against 1.5%. Flat timing of both
+levels' netlists and SPEFs passes in every mode and corner with the same
+worst setup and hold as the top's sign-off over the slice's views.
 
-The fifteenth run made the fourteenth's routed ECO stages again with two
-changes (Top floorplan record, section 20). The posthold and postswap stages
-keep 12 ps of FF hold on every path launched or captured inside a slice,
-the posthold stage with delay cells, since flat timing read those paths
-6.7 to 9.7 ps worse than the slices' views. Both stages, and the port-paths
-check, now read the extraction before the SDC. The SDC counts the port
-delays from the register nearest the mean clock arrival of the parasitics
-loaded when it is read, and read first it had chosen a register 13.1 ps
-later at FF than the sign-off's, so the flow read input hold 10.5 ps better
-and input setup 15.7 ps worse than the sign-off. With the order mended the
-flow and the sign-off read the same slack, and the input hold margins that
-covered the difference fall from 15 ps and 13 ps to 8 ps and 3 ps.
+Since the sixteenth run the slice's views read the boundary as flat timing
+does, within about 2 ps (Specification, section 10.6; Top floorplan record,
+section 21): their check arcs are measured again with the SDC's derates as
+tables over the data slew, with the clock port at each corner's slew, and
+the FF and TT views have early clock-to-output arcs. The routed ECO stages
+keep 10 ps of setup and 6 ps of hold at the slice boundary, where the
+fifteenth run needed 30 ps and 12 ps. The posthold and postswap stages read
+the extraction before the SDC, so they choose the sign-off's port reference
+register and read the sign-off's slack (section 20).
 
 IR is the one open class at the top, and the sign-off's model does not fit
 the slice. The check draws a hardened block's current at the middle of each
@@ -91,9 +91,9 @@ with signoff 1.6d in `runs/excerpts/kvp_top_ir_retry.txt`). `make ir-spread`
 same grid with the same resistances, instance powers, supply and feed points,
 reproduces the sign-off's figure when it draws the slices at their pins'
 middles, and draws each slice's current on its straps where its cells and
-macros are. On the fifteenth run it reads 1.14% on VDD and 1.45% on VSS,
-within 1.5%. The IR sum of both levels with that figure is 1.79% on VDD and
-2.02% on VSS, within 3%.
+macros are. On the seventeenth run it reads 1.14% on VDD and 1.45% on VSS.
+The IR sum of both levels with that figure is 1.79% on VDD and 2.02% on VSS,
+within 3%.
 
 The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
 on the routed slice: 196 cells added, 26 spare gates used in place, none
@@ -102,8 +102,7 @@ paths keep +39.5 ps of setup at SS. Its whole sign-off run ends SIGNOFF PASS
 with 29 checks (setup +9.0 ps, hold +5.87 ps). The ECO top, the base top's
 final layout over that slice (`make eco-top`), ends its whole sign-off run
 SIGNOFF OPEN with 29 checks passed and only ir open, as the base top, with
-the base top's slack (+6.1 ps and +3.2 ps) and the stand-in's 1.14% and
-1.45%. `make handoff` builds the hand-off views of both revisions.
+the base top's slack (+5.7 ps and +3.0 ps) and the stand-in's 1.14% and 1.45%. `make handoff` builds the hand-off views of both revisions.
 
 The table gives each target against the measured figure and the run that
 gave it.
@@ -126,53 +125,54 @@ gave it.
 | ECO cells added or moved | 250 | 196 added, 0 moved, 26 spares used | slice rounding ECO (3) |
 | ECO changed paths, setup at SS | 0 ps | +39.5 ps | slice rounding ECO (5) |
 | Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | top floorplan (20), whole run |
-| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (19, 20) |
-| Top setup, every mode and corner | 0 ps | +6.1 ps (func, SS) | top floorplan (20), whole run |
-| Top hold, every mode and corner | 0 ps | +3.2 ps (func and shift, FF) | top floorplan (20), whole run |
-| Top port registers off the mean | 44.45 ps | within the bar (clocks check passes) | top floorplan (20), whole run |
-| Top slew | 320 ps | 314.8 ps (FF) | top floorplan (20), whole run |
-| Top clock tree slew | 60 ps | 57.6 ps (SS), no pin over | clock slew check |
-| `ctrl_clk` against `clk` at the crossing registers | matched | 11.5 ps after at SS, 5.2 ps at FF | `make crossing-arrivals` (top floorplan, 20) |
-| Top IR drop, sign-off's model | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (20), whole run |
-| Top IR drop, slices spread | 1.5% | 1.14% VDD, 1.45% VSS | `make ir-spread` (top floorplan, 20) |
-| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (20), whole run |
-| Top LVS | clean | passes | top floorplan (20), whole run |
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, ir open (stand-in 1.14% and 1.45%) | top floorplan (20), whole run |
-| Flat timing, every mode and corner | 0 ps | +6.1 ps setup (func, SS), +3.2 ps hold (FF), 6 runs clean | `make flat-timing` (top floorplan, 20) |
-| Port paths, flow's extraction | 0 ps | +6.1 ps setup at SS, +3.2 ps hold at FF (`wt_tdata`) | port-paths check |
-| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check |
-| IR sum of both levels | 3% | 1.79% VDD, 2.02% VSS (top spread) | `make ir-sum` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | top floorplan (22), whole run |
+| Top global-route overflow, routing violations | zero | 0 and 0 | top floorplan (21, 22) |
+| Top setup, every mode and corner | 0 ps | +5.7 ps (func, SS) | top floorplan (22), whole run |
+| Top hold, every mode and corner | 0 ps | +3.0 ps (func and shift, FF) | top floorplan (22), whole run |
+| Top port registers off the mean | 44.45 ps | 40.9 ps (SS), 24.7 ps (FF) | top floorplan (22), whole run |
+| Top slew | 320 ps | 287 ps (FF) | top floorplan (22), whole run |
+| Top clock tree slew | 60 ps | 50.9 ps (SS), no pin over in any mode or corner | `make clock-slew-top` (top floorplan, 22) |
+| `ctrl_clk` against `clk` at the crossing registers | matched | 11.6 ps before at SS, 6.6 ps after at FF | `make crossing-arrivals` (top floorplan, 22) |
+| Top IR drop, sign-off's model | 1.5% | 2.99% VDD, 3.42% VSS | top floorplan (22), whole run |
+| Top IR drop, slices spread | 1.5% | 1.14% VDD, 1.45% VSS | `make ir-spread` (top floorplan, 22) |
+| Top DRC | clean | clean on 499 of 2,494 windows | top floorplan (22), whole run |
+| Top LVS | clean | passes | top floorplan (22), whole run |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, ir open (stand-in 1.14% and 1.45%) | top floorplan (22), whole run |
+| Flat timing, every mode and corner | 0 ps | +5.7 ps setup (func, SS), +3.0 ps hold (FF), 6 runs clean | `make flat-timing` (top floorplan, 22) |
+| Port paths, flow's extraction | 0 ps | +5.7 ps setup at SS, +3.0 ps hold at FF (`wt_tdata`) | port-paths check (top floorplan, 22) |
+| Scan shift through every chain | all bits | 4 chains, 28,914 shift cycles, 0 wrong bits | scan shift check (top floorplan, 22) |
+| IR sum of both levels | 3% | 1.79% VDD, 2.02% VSS (top spread) | `make ir-sum` (top floorplan, 22) |
 
 ## Open items
 
 - IR at the top: the sign-off's model reads 2.99% on VDD and 3.42% on VSS,
-  since it draws each slice at its straps' middle, and the stand-in 1.14%
-  and 1.45% against 1.5%. The row stays open under `tool:` while the check
+  since it draws each slice at its straps' middle, and the stand-in
+  1.14% on VDD and 1.45% on VSS against 1.5%. The row stays open under `tool:` while the check
   draws a slice at its pins' middles; tried again with signoff 1.6d, it read
   the same.
-- The slices' timing views read the boundary optimistic against flat timing
-  (up to 72.7 ps of setup into a slice at SS, 9.0 ps of hold out of a slice
-  at FF), since `write_timing_model` builds every arc from late arrivals
-  without derate and at zero port slew, and sets the SDC's derates and port
-  conditions aside (Top floorplan record, sections 17 and 20). The routed
-  ECO stages keep boundary margins of 30 ps and 12 ps for it. A trial outside
-  the flow brought the views within about 2 ps of flat timing with derated
-  check arcs as tables over the data pin's slew, a clock port transition a
-  corner, and early clock-to-output arcs at FF and TT, written into the
-  Liberty file after the tool. New views rerun the top from its floorplan,
-  and the change is not in the flow.
+- The top's tree builder sizes its leaves by sink count and reach on
+  placement estimates at M6's RC, and on the sixteenth run one leaf routed
+  at 70.7 ps of load slew at SS against 50.3 ps estimated. The routed ECO
+  session `posthold_clock` now finishes the tree on the extraction (nine
+  changes on the seventeenth run); the builder itself was not changed,
+  since that reruns the top from its clock tree.
+- The `ctrl_clk` copy of the `clk` path routed 37 ps slower than its
+  placement estimate on the sixteenth run; the routed ECO takes delay
+  buffers out at its port, so the offset at the crossing registers is left
+  below half a buffer's delay (11.6 ps before `clk` at SS, 6.6 ps after it
+  at FF). Why the copy's route is slower than estimated was not traced.
+- OpenSTA read a new net's load slew at 52.5 ps or 25.0 ps by the order of
+  the queries after `read_spef` and `set_load`; the routed ECO asks for the
+  new nets' pin slews first (`flow/routed_eco.tcl`). The cause inside the
+  tool was not traced.
 - The postroute stage (SS and FF in one session) and the final stage's
   report still read the SDC before the extraction, so the final report's
-  input figures are off by the amounts above (setup -8.5 ps against the
-  sign-off's +6.1 ps). Changing `flow/finish.tcl` rebuilds the slice.
+  input figures differ from the sign-off's (setup +3.2 ps against +5.7 ps on
+  the seventeenth run). Changing `flow/finish.tcl` rebuilds the slice.
 - Before the slew swaps, the flow's final report (SS and FF in one
   session) read the scan-enable net of `u_page_map` at 324 ps at SS, where
   sessions with SS alone read it under the limit and the sign-off read it at
   FF; the cause was not traced.
-- `ctrl_clk` arrives 11.5 ps after `clk` at the crossing registers at SS and
-  5.2 ps at FF on the routed top; the copy of the `clk` path has only delay
-  buffers and cannot make the offset smaller.
 - One whole `make signoff` from a clean checkout has not been run to its
   end (it rebuilds both revisions of both levels and runs every sign-off,
   about six hours at this size), and release 1.0 is not declared, since ir
@@ -183,11 +183,8 @@ gave it.
   ECO slice was also rebuilt. The top's synthesis netlist came out equal,
   and its floorplan, placement, scan, resize and repair stages reported the
   same figures.
-- `repair_hold_inside_ports` in `flow/kvp_top/setup.tcl` is no longer
-  called; removing it rebuilds the top from synthesis.
 - `flow/posthold.tcl` repeats the cell and net snapshots and the locked
-  legalization of `flow/postroute.tcl`, and `flow/postswap.tcl` its
-  extraction and one-corner loading (found by the `duplicates` command).
+  legalization of `flow/postroute.tcl` (found by the `duplicates` command).
 - Eight mutants survive; the reasons are in `runs/bench_mutants.rst`, and
   the interface states where the order or edge is free.
 
