@@ -70,8 +70,17 @@ that covers it, or says that its run is still to come.
 |      | SS with local buffers arrives 50 to 60 ps    |          | trunk buffer types and levels for both   | section 2: ``ctrl_clk`` 8.8 ps |
 |      | early at FF.                                 |          | clocks, hold buffers budgeted on the     | after ``clk`` at the crossing  |
 |      |                                              |          | crossing bits.                           | registers at SS and 7.7 ps at  |
-|      |                                              |          |                                          | FF. Hold on the crossing bits  |
-|      |                                              |          |                                          | was not reported on its own.   |
+|      |                                              |          |                                          | FF, on estimates. Routed, the  |
+|      |                                              |          |                                          | sixteenth run read 44.2 ps and |
+|      |                                              |          |                                          | 36.7 ps after; the seventeenth |
+|      |                                              |          |                                          | run's routed clock ECO took    |
+|      |                                              |          |                                          | delay buffers out at the       |
+|      |                                              |          |                                          | ``ctrl_clk`` port and read     |
+|      |                                              |          |                                          | 11.6 ps before at SS and 6.6   |
+|      |                                              |          |                                          | ps after at FF (Top floorplan  |
+|      |                                              |          |                                          | record, section 22). Hold on   |
+|      |                                              |          |                                          | the crossing bits was not      |
+|      |                                              |          |                                          | reported on its own.           |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | S1   | After ``rst_n`` alone each port resumes at   | serious  | Restart flags on all three ports, set by | ``+test=r6_reframe`` (restart  |
 |      | its own next start, so weights, activations  |          | the source at one common point. After    | alignment cases),              |
