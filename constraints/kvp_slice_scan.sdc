@@ -3,7 +3,8 @@
 # ==================================================================
 
 # Scan ports get half of the clock period each way, which is the
-# 5 ns shift budget at 10 ns.
+# 5 ns shift budget at 10 ns. scan_en is held at 0 in the functional
+# mode and timed with this budget in shift mode.
 
 set test_budget [expr {0.5 * [get_property [get_clocks clk] period]}]
 set outside [at_mean_arrival clk]

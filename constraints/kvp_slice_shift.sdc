@@ -15,13 +15,6 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # ------------------------------------------------------------------
-# Mode
-# ------------------------------------------------------------------
-
-# Scan enable stays high, since this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
-# ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
 

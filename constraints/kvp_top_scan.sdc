@@ -4,7 +4,8 @@
 
 # Scan ports get half of their clock's period each way, which is the
 # 5 ns shift budget at 10 ns. Chain 3 holds the ctrl_clk registers,
-# chains 0 to 2 those of clk.
+# chains 0 to 2 those of clk. scan_en is held at 0 in the functional
+# mode and timed with this budget in shift mode.
 
 set core_budget [expr {0.5 * [get_property [get_clocks clk] period]}]
 set control_budget [expr {0.5 * [get_property [get_clocks ctrl_clk] period]}]

@@ -90,9 +90,10 @@ if {[llength $misses]} {
 # ------------------------------------------------------------------
 
 # The kit's clock gate view conditions one falling arc on its enables.
-# When scan_en holds SE high, that condition disables the gate's
-# rising arc and the gated registers would lose their clock, so the
-# condition is dropped in a run-time copy.
+# A case analysis that held SE high would disable the gate's rising arc
+# through that condition, and the gated registers would lose their
+# clock, so the condition is dropped in a run-time copy. No mode holds
+# SE constant at 1, and the copy changes no other arc.
 proc mended_view {lib} {
   global report
   set handle [open $lib]

@@ -12,13 +12,16 @@ read_db $build_dir/final.odb
 set_layer_parasitics
 
 # The port drivers are left out of the model, since every arc would
-# carry their delay into the top as well.
+# carry their delay into the top as well. scan_en is freed, so that the
+# view carries its check arcs into the top's shift mode, where it is a
+# data input.
 set model_sdc {}
 foreach file $level_sdc {
   set handle [open $file]
   set text [read $handle]
   close $handle
   regsub -all -line {^set_driving_cell .*$} $text {} text
+  regsub -all -line {^set_case_analysis .*scan_en.*$} $text {} text
   set copy $build_dir/views/model_[file tail $file]
   set handle [open $copy w]
   puts -nonewline $handle $text
