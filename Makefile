@@ -35,7 +35,7 @@ endef
 .PHONY: flow slice top slice-gplace slice-cts slice-groute slice-final flow-ci check-floorplan check-floorplan-slice check-floorplan-top clean-flow FORCE \
         ci ci-model ci-top ci-placed four-state four-state-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault port-paths port-paths-fault signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco flat-timing flat-timing-fault ir-spread ir-spread-base ir-spread-eco ir-spread-fault ir-sum ir-sum-fault \
-        check-final check-final-fault check-utilization-fault feed-points \
+        check-final check-final-fault check-utilization-fault \
         clock-slew clock-slew-slice clock-slew-top clock-slew-fault clock-slew-view-fault crossing-arrivals eco-provisions eco-provisions-fault pictures \
         eco-rtl rounding-ties-fault eco-synth eco-slice eco-top
 .SECONDEXPANSION:
@@ -308,11 +308,6 @@ scan-shift-fault:
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-
-# The top's supply feed points are written from its power grid into a
-# committed file that the sign-off configuration includes.
-feed-points: $(TOP)/pdn.odb
-	DATABASE=$(TOP)/pdn.odb OUTPUT=signoff/kvp_top_power.toml openroad -no_init -exit scripts/feed_points.tcl
 
 SIGNOFF_OUT := build/signoff
 CHECK_LOGS  := build/checks
@@ -705,7 +700,7 @@ ci:
 	  echo "--- $$(basename $$miss .fail)"; tail -40 $${miss%.fail}.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 16
+	test $$failed -eq 0 -a $$passed -eq 17
 
 ci_step = if $(2) > $(CI_LOGS)/$(1).log 2>&1; then touch $(CI_LOGS)/$(1).pass; echo "ci: $(1) pass"; \
   else touch $(CI_LOGS)/$(1).fail; echo "ci: $(1) FAIL"; fi
@@ -737,5 +732,7 @@ ci-placed:
 	  signoff run signoff/kvp_top.toml --early $(TOP)/synth.v --out build/signoff/ci_top_early)
 	@$(call ci_step,floorplan_fault,scripts/expect_fail.sh "keepout_cells  *FAIL" \
 	  env LEVEL=kvp_top DATABASE=tests/cases/keepout_cell.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@$(call ci_step,supply_layer_fault,scripts/expect_fail.sh "supply_layers  *FAIL" \
+	  env LEVEL=kvp_top DATABASE=tests/cases/supply_pin_m9.def openroad -no_init -exit scripts/check_floorplan.tcl)
 
 FORCE:

@@ -247,21 +247,37 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {$counted > 0 && ![llength $wrong]}] \
   "$counted pins[expr {[llength $wrong] ? ", [llength $wrong] misplaced: [lrange $wrong 0 4]" : ""}]"
 
-# Settings and pins against the specification's top layer
+# Settings and pins against the specification's top layers, one for
+# signal and clock nets and one for supplies
 set handle [open signoff/$level.limits.toml]
-regexp {top_layer\s*=\s*"(M[0-9])"} [read $handle] -> top_layer
+set text [read $handle]
 close $handle
+regexp {top_layer\s*=\s*"(M[0-9])"} $text -> top_layer
+regexp {top_supply_layer\s*=\s*"(M[0-9])"} $text -> top_supply_layer
 set top_number [[$tech findLayer $top_layer] getRoutingLevel]
-# The limit binds signal and clock nets, so the supply pins of the
-# top's mesh on M9 do not count.
+set supply_number [[$tech findLayer $top_supply_layer] getRoutingLevel]
 set highest 0
+set highest_supply 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+      set level_number [[$box getTechLayer] getRoutingLevel]
+      if {$supply} {
+        set highest_supply [expr {max($highest_supply, $level_number)}]
+      } else {
+        set highest [expr {max($highest, $level_number)}]
+      }
+    }
+  }
+}
+set highest_wire 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set highest_wire [expr {max($highest_wire, [[$box getTechLayer] getRoutingLevel])}]
     }
   }
 }
@@ -269,6 +285,8 @@ lassign [split $signal_layers -] lowest_setting highest_setting
 set setting [[$tech findLayer $highest_setting] getRoutingLevel]
 result routing_layers [expr {$setting == $top_number && $highest <= $top_number}] \
   "flow routes up to $highest_setting, pins up to M$highest, limit $top_layer"
+result supply_layers [expr {$highest_supply > 0 && $highest_supply <= $supply_number && $highest_wire <= $supply_number}] \
+  "supply pins up to M$highest_supply, supply wires up to M$highest_wire, limit $top_supply_layer"
 
 # ------------------------------------------------------------------
 # Scan

@@ -2,7 +2,7 @@
 # kvp_top_eco.toml    Projector top level sign-off, ECO revision
 # ==================================================================
 
-include = ["signoff/kvp_top.limits.toml", "signoff/kvp_top_power.toml"]
+include = "signoff/kvp_top.limits.toml"
 design  = "designs/kvp_top_eco.json"
 
 # ctrl_clk is clk divided by two at the source, rising edges aligned

@@ -1,5 +1,5 @@
 # ==================================================================
-# pdn.tcl    Projector top power grid on M1 to M9
+# pdn.tcl    Projector top power grid on M1 to M7
 # ==================================================================
 
 source flow/common.tcl
@@ -19,9 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set slice_extra_strap_columns {134.728}
 
 # ------------------------------------------------------------------
-# Standard cell grid in the spine and the west strip, and the mesh on
-# M8 and M9 over the whole core, slices included, with the block's
-# supply pins on M9
+# Standard cell grid in the spine and the west strip, and the M7 straps
+# over the whole core, slices included, which are the block's supply pins
 # ------------------------------------------------------------------
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -30,11 +29,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch -offset 1.0
-# Straps wider than 1 um keep 1.0 um from their neighbours on M8 and M9,
-# so a VDD and VSS pair at 1.6 um needs 5.2 um of a pitch; 5.4 gives
-# 1.1 um between the rails and lays M9 on half the pitch of M7.
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 # An extra M7 pair over each slice column's 64x64 banks. The two banks
 # draw 15 mW in 8.36 x 56 um, and with the straps at 10.8 um up to 5 um
 # of the slices' M6 straps lie between a bank and the nearest V6 array.
@@ -52,10 +46,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.08}
-# V7 cuts keep 45 nm apart and V8 cuts 57 nm: pdngen's default arrays
-# stand closer on both
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------
 # Slices, their M6 supply pins fed from the M7 straps

@@ -83,13 +83,8 @@ set tie_separation     5
 # ------------------------------------------------------------------
 
 set slice_supply_layer M6
-set supply_pin_layer   M9
+set supply_pin_layer   M7
 set top_strap_pitch    10.8
-# Mesh on M8 and M9, each a VDD and VSS strap a pitch
-set mesh_width         1.6
-set mesh_spacing       1.1
-set mesh_pitch         5.4
-set mesh_offset        1.0
 
 # ------------------------------------------------------------------
 # Clock tree
