@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=framing",
-      "+test=rounding_ties"
+      "+test=rounding_ties",
+      "+test=csr_reset_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,9 +37,10 @@ that covers it, or says that its run is still to come.
 |      | take 512 cycles each. With 3, neither 64 nor |          | rate would be a listed miss, and 3 is    | and ``+test=workload`` and     |
 |      | 128 divides.                                 |          | excluded.                                | ``+test=latency`` at 4 columns |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R5   | With only ``rst_n`` low, ``kvp_csr`` answers | serious  | ``kvp_csr`` holds its readies low until  | ``+test=r5_csr_reset``         |
-|      | a page-map write with OKAY and the map loses |          | the core domain has left reset.          |                                |
-|      | it.                                          |          |                                          |                                |
+| R5   | With only ``rst_n`` low, ``kvp_csr`` answers | serious  | ``kvp_csr`` accepts no access while      | ``+test=r5_csr_reset``,        |
+|      | a page-map write with OKAY and the map loses |          | STATUS and the page map are in reset,    | ``+test=csr_reset_window``     |
+|      | it.                                          |          | and raises its readies only after they   |                                |
+|      |                                              |          | have left it.                            |                                |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R6   | ``rst_n`` cuts both streams mid-block.       | serious  | Start flags on both streams. After a     | ``+test=r6_reframe``           |
 |      | Afterwards a data beat is taken as a block   |          | reset each stream drops beats until a    |                                |
@@ -98,8 +99,9 @@ that covers it, or says that its run is still to come.
 |      |                                              |          |                                          | lookups), ``+test=framing``    |
 |      |                                              |          |                                          | (unmapped destination)         |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S4   | An AXI4-Lite access accepted as ``rst_n``    | serious  | It completes with SLVERR, and a late     | ``+test=r5_csr_reset``,        |
-|      | fell never completed.                        |          | reply from the core side is ignored.     | ``+test=resets``               |
+| S4   | An AXI4-Lite access accepted as ``rst_n``    | serious  | One answered after STATUS and the page   | ``+test=r5_csr_reset``,        |
+|      | fell never completed.                        |          | map have entered reset completes with    | ``+test=resets``,              |
+|      |                                              |          | SLVERR.                                  | ``+test=csr_reset_window``     |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | F1   | Port registers stand in 5 um bands along the | serious  | Every top register stands in the spine,  | The top's clocks, slack and ir |
 |      | north and south edges, clocked from strip    |          | port registers included, and the bands   | checks on the revised          |

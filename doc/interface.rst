@@ -93,8 +93,8 @@ The table gives what makes the block apply back-pressure on each interface.
 |                                      | full, so the stall reaches ``wt_tready``                         |
 +--------------------------------------+------------------------------------------------------------------+
 | ``s_axil_awready``,                  | low while an access is in flight, since one access is served at  |
-| ``s_axil_wready``,                   | a time                                                           |
-| ``s_axil_arready``                   |                                                                  |
+| ``s_axil_wready``,                   | a time, and while idle until the second ``ctrl_clk`` edge after  |
+| ``s_axil_arready``                   | the access's valids are first sampled high (both, for a write)   |
 +--------------------------------------+------------------------------------------------------------------+
 | ``s_axil_bready``, ``s_axil_rready`` | a response is held until taken, and no new access is accepted    |
 | (inputs)                             | before that                                                      |
@@ -317,15 +317,16 @@ either order or together. When a read and a write are both pending, the order
 in which they are served is free. Accesses to STATUS and PAGE_MAP cross to the
 ``clk`` domain. A write takes effect there at a single ``clk`` edge, which is
 free from the first edge after the acceptance of its address and data up to the
-edge at which its response is raised. A read returns the register as it stands
-at some point between the acceptance of its address and its response.
+``ctrl_clk`` edge that raises ``s_axil_bvalid``. A read returns the register as
+it stands at some point from the acceptance of its address up to the
+``ctrl_clk`` edge that raises ``s_axil_rvalid``.
 
 The accesses below complete with SLVERR, have no effect and return 0 on a read.
 
 * An address that is not in the register map, unaligned addresses included.
 * A write with ``s_axil_wstrb`` other than 4'hF.
 
-A write to ID completes with OKAY and has no effect.
+A write to ID with ``s_axil_wstrb`` of 4'hF completes with OKAY and has no effect.
 
 7. Resets
 =========
@@ -348,6 +349,9 @@ a + 2 to b + 1      the core domain is in reset, and ``wt_tready``, ``act_ready`
 b + 2 and later     the ports may accept transfers, and the streams discard until their
                     restart flags (section 7.3)
 ==================  ==========================================================================
+
+STATUS and the page map enter and leave reset two edges after the rest of the
+core domain (section 7.4).
 
 7.2 Control reset
 -----------------
@@ -386,29 +390,30 @@ plain start, and ``req_restart`` on a request has no effect.
 7.4 Register access around the core reset
 -----------------------------------------
 
-``kvp_csr`` holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-low at every ``ctrl_clk`` edge from ``clk`` edge a + 4 up to edge
-b + 1, and raises them again only after the core domain has left reset. The
-table gives the outcome of an access by the time of its acceptance, taking
-edges a and b from section 7.1.
+STATUS and the page map are in reset at every ``clk`` edge from a + 4 to
+b + 3, taking edges a and b from section 7.1. ``kvp_csr`` closes
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` before then, so
+that no access is accepted at any edge from a + 4 to b + 3, and raises them
+again at b + 4 at the earliest. An access offered in that time waits and is
+accepted at b + 6 or later. An access is answered (its response raised) at
+the ``ctrl_clk`` edge after its acceptance. The table gives the outcome
+of an access by the edges of its acceptance and answer.
 
 +------------------------------------------+--------------------------------------------------+
 | Access                                   | Outcome                                          |
 +==========================================+==================================================+
-| accepted before a + 2 and answered       | OKAY, and ``rst_n`` then clears STATUS and       |
-| before the core domain entered reset     | PAGE_MAP whatever was written                    |
+| accepted and answered before a + 4       | as in section 6.2, and ``rst_n`` then clears     |
+|                                          | STATUS and PAGE_MAP whatever was written         |
 +------------------------------------------+--------------------------------------------------+
-| accepted before a + 2 and not answered   | OKAY or SLVERR (free), with no lasting effect    |
-| at a + 2                                 |                                                  |
+| STATUS or PAGE_MAP access accepted       | SLVERR with no effect, and a read answered       |
+| before a + 4 and answered at a + 4 or    | SLVERR returns 0                                 |
+| later                                    |                                                  |
 +------------------------------------------+--------------------------------------------------+
-| STATUS or PAGE_MAP access accepted at an | SLVERR, a read returns 0, and a late reply from  |
-| edge from a + 2 to b + 1                 | the core side is ignored                         |
+| any other access accepted before a + 4   | as in section 6.2                                |
+| and answered at a + 4 or later           |                                                  |
 +------------------------------------------+--------------------------------------------------+
-| ID read accepted at an edge from a + 2   | OKAY with the ID, or SLVERR with 0 (free)        |
-| to b + 1                                 |                                                  |
-+------------------------------------------+--------------------------------------------------+
-| accepted after the core domain has left  | served normally, and a write answered OKAY is in |
-| reset                                    | the map                                          |
+| accepted after STATUS and the page map   | as in section 6.2, and a write answered OKAY is  |
+| have left reset                          | in the map                                       |
 +------------------------------------------+--------------------------------------------------+
 
 7.5 Outputs after reset
@@ -424,8 +429,8 @@ their valid is high.
 ===========
 
 Where two requests can meet on one address or resource, the table gives the
-outcome or says that the order is free. A page-map write counts from the first
-edge at which its ``s_axil_bvalid`` is high.
+outcome or says that the order is free. A page-map write counts from the
+``ctrl_clk`` edge that raises its ``s_axil_bvalid``.
 
 +------------------------------------+----------------------------------------------------------------+
 | Case                               | Outcome                                                        |
@@ -481,7 +486,10 @@ edge at which its ``s_axil_bvalid`` is high.
 |                                    | request's first result beat                                    |
 +------------------------------------+----------------------------------------------------------------+
 | STATUS bit 2 seen by a read        | when the read's address is accepted after the transfer of the  |
-|                                    | last beat of the block that follows the down block             |
+|                                    | last beat of the block that follows the down block, or, when   |
+|                                    | no block follows, accepted 1,024 or more ``clk`` cycles after  |
+|                                    | the transfer of the group's last weight and activation beats,  |
+|                                    | once every earlier up block has delivered its last result beat |
 +------------------------------------+----------------------------------------------------------------+
 | STATUS bits 3 and 4 seen by a read | when the read's address is accepted 16 or more ``clk`` cycles  |
 |                                    | after the transfer of the faulty beat                          |

@@ -443,6 +443,13 @@ Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. The clock
 uncertainty is 27 ps for setup and 8 ps for hold, and 5% OCV applies to cells
 and nets.
 
+``scan_en`` is held at 0 in ``func``. In ``shift`` it is a data input with the
+scan ports' budget of half the period (5 ns) each way, so its paths to every SE
+pin and every clock gate's test enable are timed there for setup and hold. The
+flow repairs their hold with ``scan_en`` freed, which is the same check in
+both modes, since the minimum input delay, hold uncertainty and derates are
+the same.
+
 7.2 Crossings
 -------------
 
@@ -601,8 +608,8 @@ slice captures every input at its pin (section 3.2).
 Both resets are active low and synchronous to their own clocks, since no ASAP7
 scan flip-flop has an asynchronous reset. Datapath registers that need no
 reset have none. ``ctrl_rst_n`` is registered once at the top and resets the
-``ctrl_clk`` side of ``kvp_csr``. ``rst_n`` is registered in two stages, and
-the units take the stage given in the table below.
+``ctrl_clk`` side of ``kvp_csr``. ``rst_n`` is registered in stages, and the
+units take the stage given in the table below.
 
 =============  ======================================================================
 Stage          Units reset
@@ -610,18 +617,27 @@ Stage          Units reset
 first          ``kvp_wt_dist``, ``kvp_act_bcast``, ``kvp_reduce`` and the
                ``req_ready`` register of ``kvp_sched``
 second         ``kvp_sched`` apart from ``req_ready``, from the top's second stage
-second, local  each slice, ``kvp_page_map`` and the ``clk`` side of ``kvp_csr``, each
-               from a second stage of its own registered from the first
+second, local  each slice, and the ready grants of ``kvp_csr``, each from a second
+               stage of its own registered from the first
+fourth, local  STATUS in ``kvp_csr`` and the page map, each from a chain of its own
+               registered from the first
 =============  ======================================================================
 
-Every second stage is registered from the first, so the scheduler, the page
-map, the register side and the slices enter and leave reset in the same cycle.
-The local stages stand beside the logic that they reset, so the core reset
-crosses the spine only from register to register. The units that drive the
-ready and valid outputs on ``clk`` take the first stage, so each ready falls
-one edge before the logic behind it enters reset and may rise as that logic
-leaves reset. This gives the port behaviour of the Interface document, section
-7.1, where the readies are low from edge a + 2 to edge b + 1.
+Every second stage is registered from the first, so the scheduler, the slices
+and the register port's grants enter and leave reset in the same cycle. The
+local stages stand beside the logic that they reset, so the core reset crosses
+the spine only from register to register. The units that drive the ready and
+valid outputs on ``clk`` take the first stage, so each ready falls one edge
+before the logic behind it enters reset and may rise as that logic leaves
+reset. This gives the port behaviour of the Interface document, section 7.1,
+where the readies are low from edge a + 2 to edge b + 1.
+
+STATUS and the page map take the fourth stage, two edges behind the grants of
+``kvp_csr``. A ready granted at the last ``ctrl_clk`` edge before the grants'
+stage falls is accepted at the next one, before STATUS and the page map enter
+reset, and ``kvp_csr`` grants a ready again only once the fourth stage has
+risen. No register access is therefore accepted while the registers behind it
+are in reset (Interface document, section 7.4).
 
 Either reset may be asserted alone or together with the other, at any time.
 The table gives what each reset clears on its own and its minimum length.
@@ -644,9 +660,9 @@ What each port does during and after a reset is given in the Interface
 document, section 7.
 
 The minimum lengths cover the handshakes that each reset must clear. Eight
-``clk`` cycles of ``rst_n`` are four ``ctrl_clk`` cycles, so ``kvp_csr`` sees
-the core domain's reset state at several of its own edges, one to close its
-ready signals and one to answer an access in flight with SLVERR. Four
+``clk`` cycles of ``rst_n`` hold STATUS and the page map in reset for four
+``ctrl_clk`` edges, which cover the answer of an access accepted just before
+their reset (SLVERR) and keep the readies closed until they have left it. Four
 ``ctrl_clk`` cycles of ``ctrl_rst_n`` give the core side eight ``clk`` cycles
 to finish an abandoned access, which it must do within that time, so the first
 access after the release never meets the reply of an old one.

@@ -84,12 +84,19 @@ module kvp_csr
   // ------------------------------------------------------------------
 
   // rst_n is the top's first stage. The second stage is kept here, in
-  // step with the scheduler's, so the core reset reaches this logic from
-  // a register beside it rather than across the spine.
+  // step with the scheduler's, so the core reset reaches the port logic
+  // from a register beside it rather than across the spine. STATUS takes
+  // a fourth stage, two edges behind the second, so that a grant made
+  // before the second stage fell is accepted before STATUS and the page
+  // map enter reset.
   logic core_rst_n;
+  logic register_rst_hold;
+  logic register_rst_n;
 
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+    core_rst_n        <= rst_n;
+    register_rst_hold <= core_rst_n;
+    register_rst_n    <= register_rst_hold;
   end
 
   // ------------------------------------------------------------------
@@ -108,11 +115,13 @@ module kvp_csr
     end
   end
 
-  // Readies rise only while the core domain is out of reset. core_rst_n
-  // is read here as a one-cycle clk path. An access accepted as the core
-  // domain enters reset still ends with SLVERR.
-  assign grant_write = awvalid_q & wvalid_q & core_rst_n & (~arvalid_q | ~prefer_read);
-  assign grant_read  = arvalid_q & core_rst_n & (~(awvalid_q & wvalid_q) | prefer_read);
+  // Readies close as the second stage falls and open only after the
+  // fourth has risen, so no access is accepted while STATUS or the page
+  // map is in reset. Both stages are read here as one-cycle clk paths.
+  // An access accepted just before that reset is answered in it, with
+  // SLVERR.
+  assign grant_write = awvalid_q & wvalid_q & core_rst_n & register_rst_n & (~arvalid_q | ~prefer_read);
+  assign grant_read  = arvalid_q & core_rst_n & register_rst_n & (~(awvalid_q & wvalid_q) | prefer_read);
 
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
@@ -172,7 +181,7 @@ module kvp_csr
   assign hit_map     = addr_q[11:8] == MAP_PAGE && addr_q[1:0] == 2'b00;
   assign bad_access  = ~(hit_id | hit_status | hit_map) | (is_write & wstrb_q != 4'hF);
   assign core_access = state == ACCESS & ~bad_access & (hit_status | hit_map);
-  assign refused     = bad_access | (hit_status | hit_map) & ~core_rst_n;
+  assign refused     = bad_access | (hit_status | hit_map) & ~register_rst_n;
 
   // ------------------------------------------------------------------
   // Crossing to the core domain (clk)
@@ -189,7 +198,8 @@ module kvp_csr
 
   // The core reset is left out of commit, to keep it off the page map's
   // write enables. STATUS and the page map are reset by copies in step
-  // with core_rst_n, and their reset wins over a write in the same cycle.
+  // with register_rst_n, and their reset wins over a write in the same
+  // cycle.
   assign commit    = core_access & access_seen & ctrl_rst_n;
   assign map_write = commit & is_write & hit_map;
   assign map_index = addr_q[7:2];
@@ -197,7 +207,7 @@ module kvp_csr
 
   // Status bits, write one to clear. A set in the same cycle wins.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!register_rst_n) begin
       status <= '0;
     end else if (commit & is_write & hit_status) begin
       status <= (status & ~wdata_low_q) | sts_set;

@@ -34,13 +34,17 @@ module kvp_page_map
   // Core reset
   // ------------------------------------------------------------------
 
-  // rst_n is the top's first stage. The table keeps its own second stage,
-  // in step with the scheduler's, so the reset of its 256 entry bits
-  // starts beside them.
+  // rst_n is the top's first stage. The table keeps its own stages, in
+  // step with the fourth stage of kvp_csr, so the reset of its 256 entry
+  // bits starts beside them and only after the register port has closed.
+  logic map_rst_second;
+  logic map_rst_hold;
   logic map_rst_n;
 
   always_ff @(posedge clk) begin
-    map_rst_n <= rst_n;
+    map_rst_second <= rst_n;
+    map_rst_hold   <= map_rst_second;
+    map_rst_n      <= map_rst_hold;
   end
 
   // ------------------------------------------------------------------

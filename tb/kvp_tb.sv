@@ -1404,6 +1404,7 @@ module kvp_tb;
       "r2_drain_race":    test_r2_drain_race();
       "r3_quant_corners": test_r3_quant_corners();
       "r5_csr_reset":     test_r5_csr_reset();
+      "csr_reset_window": test_csr_reset_window();
       "r6_reframe":       test_r6_reframe();
       "resets":           test_resets();
       "backpressure":     test_backpressure();
@@ -2042,6 +2043,135 @@ module kvp_tb;
       read_page(page);
     read_status(status);
     note($sformatf("writes that met a core reset: %0d answered OKAY, %0d SLVERR", axi_reset_okay, axi_reset_error));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register accesses offered just before rst_n falls
+  // ------------------------------------------------------------------
+
+  // With a the first edge that samples rst_n low and b the first that
+  // samples it high again, the registers are in reset from a + 4 to b + 3.
+  task automatic test_csr_reset_window();
+    int          lengths [2] = '{8, 13};
+    string       kinds [4]   = '{"PAGE_MAP write", "PAGE_MAP read", "STATUS read", "STATUS write"};
+    int          page;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mapped;
+    logic [31:0] expected;
+    longint      start;
+    longint      offered;
+    longint      fall;
+    longint      rise;
+    longint      accepted;
+    longint      answered;
+    longint      limit;
+    int          id;
+    int          resp;
+    logic [31:0] data;
+    int          outcome;
+    int          served_before = 0;
+    int          refused       = 0;
+    int          served_after  = 0;
+
+    cycle_limit = 20000;
+    start_run();
+
+    foreach (lengths[l])
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = 0; offset < 8; offset++) begin
+          page    = 32 + offset;
+          write   = kind == 0 || kind == 3;
+          address = (kind < 2) ? page_address(page) : ADDR_STATUS;
+          value   = (kind == 0) ? 32'h8000_0000 | 32'((offset + 3) % 8) : (kind == 3) ? 32'h1F : 32'h0;
+          mapped  = (kind < 2) ? 32'h8000_0000 | 32'(offset % 8) : 32'h0;
+          if (kind < 2)
+            map_page(page, offset % 8);
+
+          // Access and reset, offset edges apart
+          start   = ctrl_step(cycle + 12);
+          offered = start + 2;
+          fall    = offered + longint'(offset);
+          rise    = fall + longint'(lengths[l]);
+          id      = axi_post(write, address, value, 4'hF, start);
+          core_reset_at(fall - 1, lengths[l]);
+
+          // The step before an even edge holds the readies that the next
+          // ctrl_clk edge samples, so they are checked there.
+          limit = cycle + 400;
+          while (!axi_resp.exists(id)) begin
+            @(posedge clk);
+            if (cycle % 2 == 0 && cycle + 1 >= fall + 4 && cycle + 1 <= rise + 3 &&
+                (awready_seen || wready_seen || arready_seen))
+              error($sformatf("ready high at ctrl_clk edge %0d, inside the register reset from %0d to %0d",
+                              cycle + 1, fall + 4, rise + 3));
+            if (cycle > limit) begin
+              error($sformatf("%s offered at %0d not answered in 400 cycles (%s); %s",
+                              kinds[kind], offered, axi_state_text(), reset_text()));
+              end_run();
+            end
+          end
+          resp     = axi_resp[id];
+          data     = axi_rdata[id];
+          accepted = axi_accept_cycle;
+          answered = axi_answer_cycle;
+          note($sformatf("%s offered at %0d, rst_n sampled low from %0d to %0d: accepted at %0d, response %0d at %0d, data 0x%08h",
+                         kinds[kind], offered, fall, rise - 1, accepted, resp, answered, data));
+
+          // Outcome of the access
+          if (accepted >= fall + 4 && accepted <= rise + 3)
+            error($sformatf("%s accepted at %0d, inside the register reset from %0d to %0d",
+                            kinds[kind], accepted, fall + 4, rise + 3));
+          if (answered < fall + 4) begin
+            outcome = 1;
+            served_before++;
+          end else if (accepted < fall + 4) begin
+            outcome = 2;
+            refused++;
+          end else begin
+            outcome = 4;
+            served_after++;
+          end
+          if (outcome == 2 && (resp != int'(RESP_SLVERR) || (!write && data !== 32'h0)))
+            error($sformatf("%s accepted at %0d and answered at %0d, after the registers entered reset at %0d: response %0d data 0x%08h, expected SLVERR and 0",
+                            kinds[kind], accepted, answered, fall + 4, resp, data));
+          if (outcome != 2 && resp != int'(RESP_OKAY))
+            error($sformatf("%s accepted at %0d and answered at %0d, %s the register reset from %0d to %0d: response %0d, expected OKAY",
+                            kinds[kind], accepted, answered, (outcome == 1) ? "before" : "after",
+                            fall + 4, rise + 3, resp));
+          if (outcome != 2 && resp == int'(RESP_OKAY) && !write && data !== ((outcome == 1) ? mapped : 32'h0))
+            error($sformatf("%s accepted at %0d reads 0x%08h, expected 0x%08h", kinds[kind], accepted, data,
+                            (outcome == 1) ? mapped : 32'h0));
+
+          // Entry after the reset
+          while (cycle < rise + 4)
+            @(posedge clk);
+          if (fall != core_falls[$] || rise != core_rises[$])
+            error($sformatf("rst_n sampled low from %0d to %0d, scheduled from %0d to %0d",
+                            core_falls[$], core_rises[$] - 1, fall, rise - 1));
+          expected = (kind == 0 && outcome == 4 && resp == int'(RESP_OKAY)) ? value : 32'h0;
+          axi_read(address, resp, data);
+          if (resp != int'(RESP_OKAY) || data !== expected)
+            error($sformatf("%s read back after the %s accepted at %0d: response %0d data 0x%08h, expected OKAY and 0x%08h",
+                            (kind < 2) ? $sformatf("PAGE_MAP[%0d]", page) : "STATUS", kinds[kind], accepted,
+                            resp, data, expected));
+
+          // Entry after a normal write
+          if (kind < 2) begin
+            map_page(page, (offset + 6) % 8);
+            axi_read(address, resp, data);
+            expected = 32'h8000_0000 | 32'((offset + 6) % 8);
+            if (resp != int'(RESP_OKAY) || data !== expected)
+              error($sformatf("PAGE_MAP[%0d] after a normal write following the %s accepted at %0d: response %0d data 0x%08h, expected OKAY and 0x%08h",
+                              page, kinds[kind], accepted, resp, data, expected));
+          end
+        end
+
+    note($sformatf("accesses served before the reset %0d, refused %0d, served after it %0d",
+                   served_before, refused, served_after));
+    if (served_before == 0 || refused == 0 || served_after == 0)
+      error("the offsets did not reach every outcome of an access met by rst_n");
   endtask
 
   // ------------------------------------------------------------------
