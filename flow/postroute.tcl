@@ -227,6 +227,83 @@ if {$stage eq $repair} {
     set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 
+    # On the top's nineteenth run the incremental route kept 57 shorts and
+    # spacing markers on M2 and its cuts beside cells that the repair had
+    # placed, and a route of the whole level kept the same 57. Repaired
+    # cells within half a micron of a marker move, with a site of padding
+    # on each side while they are legalized, and their nets and the
+    # markers' nets are routed again.
+    if {$drc_count > 0} {
+      set handle [open $build_dir/${repair}_drc.rpt]
+      set report [read $handle]
+      close $handle
+      set dbu [$block getDbUnitsPerMicron]
+      set halo [expr {round(0.5 * $dbu)}]
+      set markers [lmap {all x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+        lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}
+      }]
+      set crowded {}
+      foreach name $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        foreach marker $markers {
+          lassign $marker x0 y0 x1 y1
+          if {[$box xMin] - $halo <= $x1 && [$box xMax] + $halo >= $x0 &&
+              [$box yMin] - $halo <= $y1 && [$box yMax] + $halo >= $y0} {
+            lappend crowded $name
+            break
+          }
+        }
+      }
+      if {[llength $crowded]} {
+        puts "$drc_count violations after the incremental route, moving [llength $crowded] repaired cells"
+        global_route -start_incremental
+        set_placement_padding -instances $crowded -left 1 -right 1
+        set locked {}
+        foreach inst [$block getInsts] {
+          if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $crowded} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+          }
+        }
+        detailed_placement
+        foreach inst $locked {
+          $inst setPlacementStatus PLACED
+        }
+        set_placement_padding -instances $crowded -left 0 -right 0
+        check_placement -verbose
+        set moved_nets [lmap {all name} [regexp -all -inline {net:(\S+)} $report] {set name}]
+        foreach name $crowded {
+          foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              lappend moved_nets [$net getName]
+            }
+          }
+        }
+        foreach name [lsort -unique $moved_nets] {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          set name [$net getName]
+          lappend changed_nets $name
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+        global_route -end_incremental
+        utl::teeFileBegin $build_dir/${repair}_droute_moved.log
+        detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+        utl::teeFileEnd
+        set handle [open $build_dir/${repair}_drc.rpt]
+        set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+      }
+    }
+
     # After a DRT-1231 retry the incremental route of a scratch top run
     # kept 538 shorts unchanged through its last 60 iterations. Every
     # signal wire then goes, and the whole level is routed again on its
