@@ -258,7 +258,12 @@ if {$stage eq $repair} {
       if {[llength $crowded]} {
         puts "$drc_count violations after the incremental route, moving [llength $crowded] repaired cells"
         global_route -start_incremental
-        set_placement_padding -instances $crowded -left 1 -right 1
+        # set_placement_padding finds instances by name through the timer,
+        # which misses names with escaped brackets, so the padding is set
+        # on the database instances.
+        foreach name $crowded {
+          dpl::set_padding_inst [$block findInst $name] 1 1
+        }
         set locked {}
         foreach inst [$block getInsts] {
           if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $crowded} {
@@ -270,7 +275,9 @@ if {$stage eq $repair} {
         foreach inst $locked {
           $inst setPlacementStatus PLACED
         }
-        set_placement_padding -instances $crowded -left 0 -right 0
+        foreach name $crowded {
+          dpl::set_padding_inst [$block findInst $name] 0 0
+        }
         check_placement -verbose
         set moved_nets [lmap {all name} [regexp -all -inline {net:(\S+)} $report] {set name}]
         foreach name $crowded {
