@@ -19,28 +19,27 @@ elements (section 10). Both have the same outline, pins, supply and keep-out.
 2. Outline
 ==========
 
-Both levels have been floorplanned again since their last routed builds, and
-neither new outline has been routed yet. The table gives the planned outline
-of each level from the Specification, sections 10.1 and 10.2. The routed
-figures will come from the sign-off runs of the new outlines.
+Both levels are routed to GDS at the outlines below, which both revisions
+share. The table gives the routed figures of the run from which the figures
+of this datasheet come (section 11).
 
-=====================  =========================  ============================  ===========
-Figure                 Slice, planned             Top, planned                  Routed
-=====================  =========================  ============================  ===========
-die                    202.662 x 113.130 um       851.472 x 281.340 um          to come
-core                   201.582 x 112.050 um       850.392 x 280.260 um          to come
-die area               22,927 um2                 239,553 um2                   to come
+=====================  =========================  ============================
+Figure                 Slice                      Top
+=====================  =========================  ============================
+die                    202.662 x 113.130 um       851.472 x 281.340 um
+core                   201.582 x 112.050 um       850.392 x 280.260 um
+die area               22,927 um2                 239,553 um2
 die area goal          23,000 um2                 245,000 um2
-aspect ratio           1.79:1                     3.03:1                        to come
-=====================  =========================  ============================  ===========
+aspect ratio           1.79:1                     3.03:1
+=====================  =========================  ============================
 
 The core lies 0.54 um inside the die on every side. The north row holds
 ``u_slice_0`` to ``u_slice_3`` from the west in R0, and the south row holds
 ``u_slice_4`` to ``u_slice_7`` mirrored about the x axis, so that every
 slice's pin edge faces the spine. The spine is 54 um tall and the channels
-between the slices of a row are 11.9 um wide. On the planned outline the spine
-spans y = 113.67 to 167.67 um and ``u_slice_1`` spans x = 217.10 to 419.76 um
-(Specification, section 10.2).
+between the slices of a row are 11.9 um wide. The spine spans y = 113.67 to
+167.67 um and ``u_slice_1`` spans x = 217.10 to 419.76 um (Specification,
+section 10.2).
 
 3. Pins
 =======
@@ -108,7 +107,7 @@ Clock           Mode         Period     Use
 ``clk``         ``func``     889 ps     core, every slice and every top unit but
                                         ``kvp_csr``
 ``ctrl_clk``    ``func``     1,778 ps   ``kvp_csr``, the AXI4-Lite slave
-both            ``shift``    10 ns      scan shift at 100 MHz, ``scan_en`` high
+both            ``shift``    10 ns      scan shift at 100 MHz, ``scan_en`` timed
 ==============  ===========  =========  ===========================================
 
 The block's timing takes 27 ps of clock uncertainty for setup and 8 ps for
@@ -177,36 +176,15 @@ register whose clock pin serves as that reference (section 9.3).
 7.1 Supply feed
 ---------------
 
-The block has one supply, VDD and VSS. The top's power grid ends on a mesh
-of M8 and M9 straps over the whole die, slices included: 1.6 um wide, one
-VDD and one VSS strap every 5.4 um on each layer, M8 horizontal and M9
-vertical. The mesh reaches the M7 straps, which feed the slices' M6 supply
-pins, through V7 arrays, and the block's supply pins are its M9 straps
-(Specification, section 11). The top is fed where the chip's supply reaches
-it. Its sign-off assumes that the block sits under the chip's flip-chip bump
-array, with the bumps of each rail on a 50 um square grid and the two rails
-offset by half a pitch in both directions. Each bump lands on a 16 um square
-pad on M9 that joins every M9 strap of its rail under it. The drop in the
-chip's own grid above the pads belongs to the chip's budget.
-
-The feed points are written by ``make feed-points`` (``scripts/feed_points.tcl``)
-from the top's power grid into ``signoff/kvp_top_power.toml``: five points on
-each M9 strap of the pad's rail whose middle lies under the pad, spread
-evenly over the pad's height. The grid of VDD pads is centred from 12.5 um
-off the die's south-west corner in both directions and that of VSS from
-37.5 um. The table gives the pads and points that the top's sign-off
-configuration now holds.
-
-======  ======  ===========  ==============  ========================
-Rail    Pads    Feed points  Rows x columns  Pad rows at y
-======  ======  ===========  ==============  ========================
-VDD     102     1,530        6 x 17          12.5 to 262.5 um
-VSS     85      1,250        5 x 17          37.5 to 237.5 um
-======  ======  ===========  ==============  ========================
-
-The pad columns end at x = 812.5 um for VDD and 837.5 um for VSS. The chip
-must place its bumps and 16 um pads on M9 on this grid, since every IR
-figure of the block rests on it.
+The block has one supply, VDD and VSS. The top's power grid ends on M7 with
+straps of 0.544 um at a pitch of 10.8 um over the whole die, slices included,
+one VDD and one VSS strap a pitch, and one more pair over each slice column's
+two 64x64 banks. These straps feed the slices' M6 supply pins through V6
+arrays, and they are the block's supply pins (Specification, section 11). The
+block uses no layer above M7, so the chip's grid above it connects to the M7
+pins, as densely as it can along each of them. The sign-off holds every M7
+pin at the supply, and the drop in the chip's grid down to the pins belongs
+to the chip's budget.
 
 7.2 IR drop
 -----------
@@ -218,44 +196,9 @@ power at the typical corner (0.70 V), where 1.5% is 10.5 mV. The slice grid
 is sized for its macros' figures plus their Liberty clock energy, 44.24 mW per
 slice, which rests on the typical-only memory views and is an estimate.
 
-The measured drops of the current outlines are given in the table. The
-top's figures count each slice with its own run's power, and both are over
-its share. The eighth run, the first build with the mesh, reads the same
-drop as the trial database of the seventh run's routed top with the new
-grid (``build/signoff/ir_trial2``). Sign-off draws each slice's power at the
-middle of its M6 straps, where the worst drop of each rail lies (Top
-floorplan record, sections 12 and 14). ``make ir-spread`` solves the same
-grid with each slice's power drawn on its straps where its cells and macros
-are, which is the top's share that adds to the slice's own figure
-(Specification, section 11; Top floorplan record, section 18).
-
-=======================  ================  ================================================
-Level                    VDD / VSS         Run
-=======================  ================  ================================================
-slice                    0.65% / 0.57%     Slice outline record, section 5
-top                      20.5% / 15.0%     Top floorplan record, section 10
-top, mesh on M8 and M9   3.22% / 3.63%     Top floorplan record, section 12 (trial)
-top, eighth run          3.22% / 3.63%     Top floorplan record, section 14
-top, tenth run           2.99% / 3.42%     Top floorplan record, section 17
-top, tenth run, spread   1.43% / 1.84%     Top floorplan record, section 18
-top, fourteenth run      2.99% / 3.42%     Top floorplan record, section 19
-fourteenth run, spread   1.14% / 1.45%     Top floorplan record, section 19
-top, fifteenth run       2.99% / 3.42%     Top floorplan record, section 20
-fifteenth run, spread    1.14% / 1.45%     Top floorplan record, section 20
-top, seventeenth run     2.99% / 3.42%     Top floorplan record, section 22
-seventeenth run, spread  1.14% / 1.45%     Top floorplan record, section 22
-both levels, spread      1.79% / 2.02%     ``make ir-sum``, against 3%
-=======================  ================  ================================================
-
-.. figure:: ../runs/kvp_top_mesh_drop_vdd.png
-
-   VDD drop with the mesh on M8 and M9, white at none and dark red at
-   22.5 mV, from sign-off run ``build/signoff/ir_trial2`` on the trial
-   database; each slice is one node at its middle
-
-.. figure:: ../runs/kvp_top_mesh_drop_vss.png
-
-   VSS drop, white at none and dark red at 25.4 mV, the same run
+The slice reads 0.65% on VDD and 0.57% on VSS at 62.51 mW (sign-off of
+commit 93df7b3). The top has not yet been signed off on the M7 grid, so
+its share is not given here.
 
 8. Keep-out
 ===========
@@ -263,11 +206,11 @@ both levels, spread      1.79% / 2.02%     ``make ir-sum``, against 3%
 A keep-out of 30 x 30 um holds the core's droop and thermal sensor, which the
 chip places. It is centred at 35% of the die's width and at mid-height, and
 contains no cells of the block and no M1 to M4 shapes. Wires of the block on
-M5 and above pass over it. On the planned outline it spans x = 283.02 to
-313.02 um and y = 125.67 to 155.67 um, in the spine in line with ``u_slice_1``
-and ``u_slice_5`` (Specification, section 10.2). On the seventh routed top of
-the current outline the final check found no cell and no M1 to M4 shape
-inside it (Top floorplan record, section 10).
+M5 and above pass over it. It spans x = 283.02 to 313.02 um and y = 125.67 to
+155.67 um, in the spine in line with ``u_slice_1`` and ``u_slice_5``
+(Specification, section 10.2). On the routed top of the whole run of commit
+b9d9bfd the final check found no cell and no M1 to M4 shape inside it
+(whole run record, section 4).
 
 9. Views
 ========
@@ -390,22 +333,19 @@ register. The ECO's build folders can be set on the make command line
 11. Basis of the figures
 ========================
 
-The outline, pin and keep-out figures are planned ones (section 2). The memory
-timing views are typical only, so every figure bound by a memory is an
-estimate. This covers the slice's paths into and out of its macros, the hold
-buffers at their inputs (Specification, section 12.3) and the macro power
-behind the IR basis.
+The outline, pin and keep-out figures are those of the routed layouts
+(section 2). The memory timing views are typical only, so every figure bound
+by a memory is an estimate. This covers the slice's paths into and out of its
+macros, the hold buffers at their inputs (Specification, section 12.3) and
+the macro power behind the IR basis.
 
-The slice passes sign-off, and the top has not. On the whole run from a
-clean clone of commit b9d9bfd (whole run record), the slice and the ECO
-slice end SIGNOFF PASS, and both top revisions pass every check of their
-whole sign-off runs but ir: setup +5.0 ps at SS and hold +3.3 ps at FF in
-both modes at every corner, the electrical limits, clocks, DRC and LVS. The
-sign-off's IR model reads 2.99% on VDD and 3.42% on VSS, and the project's
-stand-in with each slice's current where it draws it reads 1.14% and 1.45%.
-Flat timing of both levels passes in every mode and corner (setup +5.0 ps,
-hold +3.3 ps), so the slices' port budgets and the top's paths to the slice
-pins agree. The top's clock tree slew is at most 50.8 ps at SS against
-60 ps. The hand-off views' checksums in ``runs/excerpts`` are those of the
-seventeenth run's build; the top's detailed route does not repeat exactly,
-so a rebuilt top's views differ from them in detail.
+The slice passes sign-off at both revisions on the run of commit 93df7b3
+(M7 grid run record): SIGNOFF PASS with setup +9.2 ps and hold +6.46 ps at
+the base, +9.2 ps and +6.6 ps at the ECO revision. The top has not been
+signed off on the current design, which has its grid on M7, the register
+port's fourth reset stage and ``scan_en`` timed in ``shift``. The last top
+sign-off (commit b9d9bfd, on the M8 and M9 mesh) passed every check but ir,
+with setup +5.0 ps at SS and hold +3.3 ps at FF, and those figures do not
+describe the current design. The hand-off views' checksums in
+``runs/excerpts`` are those of the seventeenth run's build, before these
+changes.

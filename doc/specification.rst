@@ -1036,8 +1036,13 @@ The layer use of each level is given below.
 Level    Layers       Notes
 =======  ===========  ===============================================================
 slice    M1 to M6     supply pins on M6, M7 left free for the top
-top      M1 to M7     port nets and weight lanes cross the slice rows on M7
+top      M1 to M7     port nets and weight lanes cross the slice rows on M7,
+                      supply pins on M7
 =======  ===========  ===============================================================
+
+Signal, clock and supply routing of each level end on its highest layer
+(limits ``top_layer`` and ``top_supply_layer``), and ``make check-floorplan``
+checks pins and supply wires against both.
 
 10.6 Slice views
 ----------------
@@ -1075,28 +1080,15 @@ their drops add. The slice is allowed 1.5% and the top 1.5%. The slice grid
 has extra M5 straps over the accumulator column, and the slice is fed over
 its M6 supply pins.
 
-The top's grid has M1 and M2 rails, M5 and M6 straps in the spine and the
-west strip, and M7 straps of 0.544 um at a pitch of 10.8 um over the whole
-core, which feed the slices' M6 supply pins through V6 arrays. One more VDD
-and VSS pair of M7 straps stands over each slice column's two 64x64 banks,
-from slice x = 134.728 um, since the 10.8 um pitch does not repeat with the
-slices' pitch of 214.56 um and leaves some bank columns without a strap. Above them a
-mesh covers the whole core, slices included, since signal routing at the top
-ends at M7. The table gives the mesh; each layer has one VDD and one VSS strap
-a pitch.
-
-=======  ==========  ==========  ========  ===============================
-Layer    Direction   Width (um)  Pitch     Vias onto the layer below
-=======  ==========  ==========  ========  ===============================
-M8       horizontal  1.6         5.4 um    V7 arrays, cut pitch 0.08 um
-M9       vertical    1.6         5.4 um    V8 arrays, cut pitch 0.114 um
-=======  ==========  ==========  ========  ===============================
-
-Wires wider than 1 um keep 1.0 um from their neighbours on M8 and M9, so the
-two rails stand 1.1 um apart. V7 cuts keep 45 nm apart and V8 cuts 57 nm,
-which the cut pitches give: a V7 array holds 7 x 20 cuts where a 0.544 um
-M7 strap crosses M8, and a V8 array 14 x 14. The block's supply pins are
-its M9 straps.
+The top's grid ends on M7, the top's highest layer. It has M1 and M2 rails,
+M5 and M6 straps in the spine and the west strip, and M7 straps of 0.544 um at
+a pitch of 10.8 um over the whole core, slices included, which feed the
+slices' M6 supply pins through V6 arrays. One more VDD and VSS pair of M7
+straps stands over each slice column's two 64x64 banks, from slice
+x = 134.728 um, since the 10.8 um pitch does not repeat with the slices'
+pitch of 214.56 um and leaves some bank columns without a strap. The block's
+supply pins are its M7 straps, and the layers above M7 belong to the chip,
+whose grid connects to them.
 
 The macro power basis is the specification's figure for each macro plus its
 Liberty clock energy, 1.345 pJ on each clock edge or 3.03 mW for each clock
@@ -1118,40 +1110,23 @@ With free-running clocks the slice's macros count about 44 mW rather than the
 which is why its column has the extra straps. The grid is designed for these
 sums, and the clock gating only lowers the real figure.
 
-The top is fed where the chip's supply reaches it. The block is assumed to
-sit under the chip's flip-chip bump array, with the bumps of each rail on a
-50 um square grid and the two rails offset by half a pitch in both
-directions. Each bump lands on a 16 um square pad on M9, which joins every
-M9 strap of its rail under it, so sign-off feeds a rail at five points on
-each M9 strap of its net whose middle lies under a pad, spread evenly over
-the pad's height. The drop in the chip's own grid above the pads belongs to
-the chip's budget and is not counted here. The feed points are listed in
-``signoff/kvp_top_power.toml``, which ``make feed-points`` writes from the
-top's power grid with ``scripts/feed_points.tcl``: 102 VDD pads with 1,530
-points and 85 VSS pads with 1,250 on the 851.472 x 281.340 um die.
+The top is fed over its M7 supply pins, so sign-off holds each M7 strap at
+the supply, and the drop in the chip's grid down to those pins belongs to the
+chip's budget.
 
 Sign-off's IR check draws a hardened block's current at the middle of each
 of its supply pin shapes. The slice's pins are M6 straps across its whole
-width, so the check feeds each slice's 62.51 mW into the top's grid at one
-column over the slice's middle and reads the drop of that column. The top's
-share is therefore judged by ``scripts/ir_spread.sh`` (``make ir-spread``),
-which solves the same grid with the same resistances, instance powers,
-supply and feed points as the top's sign-off run and changes only the
+width, so the check feeds each slice's power into the top's grid at one
+column over the slice's middle. ``scripts/ir_spread.sh``
+(``make ir-spread``) solves the same grid with the same resistances,
+instance powers and feed as the top's sign-off run and changes only the
 slices. Each slice's straps stay in the grid as wires, and its cells and
 macros (the macros over their footprints, with the locked macro figures
 added) draw their power on the nearest 1.35 um segment of the nearest strap
 of each rail. The drop below the straps is the slice's share, which the
-slice's own run judges. With the slices drawn at their pins' middles the
-script gives the sign-off's figure. The sum of both levels
-(``scripts/ir_sum.py``) takes the top's figure from this script.
-
-The check reads 2.99% on VDD and 3.42% on VSS on the tenth and the
-fourteenth runs alike. The script read 1.43% and 1.84% on the tenth run,
-whose worst nodes lay over each slice's two 64x64 banks (15 mW in
-8.36 x 56 um), where some slices had no strap and the banks' current ran
-up to 5 um along the slices' M6 straps to the nearest V6 array. With the M7
-pair over each bank column it reads 1.14% and 1.45% on the fourteenth and
-fifteenth runs (Top floorplan record, sections 18 to 20).
+slice's own run judges. The sum of both levels (``scripts/ir_sum.py``) takes
+the top's figure from this script. The figures of the current layout are
+given in the Integration Datasheet, section 7.2.
 
 12. Sizes and margins
 =====================

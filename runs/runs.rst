@@ -117,6 +117,10 @@ kvp_top     signoff    +5.7        0           +3.0        0          0         
 kvp_slice   signoff    +8.9        0           +5.98       0          0          6,615       whole_run, clean clone
 kvp_top     final      +1.9        0           +4.5        0          0          n/a         whole_run, SDC before SPEF
 kvp_top     signoff    +5.0        0           +3.3        0          0          n/a         whole_run, clean clone
+kvp_slice   signoff    +9.2        0           +6.46       0          0          6,615       m7_grid_run
+kvp_top     cts        -190.7      -393.8      -13.7       n/a        n/a        n/a         m7_grid_run
+kvp_top     groute     -84.2       -1,248.8    -13.1       0          n/a        n/a         m7_grid_run
+kvp_top     postroute  +5.2        0           -30.9       n/a        57         n/a         m7_grid_run (5), stage failed
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the whole run from a clean clone are in

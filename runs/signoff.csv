@@ -3,35 +3,35 @@ kvp_slice,bench_down_cycles_per_token,8192
 kvp_slice,bench_first_result_cycles,44
 kvp_slice,bench_up_cycles_per_vector,1024
 kvp_slice,bench_up_shared_cycles_per_vector,256
-kvp_slice,cell_area_um2,6614.54
+kvp_slice,cell_area_um2,6615.31
 kvp_slice,core_area_um2,22587.3
 kvp_slice,die_area_um2,22927.2
 kvp_slice,excepted_endpoints,0
-kvp_slice,exceptions,2
-kvp_slice,hold_slack_ns,0.005977
+kvp_slice,exceptions,1
+kvp_slice,hold_slack_ns,0.006458
 kvp_slice,period_ns,0.889
-kvp_slice,power_mw,62.5098
-kvp_slice,setup_slack_ns,0.008947
+kvp_slice,power_mw,62.5071
+kvp_slice,setup_slack_ns,0.009212
 kvp_slice,synth_cells,51510
-kvp_slice,timed_endpoints,20094
-kvp_slice,wire_length_um,239282
+kvp_slice,timed_endpoints,24736
+kvp_slice,wire_length_um,239339
 kvp_slice_eco,bench_down_cycles_per_token,8192
 kvp_slice_eco,bench_first_result_cycles,44
 kvp_slice_eco,bench_up_cycles_per_vector,1024
 kvp_slice_eco,bench_up_shared_cycles_per_vector,256
-kvp_slice_eco,cell_area_um2,6635.72
+kvp_slice_eco,cell_area_um2,6636.5
 kvp_slice_eco,core_area_um2,22587.3
 kvp_slice_eco,die_area_um2,22927.2
 kvp_slice_eco,eco_cells_added_or_moved,196
 kvp_slice_eco,excepted_endpoints,0
-kvp_slice_eco,exceptions,2
-kvp_slice_eco,hold_slack_ns,0.005865
+kvp_slice_eco,exceptions,1
+kvp_slice_eco,hold_slack_ns,0.0066
 kvp_slice_eco,period_ns,0.889
-kvp_slice_eco,power_mw,62.5162
-kvp_slice_eco,setup_slack_ns,0.008996
+kvp_slice_eco,power_mw,62.5136
+kvp_slice_eco,setup_slack_ns,0.009236
 kvp_slice_eco,synth_cells,52027
-kvp_slice_eco,timed_endpoints,20094
-kvp_slice_eco,wire_length_um,242415
+kvp_slice_eco,timed_endpoints,24736
+kvp_slice_eco,wire_length_um,242491
 kvp_top,bench_down_cycles_per_token,8192
 kvp_top,bench_first_result_cycles,44
 kvp_top,bench_up_cycles_per_vector,1024

@@ -47,3 +47,19 @@ foreach clock {clk ctrl_clk} {
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 puts [format "%-16s %9s %9.1f" "ctrl_clk - clk" "" [expr {[dict get $means ctrl_clk] - [dict get $means clk]}]]
+
+# Worst slack of the crossing paths each way
+puts [format "Worst slack of the crossing paths, %s (ps)" [string toupper $corner]]
+puts [format "%-22s %9s %9s" path setup hold]
+foreach {from to} {clk ctrl_clk ctrl_clk clk} {
+  set slacks {}
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check \
+                        -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no timed $check path from $from to $to"
+    }
+    lappend slacks [get_property $path slack]
+  }
+  puts [format "%-22s %9.1f %9.1f" "$from to $to" {*}$slacks]
+}

@@ -18,7 +18,7 @@
 set step $::env(STEP)
 
 # Length of a strap segment that one sink stands for, a quarter of the
-# M6 and M8 pitch; 5.4 and 2.7 um read within 0.1 points of it
+# M6 pitch; 5.4 and 2.7 um read within 0.1 points of it
 set segment_um [expr {[info exists ::env(SEGMENT_UM)] ? $::env(SEGMENT_UM) : 1.35}]
 
 # ------------------------------------------------------------------
