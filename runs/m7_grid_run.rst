@@ -154,8 +154,12 @@ The top's routed repair was started again with commit 4b6f9fe at 19:45.
 Its incremental route again kept 57 markers, and the new step moved the 19
 repaired cells within 0.5 um of them (0.9 um in all, at most 0.4 um for one
 cell). The route of their nets and the markers' nets ended its first pass
-at 957 markers at 20:49 and was still running when this record was
-written, so whether it ends clean is not known. The
+at 957 markers at 20:49 and was back at 57 markers at 21:08, so moving the
+repaired cells beside the markers does not remove them. The cause of the
+57 is therefore not the placement of the repaired cells alone, and is not
+yet found. The stage then falls back to a route of the whole level, which
+kept the same 57 on the first try, and was still running when this record
+was written. The
 stages after it (posthold, postswap, final), both top sign-offs, the ECO
 top, flat timing, scan shift of the top, the IR stand-in and sum, clock
 slew, the final checks, port paths and ECO provisions did not run on the

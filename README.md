@@ -49,8 +49,9 @@ empty build folder on 2026-12-29 on the flow, RTL and constraints of commit
 The top's routed repair then stopped on 57 routing markers beside cells
 that it had placed, which a route of the whole level kept. The stage now
 moves those cells and routes their nets again (commits 23172b4 and
-4b6f9fe), and the top's routed repair was running again with that change
-when this status was written; its result is not known here.
+4b6f9fe). On the rerun the moved cells' route came back to the same 57
+markers, so that change does not remove them and their cause is still
+open (`runs/m7_grid_run.rst`, section 6).
 The top's layout on the M7 grid, its sign-off at both revisions, flat
 timing, the IR stand-in and sum, clock slew, scan shift of the top, the
 final checks and port paths are therefore not yet run on the current
