@@ -135,7 +135,7 @@ build/%/droute.odb: build/%/droute.key
 
 # Repair of a routed level on its extracted wires, in two sessions,
 # since extraction drops the detailed router's patches
-build/%/postroute.key: build/%/droute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $(STAGE_INPUTS) FORCE
+build/%/postroute.key: build/%/droute.odb flow/postroute.tcl flow/layers.tcl flow/repair.tcl $$(wildcard flow/$$*/routed_repair.tcl) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postroute.odb: build/%/postroute.key
 	$(call run_openroad,$*,postroute_extract,flow/postroute.tcl)

@@ -5,6 +5,9 @@
 source flow/common.tcl
 source flow/layers.tcl
 source flow/repair.tcl
+if {[file exists flow/$level/routed_repair.tcl]} {
+  source flow/$level/routed_repair.tcl
+}
 
 # The routed repair works on the detailed route. The top's ECO after
 # it is flow/posthold.tcl.
@@ -172,10 +175,22 @@ if {$stage eq $repair} {
   set changed_nets [lsort -unique $changed_nets]
 
   # ----------------------------------------------------------------
-  # Incremental routing
+  # Detailed routing
   # ----------------------------------------------------------------
 
   # A repair that changes nothing leaves the routing as it is.
+  #
+  # A level whose settings name postroute_whole_route routes every
+  # signal net again on its guides in one detailed route, as the top's
+  # posthold stage does. On the top's nineteenth run, a route of the
+  # changed nets alone stopped on a scan-enable pin of an unchanged flop
+  # without an access point (DRT-1231) with 57 markers left, and every
+  # later route in that session, of the changed nets or of the whole
+  # level, ended on the same 57. Two earlier top runs stalled the same
+  # way after that error, at 538 and 685 markers. The cause of the stall
+  # was not traced, so at the top no route follows a failed one in the
+  # same session.
+  set whole_route [expr {[info exists postroute_whole_route] && $postroute_whole_route}]
   set drc_count 0
   if {![llength $changed_nets]} {
     global_route -end_incremental
@@ -189,13 +204,23 @@ if {$stage eq $repair} {
       }
     }
     global_route -end_incremental -congestion_report_file $build_dir/${repair}_congestion.rpt
+    if {$whole_route} {
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
 
     set_detail_layers
     set droute_end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
     # The router's first pass in a session can stop on a pin of an
-    # unchanged net without an access point (DRT-1231). That net loses
-    # its wires too, and the route is run again.
+    # unchanged net without an access point (DRT-1231). Where only the
+    # changed nets are routed, that net loses its wires too, and the
+    # route is run again; the slice's routed repairs ended clean that way.
     set route_log $build_dir/${repair}_droute.log
     for {set attempt 1} {1} {incr attempt} {
       utl::teeFileBegin $route_log
@@ -209,7 +234,7 @@ if {$stage eq $repair} {
       set handle [open $route_log]
       set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
       close $handle
-      if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+      if {$whole_route || $message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
         error "detailed route failed: $message"
       }
       foreach {line pin} $pins {
@@ -226,111 +251,6 @@ if {$stage eq $repair} {
     set handle [open $build_dir/${repair}_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
-
-    # On the top's nineteenth run the incremental route kept 57 shorts and
-    # spacing markers on M2 and its cuts beside cells that the repair had
-    # placed, and a route of the whole level kept the same 57. Repaired
-    # cells within half a micron of a marker move, with a site of padding
-    # on each side while they are legalized, and their nets and the
-    # markers' nets are routed again.
-    if {$drc_count > 0} {
-      set handle [open $build_dir/${repair}_drc.rpt]
-      set report [read $handle]
-      close $handle
-      set dbu [$block getDbUnitsPerMicron]
-      set halo [expr {round(0.5 * $dbu)}]
-      set markers [lmap {all x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
-        lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}
-      }]
-      set crowded {}
-      foreach name $changed_cells {
-        set box [[$block findInst $name] getBBox]
-        foreach marker $markers {
-          lassign $marker x0 y0 x1 y1
-          if {[$box xMin] - $halo <= $x1 && [$box xMax] + $halo >= $x0 &&
-              [$box yMin] - $halo <= $y1 && [$box yMax] + $halo >= $y0} {
-            lappend crowded $name
-            break
-          }
-        }
-      }
-      if {[llength $crowded]} {
-        puts "$drc_count violations after the incremental route, moving [llength $crowded] repaired cells"
-        global_route -start_incremental
-        # set_placement_padding finds instances by name through the timer,
-        # which misses names with escaped brackets, so the padding is set
-        # on the database instances.
-        foreach name $crowded {
-          dpl::set_padding_inst [$block findInst $name] 1 1
-        }
-        set locked {}
-        foreach inst [$block getInsts] {
-          if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $crowded} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-          }
-        }
-        detailed_placement
-        foreach inst $locked {
-          $inst setPlacementStatus PLACED
-        }
-        foreach name $crowded {
-          dpl::set_padding_inst [$block findInst $name] 0 0
-        }
-        check_placement -verbose
-        set moved_nets [lmap {all name} [regexp -all -inline {net:(\S+)} $report] {set name}]
-        foreach name $crowded {
-          foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              lappend moved_nets [$net getName]
-            }
-          }
-        }
-        foreach name [lsort -unique $moved_nets] {
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-          }
-          if {$net eq "NULL" || [$net isSpecial]} continue
-          set name [$net getName]
-          lappend changed_nets $name
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-          }
-        }
-        global_route -end_incremental
-        utl::teeFileBegin $build_dir/${repair}_droute_moved.log
-        detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-        utl::teeFileEnd
-        set handle [open $build_dir/${repair}_drc.rpt]
-        set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
-        close $handle
-      }
-    }
-
-    # After a DRT-1231 retry the incremental route of a scratch top run
-    # kept 538 shorts unchanged through its last 60 iterations. Every
-    # signal wire then goes, and the whole level is routed again on its
-    # guides.
-    if {$drc_count > 0} {
-      puts "$drc_count violations after the incremental route, routing every net again"
-      foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-      utl::teeFileBegin $build_dir/${repair}_droute_full.log
-      detailed_route -output_drc $build_dir/${repair}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-      utl::teeFileEnd
-      set handle [open $build_dir/${repair}_drc.rpt]
-      set drc_count [regexp -all -line {^\s*violation type} [read $handle]]
-      close $handle
-    }
   }
 
   # ----------------------------------------------------------------
@@ -343,7 +263,11 @@ if {$stage eq $repair} {
   lappend lines [format "%-40s %10d" "cells added, resized or moved" [llength $changed_cells]]
   lappend lines [format "%-40s %10d" "cells removed" $removed_cells]
   set changed_nets [lsort -unique $changed_nets]
-  lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
+  if {$whole_route} {
+    lappend lines [format "%-40s %10s" "nets rerouted" all]
+  } else {
+    lappend lines [format "%-40s %10d" "nets rerouted" [llength $changed_nets]]
+  }
   lappend lines [format "%-40s %10d" "routing violations" $drc_count]
   set dbu [$block getDbUnitsPerMicron]
   foreach name $changed_cells {
@@ -359,8 +283,11 @@ if {$stage eq $repair} {
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
+  # A routed database with markers is kept for reading them, under a
+  # name that no stage reads.
   if {$drc_count > 0} {
-    error "$drc_count routing violations, see $build_dir/${repair}_drc.rpt"
+    write_db $build_dir/${repair}_failed.odb
+    error "$drc_count routing violations, see $build_dir/${repair}_drc.rpt and $build_dir/${repair}_failed.odb"
   }
 
   save_stage $repair
