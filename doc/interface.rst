@@ -393,9 +393,10 @@ plain start, and ``req_restart`` on a request has no effect.
 STATUS and the page map are in reset at every ``clk`` edge from a + 4 to
 b + 3, taking edges a and b from section 7.1. ``kvp_csr`` closes
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` before then, so
-that no access is accepted at any edge from a + 4 to b + 3, and raises them
-again at b + 4 at the earliest. An access offered in that time waits and is
-accepted at b + 6 or later. An access is answered (its response raised) at
+that no access is accepted at any edge from a + 4 to b + 3. It raises them
+again at the ``ctrl_clk`` edge at b + 4 at the earliest, so they are sampled
+low up to b + 5, and an access offered in that time waits and is accepted at
+b + 6 or later. An access is answered (its response raised) at
 the ``ctrl_clk`` edge after its acceptance. The table gives the outcome
 of an access by the edges of its acceptance and answer.
 

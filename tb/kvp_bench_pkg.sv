@@ -50,9 +50,13 @@ package kvp_bench_pkg;
   // place, and what they carry into the block is lost.
   localparam int RESET_LOST_EDGES = 2;
 
-  // kvp_csr closes its readies from this ctrl_clk edge after the first
-  // clk edge that samples rst_n low.
-  localparam int CSR_CLOSE_EDGE   = 4;
+  // STATUS and the page map are in reset from clk edge a + 4 to b + 3,
+  // with a and b the first edges that sample rst_n low and high again.
+  // The register port's readies are raised again at b + 4 at the
+  // earliest, so no access is accepted before b + 6.
+  localparam int REGISTER_RESET_FIRST = 4;
+  localparam int REGISTER_RESET_LAST  = 3;
+  localparam int REGISTER_REOPEN      = 6;
 
   // ----------------------------------------------------------------
   // Run state and reporting

@@ -359,7 +359,19 @@ module kvp_tb;
   int            axi_reset_okay       = 0;
   int            axi_reset_error      = 0;
 
+  // Registers as the last rst_n found them, for reads answered before
+  // its reset reached STATUS and the page map
+  logic [4:0]    reset_status_required = '0;
+  logic [4:0]    reset_status_possible = '0;
+  logic [3:0]    reset_map [PAGES][$];
+
   localparam int RESP_ABANDONED = -1;
+
+  // How an access met a core reset
+  localparam int RESET_APART       = 0;
+  localparam int RESET_BEFORE      = 1;
+  localparam int RESET_ANSWERED_IN = 2;
+  localparam int RESET_ACCEPTED_IN = 3;
 
   // Next values of the inputs, applied together at the end of each step
   logic          next_rst_n;
@@ -496,6 +508,15 @@ module kvp_tb;
     core_age = rst_n ? 0 : core_age + 1;
     if (core_age == 1) begin
       core_falls.push_back(cycle);
+      reset_status_required = model.status_required;
+      reset_status_possible = model.status_possible;
+      // Copied entry by entry, because Verilator 5.046 shares the queue
+      // on a whole assignment and the model's reset below empties both.
+      for (int page = 0; page < PAGES; page++) begin
+        reset_map[page].delete();
+        foreach (model.map_values[page][i])
+          reset_map[page].push_back(model.map_values[page][i]);
+      end
       model.core_reset();
     end
 
@@ -909,29 +930,24 @@ module kvp_tb;
     axi_state    = AXI_IDLE;
   endfunction
 
-  // How an access met a core reset, with a the first edge that samples
-  // rst_n low and b the first that samples it high again.  Case 1 is
-  // accepted before a+2 and answered by a+1, case 2 accepted before a+2
-  // and answered before kvp_csr must have seen the reset, case 3 the same
-  // but answered later, and case 4 accepted from a+2 to b+1.  kvp_csr has
-  // seen the reset by the time it closes its readies.
+  // With a the first edge that samples rst_n low and b the first that
+  // samples it high again, STATUS and the page map are in reset from
+  // a + 4 to b + 3. An access accepted from b + 4 on is apart from it.
   function automatic int axi_reset_case();
     longint fall;
     longint rise;
-    longint close_edge;
     foreach (core_falls[i]) begin
       fall = core_falls[i];
       rise = (i < core_rises.size()) ? core_rises[i] : cycle + 1000000;
-      if (cycle < fall || axi_accept_cycle >= rise + 2)
+      if (cycle < fall || axi_accept_cycle > rise + REGISTER_RESET_LAST)
         continue;
-      if (axi_accept_cycle >= fall + 2)
-        return 4;
-      close_edge = fall + ((fall % 2 == 1) ? 2 : 1) + 2 * longint'(CSR_CLOSE_EDGE) - 2;
-      if (cycle <= fall + 1)
-        return 1;
-      return (cycle < close_edge) ? 2 : 3;
+      if (axi_accept_cycle >= fall + REGISTER_RESET_FIRST)
+        return RESET_ACCEPTED_IN;
+      if (cycle < fall + REGISTER_RESET_FIRST)
+        return RESET_BEFORE;
+      return RESET_ANSWERED_IN;
     end
-    return 0;
+    return RESET_APART;
   endfunction
 
   function automatic void axi_effect_uncertain();
@@ -970,6 +986,10 @@ module kvp_tb;
     axi_rdata[axi_current.id] = rdata;
     axi_answer_cycle          = cycle;
 
+    // One ctrl_clk edge from acceptance to answer
+    if (cycle != axi_accept_cycle + 2)
+      error($sformatf("%s answered at %0d, expected at %0d", access, cycle, axi_accept_cycle + 2));
+
     // Outside the map, or a partial write
     if (!legal) begin
       if (resp != int'(RESP_SLVERR) || (!axi_current.write && rdata !== 32'h0))
@@ -979,21 +999,27 @@ module kvp_tb;
     end
 
     // Met a core reset
-    if (reset_case != 0) begin
-      if (reset_case == 1 && resp != int'(RESP_OKAY))
-        error($sformatf("%s, answered before the core reset acted: response %0d, expected OKAY", access, resp));
+    if (reset_case != RESET_APART) begin
       if (resp != int'(RESP_OKAY) && resp != int'(RESP_SLVERR))
         error($sformatf("%s during a core reset: response %0d", access, resp));
-      if (reset_case == 3 && !id_register && resp != int'(RESP_SLVERR))
-        error($sformatf("%s before rst_n acted, answered at %0d after kvp_csr saw the reset: response %0d, expected SLVERR",
-                        access, cycle, resp));
-      if (reset_case == 4 && !id_register && (resp != int'(RESP_SLVERR) || rdata !== 32'h0))
-        error($sformatf("%s while the core domain was in reset: response %0d data 0x%08h, expected SLVERR and 0",
-                        access, resp, rdata));
+      if (reset_case == RESET_ACCEPTED_IN)
+        error($sformatf("%s, inside the register reset from %0d to b + %0d: response %0d data 0x%08h",
+                        access, core_falls[$] + REGISTER_RESET_FIRST, REGISTER_RESET_LAST, resp, rdata));
+      if (reset_case == RESET_BEFORE && resp != int'(RESP_OKAY))
+        error($sformatf("%s and answered at %0d, before the register reset from %0d: response %0d, expected OKAY",
+                        access, cycle, core_falls[$] + REGISTER_RESET_FIRST, resp));
+      if (reset_case == RESET_ANSWERED_IN && !id_register &&
+          (resp != int'(RESP_SLVERR) || (!axi_current.write && rdata !== 32'h0)))
+        error($sformatf("%s and answered at %0d, inside the register reset from %0d: response %0d data 0x%08h, expected SLVERR and 0",
+                        access, cycle, core_falls[$] + REGISTER_RESET_FIRST, resp, rdata));
+      if (id_register && resp != int'(RESP_OKAY))
+        error($sformatf("%s around a core reset: response %0d data 0x%08h, expected OKAY", access, resp, rdata));
       if (id_register && !axi_current.write && resp == int'(RESP_OKAY) && rdata !== ID_VALUE)
-        error($sformatf("ID reads 0x%08h", rdata));
-      if (id_register && !axi_current.write && resp == int'(RESP_SLVERR) && rdata !== 32'h0)
-        error($sformatf("ID read answered SLVERR with data 0x%08h", rdata));
+        error($sformatf("%s reads 0x%08h, expected 0x%08h", access, rdata, ID_VALUE));
+      if (reset_case == RESET_BEFORE && !axi_current.write && resp == int'(RESP_OKAY))
+        reset_read_check(address, rdata, access);
+      if (axi_current.write && resp == int'(RESP_OKAY) && reset_case == RESET_ACCEPTED_IN)
+        axi_effect_uncertain();
       if (axi_current.write && resp == int'(RESP_OKAY))
         axi_reset_okay++;
       if (axi_current.write && resp == int'(RESP_SLVERR))
@@ -1020,6 +1046,32 @@ module kvp_tb;
       model.status_observe(rdata);
     if (page_register)
       model.map_observe(int'(address[7:2]), rdata);
+  endfunction
+
+  // A read answered before the reset reached the registers returns them
+  // as they stood then
+  function automatic void reset_read_check(logic [11:0] address, logic [31:0] rdata, string access);
+    int    page;
+    bit    found;
+    string text;
+
+    if (address == ADDR_STATUS &&
+        (rdata[31:5] != 0 || (rdata[4:0] & ~reset_status_possible) != 0 ||
+         (rdata[4:0] & reset_status_required) != reset_status_required))
+      error($sformatf("%s reads STATUS 0x%08h, expected bits 0x%02h set and none outside 0x%02h as rst_n found it",
+                      access, rdata, reset_status_required, reset_status_possible));
+    if (address[11:8] != 4'h1 || address[1:0] != 2'b00)
+      return;
+    page  = int'(address[7:2]);
+    found = 1'b0;
+    text  = "";
+    foreach (reset_map[page][i]) begin
+      found = found || reset_map[page][i] == {rdata[31], rdata[2:0]};
+      text  = {text, (i > 0) ? " or " : "",
+               $sformatf("0x%08h", {reset_map[page][i][3], 28'h0, reset_map[page][i][2:0]})};
+    end
+    if (rdata[30:3] != 0 || !found)
+      error($sformatf("%s reads PAGE_MAP[%0d] 0x%08h, expected %s as rst_n found it", access, page, rdata, text));
   endfunction
 
   function automatic string axi_state_text();
@@ -2049,17 +2101,34 @@ module kvp_tb;
   // Register accesses offered just before rst_n falls
   // ------------------------------------------------------------------
 
+  localparam int WINDOW_KINDS = 6;
+
+  // One weight beat with TLAST where it does not end a block, which sets
+  // STATUS bit 3. It heads a block when the stream waits for a head.
+  function automatic int push_tlast_beat();
+    if (model.weight_state == FRAME_BODY)
+      return push_weight(-1, 0, 1, up_hash(0), 1, 1'b0, 1'b0, 0);
+    return push_weight(KIND_UP, 0, 1, up_hash(0), 1, 1'b1, 1'b0, 0);
+  endfunction
+
   // With a the first edge that samples rst_n low and b the first that
   // samples it high again, the registers are in reset from a + 4 to b + 3.
-  task automatic test_csr_reset_window();
-    int          lengths [2] = '{8, 13};
-    string       kinds [4]   = '{"PAGE_MAP write", "PAGE_MAP read", "STATUS read", "STATUS write"};
+  // Every access starts with STATUS bit 3 set. With the longer reset the
+  // weight stream's restart head carries TLAST and is offered through the
+  // reset, so that the bit is set again as soon as the stream reopens.
+  task automatic csr_reset_window();
+    int          lengths [2]          = '{8, 13};
+    string       kinds [WINDOW_KINDS] = '{"PAGE_MAP write", "PAGE_MAP read", "STATUS read", "STATUS write",
+                                          "ID read", "ID write"};
     int          page;
     bit          write;
+    bit          core_register;
+    bit          refill;
     logic [11:0] address;
     logic [31:0] value;
-    logic [31:0] mapped;
+    logic [31:0] prior;
     logic [31:0] expected;
+    logic [31:0] status;
     longint      start;
     longint      offered;
     longint      fall;
@@ -2067,47 +2136,83 @@ module kvp_tb;
     longint      accepted;
     longint      answered;
     longint      limit;
+    longint      beat_cycle;
+    int          beat;
     int          id;
     int          resp;
     logic [31:0] data;
     int          outcome;
-    int          served_before = 0;
-    int          refused       = 0;
-    int          served_after  = 0;
+    bit          status_free;
+    int          served_before     = 0;
+    int          refused           = 0;
+    int          id_answered_in    = 0;
+    int          served_after      = 0;
+    int          status_after_free = 0;
 
-    cycle_limit = 20000;
+    cycle_limit = 40000;
     start_run();
 
     foreach (lengths[l])
-      for (int kind = 0; kind < 4; kind++)
+      for (int kind = 0; kind < WINDOW_KINDS; kind++)
         for (int offset = 0; offset < 8; offset++) begin
-          page    = 32 + offset;
-          write   = kind == 0 || kind == 3;
-          address = (kind < 2) ? page_address(page) : ADDR_STATUS;
-          value   = (kind == 0) ? 32'h8000_0000 | 32'((offset + 3) % 8) : (kind == 3) ? 32'h1F : 32'h0;
-          mapped  = (kind < 2) ? 32'h8000_0000 | 32'(offset % 8) : 32'h0;
+          page          = 32 + offset;
+          write         = kind == 0 || kind == 3 || kind == 5;
+          core_register = kind < 4;
+          refill        = l == 1;
+          address       = (kind < 2) ? page_address(page) : (kind < 4) ? ADDR_STATUS : ADDR_ID;
+          case (kind)
+            0:       value = 32'h8000_0000 | 32'((offset + 3) % 8);
+            3:       value = 32'h1F;
+            5:       value = 32'hFFFF_FFFF;
+            default: value = 32'h0;
+          endcase
+          case (kind)
+            0, 1:    prior = 32'h8000_0000 | 32'(offset % 8);
+            2, 3:    prior = 32'h1 << STATUS_WT_FRAMING;
+            default: prior = ID_VALUE;
+          endcase
+
+          // STATUS bit 3 set and seen
+          void'(push_tlast_beat());
+          while (weight_items.size() > 0)
+            @(posedge clk);
+          wait_cycles(20);
+          read_status(status);
           if (kind < 2)
             map_page(page, offset % 8);
 
           // Access and reset, offset edges apart
-          start   = ctrl_step(cycle + 12);
-          offered = start + 2;
-          fall    = offered + longint'(offset);
-          rise    = fall + longint'(lengths[l]);
-          id      = axi_post(write, address, value, 4'hF, start);
+          start      = ctrl_step(cycle + 12);
+          offered    = start + 2;
+          fall       = offered + longint'(offset);
+          rise       = fall + longint'(lengths[l]);
+          id         = axi_post(write, address, value, 4'hF, start);
+          beat       = -1;
+          beat_cycle = -1;
           core_reset_at(fall - 1, lengths[l]);
 
           // The step before an even edge holds the readies that the next
-          // ctrl_clk edge samples, so they are checked there.
+          // ctrl_clk edge samples, so they are checked there. The model
+          // sets STATUS bits as the beat is taken, but a read need not see
+          // bit 3 until 16 cycles later.
           limit = cycle + 400;
-          while (!axi_resp.exists(id)) begin
+          while (!axi_resp.exists(id) || cycle < rise + 4 || (refill && beat_cycle < 0)) begin
             @(posedge clk);
-            if (cycle % 2 == 0 && cycle + 1 >= fall + 4 && cycle + 1 <= rise + 3 &&
+            if (cycle % 2 == 0 && cycle + 1 >= fall + 4 && cycle + 1 <= rise + 5 &&
                 (awready_seen || wready_seen || arready_seen))
-              error($sformatf("ready high at ctrl_clk edge %0d, inside the register reset from %0d to %0d",
-                              cycle + 1, fall + 4, rise + 3));
+              error($sformatf("ready high at ctrl_clk edge %0d, with the register port closed from %0d to %0d",
+                              cycle + 1, fall + 4, rise + 5));
+            if (refill && beat < 0 && cycle > fall) begin
+              offer_during_reset = 1'b1;
+              beat = push_weight(KIND_UP, 0, 1, up_hash(0), 1, 1'b1, 1'b0, 0);
+            end
+            if (beat >= 0 && beat_cycle < 0 && weight_head_cycle.exists(beat)) begin
+              beat_cycle         = weight_head_cycle[beat];
+              offer_during_reset = 1'b0;
+              model.status_clear(5'(1 << STATUS_WT_FRAMING), 1'b0);
+            end
             if (cycle > limit) begin
-              error($sformatf("%s offered at %0d not answered in 400 cycles (%s); %s",
+              error($sformatf("%s offered at %0d not answered, or restart beat not taken, in 400 cycles (%s); %s",
                               kinds[kind], offered, axi_state_text(), reset_text()));
               end_run();
             end
@@ -2118,44 +2223,88 @@ module kvp_tb;
           answered = axi_answer_cycle;
           note($sformatf("%s offered at %0d, rst_n sampled low from %0d to %0d: accepted at %0d, response %0d at %0d, data 0x%08h",
                          kinds[kind], offered, fall, rise - 1, accepted, resp, answered, data));
+          if (refill)
+            note($sformatf("restart head with TLAST taken at %0d", beat_cycle));
 
-          // Outcome of the access
+          // Acceptance
           if (accepted >= fall + 4 && accepted <= rise + 3)
             error($sformatf("%s accepted at %0d, inside the register reset from %0d to %0d",
                             kinds[kind], accepted, fall + 4, rise + 3));
+          else if (accepted >= fall + 4 && accepted < rise + 6)
+            error($sformatf("%s waited through the register reset from %0d to %0d and was accepted at %0d, before %0d",
+                            kinds[kind], fall + 4, rise + 3, accepted, rise + 6));
+
+          // Outcome by the edges of acceptance and answer
           if (answered < fall + 4) begin
-            outcome = 1;
+            outcome = RESET_BEFORE;
             served_before++;
           end else if (accepted < fall + 4) begin
-            outcome = 2;
-            refused++;
+            outcome = RESET_ANSWERED_IN;
+            if (core_register)
+              refused++;
+            else
+              id_answered_in++;
           end else begin
-            outcome = 4;
+            outcome = RESET_APART;
             served_after++;
           end
-          if (outcome == 2 && (resp != int'(RESP_SLVERR) || (!write && data !== 32'h0)))
-            error($sformatf("%s accepted at %0d and answered at %0d, after the registers entered reset at %0d: response %0d data 0x%08h, expected SLVERR and 0",
-                            kinds[kind], accepted, answered, fall + 4, resp, data));
-          if (outcome != 2 && resp != int'(RESP_OKAY))
-            error($sformatf("%s accepted at %0d and answered at %0d, %s the register reset from %0d to %0d: response %0d, expected OKAY",
-                            kinds[kind], accepted, answered, (outcome == 1) ? "before" : "after",
-                            fall + 4, rise + 3, resp));
-          if (outcome != 2 && resp == int'(RESP_OKAY) && !write && data !== ((outcome == 1) ? mapped : 32'h0))
-            error($sformatf("%s accepted at %0d reads 0x%08h, expected 0x%08h", kinds[kind], accepted, data,
-                            (outcome == 1) ? mapped : 32'h0));
+          if (outcome == RESET_ANSWERED_IN && core_register) begin
+            if (resp != int'(RESP_SLVERR) || (!write && data !== 32'h0))
+              error($sformatf("%s accepted at %0d and answered at %0d, after the registers entered reset at %0d: response %0d data 0x%08h, expected SLVERR and 0",
+                              kinds[kind], accepted, answered, fall + 4, resp, data));
+          end else if (resp != int'(RESP_OKAY)) begin
+            error($sformatf("%s accepted at %0d and answered at %0d, with the register reset from %0d to %0d: response %0d, expected OKAY",
+                            kinds[kind], accepted, answered, fall + 4, rise + 3, resp));
+          end
 
-          // Entry after the reset
-          while (cycle < rise + 4)
-            @(posedge clk);
+          // A STATUS read served just after the reset may or may not see
+          // bit 3 from the restart head yet, so both values are accepted.
+          status_free = kind == 2 && outcome == RESET_APART && refill;
+          if (outcome == RESET_BEFORE || !core_register)
+            expected = prior;
+          else
+            expected = 32'h0;
+          if (status_free)
+            status_after_free++;
+          if (!write && resp == int'(RESP_OKAY) &&
+              !(data === expected || (status_free && data === prior)))
+            error($sformatf("%s accepted at %0d reads 0x%08h, expected 0x%08h%s", kinds[kind], accepted, data,
+                            expected, status_free ? $sformatf(" or 0x%08h", prior) : ""));
+
+          // A clearing write answered from the restart head's edge on may
+          // land before or after the bit is set, so both outcomes are accepted.
+          if (refill) begin
+            while (cycle < beat_cycle + 16)
+              @(posedge clk);
+            status_free = kind == 3 && resp == int'(RESP_OKAY) && answered >= beat_cycle;
+            if (status_free)
+              model.status_maybe(STATUS_WT_FRAMING);
+            else
+              model.status_set(STATUS_WT_FRAMING);
+          end
+
+          // Registers after the reset
           if (fall != core_falls[$] || rise != core_rises[$])
             error($sformatf("rst_n sampled low from %0d to %0d, scheduled from %0d to %0d",
                             core_falls[$], core_rises[$] - 1, fall, rise - 1));
-          expected = (kind == 0 && outcome == 4 && resp == int'(RESP_OKAY)) ? value : 32'h0;
-          axi_read(address, resp, data);
-          if (resp != int'(RESP_OKAY) || data !== expected)
-            error($sformatf("%s read back after the %s accepted at %0d: response %0d data 0x%08h, expected OKAY and 0x%08h",
-                            (kind < 2) ? $sformatf("PAGE_MAP[%0d]", page) : "STATUS", kinds[kind], accepted,
-                            resp, data, expected));
+          expected = refill ? 32'h1 << STATUS_WT_FRAMING : 32'h0;
+          axi_read(ADDR_STATUS, resp, data);
+          if (resp != int'(RESP_OKAY) || !(data === expected || (status_free && data === 32'h0)))
+            error($sformatf("STATUS read back after the %s accepted at %0d: response %0d data 0x%08h, expected OKAY and 0x%08h%s",
+                            kinds[kind], accepted, resp, data, expected, status_free ? " or 0" : ""));
+          if (kind < 2) begin
+            expected = (kind == 0 && outcome == RESET_APART && axi_resp[id] == int'(RESP_OKAY)) ? value : 32'h0;
+            axi_read(address, resp, data);
+            if (resp != int'(RESP_OKAY) || data !== expected)
+              error($sformatf("PAGE_MAP[%0d] read back after the %s accepted at %0d: response %0d data 0x%08h, expected OKAY and 0x%08h",
+                              page, kinds[kind], accepted, resp, data, expected));
+          end
+          if (!core_register) begin
+            axi_read(ADDR_ID, resp, data);
+            if (resp != int'(RESP_OKAY) || data !== ID_VALUE)
+              error($sformatf("ID read back after the %s accepted at %0d: response %0d data 0x%08h",
+                              kinds[kind], accepted, resp, data));
+          end
 
           // Entry after a normal write
           if (kind < 2) begin
@@ -2168,10 +2317,31 @@ module kvp_tb;
           end
         end
 
-    note($sformatf("accesses served before the reset %0d, refused %0d, served after it %0d",
-                   served_before, refused, served_after));
-    if (served_before == 0 || refused == 0 || served_after == 0)
+    // The partial blocks go with one last reset
+    core_reset_at(cycle + 1, 8);
+    wait_core_release(core_falls.size());
+    wait_cycles(8);
+    read_status(status);
+
+    note($sformatf("accesses served before the reset %0d, refused %0d, ID answered in it %0d, served after it %0d; STATUS reads free to miss bit 3: %0d",
+                   served_before, refused, id_answered_in, served_after, status_after_free));
+    if (served_before == 0 || refused == 0 || id_answered_in == 0 || served_after == 0)
       error("the offsets did not reach every outcome of an access met by rst_n");
+  endtask
+
+  bit window_go   = 1'b0;
+  bit window_done = 1'b0;
+
+  // A process of its own, for the same reason as s1 and s3
+  initial begin
+    wait (window_go);
+    csr_reset_window();
+    window_done = 1'b1;
+  end
+
+  task automatic test_csr_reset_window();
+    window_go = 1'b1;
+    wait (window_done);
   endtask
 
   // ------------------------------------------------------------------
@@ -3038,6 +3208,7 @@ module kvp_tb;
       seed = 1;
     if (!$value$plusargs("rounding=%s", rounding))
       rounding = "away";
+    void'($value$plusargs("error_limit=%d", error_limit));
     if (rounding != "away" && rounding != "even")
       error($sformatf("+rounding=%s is neither away nor even", rounding));
     cases_suffix = (rounding == "even") ? "_half_even" : "";

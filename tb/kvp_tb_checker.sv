@@ -199,7 +199,6 @@ module kvp_tb_checker
     bit     ctrl_exempt;
     bit     ctrl_closed;
     bit     csr_closed;
-    longint close_edge;
     bit     aw_fire;
     bit     w_fire;
     bit     b_fire;
@@ -213,12 +212,13 @@ module kvp_tb_checker
       ctrl_known = 1'b1;
     ctrl_exempt = ctrl_age > 0 || ctrl_age_last > 0;
 
-    // ctrl_clk rises on odd cycles, and this sample holds for edge cycle + 2
+    // No access is accepted from a + 4 to b + 3, and the readies are
+    // raised at b + 4 at the earliest, so they are sampled low up to
+    // b + 5. This sample holds for edge cycle + 2.
     csr_closed = 1'b0;
-    if (core_fall >= 0) begin
-      close_edge = core_fall + ((core_fall % 2 == 1) ? 2 : 1) + 2 * longint'(CSR_CLOSE_EDGE) - 2;
-      csr_closed = cycle + 2 >= close_edge && (core_rise < 0 || cycle + 2 <= core_rise + 1);
-    end
+    if (core_fall >= 0)
+      csr_closed = cycle + 2 >= core_fall + REGISTER_RESET_FIRST &&
+                   (core_rise < 0 || cycle + 2 < core_rise + REGISTER_REOPEN);
 
     aw_fire = s_axil_awvalid && aw_ready_last;
     w_fire  = s_axil_wvalid && w_ready_last;
@@ -267,8 +267,8 @@ module kvp_tb_checker
       error($sformatf("AXI4-Lite ready or valid high at the edge after %0d control cycles of ctrl_rst_n low",
                       ctrl_age));
     if (csr_closed && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b0)
-      error($sformatf("AWREADY, WREADY or ARREADY high at edge %0d, rst_n sampled low from edge %0d",
-                      cycle + 2, core_fall));
+      error($sformatf("AWREADY, WREADY or ARREADY high at edge %0d, rst_n sampled low from edge %0d: the port is closed from a + %0d to b + %0d",
+                      cycle + 2, core_fall, REGISTER_RESET_FIRST, REGISTER_REOPEN - 1));
 
     if (ctrl_known) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
