@@ -391,11 +391,11 @@ clock-slew-slice: $(SLICE)/final.odb $(SLICE)/final.spef
 
 # Arrivals of both clocks at the crossing registers of the routed top,
 # one corner a session (a report, with no bar)
-# CROSSING_SPEF_DIR names a folder of extractions by corner (ss.spef,
-# ff.spef), such as a sign-off run's parasitics; by default the flow's.
+# CROSSING_SPEF_DIR names a folder of extractions by corner (SS.spef,
+# FF.spef), such as a sign-off run's parasitics; by default the flow's.
 crossing-arrivals: $(TOP)/final.odb $(TOP)/final.spef
 	for corner in ss ff; do LEVEL=kvp_top CORNER=$$corner \
-	  SPEF=$(if $(CROSSING_SPEF_DIR),$(CROSSING_SPEF_DIR)/$$corner.spef,$(TOP)/final.spef) openroad -no_init -exit \
+	  SPEF=$(if $(CROSSING_SPEF_DIR),$(CROSSING_SPEF_DIR)/$${corner^^}.spef,$(TOP)/final.spef) openroad -no_init -exit \
 	  -threads $(THREADS) scripts/crossing_arrivals.tcl | grep -v '^\[INFO' | tee $(TOP)/crossing_$$corner.txt; done
 
 clock-slew-top: $(TOP)/final.odb $(TOP)/final.spef $(SLICE_VIEWS)

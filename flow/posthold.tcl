@@ -19,7 +19,9 @@
 #                     they time.
 #   posthold_hold     FF alone: hold slack of every endpoint under the
 #                     margin, and of every input-port path
-#   posthold          SS alone: slew and load, setup on the input paths,
+#   posthold          SS alone: the scan enable distribution rebuilt as
+#                     a repeater line with branches, slew and load, setup
+#                     on the input paths,
 #                     delay cells from the FF figures under a setup
 #                     guard read live at SS, legalization of the new
 #                     cells only, an incremental global route of the
@@ -585,6 +587,107 @@ proc report_ss_figures {name} {
     [sta::max_capacitance_violation_count]]
 }
 
+# ------------------------------------------------------------------
+# Scan enable distribution
+# ------------------------------------------------------------------
+
+# The resizer's slew repair before the tree laid scan_en as a chain of
+# about 30 buffers of 20 to 80 loads each, 3.4 ns from the port to
+# u_slice_7 at SS, and the first whole run that timed scan_en in shift
+# missed setup there by 1.14 ns. Every buffer of the chain after the
+# port's input buffer keeps its own loads and takes its input from a
+# branch instead: branches of eight leaves in order along the spine,
+# each fed from the nearest tap of a repeater line that runs east from
+# the input buffer at the leaves' median height. The resizer names the
+# port's input buffer input* and its hold buffers hold*.
+set scan_enable_trunk_step  100.0
+set scan_enable_branch_size 8
+
+proc rebuild_scan_enable {} {
+  global scan_enable_trunk_step scan_enable_branch_size
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+  set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+
+  # Leaf buffers below the input buffer
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  set root ""
+  set leaves {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} continue
+      if {$root eq "" && [string match input* [$inst getName]]} {
+        set root [[$inst findITerm Y] getNet]
+      } elseif {$root ne "" && ![string match hold* [$inst getName]]} {
+        lappend leaves $inst
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$root eq "" || ![llength $leaves]} {
+    error "no input buffer or no leaf buffers on scan_en"
+  }
+  puts "posthold: [llength $leaves] scan enable buffers below [$root getName]"
+
+  set centres {}
+  foreach inst $leaves {
+    set box [$inst getBBox]
+    lappend centres [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set centres [lsort -integer -index 1 $centres]
+  set heights [lsort -integer [lmap centre $centres {lindex $centre 2}]]
+  set trunk_y [lindex $heights [expr {[llength $heights] / 2}]]
+  set east [lindex $centres end 1]
+
+  # Repeater line
+  set step [expr {round($scan_enable_trunk_step * $dbu)}]
+  set taps {}
+  set new_nets {}
+  set feed $root
+  set index 0
+  for {set x [expr {$step / 2}]} {$x < $east + $step / 2} {incr x $step} {
+    set inst [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
+    set net [odb::dbNet_create $block scan_en_trunk_${index}_net]
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $trunk_y
+    $inst setPlacementStatus PLACED
+    lappend taps [list $net $x]
+    lappend new_nets [$net getName]
+    set feed $net
+    incr index
+  }
+
+  # Branches
+  set group 0
+  for {set first 0} {$first < [llength $centres]} {incr first $scan_enable_branch_size} {
+    set members [lrange $centres $first [expr {$first + $scan_enable_branch_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set tap [lindex [lsort -integer -index 0 [lmap tap $taps {list [expr {abs([lindex $tap 1] - $x)}] [lindex $tap 0]}]] 0 1]
+    set inst [odb::dbInst_create $block $branch_master scan_en_branch_$group]
+    set net [odb::dbNet_create $block scan_en_branch_${group}_net]
+    [$inst findITerm A] connect $tap
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach member $members {
+      set pin [[lindex $member 0] findITerm A]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend new_nets [$net getName]
+    incr group
+  }
+  return $new_nets
+}
+
 if {$stage eq "posthold"} {
   load_corner ss postroute
   set block [ord::get_db_block]
@@ -620,8 +723,9 @@ if {$stage eq "posthold"} {
   # and new buffers are legalized below with the other changed cells
   set clock_changed [apply_clock_changes]
   puts "posthold: $clock_changed clock buffer changes"
+  set scan_nets [rebuild_scan_enable]
   estimate_parasitics -placement
-  read_extraction [split_nets]
+  read_extraction [concat [split_nets] $scan_nets]
   # Later reads of the extraction name the nets and pins that the ECO
   # changed; those nets keep their placement estimates.
   suppress_message STA 1648
