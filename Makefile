@@ -20,6 +20,7 @@ STAGE_BOUND           := 3600
 STAGE_BOUND_droute    := 5400
 STAGE_BOUND_postroute := 5400
 STAGE_BOUND_posthold := 5400
+STAGE_BOUND_postlayer := 5400
 stage_bound = $(or $(STAGE_BOUND_$(1)),$(STAGE_BOUND))
 run_openroad = LEVEL=$(1) STAGE=$(2) /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/$(2).time \
   timeout $(call stage_bound,$(2)) openroad -no_init -exit -threads $(THREADS) -log build/$(1)/$(2).log $(3) > /dev/null
@@ -144,20 +145,31 @@ build/%/postroute.odb: build/%/postroute.key
 # The top's input ports keep some hold to make up after the routed
 # repair, and the tree stage's hold buffers leave some of them short of
 # setup. A scripted ECO on the extracted routed repair mends both, and
-# sizes or splits the clock buffers whose loads read too much slew, one
-# corner a session, and routes only the nets that it changes globally
+# sizes or splits the clock buffers whose loads read too much slew,
+# rebuilds the scan enable's distribution and repairs slew, one corner
+# a session, and routes only the nets that it changes globally
 # (flow/posthold.tcl).
 build/%/posthold.key: build/%/postroute.odb flow/posthold.tcl flow/routed_eco.tcl flow/layers.tcl $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/posthold.odb: build/%/posthold.key
 	$(call run_openroad,$*,posthold_extract,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold_clock,flow/posthold.tcl)
+	$(call run_openroad,$*,posthold_slew,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold_hold,flow/posthold.tcl)
 	$(call run_openroad,$*,posthold,flow/posthold.tcl)
 
+# Long runs on M2 and M3 of the nets of the paths under the setup
+# margin move up to M6 and M5, and the level is routed again
+# (flow/postlayer.tcl)
+build/%/postlayer.key: build/%/posthold.odb flow/postlayer.tcl flow/routed_eco.tcl flow/layers.tcl $(STAGE_INPUTS) FORCE
+	$(content_key)
+build/%/postlayer.odb: build/%/postlayer.key
+	$(call run_openroad,$*,postlayer_extract,flow/postlayer.tcl)
+	$(call run_openroad,$*,postlayer,flow/postlayer.tcl)
+
 # Flavour swaps for the last misses, which leave every wire as it is
 # (flow/postswap.tcl)
-build/%/postswap.key: build/%/posthold.odb flow/postswap.tcl flow/routed_eco.tcl $$(STRIPS_$$*) $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
+build/%/postswap.key: build/%/postlayer.odb flow/postswap.tcl flow/routed_eco.tcl $$(STRIPS_$$*) $$(BOUNDARY_$$*) $(STAGE_INPUTS) FORCE
 	$(content_key)
 build/%/postswap.odb: build/%/postswap.key
 	$(call run_openroad,$*,postswap_extract,flow/postswap.tcl)
@@ -599,7 +611,11 @@ eco-rtl: $(ECO_RTL)
 ECO_SLICE := build/kvp_slice_eco
 ECO_TOP   := build/kvp_top_eco
 
-$(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: $(ECO_RTL) flow/synth.tcl flow/platform.tcl flow/%/setup.tcl
+# The patched copy is made anew in each checkout, so synthesis is keyed
+# on its content, as the flow's stages are.
+$(ECO_SLICE)/synth.key $(ECO_TOP)/synth.key: build/%_eco/synth.key: $(ECO_RTL) flow/synth.tcl flow/platform.tcl flow/%/setup.tcl FORCE
+	$(content_key)
+$(ECO_SLICE)/synth.v $(ECO_TOP)/synth.v: build/%_eco/synth.v: build/%_eco/synth.key
 	mkdir -p $(@D)
 	LEVEL=$* BUILD_DIR=$(@D) RTL_FILES="$(ECO_RTL)" /usr/bin/time -f "synth %e s %M kB" -o $(@D)/synth.time \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null

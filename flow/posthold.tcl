@@ -15,17 +15,22 @@
 #                     split in two; delay buffers at the ctrl_clk port
 #                     come out while ctrl_clk arrives late against clk at
 #                     the crossing registers. The changes are written to
-#                     a table that the two sessions below replay before
-#                     they time.
+#                     a table that the session below replays.
+#   posthold_slew     SS alone: the clock changes replayed, the scan
+#                     enable distribution rebuilt as a repeater line with
+#                     branches, and slew and load repaired. Every change
+#                     of cells and nets is written to a netlist table
+#                     that the two sessions below replay before they
+#                     time, so that the FF figures see the repaired
+#                     loads.
 #   posthold_hold     FF alone: hold slack of every endpoint under the
 #                     margin, and of every input-port path
-#   posthold          SS alone: the scan enable distribution rebuilt as
-#                     a repeater line with branches, slew and load, setup
-#                     on the input paths,
-#                     delay cells from the FF figures under a setup
-#                     guard read live at SS, legalization of the new
-#                     cells only, an incremental global route of the
-#                     changed nets, and a detailed route on the guides
+#   posthold          SS alone: setup on the input paths, delay cells
+#                     from the FF figures and then from SS hold read
+#                     live, each under a setup guard read live at SS,
+#                     legalization of the new cells only, an
+#                     incremental global route of the changed nets, and
+#                     a detailed route on the guides
 #
 # A whole global route after such a repair took 40 weight inputs off
 # M7 on the ninth run (-465.2 ps), so only the changed nets are routed
@@ -68,6 +73,7 @@ source flow/$level/boundary.tcl
 # -8.3 to +7.8 ps between the two extractions, so 10 ps is kept.
 set posthold_clock_slew_target_ps 50.0
 set clock_changes $build_dir/posthold_clock.tsv
+set netlist_changes $build_dir/posthold_netlist.tsv
 # Sizes a clock buffer may step through: the tree's leaf, branch and
 # tap buffers (flow/kvp_top/setup.tcl) and the size between them. A
 # leaf steps up to the branch size; one still over the target there
@@ -279,6 +285,15 @@ proc apply_clock_changes {} {
   return $count
 }
 
+# Rows of the clock change table
+proc clock_change_count {} {
+  global clock_changes
+  set handle [open $clock_changes]
+  set count [llength [lsearch -all -regexp [split [read $handle] \n] {^[^#]}]]
+  close $handle
+  return $count
+}
+
 # Nets of the split leaves
 proc split_nets {} {
   set nets {}
@@ -448,57 +463,6 @@ if {$stage eq "posthold_clock"} {
 }
 
 # ------------------------------------------------------------------
-# Hold at FF
-# ------------------------------------------------------------------
-
-if {$stage eq "posthold_hold"} {
-  load_corner ff postroute
-  puts "posthold_hold: [apply_clock_changes] clock buffer changes"
-  set ends [crossing_clock_pins]
-  set early {}
-  foreach clock {clk ctrl_clk} {
-    set arrivals [lmap name [dict keys [dict get $ends $clock]] {get_property [get_pins $name] arrival_min_rise}]
-    dict set early $clock [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  }
-  puts [format "posthold_hold: ctrl_clk %.1f ps after clk at the crossing registers at FF" \
-    [expr {[dict get $early ctrl_clk] - [dict get $early clk]}]]
-  set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
-  set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
-  set ports [path_rows [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
-    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
-  set handle [open $hold_table w]
-  puts $handle "# FF hold of the routed repair, reference [reference_pin] (flow/posthold.tcl)"
-  # An input register keeps the worse of its input path and its worst
-  # path overall: on the sixteenth run the input path to
-  # u_csr/state[0] read +20.5 ps and stood in for the endpoint, while
-  # its path from u_csr/core_rst_n ended at -3.3 ps after this stage.
-  set worst {}
-  foreach row $rows {
-    lassign $row endpoint slack
-    dict set worst $endpoint $slack
-  }
-  set seen {}
-  foreach row $ports {
-    lassign $row endpoint slack
-    dict set seen $endpoint 1
-    if {[dict exists $worst $endpoint]} {
-      set slack [expr {min($slack, [dict get $worst $endpoint])}]
-    }
-    puts $handle [format "%s\t%.2f\tinput" $endpoint $slack]
-  }
-  foreach row $rows {
-    lassign $row endpoint slack start
-    if {[dict exists $seen $endpoint]} continue
-    set origin [expr {[at_slice $endpoint] || [at_slice $start] ? "slice" : "register"}]
-    puts $handle [format "%s\t%.2f\t%s" $endpoint $slack $origin]
-  }
-  close $handle
-  puts [format "FF hold: %d endpoints under %.0f ps, worst %.1f ps, reference %s" \
-    [llength $rows] $margin [sta::worst_slack -min] [reference_pin]]
-}
-
-# ------------------------------------------------------------------
 # ECO at SS
 # ------------------------------------------------------------------
 
@@ -554,6 +518,51 @@ proc chain_delay {chain column} {
     set total [expr {$total + [lindex $delay_cells [expr {$index + $column}]]}]
   }
   return $total
+}
+
+# Puts a chain of delay cells that reaches a need, in ps at FF, in
+# front of an endpoint, beside it, and shrinks the chain on the setup
+# that it leaves at SS; a slice input keeps the slice's setup margin.
+# Returns the chain's masters and the setup left, or nothing where no
+# setup path ends at the endpoint.
+set delay_index 0
+proc delay_endpoint {endpoint need} {
+  global delay_index smaller setup_margin slice_setup_margin_ps
+  set block [ord::get_db_block]
+  if {[endpoint_slack $endpoint max] eq ""} {
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+  set net [$iterm getNet]
+  set location [lrange [$iterm getAvgXY] 1 2]
+  $iterm disconnect
+  set cells {}
+  foreach master [delay_chain $need] {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] posthold_$delay_index]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block posthold_${delay_index}_net]
+    [$cell findITerm Y] connect $net
+    lappend cells $cell
+    incr delay_index
+  }
+  $iterm connect $net
+
+  set guard [expr {[at_slice $endpoint] ? $slice_setup_margin_ps : $setup_margin}]
+  set setup [endpoint_slack $endpoint max]
+  while {[llength $cells] && $setup < $guard} {
+    set largest [lindex [lsort -command compare_delay $cells] end]
+    set master [[$largest getMaster] getName]
+    if {[dict exists $smaller $master]} {
+      $largest swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+    } else {
+      set cells [lsearch -all -inline -not -exact $cells $largest]
+      remove_buffer $largest
+    }
+    set setup [endpoint_slack $endpoint max]
+  }
+  return [list [lmap cell $cells {[$cell getMaster] getName}] $setup]
 }
 
 # Master and location of each instance, and the pins of each signal net
@@ -688,6 +697,253 @@ proc rebuild_scan_enable {} {
   return $new_nets
 }
 
+# ------------------------------------------------------------------
+# Netlist table
+# ------------------------------------------------------------------
+
+# The posthold_slew session writes every change that it made to cells
+# and nets, against the routed repair, as a table of tab-separated rows:
+#   remove  cell
+#   add     cell master x y orientation
+#   size    cell master-before master
+#   move    cell x y orientation
+#   net     net signal-type pin...   (the whole pin list of a new net)
+#   drop    net
+# A net whose pins changed gets a new name, the old name with the
+# suffix _posthold, so that the extraction, which names the old net,
+# leaves it on its placement estimate: on the twentieth run the
+# slew repair took u_reduce/res_data[21]'s register output from 19.9 fF
+# to 3.4 fF, and the FF figures, taken on the old extraction, kept its
+# hold to u_wt_dist/in_last/SI at +22.1 ps where the sign-off read
+# -15.1 ps. A net that a port joins keeps its name.
+proc write_netlist_changes {file cells_before nets_before} {
+  set block [ord::get_db_block]
+  set cells_after [cell_snapshot]
+  set nets_after [net_snapshot]
+  set lines {}
+  dict for {name placement} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend lines [join [list remove $name] \t]
+    }
+  }
+  dict for {name placement} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend lines [join [list add $name {*}$placement] \t]
+      continue
+    }
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [lindex $placement 0]} {
+      lappend lines [join [list size $name [lindex $before 0] [lindex $placement 0]] \t]
+    }
+    if {[lrange $before 1 end] ne [lrange $placement 1 end]} {
+      lappend lines [join [list move $name {*}[lrange $placement 1 end]] \t]
+    }
+  }
+  set renamed 0
+  dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set type [[$block findNet $name] getSigType]
+    set ported [llength [lsearch -all -inline -not -glob $pins */*]]
+    if {[dict exists $nets_before $name] && !$ported} {
+      lappend lines [join [list net ${name}_posthold $type {*}$pins] \t]
+      lappend lines [join [list drop $name] \t]
+      incr renamed
+    } else {
+      lappend lines [join [list net $name $type {*}$pins] \t]
+    }
+  }
+  dict for {name pins} $nets_before {
+    if {![dict exists $nets_after $name]} {
+      lappend lines [join [list drop $name] \t]
+    }
+  }
+  set handle [open $file w]
+  puts $handle "# Netlist changes of the posthold_slew session against the routed repair (flow/posthold.tcl)"
+  puts $handle [join $lines \n]
+  close $handle
+  puts "posthold_slew: [llength $lines] rows in the netlist table, $renamed changed nets renamed"
+}
+
+# Replays the netlist table on the routed repair and returns the nets
+# that it names, which have no extraction of their own
+proc replay_netlist_changes {} {
+  global netlist_changes
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set handle [open $netlist_changes]
+  set rows {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend rows [split $line \t]
+  }
+  close $handle
+  set nets {}
+  foreach kind {remove add size move net drop} {
+    foreach row $rows {
+      set fields [lassign $row type name]
+      if {$type ne $kind} continue
+      switch $kind {
+        remove {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {error "netlist table: no cell $name to remove"}
+          odb::dbInst_destroy $inst
+        }
+        add {
+          lassign $fields master x y orient
+          set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+          if {$inst eq "NULL"} {error "netlist table: cell $name could not be made"}
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+        }
+        size {
+          lassign $fields from to
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "netlist table: $name is not a $from"
+          }
+          $inst swapMaster [$db findMaster $to]
+        }
+        move {
+          lassign $fields x y orient
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {error "netlist table: no cell $name to move"}
+          $inst setOrient $orient
+          $inst setLocation $x $y
+        }
+        net {
+          set pins [lassign $fields sigtype]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $name]
+          }
+          $net setSigType $sigtype
+          set wanted {}
+          foreach pin $pins {
+            dict set wanted $pin 1
+            if {[string first / $pin] < 0} {
+              set bterm [$block findBTerm $pin]
+              if {$bterm eq "NULL" || [$bterm getNet] ne $net} {
+                error "netlist table: port $pin is not on net $name"
+              }
+              continue
+            }
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {error "netlist table: no cell for pin $pin"}
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {error "netlist table: no pin $pin"}
+            if {[$iterm getNet] ne $net} {
+              if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+              }
+              $iterm connect $net
+            }
+          }
+          foreach iterm [$net getITerms] {
+            if {![dict exists $wanted [$iterm getName]]} {
+              $iterm disconnect
+            }
+          }
+          lappend nets $name
+        }
+        drop {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {error "netlist table: no net $name to drop"}
+          if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+            error "netlist table: net $name still has pins"
+          }
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# ------------------------------------------------------------------
+# Clock changes, scan enable and slew at SS
+# ------------------------------------------------------------------
+
+if {$stage eq "posthold_slew"} {
+  load_corner ss postroute
+  set cells_before [cell_snapshot]
+  set nets_before [net_snapshot]
+  set clock_changed [apply_clock_changes]
+  puts "posthold_slew: $clock_changed clock buffer changes"
+  set scan_nets [rebuild_scan_enable]
+  estimate_parasitics -placement
+  read_extraction [concat [split_nets] $scan_nets]
+  suppress_message STA 1648
+  suppress_message STA 1650
+  suppress_message STA 1651
+
+  # Slew and load, inside the level's limit, with scan_en free so that
+  # its own nets are repaired too
+  set_max_transition $posthold_max_transition_ps [current_design]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -max_utilization $postroute_repair_util \
+    -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  write_netlist_changes $netlist_changes $cells_before $nets_before
+}
+
+# ------------------------------------------------------------------
+# Hold at FF
+# ------------------------------------------------------------------
+
+if {$stage eq "posthold_hold"} {
+  load_corner ff postroute
+  suppress_message STA 1648
+  suppress_message STA 1650
+  suppress_message STA 1651
+  set replayed [replay_netlist_changes]
+  read_extraction $replayed
+  puts "posthold_hold: [llength $replayed] nets of the netlist table on their placement estimates"
+  set ends [crossing_clock_pins]
+  set early {}
+  foreach clock {clk ctrl_clk} {
+    set arrivals [lmap name [dict keys [dict get $ends $clock]] {get_property [get_pins $name] arrival_min_rise}]
+    dict set early $clock [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  puts [format "posthold_hold: ctrl_clk %.1f ps after clk at the crossing registers at FF" \
+    [expr {[dict get $early ctrl_clk] - [dict get $early clk]}]]
+  set margin [expr {max($posthold_input_hold_margin_ps, $slice_hold_margin_ps)}]
+  set rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]]
+  set ports [path_rows [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+  set handle [open $hold_table w]
+  puts $handle "# FF hold of the routed repair with the netlist table, reference [reference_pin] (flow/posthold.tcl)"
+  # An input register keeps the worse of its input path and its worst
+  # path overall: on the sixteenth run the input path to
+  # u_csr/state[0] read +20.5 ps and stood in for the endpoint, while
+  # its path from u_csr/core_rst_n ended at -3.3 ps after this stage.
+  set worst {}
+  foreach row $rows {
+    lassign $row endpoint slack
+    dict set worst $endpoint $slack
+  }
+  set seen {}
+  foreach row $ports {
+    lassign $row endpoint slack
+    dict set seen $endpoint 1
+    if {[dict exists $worst $endpoint]} {
+      set slack [expr {min($slack, [dict get $worst $endpoint])}]
+    }
+    puts $handle [format "%s\t%.2f\tinput" $endpoint $slack]
+  }
+  foreach row $rows {
+    lassign $row endpoint slack start
+    if {[dict exists $seen $endpoint]} continue
+    set origin [expr {[at_slice $endpoint] || [at_slice $start] ? "slice" : "register"}]
+    puts $handle [format "%s\t%.2f\t%s" $endpoint $slack $origin]
+  }
+  close $handle
+  puts [format "FF hold: %d endpoints under %.0f ps, worst %.1f ps, reference %s" \
+    [llength $rows] $margin [sta::worst_slack -min] [reference_pin]]
+}
+
 if {$stage eq "posthold"} {
   load_corner ss postroute
   set block [ord::get_db_block]
@@ -719,25 +975,16 @@ if {$stage eq "posthold"} {
   # not route each net that it changes on the way.
   set_route_layers
   global_route -start_incremental
-  # The clock buffer changes, after the snapshot, so that the resized
-  # and new buffers are legalized below with the other changed cells
-  set clock_changed [apply_clock_changes]
-  puts "posthold: $clock_changed clock buffer changes"
-  set scan_nets [rebuild_scan_enable]
-  estimate_parasitics -placement
-  read_extraction [concat [split_nets] $scan_nets]
-  # Later reads of the extraction name the nets and pins that the ECO
-  # changed; those nets keep their placement estimates.
+  # The netlist table, after the snapshot, so that its new and resized
+  # cells are legalized below with the other changed cells
   suppress_message STA 1648
   suppress_message STA 1650
   suppress_message STA 1651
-
-  # Slew and load, inside the level's limit
+  set replayed [replay_netlist_changes]
+  read_extraction $replayed
+  set clock_changed [clock_change_count]
+  puts "posthold: [llength $replayed] nets of the netlist table on their placement estimates, $clock_changed clock buffer changes among them"
   set_max_transition $posthold_max_transition_ps [current_design]
-  unset_case_analysis [get_ports scan_en]
-  repair_design -max_utilization $postroute_repair_util \
-    -slew_margin $postroute_slew_margin -cap_margin $postroute_slew_margin
-  set_case_analysis 0 [get_ports scan_en]
 
   # Setup on the input paths: the tree stage's hold buffers that the
   # input's FF hold can spare come out, the slowest first.
@@ -804,7 +1051,6 @@ if {$stage eq "posthold"} {
   # extraction read the eighth run's input hold at FF up to 8 ps worse
   # than the flow's; its register-to-register hold passed.
   set threshold [dict create input $hold_margin slice $slice_hold_margin_ps register $posthold_register_hold_threshold_ps]
-  set index 0
   set inserted 0
   set delayed 0
   set short {}
@@ -815,47 +1061,14 @@ if {$stage eq "posthold"} {
       continue
     }
     set need [expr {max($hold_margin, [dict get $threshold [dict get $origin $endpoint]]) - $slack}]
-    set chain [delay_chain $need]
-    set setup [endpoint_slack $endpoint max]
-    if {$setup eq ""} {
+    set result [delay_endpoint $endpoint $need]
+    if {$result eq ""} {
       lappend short [format "%s has no setup path at SS" $endpoint]
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
-    set net [$iterm getNet]
-    set location [lrange [$iterm getAvgXY] 1 2]
-    $iterm disconnect
-    set cells {}
-    foreach master $chain {
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] posthold_$index]
-      $cell setLocation {*}$location
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      set net [odb::dbNet_create $block posthold_${index}_net]
-      [$cell findITerm Y] connect $net
-      lappend cells $cell
-      incr index
-    }
-    $iterm connect $net
-
-    # Shrink the chain on the setup that it leaves at SS; a slice input
-    # keeps the slice's setup margin
-    set guard [expr {[at_slice $endpoint] ? $slice_setup_margin_ps : $setup_margin}]
-    set setup [endpoint_slack $endpoint max]
-    while {[llength $cells] && $setup < $guard} {
-      set largest [lindex [lsort -command compare_delay $cells] end]
-      set master [[$largest getMaster] getName]
-      if {[dict exists $smaller $master]} {
-        $largest swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
-      } else {
-        set cells [lsearch -all -inline -not -exact $cells $largest]
-        remove_buffer $largest
-      }
-      set setup [endpoint_slack $endpoint max]
-    }
-    set chain [lmap cell $cells {[$cell getMaster] getName}]
-    incr inserted [llength $cells]
-    if {[llength $cells]} {
+    lassign $result chain setup
+    incr inserted [llength $chain]
+    if {[llength $chain]} {
       incr delayed
     }
     if {[chain_delay $chain 1] < $need} {
@@ -863,7 +1076,55 @@ if {$stage eq "posthold"} {
         $endpoint $need [chain_delay $chain 1] $setup]
     }
   }
-  puts "posthold: $inserted delay cells in front of $delayed endpoints"
+  puts "posthold: $inserted delay cells in front of $delayed endpoints for FF hold"
+
+  # Hold at SS, read live with the chains above on their estimates. The
+  # crossings between clk and ctrl_clk read their worst hold at SS: the
+  # twentieth run's sign-off read u_csr/status[4] to
+  # u_csr/s_axil_rdata[4] at -3.8 ps at SS and +8.2 ps at FF. Each
+  # endpoint under its threshold takes a chain sized on the cells' FF
+  # delays, which their SS delays exceed.
+  set ss_inserted 0
+  set ss_delayed 0
+  set ss_rows [path_rows [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -slack_max [tcl::mathfunc::max {*}[dict values $threshold]]]]
+  foreach row $ss_rows {
+    lassign $row endpoint slack start
+    if {[dict exists $origin $endpoint]} {
+      set kind [dict get $origin $endpoint]
+    } elseif {[llength [get_ports -quiet $start]]} {
+      set kind input
+    } elseif {[at_slice $endpoint] || [at_slice $start]} {
+      set kind slice
+    } else {
+      set kind register
+    }
+    if {$slack >= [dict get $threshold $kind]} continue
+    if {[llength [get_ports -quiet $endpoint]]} {
+      lappend short [format "%s is an output port, %.1f ps at SS" $endpoint $slack]
+      continue
+    }
+    set need [expr {[dict get $threshold $kind] - $slack}]
+    set result [delay_endpoint $endpoint $need]
+    if {$result eq ""} {
+      lappend short [format "%s has no setup path at SS" $endpoint]
+      continue
+    }
+    lassign $result chain setup
+    incr ss_inserted [llength $chain]
+    if {[llength $chain]} {
+      incr ss_delayed
+    }
+    set left [endpoint_slack $endpoint min]
+    if {$left < [dict get $threshold $kind]} {
+      lappend short [format "%s reads %.1f ps of hold at SS after its chain (%.1f ps of setup left)" \
+        $endpoint $left $setup]
+    }
+  }
+  puts "posthold: $ss_inserted delay cells in front of $ss_delayed endpoints for SS hold"
+  incr inserted $ss_inserted
+  incr delayed $ss_delayed
   foreach line $short {
     puts "posthold: $line"
   }
@@ -956,6 +1217,7 @@ if {$stage eq "posthold"} {
   lappend lines [format "%-44s %12d" "hold buffers removed for setup" [llength $removed]]
   lappend lines [format "%-44s %12d" "delay cells inserted" $inserted]
   lappend lines [format "%-44s %12d" "endpoints delayed" $delayed]
+  lappend lines [format "%-44s %12d" "of which for SS hold" $ss_delayed]
   lappend lines [format "%-44s %12d" "endpoints short of the hold margin" [llength $short]]
   lappend lines [format "%-44s %12d" "cells added, resized or moved" [llength $changed_cells]]
   lappend lines [format "%-44s %12d" "nets routed again globally" [llength $changed_nets]]
@@ -977,7 +1239,7 @@ if {$stage eq "posthold"} {
   set handle [open $build_dir/posthold_changes.txt w]
   puts $handle [join $lines \n]
   close $handle
-  puts [join [lrange $lines 0 11] \n]
+  puts [join [lrange $lines 0 12] \n]
   if {$drc_count > 0 || [llength $unrouted]} {
     error "$drc_count routing violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
   }

@@ -2,14 +2,14 @@
 # postswap.tcl    Flavour swaps for the last misses of the routed top
 # ==================================================================
 #
-# The posthold stage's whole detailed route lays some long input nets
-# again within their guides, and a few inputs lose setup to it; a few
-# register paths end just under zero hold. A cell of the kit swapped for
-# another threshold flavour of the same function keeps its footprint and
-# pins, so these swaps leave every wire as it is. One corner a session,
-# as in flow/posthold.tcl:
+# The whole detailed routes of the posthold and postlayer stages lay
+# some long input nets again within their guides, and a few inputs lose
+# setup to them; a few register paths end just under zero hold. A cell
+# of the kit swapped for another threshold flavour of the same function
+# keeps its footprint and pins, so these swaps leave every wire as it
+# is. One corner a session, as in flow/posthold.tcl:
 #
-#   postswap_extract  extracts the posthold database
+#   postswap_extract  extracts the postlayer database
 #   postswap_hold     FF alone: slower flavours on the paths under the
 #                     hold margin, the slower cells first; FF hold of
 #                     every endpoint under the spare bound is written
@@ -23,7 +23,7 @@ source flow/routed_eco.tcl
 
 set stage $::env(STAGE)
 set ::clock_tree_built 1
-set spef $build_dir/postswap_posthold.spef
+set spef $build_dir/postswap_postlayer.spef
 set hold_table $build_dir/postswap_hold.tsv
 set swap_table $build_dir/postswap_swaps.tsv
 
@@ -145,7 +145,7 @@ proc swap {name master} {
 # ------------------------------------------------------------------
 
 if {$stage eq "postswap_extract"} {
-  extract_routed posthold
+  extract_routed postlayer
 }
 
 # ------------------------------------------------------------------
@@ -153,7 +153,7 @@ if {$stage eq "postswap_extract"} {
 # ------------------------------------------------------------------
 
 if {$stage eq "postswap_hold"} {
-  load_corner ff posthold
+  load_corner ff postlayer
   set swaps {}
   set misses {}
   # Path objects do not outlive a change of the netlist, so the
@@ -232,7 +232,7 @@ if {$stage eq "postswap_hold"} {
 # ------------------------------------------------------------------
 
 if {$stage eq "postswap"} {
-  load_corner ss posthold
+  load_corner ss postlayer
   set block [ord::get_db_block]
   set before [sta::worst_slack -max]
 
