@@ -114,7 +114,15 @@ The block's timing takes 27 ps of clock uncertainty for setup and 8 ps for
 hold, and 5% on-chip variation on cells and nets. Setup is checked at SS and
 hold at SS and FF. The constraints take the edges of the two clocks as aligned
 at the block's pins, so any skew between them there comes off the margins of
-the crossing paths.
+the crossing paths: at SS, ``ctrl_clk`` may reach its pin up to 56.8 ps
+before ``clk`` reaches its own (the setup of the paths from ``clk`` to
+``ctrl_clk``) and up to 11.0 ps after it (their hold); at FF, up to 26.9 ps
+before (the hold of the paths from ``ctrl_clk`` to ``clk``) and up to
+14.2 ps after (the hold of the paths from ``clk`` to ``ctrl_clk``). Over
+both corners the chip must therefore bring ``ctrl_clk`` to its pin between
+26.9 ps before and 11.0 ps after ``clk``. The figures are the worst setup
+and hold slack of the crossing paths, read by ``make crossing-arrivals`` on
+the extraction of the top's last sign-off run (section 11).
 
 5. Resets
 =========
@@ -197,8 +205,12 @@ is sized for its macros' figures plus their Liberty clock energy, 44.24 mW per
 slice, which rests on the typical-only memory views and is an estimate.
 
 The slice reads 0.65% on VDD and 0.57% on VSS at 62.51 mW (sign-off of
-commit 93df7b3). The top has not yet been signed off on the M7 grid, so
-its share is not given here.
+commit 93df7b3). The top, with each slice's current drawn where the slice
+draws it, reads 0.63% on VDD and 0.55% on VSS at 516.2 mW, and the two
+levels together 1.28% and 1.12% (commit 295b675, ``make ir-spread`` and
+``make ir-sum``). The sign-off's own check of the top draws each slice's
+current at the middle of its M6 straps and reads 2.22% and 2.28%; that
+item stays open (section 11).
 
 8. Keep-out
 ===========
@@ -208,9 +220,9 @@ chip places. It is centred at 35% of the die's width and at mid-height, and
 contains no cells of the block and no M1 to M4 shapes. Wires of the block on
 M5 and above pass over it. It spans x = 283.02 to 313.02 um and y = 125.67 to
 155.67 um, in the spine in line with ``u_slice_1`` and ``u_slice_5``
-(Specification, section 10.2). On the routed top of the whole run of commit
-b9d9bfd the final check found no cell and no M1 to M4 shape inside it
-(whole run record, section 4).
+(Specification, section 10.2). On the routed top of commit 295b675 the final
+check found no cell and no M1 to M4 shape inside it (M7 grid run record,
+section 9).
 
 9. Views
 ========
@@ -341,11 +353,10 @@ the macro power behind the IR basis.
 
 The slice passes sign-off at both revisions on the run of commit 93df7b3
 (M7 grid run record): SIGNOFF PASS with setup +9.2 ps and hold +6.46 ps at
-the base, +9.2 ps and +6.6 ps at the ECO revision. The top has not been
-signed off on the current design, which has its grid on M7, the register
-port's fourth reset stage and ``scan_en`` timed in ``shift``. The last top
-sign-off (commit b9d9bfd, on the M8 and M9 mesh) passed every check but ir,
-with setup +5.0 ps at SS and hold +3.3 ps at FF, and those figures do not
-describe the current design. The hand-off views' checksums in
-``runs/excerpts`` are those of the seventeenth run's build, before these
-changes.
+the base, +9.2 ps and +6.6 ps at the ECO revision. The top, on the layout
+of commit 295b675 over that slice, ends SIGNOFF OPEN at both revisions with
+only its IR check open: setup +6.8 ps at SS and hold +0.8 ps at FF, and
+flat timing of both levels the same (M7 grid run record, section 9). Its
+IR check stays open because the sign-off draws each slice's current at the
+middle of its supply straps (section 7.2). The hand-off views' checksums
+in ``runs/excerpts`` are those of that build.

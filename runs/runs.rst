@@ -121,6 +121,15 @@ kvp_slice   signoff    +9.2        0           +6.46       0          0         
 kvp_top     cts        -190.7      -393.8      -13.7       n/a        n/a        n/a         m7_grid_run
 kvp_top     groute     -84.2       -1,248.8    -13.1       0          n/a        n/a         m7_grid_run
 kvp_top     postroute  +5.2        0           -30.9       n/a        57         n/a         m7_grid_run (5), stage failed
+kvp_top     postroute  +5.2        0           -30.9       n/a        0          n/a         m7_grid_run (5), twentieth
+kvp_top     posthold   +4.7        0           n/a         n/a        0          n/a         m7_grid_run (6), twentieth
+kvp_top     signoff    +6.5        0           -15.1       0          0          5,912       m7_grid_run (7), twentieth
+kvp_top     posthold   +4.7        0           n/a         n/a        0          n/a         m7_grid_run (8), twenty-first
+kvp_top     signoff    -10.6       -10.6       +1.9        0          n/a        n/a         m7_grid_run (8), before postlayer
+kvp_top     postlayer  0.0         0           n/a         n/a        0          n/a         m7_grid_run (8), twenty-first
+kvp_top     postswap   +6.8        0           +0.8        n/a        0          n/a         m7_grid_run (8), twenty-first
+kvp_top     final      -5.2        -14.4       +0.8        0          0          n/a         m7_grid_run (8), SDC before SPEF
+kvp_top     signoff    +6.8        0           +0.81       0          0          5,913       m7_grid_run (8), twenty-first
 ==========  =========  ==========  ==========  ==========  =========  =========  ==========  ==================
 
 Stage time and peak memory of the whole run from a clean clone are in

@@ -36,32 +36,32 @@ kvp_top,bench_down_cycles_per_token,8192
 kvp_top,bench_first_result_cycles,44
 kvp_top,bench_up_cycles_per_vector,1024
 kvp_top,bench_up_shared_cycles_per_vector,256
-kvp_top,cell_area_um2,5846.11
+kvp_top,cell_area_um2,5913.12
 kvp_top,core_area_um2,238331
 kvp_top,die_area_um2,239553
 kvp_top,excepted_endpoints,0
-kvp_top,exceptions,2
-kvp_top,hold_slack_ns,0.003284
+kvp_top,exceptions,1
+kvp_top,hold_slack_ns,0.000812
 kvp_top,period_ns,0.889
-kvp_top,power_mw,516.43
-kvp_top,setup_slack_ns,0.005039
-kvp_top,synth_cells,29502
-kvp_top,timed_endpoints,28412
-kvp_top,wire_length_um,673394
+kvp_top,power_mw,516.243
+kvp_top,setup_slack_ns,0.006827
+kvp_top,synth_cells,29493
+kvp_top,timed_endpoints,34711
+kvp_top,wire_length_um,674458
 kvp_top_eco,bench_down_cycles_per_token,8192
 kvp_top_eco,bench_first_result_cycles,44
 kvp_top_eco,bench_up_cycles_per_vector,1024
 kvp_top_eco,bench_up_shared_cycles_per_vector,256
-kvp_top_eco,cell_area_um2,5846.11
+kvp_top_eco,cell_area_um2,5913.12
 kvp_top_eco,core_area_um2,238331
 kvp_top_eco,die_area_um2,239553
 kvp_top_eco,eco_cells_added_or_moved,0
 kvp_top_eco,excepted_endpoints,0
-kvp_top_eco,exceptions,2
-kvp_top_eco,hold_slack_ns,0.003284
+kvp_top_eco,exceptions,1
+kvp_top_eco,hold_slack_ns,0.000812
 kvp_top_eco,period_ns,0.889
-kvp_top_eco,power_mw,516.482
-kvp_top_eco,setup_slack_ns,0.005039
-kvp_top_eco,synth_cells,29502
-kvp_top_eco,timed_endpoints,28412
-kvp_top_eco,wire_length_um,673394
+kvp_top_eco,power_mw,516.294
+kvp_top_eco,setup_slack_ns,0.006827
+kvp_top_eco,synth_cells,29493
+kvp_top_eco,timed_endpoints,34711
+kvp_top_eco,wire_length_um,674458

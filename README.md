@@ -13,83 +13,65 @@ the core clock is 1.125 GHz (889 ps) at the SS corner.
 
 ![Routed top](runs/kvp_top_final.png)
 
-The picture is the routed top of the whole run of commit b9d9bfd
-(851.472 x 281.340 um), which still had the M8 and M9 mesh: the eight
-slices as outlines, the spine's wires on M3 to M7, the weight and activation
-inputs crossing the slice rows on M7, and the sensor keep-out in red. The
-routed slice is in `runs/kvp_slice_final.png`.
+The picture is the routed top of commit 295b675 (851.472 x 281.340 um):
+the eight slices as outlines, the spine's wires on M3 to M7, the weight
+and activation inputs crossing the slice rows on M7, and the sensor
+keep-out in red. The routed slice is in `runs/kvp_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. Three faults were mended since the last
-whole run, and the top has not yet been signed off with them:
+The design is **not signed off**: both levels meet every target of their
+own, and the top ends SIGNOFF OPEN at both revisions with only its IR check
+open, under a `tool:` row (below). The figures come from the layouts of
+commit 295b675 (`runs/m7_grid_run.rst`, sections 8 and 9):
 
-- the register port accepted STATUS and PAGE_MAP accesses while those
-  registers were in reset (Interface, section 7.4), which the RTL now
-  prevents with a fourth reset stage, covered by the bench test
-  `csr_reset_window`;
-- the top's power grid and supply pins used M8 and M9, and now end on M7
-  (Specification, section 11), with the floorplan check counting supply
-  pins and wires again;
-- `scan_en` was timed in no mode, and is now a data input of the `shift`
-  mode with the 5 ns scan budget (Specification, section 7.1).
+- the slices, built in one `make -j4 signoff SIGNOFF_JOBS=7
+  SIGNOFF_FLAGS=--record` from an empty build folder on the flow, RTL and
+  constraints of commit 93df7b3, and signed off again on the bench of
+  commit f7c1073: `kvp_slice` SIGNOFF PASS with 28 checks, `kvp_slice_eco`
+  SIGNOFF PASS with 29;
+- the top, from that run's routed database through the routed repair of
+  commit 6ac192a and the routed ECO stages of commit 295b675 (posthold,
+  postlayer, postswap), signed off with `make signoff-top` and `make
+  signoff-top-eco` (7 cores each, `--record`): SIGNOFF OPEN at both, with
+  setup +6.8 ps at SS and hold +0.8 ps at FF at both revisions;
+- the project's 23 checks (flat timing, IR stand-in and sum, scan shift,
+  clock slew, port paths, final checks, four-state reset, ECO provisions
+  and each one's bad input), run one by one on those layouts: all pass.
 
-One `make -j4 signoff SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` ran from an
-empty build folder on 2026-12-29 on the flow, RTL and constraints of commit
-93df7b3 (`runs/m7_grid_run.rst`). It signed off both slice revisions:
-
-- `kvp_slice` SIGNOFF PASS with 28 checks (`--record`): setup +9.2 ps and
-  hold +6.46 ps at the worst mode and corner, worst slew 270 ps (limit
-  320 ps), IR drop 0.65% on VDD and 0.57% on VSS, utilization 51.94%. The
-  `shift` mode now times `scan_en`: its worst setup slack is +2.43 ns at
-  SS, into a clock gate's test enable.
-- `kvp_slice_eco` SIGNOFF PASS with 29 checks: setup +9.2 ps, hold
-  +6.6 ps, 196 cells added and none moved.
-
-The top's routed repair then stopped on 57 routing markers beside cells
-that it had placed, which a route of the whole level kept. The stage now
-moves those cells and routes their nets again (commits 23172b4 and
-4b6f9fe). On the rerun the moved cells' route came back to the same 57
-markers, so that change does not remove them and their cause is still
-open (`runs/m7_grid_run.rst`, section 6).
-The top's layout on the M7 grid, its sign-off at both revisions, flat
-timing, the IR stand-in and sum, clock slew, scan shift of the top, the
-final checks and port paths are therefore not yet run on the current
-design. The top's figures below the line in the target table are those of
-the last whole run (commit b9d9bfd, `runs/whole_run.rst`), on the M8 and M9
-mesh and the previous RTL, and do not describe the current design.
+The three faults of the register reset window, the top's supply layers
+and the untimed `scan_en` are mended in this design: STATUS and PAGE_MAP
+take a fourth reset stage (Interface, section 7.4), the top's grid and
+supply pins end on M7 (Specification, section 11), and `scan_en` is a data
+input of the `shift` mode with the 5 ns scan budget (Specification,
+section 7.1). The top's shift setup is +1.26 ns at SS.
 
 The table gives the outlines.
 
 | Level | Die (um) | Core (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
-| `kvp_slice` | 202.662 x 113.130 | (0.540, 0.540) to (202.122, 112.590) | 22,927 (goal 23,000) | 51.94% (sign-off, commit 93df7b3) |
-| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.5% with the slices (b9d9bfd) |
+| `kvp_slice` | 202.662 x 113.130 | (0.540, 0.540) to (202.122, 112.590) | 22,927 (goal 23,000) | 51.94% (sign-off, 93df7b3) |
+| `kvp_top` | 851.472 x 281.340 | (0.540, 0.540) to (850.932, 280.800) | 239,553 (goal 245,000) | 79.5% with the slices (final check, 295b675) |
 
-The `kvp_quant_round` stage had 126.4 ps of setup slack at SS on the
-whole run of b9d9bfd, with 46 tied-off spare gates beside it and 354.6 um2
-of free rows beside the latent banks; the slice of 93df7b3 was not measured
-again.
-
-The ECO revision's slice (half-to-even rounding) is made by `make eco-slice`
-on the routed slice: 196 cells added, 26 spare gates used in place, none
-moved, and the changed nets routed again on the whole slice. The ECO top is
-the base top's final layout over that slice (`make eco-top`). On the whole
-run of b9d9bfd both top revisions ended SIGNOFF OPEN with only ir open, at
-setup +5.0 ps and hold +3.3 ps.
+The ECO revision's slice (half-to-even rounding) is made by `make
+eco-slice` on the routed slice: 196 cells added, 26 spare gates used in
+place, none moved, and the changed nets routed again on the whole slice.
+The ECO top is the base top's final layout over that slice (`make
+eco-top`). On 295b675 both top revisions read setup +6.8 ps and hold
++0.8 ps, with only ir open.
 
 The table gives each target against the measured figure and the run that
-gave it. "93df7b3" is the run of this status, "b9d9bfd" the previous whole
-run.
+gave it. "93df7b3" is the slices' whole run, "295b675" the top's layout
+over it.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Down-projection rate | 8,192 cycles per token | 8,192 | bench `workload`, 93df7b3 |
-| Up-projection rate | 1,024 cycles per vector | 1,024 | bench `workload`, 93df7b3 |
-| Shared up-projection rate | 256 cycles per vector | 256 | bench `workload`, 93df7b3 |
-| First result latency | 48 cycles | 44 | bench `latency`, 93df7b3 |
-| Line and branch coverage | 90% | 100% and 100% | slice sign-off, 93df7b3 |
-| Mutants caught | 85% and 70% | 90% and 80% (survivors in `runs/bench_mutants.rst`) | slice and top function runs, 93df7b3 |
+| Down-projection rate | 8,192 cycles per token | 8,192 | bench `workload`, 295b675 |
+| Up-projection rate | 1,024 cycles per vector | 1,024 | bench `workload`, 295b675 |
+| Shared up-projection rate | 256 cycles per vector | 256 | bench `workload`, 295b675 |
+| First result latency | 48 cycles | 44 | bench `latency`, 295b675 |
+| Line and branch coverage | 90% | 100% and 100% at each level | top sign-off 295b675, slice sign-off 93df7b3 |
+| Mutants caught | 85% and 70% | 90% and 80% at each level | top sign-off 295b675, slice sign-off 93df7b3 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--record` | 93df7b3 |
 | Slice setup and hold, every mode and corner | 0 ps | +9.2 ps setup, +6.46 ps hold | 93df7b3 |
 | Slice `scan_en` setup in `shift` | 0 ps | +2.43 ns (SS) | 93df7b3 |
@@ -98,55 +80,71 @@ run.
 | Slice utilization | 52%, within 2 points | 51.94% | slice sign-off, 93df7b3 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 93df7b3 |
 | ECO cells added or moved | 250 | 196 added, 0 moved | ECO slice sign-off, 93df7b3 |
-| ECO provisions | 100 ps on the rounding stage, free rows, spares | 126.4 ps, 354.6 um2 free, 46 spares | b9d9bfd |
-| Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | top floorplan (1) |
-| Top supply layers | M7 | supply pins and wires up to M7 | `make check-floorplan`, pdn stage of 93df7b3 |
-| Top sign-off | SIGNOFF PASS | not run on 93df7b3; SIGNOFF OPEN with only ir on b9d9bfd | b9d9bfd |
-| Top setup and hold, every mode and corner | 0 ps | not run on 93df7b3; +5.0 ps and +3.3 ps on b9d9bfd | b9d9bfd |
-| Top IR drop | 1.5% | not run on the M7 grid; 2.99% VDD and 3.42% VSS (stand-in 1.14% and 1.45%) on the M9 mesh | b9d9bfd |
-| ECO top sign-off | SIGNOFF PASS | not run on 93df7b3 | |
-| Flat timing, every mode and corner | 0 ps | not run on 93df7b3 | |
-| Scan shift through every chain | all bits | not run on 93df7b3 | |
-| IR sum of both levels | 3% | not run on 93df7b3 | |
+| ECO provisions | 100 ps on the rounding stage, free rows, spares | 117.9 ps, 354.6 um2 free, 46 spares | `make eco-provisions`, 93df7b3 |
+| Top outline | about 3:1, 245,000 um2 | 851.472 x 281.340 um, 3.03:1 | final check, 295b675 |
+| Top supply layers | M7 | supply pins and wires up to M7 | final check, 295b675 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, only ir open (`tool:`) | 295b675 |
+| Top setup and hold, every mode and corner | 0 ps | +6.8 ps setup (SS), +0.8 ps hold (FF) | 295b675 |
+| Top `scan_en` setup in `shift` | 0 ps | +1.26 ns (SS) | 295b675 |
+| Top slew | 320 ps | 311.7 ps (SS) | 295b675 |
+| Top IR drop | 1.5% | sign-off 2.22% VDD, 2.28% VSS (open, `tool:`); stand-in 0.63% and 0.55% | 295b675 |
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF OPEN, only ir open (`tool:`) | 295b675 |
+| Flat timing, every mode and corner | 0 ps | +6.8 ps setup, +0.8 ps hold | `make flat-timing`, 295b675 |
+| Scan shift through every chain | all bits | top 4 chains and slice 2 chains, 0 wrong | `make scan-shift`, 295b675 |
+| IR sum of both levels | 3% | 1.28% VDD, 1.12% VSS | `make ir-sum`, 295b675 |
 
 ## Open items
 
-- The top at both revisions on the current design: layout, sign-off and
-  the project's checks of the top (above). Its sign-off's IR check drew
-  each slice's current at the middle of its M6 straps on the M9 mesh and
-  stayed open under a `tool:` row there; on the M7 grid it has not run.
-- The `shift` mode's `scan_en` setup is not repaired by the flow: the flow
-  repairs its hold with `scan_en` freed and leaves its setup to the
-  sign-off, where the slice reads +2.43 ns at SS. The resizer's slew
-  repair lays the slice's enable as a chain of 20 buffers (about 2.4 ns).
-- The bench's general reset checker (`tb/kvp_tb_checker.sv`,
-  `axi_reset_case` in `tb/kvp_tb.sv`) still classes register accesses by
-  the previous window (a + 2 to b + 1) and is looser than Interface section
-  7.4; `csr_reset_window` checks the new window. The new test offers no ID
-  access and runs no stream traffic, so it checks STATUS writes by their
-  response only.
+- The top's IR check at both revisions (`signoff/pending`): the sign-off
+  draws each slice's current at the middle of its M6 supply straps and
+  reads 2.22% on VDD and 2.28% on VSS against 1.5%. The project's
+  stand-in, `make ir-spread`, draws it on the straps where the slice's
+  cells and macros are and reads 0.63% and 0.55%.
+- The top's FF hold is +0.8 ps, under the 3 ps that the postswap stage
+  keeps on eight endpoints; a later change to the top's routing can break
+  it.
+- The global router lays some long spine nets on M2 (110 um runs between
+  the activation repeaters). The postlayer stage moves such runs up on
+  the paths under 10 ps of setup only; layer adjustments at the global
+  route would rerun the top from its tree stage.
+- The resizer's slew repair before the tree lays `scan_en` as a chain of
+  buffers; the posthold stage rebuilds it on the routed top as a repeater
+  line with branches. The slice's enable stays a chain (+2.43 ns at SS).
+- The posthold stage times the nets of its netlist table on a lumped
+  placement estimate without wire resistance (352.3 ps of slew at
+  `u_slice_7/cmd_tile_up` there, none over 320 ps at sign-off).
+- The top's first detailed route in a session that follows a failed one
+  (DRT-1231) stalled on the same markers; the cause inside the router was
+  not traced. The routed repair now routes the top once.
+- The bench's reset checks accept either outcome for a STATUS clearing
+  write right after reset, and do not model events from beats taken at
+  edges a and a + 1.
 - The top's tree builder sizes its leaves by sink count and reach on
   placement estimates, and leaves route as signal nets on M2 and M3 (Top
   floorplan record, section 23); the routed session `posthold_clock`
-  finishes the tree on the extraction. The `ctrl_clk` copy of the `clk`
-  path routes slower than its estimate (41.3 ps on the seventeenth run).
-  Estimating clock wires at M4 or laying the copy out one way would remove
-  the cause and reruns the top from its tree stage.
+  finishes the tree on the extraction.
 - OpenSTA read a new net's load slew at 52.5 ps or 25.0 ps by the order of
   the queries after `read_spef` and `set_load`; the routed ECO asks for the
   new nets' pin slews first (`flow/routed_eco.tcl`). The cause inside the
   tool was not traced.
 - The postroute stage (SS and FF in one session) and the final stage's
   report read the SDC before the extraction, so the final report's input
-  figures differ from the sign-off's.
+  figures differ from the sign-off's (-5.2 ps at the input ports on
+  295b675, against +6.8 ps).
 - The top's detailed route does not repeat exactly at a fixed thread count,
   so a rebuilt top differs from the last one in detail.
 - `flow/posthold.tcl` repeats the cell and net snapshots and the locked
-  legalization of `flow/postroute.tcl` (found by the `duplicates` command).
+  legalization of `flow/postroute.tcl`, and `flow/postlayer.tcl` the
+  whole-level route of both (found by the `duplicates` command).
+- The four level steps were run by hand, not in one `make signoff`.
 - Release 1.0 is not declared, and no `--release` run was made.
 - `scripts/feed_points.tcl` wrote the bump feed points of the M9 mesh and
   last ran at commit a9a10fd; it is outside the build and CI.
-- Eight mutants survive; the reasons are in `runs/bench_mutants.rst`.
+- Mutants survive: at the top 1 of 30 (2 more proved equivalent) and 4
+  of 20 in control logic on 295b675, at the slice 2 of 30 and 3 of 20
+  (one equivalent in each) on 93df7b3. `runs/bench_mutants.rst` gives the
+  reasons for the survivors of earlier runs; this run's list
+  (`build/signoff/<level>/mutants/mutants.csv`) was not compared with it.
 
 ## Use
 
@@ -194,8 +192,8 @@ command cannot judge the design as built, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and a check of
 the project's own stands in: the top's IR drop, whose solver draws each
 slice's current at the middle of its supply straps, with
-`scripts/ir_spread.sh` in its place (held on the M9 mesh of b9d9bfd, not
-yet run on the M7 grid). It also
+`scripts/ir_spread.sh` in its place (0.63% and 0.55% on the M7 grid of
+295b675). It also
 uses Yosys (with its built-in slang reader), OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, and reads the
 ASAP7 platform of OpenROAD-flow-scripts where it is installed
